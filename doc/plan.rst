@@ -1,0 +1,443 @@
+havelock-tdr specification
+==========================
+
+havelock-tdr is the temporal disparity refiner of the surround-stereo chip.
+For every tile of a frame it fetches the previous refined disparity along the
+optical flow, fuses it with the new stereo match, smooths the result with an
+edge-aware recursive filter guided by luma, and divides out the confidence.
+It is one flat ASAP7 block on a 1.2 GHz core clock (833 ps), with 29 SRAM
+macros at two lanes and the aging monitor as a black box. One frame is refined
+at a time. The block serves six 3840 x 2160 streams at 30 fps.
+
+This document is the specification that the reference model (model/), the RTL
+(rtl/) and the testbench (tb/) are written from. Port and register details are
+in the interface notes (doc/interface.rst).
+
+Frames and tiles
+----------------
+
+A frame is W pixels wide and H = 16·T rows high, cut into S stripes of 224
+kept columns and T tiles down each stripe. W, S and T are registers, with
+3840, 18 and 135 after reset. W must be a multiple of 4 and at most 224·S.
+
+Tile t of stripe s covers columns 224s-16 to 224s+239 (tile columns 0 to 255)
+and rows 16t-2 to 16t+17 (tile rows 0 to 19). Its kept part is tile columns
+16 to 239 and tile rows 2 to 17, that is frame columns 224s to 224s+223 and
+frame rows 16t to 16t+15. Pixels outside the frame are padded by the sources
+and are processed like any other pixel. Tiles go down a stripe, then the next
+stripe starts at its top. The tile sequence number k counts tiles from 0 at
+the frame start across stripes.
+
+We use these sizes throughout:
+
+=====================  ===========================================
+quantity               value at LANES = 2
+=====================  ===========================================
+lanes L                2 (1 to 3 accepted by the RTL parameters)
+group                  2L = 4 tile rows, 256 columns
+groups a tile          5 (tile rows 4g to 4g+3)
+group time             512 cycles (two rows a lane, interleaved)
+tile time, phase A     5 group times = 2,560 cycles
+column pass, phase B   56 strips of 4 columns x 18 rows = 2,016 cycles
+=====================  ===========================================
+
+Six streams at 30 fps need 437,400 tiles a second, so a tile may take at most
+2,743 cycles at 1.2 GHz. The requirement is 5,440/L cycles (2,720 at two
+lanes), sustained, and phase A's 2,560 cycles leave 160 for group changes.
+
+Streams
+-------
+
+Every stream is valid/ready and carries 4 pixels a beat, pixel 0 in the low
+bits. A transfer happens on a rising edge of ``core_clk`` where valid and ready
+are both high. ``*_sof`` marks the first beat of a frame on each input.
+
+Match and flow (west)
+    Both carry, for each tile in tile order, the tile's 20 rows from tile row
+    0 to 19, each as 64 beats from tile column 0 to 255. A frame has
+    S·T·20·64 beats on each. Rows shared by two tiles are sent twice.
+    A match pixel is {confidence[6:0], disparity[11:0]} (19 bits), a flow pixel
+    {luma[7:0], flow_y[6:0], flow_x[8:0]} (24 bits). Flow is signed, in quarter
+    pixels.
+
+Previous frame (east)
+    The previous refined frame, stripe by stripe, as line segments of 320
+    pixels (frame columns 224s-48 to 224s+271), 80 beats a line, rows 0 to
+    H-1 of stripe 0, then of stripe 1 and so on. A frame has S·H·80 beats.
+    Pixels are laid out like match pixels. When the first-frame bit is set,
+    no previous frame is read and the port stays idle.
+
+Refined output (east)
+    ``out_data`` holds 4 pixels of one frame row at frame columns 4j to 4j+3,
+    laid out like match pixels, and ``out_tag`` = {row[11:0], j[9:0]}. For
+    each tile in tile order, strips of 4 kept columns go from left to right;
+    within a strip the kept rows leave from the bottom (tile row 17) to the
+    top (tile row 2). A beat whose first column is W or more is not sent, so
+    a frame has T·16·W/4 beats.
+
+Frame control
+~~~~~~~~~~~~~
+
+After a core reset every input's ready stays low until software sets the
+START bit. Before that it must restart all three sources at the first beat of
+one frame, so that their frames stay paired.
+
+The block is idle when no frame is in flight. A frame starts when the block is
+idle, START is set and the match input delivers a beat with ``match_sof``.
+Settings (W, S, T, decay, threshold, first-frame bit) are sampled at that
+transfer and hold for the whole frame, so a register write during a frame
+takes effect at the next one. A match beat without ``match_sof`` while idle is
+accepted and dropped.
+
+Within a frame the flow and previous-frame inputs each drop beats until their
+own ``_sof`` beat, which is their first beat of the frame. An ``_sof`` inside
+a frame is treated as data. Each input stops accepting once it has taken the
+frame's last beat. The frame ends when its last output beat has been sent; the
+block is then idle. Dropped beats are counted in a status register.
+
+Arithmetic
+----------
+
+Every operation below is exact integer arithmetic. ``>>`` on a signed value is
+an arithmetic shift (rounds toward minus infinity). clamp(v, lo, hi) is
+min(max(v, lo), hi).
+
+Warp
+~~~~
+
+For the pixel at frame column x and frame row y (y = r0 + i for row i of a
+group that starts at frame row r0, which may be negative at the top of the
+frame), the flow is rounded to whole pixels, half away from zero::
+
+    round4(f) = (f + 2) >> 2          for f >= 0
+              = -((-f + 2) >> 2)      for f < 0
+    x' = clamp(x + round4(flow_x), max(0, 224s-48), min(W-1, 224s+271))
+    y' = clamp(y + round4(flow_y), 0, H-1)
+
+round4 of flow_x lies in -64 to 64 and of flow_y in -16 to 16, so y' always
+lies within rows r0-16 to r0+2L+15, which the window holds for the group. The
+warped pixel is the previous frame's pixel at (x', y'), with disparity d_p and
+confidence c_p. On the first frame d_p = c_p = 0.
+
+Fusion
+~~~~~~
+
+With the new disparity d_n and confidence c_n, the decay register D (0 to 255)
+and the rejection threshold R (0 to 4095)::
+
+    c_w = (c_p·D + 128) >> 8                         (0 to 127)
+    c_w = 0                    if |d_p - d_n| > R
+    S_n = c_n·d_n + c_w·d_p                          (0 to 1,040,130)
+    x_N = 2·S_n                                      (21 bits)
+    x_C = (c_n + c_w) << 13                          (21 bits)
+
+N and C are carried at 21 bits through the filter. Their unit is 1/2 of a
+confidence-weighted disparity and 1/8192 of a confidence count, so N/C is
+disparity/4096. They are stored in 13 bits where a word is narrow (row buffers
+and column state)::
+
+    store(v)  = (v + 128) >> 8        (13 bits; never overflows, see below)
+    expand(s) = s << 8
+
+Weights
+~~~~~~~
+
+Two ROM tables of 256 entries of 8 bits give the weight for a luma difference
+g = |a - b| (0 to 255). Horizontal passes use w_h, vertical passes w_v::
+
+    w_h(g) = min(255, round(256·exp(-(sqrt(2)/16)·(1 + g·16/24))))
+    w_v(g) = min(255, round(256·exp(-(sqrt(2)/8)·(1 + g·8/24))))
+
+round() is half away from zero on the double-precision value. The tables are
+written by ``model/tables.py``, which also generates the RTL ROM
+(``rtl/tdr_weight_rom.sv``). No weight is stored between passes except the
+vertical one in the band buffer.
+
+Recurrence
+~~~~~~~~~~
+
+Every pass applies, to N and to C alike, with p the previous output of the
+pass and x the input::
+
+    y = x + ((w·(p - x) + 128) >> 8)
+
+p - x is signed (22 bits) and the product is signed. Because w < 256, y lies
+between x and p, so no pass leaves the range of its inputs and store() never
+exceeds 13 bits.
+
+Passes
+~~~~~~
+
+Forward (row, left to right), on the fused pixels x(c) of one tile row::
+
+    y_f(0) = x(0)
+    y_f(c) = rec(x(c), y_f(c-1), w_h(|luma(c) - luma(c-1)|))      c = 1..255
+
+The row buffer stores store(y_f) of N and C and luma(c).
+
+Backward (row, right to left), on b(c) = expand(stored y_f(c))::
+
+    y_b(255) = b(255)
+    y_b(c) = rec(b(c), y_b(c+1), w_h(|luma(c+1) - luma(c)|))      c = 254..0
+
+Down (column, top to bottom), on the kept columns (tile columns 16 to 239)
+of y_b, for tile rows R = 0..19::
+
+    y_d(0) = y_b(0)
+    y_d(R) = rec(y_b(R), p(R), v(R))                            R = 1..19
+    v(R) = w_v(|luma(R) - luma(R-1)|)
+
+where p(R) is y_d(R-1) when row R-1 is in the same group, and
+expand(store(y_d(R-1))) when R is the first row of a group (the column state
+memory carries it between groups). luma(R-1) is exact in both cases.
+
+Up (column, bottom to top), on rows 19 to 2, for each kept column::
+
+    y_u(19) = y_d(19)
+    y_u(R) = rec(y_d(R), y_u(R+1), v(R+1))                      R = 18..2
+
+Divide
+~~~~~~
+
+For each kept pixel of tile rows 2 to 17, with N = y_u of N and C = y_u of C::
+
+    if C = 0:       disparity = 0, confidence = 0
+    elif N >= C:    disparity = 4095
+    else:           q = floor(8192·N / C)                    (0 to 8191)
+                    disparity = min(4095, (q + 1) >> 1)
+    confidence = min(127, (C + 8192) >> 14)                  (when C > 0)
+
+Disparity is 4N/C rounded and saturated at 4,095; confidence is C/2 rounded
+and saturated at 127. With c_n = 1, c_w = 2 and d = 4,095 on a flat patch,
+N = 24,570 and C = 24,576 give 4,095, not a wrapped 0.
+
+Monitor correction
+~~~~~~~~~~~~~~~~~~
+
+The monitor controller follows the temperature correction of "Implementation
+of Aging Mechanism Analysis and Prediction for XILINX 7-Series FPGAs with a
+28-nm Process" (Sensors, 2022), section 3.3: the measured count is corrected
+by λ_T·ΔT, with λ_T taken for the band of the current temperature. With the
+temperature register T and reference T0 (signed 8 bits, °C), the band and
+correction are::
+
+    band = clamp(floor((T - 40) / 5), 0, 15)
+    corrected = clamp(raw + ((λ[band]·(T - T0) + 128) >> 8), 0, 65535)
+
+λ is a signed 16-bit entry in counts per °C with 8 fraction bits. The
+controller and the register map are in the interface notes.
+
+Memories
+--------
+
+Every SRAM is behind a wrapper. Its read data is registered before any logic,
+because the macros' view gives 218 ps clock-to-output (240 ps with the 10%
+derate, an estimate from a typical-only model). A macro takes one access a
+cycle; the wrappers' simulation models assert that. Read data is valid only
+in the cycle after a read; a write returns nothing.
+
+==================  =====  ==================  ===============================
+memory              count  macro               organisation
+==================  =====  ==================  ===============================
+input reorder       2L     fakeram_256x128     match and flow, two banks each;
+                                               a word is one beat; a bank holds
+                                               one group (256 beats)
+warp window         4L     fakeram7_2048x39    per lane 4 banks; a word is two
+                                               adjacent pixels; bank = word
+                                               column mod 4; address =
+                                               slot·40 + word column / 4
+row buffers         4L     fakeram7_256x34     per lane, rows a and b, two
+                                               sets; word = {luma, C13, N13}
+band buffers        8      fakeram7_256x256    two halves of 4 banks; bank b
+                                               holds tile rows 5b to 5b+4 at
+                                               address = kept column
+column state        1      fakeregfile_128x64  224 entries of {luma, C13, N13}
+                                               packed in 119 words
+==================  =====  ==================  ===============================
+
+Warp window
+    48 line slots of 320 columns. Line n of the frame's previous-frame stream
+    (n = s·H + row) goes into slot n mod 48. A word holds window columns 2m
+    (bits 18:0) and 2m+1 (bits 37:19). Every lane's copy is written with the
+    same lines. A group at row r0 of stripe s needs lines s·H + max(0, r0-16)
+    to s·H + min(H-1, r0+2L+15). Its window slot base, the slot of line
+    s·H + r0 - 16 taken mod 48, starts at 30 for the first group of a frame
+    and grows by 2L each group except at the first group of a tile, because
+    the first group of tile t+1 has the rows of the last group of tile t, and
+    H = 16T keeps the same rule across stripes. The loader writes ahead of
+    use, at most 48 lines past the oldest line still needed, and a group
+    starts only when all its lines are in every copy.
+
+Row buffers
+    A word is {luma[7:0], C13[12:0], N13[12:0]} at address = tile column.
+    Group g writes set g mod 2 and its backward pass reads it in the next
+    group time.
+
+Band buffers
+    A pixel is {w_v[7:0], C[20:0], N[20:0]} (50 bits) and a word holds rows
+    5b to 5b+4 of one kept column, row 5b+i at bits 50i+49:50i; bits 255:250
+    are zero. Tile k uses half k mod 2. Tile rows 0 and 1 are never written,
+    because the up pass stops at row 2. A group whose first row is not the
+    first row of its bank merges into a word written by the group before, by
+    a read-modify-write; its other bank is written plainly.
+
+Column state
+    Entries in the down pass's column order (kept column 223 first), entry i
+    at bits 34i to 34i+33 of the bit string formed by words 0 to 118, word w
+    holding bits 64w to 64w+63. The down pass reads and writes them as two
+    streams of whole words.
+
+Phase A: row pipeline and down pass
+-----------------------------------
+
+A sequencer runs group times of 512 slots. In slot s, lane l works on row
+2l + (s mod 2) of the group at tile column s div 2 (forward), and the backward
+pass of the previous group works on tile column 255 - s div 2 of the same row.
+Lanes run in step. The group's settings and position travel with each slot as
+an entry number into a table of the last four groups.
+
+A group time starts only when all of these hold: its match and flow banks are
+full, its window lines are loaded, and, when its backward part is group 0 of
+a tile, that tile's band half has been released by phase B. If a backward part
+is pending but no new group can start, the group time runs with the backward
+part alone, so the last group of a frame always drains.
+
+1. Input reorder. Each row holds the current beat of its match and flow
+   banks in a 4-pixel register, read once every 8 slots, so a bank is read 4
+   times in 8 cycles and never twice in one cycle.
+2. Warp. Each lane reads its own window copy once a slot. Window writes wait
+   in a short queue for each bank and lane, behind reads.
+3. Fusion, giving x_N, x_C and luma.
+4. Forward pass. The recurrence has two cycles, because the lane's other row
+   takes the cycle in between. Results go to the row buffer.
+5. Backward pass, the previous group, reading the row buffer exactly the
+   forward pipeline's latency after the slot, so it reads column 255 after the
+   forward pass of that group wrote it, and column 0 before the next group
+   overwrites it.
+6. Down pass. A chain of 2L units, one per row of the group, each two cycles
+   behind the one above. Unit 0 takes p and luma of the row above from the
+   column state memory (except in group 0 of a tile); the last unit writes
+   them back.
+7. Band write. The chain's results for tile rows 2 to 19, with v(R), go to the
+   tile's half, one kept column every two cycles.
+
+Phase B: up pass, divide and output
+-----------------------------------
+
+Phase B takes a tile once its half is complete and releases the half when done.
+It works on strips of 2L kept columns (4 at two lanes); lane l takes the
+columns 2l and 2l+1 of the strip, interleaved, from tile row 19 up to row 2,
+so each up recurrence has two cycles. A lane reads a band word when it enters
+a bank and keeps it for that bank's rows. Each lane has a pipelined restoring
+divider (one quotient bit a stage). Rows 17 to 2 go to the output packer, which
+forms one beat from the 4 columns of a row and its tag. A strip starts only when
+the output queue has room for all its beats, so the up pass never stalls inside
+a strip.
+
+Register ring and monitor controller
+------------------------------------
+
+The register ring carries one 8-bit symbol per ``ring_clk`` cycle (200 MHz,
+asynchronous to the core). The ring slave forwards every frame not addressed
+to node 9 with a fixed latency of two cycles and answers its own in place. A
+register access crosses to ``core_clk`` as a request held stable behind a
+toggle synchronizer, and the reply returns the same way. Each domain's reset
+state crosses to the other through its own synchronizer. While either side is
+in reset, and until its synchronizers have settled after its own reset, each
+side loads its last-seen toggle from its synchronized input, so no access is
+invented or repeated by a reset of either domain. The register file, the
+frame settings and the monitor controller are on ``core_clk``. The frame
+format, register map and the order of requests that meet are in the interface
+notes.
+
+The monitor controller runs each of the 8 oscillators (0 to 3 stressed, 4 to 7
+fresh) for a window of core cycles, reads its count, and keeps the raw and the
+corrected count of each readable. Between measurements it holds ``stress`` as
+the control register says.
+
+Clocks, resets and test
+-----------------------
+
+=============  ===========  ============================================
+clock          period       notes
+=============  ===========  ============================================
+core_clk       833 ps       SS 0.63 V 100 C with OCV; hold also at FF
+ring_clk       5 ns         asynchronous to core_clk
+shift mode     10 ns both   scan_en = 1, test_mode = 1
+=============  ===========  ============================================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own clock. Every other register has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. In test mode the
+synchronizers are bypassed.
+
+A core reset alone empties the datapath, clears START and the settings, and
+makes the ring slave answer core registers with an error status while it keeps
+forwarding. Every ``_ready`` and ``out_valid`` is gated after its register by
+the core reset synchronizer's output, which falls as soon as ``core_rst_n``
+does, so no transfer completes on the first edge after the reset is asserted.
+A ring reset alone idles ``ring_out`` and leaves the core running with its
+settings.
+
+Scan is full: every register but the two reset synchronizers is a scan flop,
+in 16 chains balanced within 2%, stitched by location. The ``ring_clk``
+registers sit at the start of one chain behind a lockup latch. Clock gates are
+ICGs with their test enable on ``scan_en``: one for each lane's pipeline, each
+band-buffer half, the monitor controller and the ring slave. In shift mode the
+SRAM enables are held off and the monitor's inputs are forced to 0.
+
+Floorplan
+---------
+
+The macros cover 58,700 µm² (warp 27,100, band 22,300, reorder 5,600, row
+buffers 3,000, column state 280, monitor 320). The outline is set from the first
+synthesis at 66% starting utilization and an aspect ratio between 1:1 and
+1:1.3, and frozen at RTL freeze. The placement follows the data flow:
+
+- West: the four reorder banks in two columns against the west edge, pins
+  facing east into the lanes, next to the ``match_`` and ``flow_`` pins.
+- South-centre: the lanes (warp, fusion, weights, row filter, down chain),
+  each lane's four row buffers beside its filter, and the monitor among them
+  at least 40 µm from every edge.
+- South-east: the eight warp strips (166.6 µm tall) in mirrored pairs whose
+  pins face a shared channel, lane 0 west of lane 1, next to the ``prev_`` pins.
+- North: the eight band buffers in mirrored pairs, the column state memory
+  below them near the down chain, the up pass, divide and output packer at the
+  east end next to the ``out_`` pins, and the ring slave at the north edge.
+
+Macros are placed by script from queries on their masters, on the
+manufacturing grid, with R0 or MY only. Channels are sized from their pin
+counts, the logic they hold and the hold buffers in front of the SRAM inputs
+(every fakeram input needs 50 ps of hold, up to five buffers an input). The
+SRAM clock pins hang on the register tree. The monitor has a 5 µm placement
+halo, and its LEF blocks M1 to M5 over its body below the pin row.
+
+Power
+-----
+
+Cell rails are on M1 and M2, straps on M8 and M9, joined to the rails and to
+the SRAM pins on M4 by via stacks; signals use M1 to M7. For static IR the
+chip's supply lands on the M9 straps through pads of 16 µm at a 50 µm pitch
+for each rail. The macros draw 73.5 mW in all and the cells about 80 mW, so
+the 3% budget (21 mV at the typical corner) needs the full mesh. The monitor
+sits directly under a landing, with its own strap pair fed from that pad, so
+that its pins stay within 1% (7 mV).
+
+Timing budget
+-------------
+
+At 833 ps, 25 ps of setup uncertainty, 5% derate on data and clock paths,
+77 to 94 ps of scan-flop clock-to-output and about 20 ps of setup leave about
+650 ps of logic and wire a stage. Each recurrence (subtract, 8-by-22 multiply,
+add) has two cycles. The divider does one quotient bit a stage. Every port has
+a register next to its pin, so the port budgets (375 ps west, 415 ps east)
+leave 393 to 433 ps inside the block. SLVT is held to 28% of cells.
+
+Verification
+------------
+
+The reference model (``model/``) is bit-exact to this document and writes the
+testbench's vectors into ``tests/cases/``. The testbench (``tb/``) drives the
+ports from those vectors, checks every output beat and tag in order, and has a
+watchdog. Its runs are listed in the testbench's own notes and in the review
+table (doc/design_review.rst).
