@@ -1,0 +1,105 @@
+// Output beat queue in flops with the tag of each strip, feeding the registered output port.
+module tdr_out_queue
+  import tdr_pkg::*;
+#(
+  parameter int DEPTH = 2 * KEPT_ROWS,       // beats
+  parameter int STRIPS = 4                   // strip tags
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic beat_push,
+  input  logic [4*PIXEL_BITS-1:0] beat_data,
+  input  logic strip_push,
+  input  logic [7:0] strip_tile,
+  input  logic [9:0] strip_column,           // frame column / 4 of the strip
+  output logic out_valid_q,
+  input  logic out_ready,
+  output logic [4*PIXEL_BITS-1:0] out_data,
+  output logic [TAG_BITS-1:0] out_tag,
+  output logic beat_sent
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int STRIP_POINTER_BITS = $clog2(STRIPS);
+
+  logic [4*PIXEL_BITS-1:0] beats [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0] beat_count;
+
+  logic [17:0] strips [STRIPS];
+  logic [STRIP_POINTER_BITS-1:0] strip_write_pointer;
+  logic [STRIP_POINTER_BITS-1:0] strip_read_pointer;
+  logic [3:0] row_index;                     // beat of the head strip, tile row 17 first
+
+  logic load;
+  logic [7:0] head_tile;
+  logic [9:0] head_column;
+
+  assign beat_sent = out_valid_q && out_ready;
+  assign load = beat_count != '0 && (!out_valid_q || out_ready);
+  assign {head_tile, head_column} = strips[strip_read_pointer];
+
+  // BEAT STORE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int entry = 0; entry < DEPTH; entry++) beats[entry] <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      beat_count <= '0;
+    end else begin
+      if (beat_push) begin
+        beats[write_pointer] <= beat_data;
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (load) read_pointer <= read_pointer + 1'b1;
+      beat_count <= beat_count + (POINTER_BITS+1)'(beat_push) - (POINTER_BITS+1)'(load);
+    end
+  end
+
+  // STRIP TAGS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int entry = 0; entry < STRIPS; entry++) strips[entry] <= '0;
+      strip_write_pointer <= '0;
+      strip_read_pointer <= '0;
+      row_index <= '0;
+    end else begin
+      if (strip_push) begin
+        strips[strip_write_pointer] <= {strip_tile, strip_column};
+        strip_write_pointer <= strip_write_pointer + 1'b1;
+      end
+      if (load) begin
+        row_index <= row_index + 1'b1;
+        if (row_index == 4'd15) strip_read_pointer <= strip_read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // OUTPUT PORT
+  // Frame row 16*tile + R - 2 with R = 17 - row_index is the tile with the inverted index below it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      out_data <= '0;
+      out_tag <= '0;
+    end else begin
+      if (load) begin
+        out_valid_q <= 1'b1;
+        out_data <= beats[read_pointer];
+        out_tag <= {head_tile, ~row_index, head_column};
+      end else if (out_ready) begin
+        out_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // Overflow is excluded by the credits of the strip sequencer.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(beat_push && !load && beat_count == (POINTER_BITS+1)'(DEPTH)))
+        else $error("output queue overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,106 @@
+// One up-pass lane: band word hold, row select, N and C recurrences and the divider.
+module tdr_up_lane
+  import tdr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic capture,                      // band_word holds the word of this step's bank
+  input  logic parity,                       // which of the lane's two columns
+  input  logic top,                          // tile row 19, where the pass starts
+  input  logic [2:0] slot,                   // tile row mod 5
+  input  logic [255:0] band_word,
+  output logic [PIXEL_BITS-1:0] pixel
+);
+
+  logic [255:0] word [2];
+  logic parity_s4;
+  logic [2:0] slot_s4;
+  logic top_s4;
+  logic top_s5;
+  logic [BAND_PIXEL_BITS-1:0] band_pixel;
+  logic [BAND_PIXEL_BITS-1:0] selected;
+  logic [WEIGHT_BITS-1:0] weight_d1;
+  logic [WEIGHT_BITS-1:0] weight_d2;
+  logic [WEIGHT_BITS-1:0] weight;
+  logic [FILTER_BITS-1:0] up_n;
+  logic [FILTER_BITS-1:0] up_c;
+
+  // WORD HOLD
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word[0] <= '0;
+      word[1] <= '0;
+      parity_s4 <= 1'b0;
+      slot_s4 <= '0;
+      top_s4 <= 1'b0;
+    end else begin
+      if (capture) word[parity] <= band_word;
+      parity_s4 <= parity;
+      slot_s4 <= slot;
+      top_s4 <= top;
+    end
+  end
+
+  // ROW SELECT
+  always_comb begin
+    case (slot_s4)
+      3'd0: selected = word[parity_s4][49:0];
+      3'd1: selected = word[parity_s4][99:50];
+      3'd2: selected = word[parity_s4][149:100];
+      3'd3: selected = word[parity_s4][199:150];
+      default: selected = word[parity_s4][249:200];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      band_pixel <= '0;
+      top_s5 <= 1'b0;
+    end else begin
+      band_pixel <= selected;
+      top_s5 <= top_s4;
+    end
+  end
+
+  // WEIGHT OF THE ROW BELOW
+  // Steps alternate between the two columns, so the same column's previous row is two
+  // steps back. Row 19 takes weight 0, which makes the recurrence return y_d(19).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weight_d1 <= '0;
+      weight_d2 <= '0;
+    end else begin
+      weight_d1 <= band_pixel[BAND_PIXEL_BITS-1 -: WEIGHT_BITS];
+      weight_d2 <= weight_d1;
+    end
+  end
+
+  assign weight = top_s5 ? '0 : weight_d2;
+
+  // RECURRENCES
+  tdr_up_recurrence u_recurrence_n (
+    .clk(clk),
+    .rst(rst),
+    .x(band_pixel[FILTER_BITS-1:0]),
+    .weight(weight),
+    .y(up_n)
+  );
+
+  tdr_up_recurrence u_recurrence_c (
+    .clk(clk),
+    .rst(rst),
+    .x(band_pixel[2*FILTER_BITS-1:FILTER_BITS]),
+    .weight(weight),
+    .y(up_c)
+  );
+
+  // DIVIDE
+  tdr_divider u_divider (
+    .clk(clk),
+    .rst(rst),
+    .numerator(up_n),
+    .denominator(up_c),
+    .pixel(pixel)
+  );
+
+endmodule
