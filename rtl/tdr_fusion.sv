@@ -1,0 +1,117 @@
+// Fusion of the warped previous disparity with the new match.
+module tdr_fusion
+  import tdr_pkg::*;
+(
+  input  logic clk,                          // lane clock
+  input  logic rst,
+  input  logic [7:0] decay,
+  input  logic [11:0] threshold,
+  input  logic [PIXEL_BITS-1:0] prev_px,     // {c_p, d_p}
+  input  logic [PIXEL_BITS-1:0] match_px,    // {c_n, d_n}
+  input  logic [LUMA_BITS-1:0] luma,
+  output fused_t fused                       // four cycles later
+);
+
+  logic [DISP_BITS-1:0] prev_disp;
+  logic [CONF_BITS-1:0] prev_conf;
+  logic [DISP_BITS-1:0] new_disp;
+  logic [CONF_BITS-1:0] new_conf;
+
+  assign prev_disp = prev_px[DISP_BITS-1:0];
+  assign prev_conf = prev_px[PIXEL_BITS-1:DISP_BITS];
+  assign new_disp = match_px[DISP_BITS-1:0];
+  assign new_conf = match_px[PIXEL_BITS-1:DISP_BITS];
+
+  // DECAY PRODUCT AND DIFFERENCE
+  logic [12:0] forward_diff;
+  logic [11:0] backward_diff;
+  logic [14:0] decayed_1;
+  logic [11:0] distance_1;
+  logic [18:0] new_term_1;
+  logic [DISP_BITS-1:0] prev_disp_1;
+  logic [CONF_BITS-1:0] new_conf_1;
+  logic [LUMA_BITS-1:0] luma_1;
+
+  assign forward_diff = {1'b0, prev_disp} - {1'b0, new_disp};
+  assign backward_diff = new_disp - prev_disp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decayed_1 <= '0;
+      distance_1 <= '0;
+      new_term_1 <= '0;
+      prev_disp_1 <= '0;
+      new_conf_1 <= '0;
+      luma_1 <= '0;
+    end else begin
+      decayed_1 <= prev_conf * decay;
+      distance_1 <= forward_diff[12] ? backward_diff : forward_diff[11:0];
+      new_term_1 <= new_conf * new_disp;
+      prev_disp_1 <= prev_disp;
+      new_conf_1 <= new_conf;
+      luma_1 <= luma;
+    end
+  end
+
+  // REJECTION
+  logic [CONF_BITS-1:0] decayed_weight;
+  logic [CONF_BITS-1:0] weight_2;
+  logic [18:0] new_term_2;
+  logic [DISP_BITS-1:0] prev_disp_2;
+  logic [CONF_BITS-1:0] new_conf_2;
+  logic [LUMA_BITS-1:0] luma_2;
+
+  assign decayed_weight = 7'((decayed_1 + 15'd128) >> 8);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weight_2 <= '0;
+      new_term_2 <= '0;
+      prev_disp_2 <= '0;
+      new_conf_2 <= '0;
+      luma_2 <= '0;
+    end else begin
+      weight_2 <= distance_1 > threshold ? '0 : decayed_weight;
+      new_term_2 <= new_term_1;
+      prev_disp_2 <= prev_disp_1;
+      new_conf_2 <= new_conf_1;
+      luma_2 <= luma_1;
+    end
+  end
+
+  // WARPED TERM
+  logic [18:0] prev_term_3;
+  logic [18:0] new_term_3;
+  logic [7:0] conf_sum_3;
+  logic [LUMA_BITS-1:0] luma_3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prev_term_3 <= '0;
+      new_term_3 <= '0;
+      conf_sum_3 <= '0;
+      luma_3 <= '0;
+    end else begin
+      prev_term_3 <= weight_2 * prev_disp_2;
+      new_term_3 <= new_term_2;
+      conf_sum_3 <= 8'(weight_2) + 8'(new_conf_2);
+      luma_3 <= luma_2;
+    end
+  end
+
+  // SUM
+  logic [19:0] sum;
+
+  assign sum = 20'(prev_term_3) + 20'(new_term_3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fused <= '0;
+    end else begin
+      fused.n <= {sum, 1'b0};
+      fused.c <= {conf_sum_3, 13'd0};
+      fused.luma <= luma_3;
+    end
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+// Previous-frame port: frame alignment, drop count and a small beat buffer.
+module tdr_prev_input
+  import tdr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic [4:0] stripes,
+  input  logic [7:0] tiles,
+  input  logic first_frame,
+  input  logic frame_start,
+  input  logic frame_active,
+  input  logic prev_valid,
+  input  logic prev_sof,
+  input  logic [75:0] prev_data,
+  output logic prev_ready_q,
+  output logic [15:0] prev_dropped,
+  output logic beat_valid,
+  output logic [75:0] beat_data,
+  input  logic beat_take
+);
+
+  localparam int BUFFER_DEPTH = 2;
+  localparam int LAST_BEAT = PREV_BEATS_PER_LINE - 1;
+
+  // FRAME SIZE
+  logic [15:0] last_line;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_line <= '0;
+    end else begin
+      last_line <= 16'(stripes) * {tiles, 4'd0} - 16'd1;
+    end
+  end
+
+  // PIN SIDE
+  logic transfer;
+  logic counted;
+  logic started;
+  logic done;
+  logic at_last;
+  logic [15:0] line;
+  logic [6:0] beat;
+
+  assign transfer = prev_valid && prev_ready_q;
+  assign counted = transfer && (started || prev_sof);
+  assign at_last = line == last_line && beat == 7'(LAST_BEAT);
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      started <= 1'b0;
+      done <= 1'b0;
+      line <= '0;
+      beat <= '0;
+    end else if (counted) begin
+      started <= 1'b1;
+      done <= done || at_last;
+      if (beat == 7'(LAST_BEAT)) begin
+        beat <= '0;
+        line <= line + 16'd1;
+      end else begin
+        beat <= beat + 7'd1;
+      end
+    end
+  end
+
+  // PORT REGISTER
+  logic port_valid;
+  logic [75:0] port_data;
+  logic port_move;
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      port_valid <= 1'b0;
+      port_data <= '0;
+    end else begin
+      port_valid <= counted || (port_valid && !port_move);
+      if (transfer) begin
+        port_data <= prev_data;
+      end
+    end
+  end
+
+  // BEAT BUFFER
+  logic [$clog2(BUFFER_DEPTH):0] buffer_count;
+
+  assign port_move = port_valid && buffer_count != 2'(BUFFER_DEPTH);
+  assign beat_valid = buffer_count != '0;
+
+  tdr_write_queue #(
+    .WIDTH (76),
+    .DEPTH (BUFFER_DEPTH)
+  ) u_buffer (
+    .clk       (clk),
+    .rst       (rst || frame_start),
+    .push      (port_move),
+    .push_data (port_data),
+    .pop       (beat_take),
+    .head      (beat_data),
+    .count     (buffer_count)
+  );
+
+  // READY
+  // Ready for the next cycle assumes a transfer in this one, so the port
+  // register always finds room when the next beat arrives.
+  logic [2:0] occupancy;
+  logic room;
+
+  assign occupancy = 3'(port_valid) + 3'(buffer_count) + 3'(prev_ready_q) - 3'(beat_take);
+  assign room = occupancy <= 3'(BUFFER_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prev_ready_q <= 1'b0;
+    end else begin
+      prev_ready_q <= frame_active && !frame_start && !first_frame && !done && !(counted && at_last) && room;
+    end
+  end
+
+  // DROP COUNT
+  logic dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped <= 1'b0;
+      prev_dropped <= '0;
+    end else begin
+      dropped <= transfer && !counted;
+      if (dropped && prev_dropped != 16'hffff) begin
+        prev_dropped <= prev_dropped + 16'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+// Warp window bank: one 2048 x 39 macro with registered read data.
+module tdr_sram_2048x39 (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic ce,
+  input  logic we,
+  input  logic [10:0] addr,
+  input  logic [38:0] wdata,
+  output logic [38:0] rdata
+);
+
+  logic [38:0] macro_rdata;
+
+  // Enables are held off while scan shifts.
+  fakeram7_2048x39 u_macro (
+    .clk     (clk),
+    .ce_in   (ce & ~scan_en),
+    .we_in   (we & ~scan_en),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+endmodule

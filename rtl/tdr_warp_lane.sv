@@ -1,0 +1,174 @@
+// Warp of one lane: flow rounding, clamps, window address and pixel select.
+module tdr_warp_lane
+  import tdr_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic clk,                          // lane clock
+  input  logic rst,
+  input  logic first_frame,
+  input  logic [7:0] col,                    // cycle 0, with the slot
+  input  logic row,
+  input  logic [PIXEL_BITS-1:0] match_px,
+  input  logic [GUIDE_BITS-1:0] guide_px,
+  input  logic left_edge,                    // cycle 2
+  input  logic [8:0] right_bound,
+  input  logic [5:0] top_bound,
+  input  logic [5:0] bottom_bound,
+  input  logic [5:0] win_base,               // cycle 3
+  output logic [10:0] read_addr,             // cycle 5
+  output logic [1:0] read_bank,
+  input  logic [WINDOW_BANKS-1:0][38:0] bank_rdata,  // cycle 7
+  output logic [PIXEL_BITS-1:0] prev_px,     // cycle 8
+  output logic [PIXEL_BITS-1:0] match_out,
+  output logic [LUMA_BITS-1:0] luma_out
+);
+
+  localparam int MATCH_DELAY = 8;
+
+  // INPUT
+  logic [7:0] col_1;
+  logic row_1;
+  logic [FLOW_X_BITS-1:0] flow_x;
+  logic [FLOW_Y_BITS-1:0] flow_y;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      col_1 <= '0;
+      row_1 <= 1'b0;
+      flow_x <= '0;
+      flow_y <= '0;
+    end else begin
+      col_1 <= col;
+      row_1 <= row;
+      flow_x <= guide_px[FLOW_X_BITS-1:0];
+      flow_y <= guide_px[FLOW_X_BITS+FLOW_Y_BITS-1:FLOW_X_BITS];
+    end
+  end
+
+  // ROUNDED POSITION
+  // Half away from zero is (f + 2) >> 2 for f >= 0 and (f + 1) >> 2 for
+  // f < 0, both arithmetic shifts.
+  logic [7:0] step_x;
+  logic [5:0] step_y;
+  logic signed [9:0] column_2;               // window column before clamping
+  logic [5:0] line_2;                        // row relative to r0 - 16
+
+  assign step_x = 8'($signed({flow_x[FLOW_X_BITS-1], flow_x} + (flow_x[FLOW_X_BITS-1] ? 10'd1 : 10'd2)) >>> 2);
+  assign step_y = 6'($signed({flow_y[FLOW_Y_BITS-1], flow_y} + (flow_y[FLOW_Y_BITS-1] ? 8'd1 : 8'd2)) >>> 2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_2 <= '0;
+      line_2 <= '0;
+    end else begin
+      column_2 <= $signed({2'd0, col_1}) + 10'(WINDOW_LEFT - MARGIN_COLS) + $signed({{2{step_x[7]}}, step_x});
+      line_2 <= 6'(2 * LANE + 16) + 6'(row_1) + step_y;
+    end
+  end
+
+  // CLAMPS
+  logic signed [9:0] left_x;
+  logic signed [9:0] low_x;
+  logic [5:0] low_y;
+  logic [8:0] column_3;
+  logic [5:0] line_3;
+
+  assign left_x = left_edge ? 10'(WINDOW_LEFT) : 10'sd0;
+  assign low_x = column_2 < left_x ? left_x : column_2;
+  assign low_y = line_2 < top_bound ? top_bound : line_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_3 <= '0;
+      line_3 <= '0;
+    end else begin
+      column_3 <= low_x > $signed({1'b0, right_bound}) ? right_bound : low_x[8:0];
+      line_3 <= low_y > bottom_bound ? bottom_bound : low_y;
+    end
+  end
+
+  // WINDOW SLOT
+  logic [6:0] slot_sum;
+  logic [5:0] slot_4;
+  logic [8:0] column_4;
+
+  assign slot_sum = 7'(win_base) + 7'(line_3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_4 <= '0;
+      column_4 <= '0;
+    end else begin
+      slot_4 <= slot_sum >= 7'(WINDOW_LINES) ? 6'(slot_sum - 7'(WINDOW_LINES)) : slot_sum[5:0];
+      column_4 <= column_3;
+    end
+  end
+
+  // ADDRESS
+  // Word column m = column / 2 sits in bank m mod 4 at slot * 40 + m / 4.
+  logic half_5;
+  logic [1:0] bank_6;
+  logic half_6;
+  logic [1:0] bank_7;
+  logic half_7;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_addr <= '0;
+      read_bank <= '0;
+      half_5 <= 1'b0;
+      bank_6 <= '0;
+      half_6 <= 1'b0;
+      bank_7 <= '0;
+      half_7 <= 1'b0;
+    end else begin
+      read_addr <= {slot_4, 5'd0} + {2'd0, slot_4, 3'd0} + 11'(column_4[8:3]);
+      read_bank <= column_4[2:1];
+      half_5 <= column_4[0];
+      bank_6 <= read_bank;
+      half_6 <= half_5;
+      bank_7 <= bank_6;
+      half_7 <= half_6;
+    end
+  end
+
+  // PIXEL SELECT
+  logic [37:0] word_7;
+
+  assign word_7 = bank_rdata[bank_7][37:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prev_px <= '0;
+    end else if (first_frame) begin
+      prev_px <= '0;
+    end else begin
+      prev_px <= half_7 ? word_7[37:19] : word_7[18:0];
+    end
+  end
+
+  // NEW PIXEL DELAY
+  logic [PIXEL_BITS-1:0] match_pipe [1:MATCH_DELAY];
+  logic [LUMA_BITS-1:0] luma_pipe [1:MATCH_DELAY];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 1; i <= MATCH_DELAY; i++) begin
+        match_pipe[i] <= '0;
+        luma_pipe[i] <= '0;
+      end
+    end else begin
+      match_pipe[1] <= match_px;
+      luma_pipe[1] <= guide_px[GUIDE_BITS-1:GUIDE_BITS-LUMA_BITS];
+      for (int i = 2; i <= MATCH_DELAY; i++) begin
+        match_pipe[i] <= match_pipe[i-1];
+        luma_pipe[i] <= luma_pipe[i-1];
+      end
+    end
+  end
+
+  assign match_out = match_pipe[MATCH_DELAY];
+  assign luma_out = luma_pipe[MATCH_DELAY];
+
+endmodule

@@ -1,0 +1,52 @@
+// One bank of a lane's window copy with its write queue behind the warp reads.
+module tdr_window_bank (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic push,
+  input  logic [10:0] push_addr,
+  input  logic [37:0] push_word,
+  input  logic push_marker,
+  output logic queue_full,
+  output logic marker_written,
+  input  logic read,
+  input  logic [10:0] read_addr,
+  output logic [38:0] rdata
+);
+
+  // WRITE QUEUE
+  logic [49:0] head;
+  logic [2:0] count;
+  logic write;
+
+  assign queue_full = count == 3'd4;
+
+  tdr_write_queue #(
+    .WIDTH (50),
+    .DEPTH (4)
+  ) u_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (push),
+    .push_data ({push_marker, push_addr, push_word}),
+    .pop       (write),
+    .head      (head),
+    .count     (count)
+  );
+
+  // ARBITER
+  // The warp read always wins, because its slot cannot wait.
+  assign write = count != '0 && !read;
+  assign marker_written = write && head[49];
+
+  tdr_sram_2048x39 u_sram (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (read || write),
+    .we      (write),
+    .addr    (read ? read_addr : head[48:38]),
+    .wdata   ({1'b0, head[37:0]}),
+    .rdata   (rdata)
+  );
+
+endmodule

@@ -1,0 +1,97 @@
+// Window loader: places previous-frame beats into every lane's write queues.
+module tdr_window_loader
+  import tdr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic frame_start,
+  input  logic beat_valid,
+  input  logic [75:0] beat_data,
+  output logic beat_take,
+  input  logic [15:0] win_keep_seq,
+  input  logic [LANES-1:0][WINDOW_BANKS-1:0] queue_full,
+  input  logic [LANES-1:0][WINDOW_BANKS-1:0] marker_written,
+  output logic [WINDOW_BANKS-1:0] push,
+  output logic [10:0] push_addr,
+  output logic [37:0] push_low,              // window word 2j, pixels 0 and 1
+  output logic [37:0] push_high,             // window word 2j+1, pixels 2 and 3
+  output logic push_marker,                  // last word of the line in its bank
+  output logic [15:0] win_lines_loaded
+);
+
+  localparam int LAST_BEAT = PREV_BEATS_PER_LINE - 1;
+  localparam int LAST_SLOT_ADDR = (WINDOW_LINES - 1) * WINDOW_WORDS_PER_BANK;
+
+  logic [15:0] line;                         // sequence number from frame start
+  logic [6:0] beat;
+  logic [10:0] slot_addr;                    // (line mod 48) * 40
+
+  // ACCEPT
+  // Beat j writes banks 0 and 1 when j is even, banks 2 and 3 when odd, and
+  // must fit in both queues of every lane at once.
+  logic room;
+  logic keep_ok;
+
+  always_comb begin
+    room = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      if (beat[0]) begin
+        room = room && !queue_full[l][2] && !queue_full[l][3];
+      end else begin
+        room = room && !queue_full[l][0] && !queue_full[l][1];
+      end
+    end
+  end
+
+  assign keep_ok = {1'b0, line} < {1'b0, win_keep_seq} + 17'(WINDOW_LINES);
+  assign beat_take = beat_valid && keep_ok && room;
+
+  assign push[0] = beat_take && !beat[0];
+  assign push[1] = beat_take && !beat[0];
+  assign push[2] = beat_take && beat[0];
+  assign push[3] = beat_take && beat[0];
+  assign push_addr = slot_addr + 11'(beat[6:1]);
+  assign push_low = beat_data[37:0];
+  assign push_high = beat_data[75:38];
+  assign push_marker = beat >= 7'(LAST_BEAT - 1);
+
+  // LINE POSITION
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      line <= '0;
+      beat <= '0;
+      slot_addr <= '0;
+    end else if (beat_take) begin
+      if (beat == 7'(LAST_BEAT)) begin
+        beat <= '0;
+        line <= line + 16'd1;
+        if (slot_addr == 11'(LAST_SLOT_ADDR)) begin
+          slot_addr <= '0;
+        end else begin
+          slot_addr <= slot_addr + 11'(WINDOW_WORDS_PER_BANK);
+        end
+      end else begin
+        beat <= beat + 7'd1;
+      end
+    end
+  end
+
+  // LINES LOADED
+  // A line is complete once every queue has written its last word of that
+  // line. The next line's last words cannot enter any queue before then, so
+  // one flag per queue is enough.
+  logic [LANES-1:0][WINDOW_BANKS-1:0] line_written;
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      line_written <= '0;
+      win_lines_loaded <= '0;
+    end else if (&line_written) begin
+      line_written <= marker_written;
+      win_lines_loaded <= win_lines_loaded + 16'd1;
+    end else begin
+      line_written <= line_written | marker_written;
+    end
+  end
+
+endmodule
