@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below came with a
+failing case; the plan was fixed, and the fix is in the specification. The last
+column names the test or run that covers it. A second review of the plan
+brought the findings S1 to S3, which we took the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two lanes, group 1: vertical weights formed left to right in one group
+       time are used right to left in the next, and no word or bank could
+       hold them.
+     - serious
+     - The row buffer keeps luma; every pass computes its own weights from
+       luma, the first row of a group from the previous guide line in the
+       column state.
+     - bench runs ``workload`` and ``stalls``: luma edges inside groups and
+       at every group boundary, checked bit-exact against the model
+   * - R2
+     - First frame, c = 3, d = 1000: C halved to 1 gives 1500. c_n = 1,
+       c_w = 2, d = 4095: the quotient rounds to 4096 and wraps to 0.
+     - serious
+     - N and C keep every bit (21 bits in the passes); the divide saturates
+       at 4095; C = 0 gives 0 and 0.
+     - bench run ``divide``; model check ``test_divide_limits``
+   * - R3
+     - The monitor's M4 pins lie under an M1 to M5 blockage over the whole
+       outline, so no via can reach them.
+     - serious
+     - The monitor LEF blocks M1 to M5 below the pin row only; the keep-out
+       check allows access vias on the pins.
+     - not run yet: needs the first routed run and the keep-out check on it
+   * - R4
+     - Monitor midway between two landings reads 1.2 to 2.5% drop against 1%.
+     - serious
+     - Landings modelled as 16 µm pads at a 50 µm pitch; the monitor sits
+       under a landing with its own strap pair.
+     - not run yet: needs the static IR run on the routed design
+   * - R5
+     - A ring write completes, then core_rst_n pulses and the write is
+       repeated; a ring reset alone makes a toggle edge with half-reset data.
+     - serious
+     - Toggles and held request and reply registers have no reset; each side
+       loads its last-seen toggle while either side is in reset; the slave
+       drops an outstanding request and answers with an error.
+     - bench runs ``core_reset`` and ``ring_reset``
+   * - R6
+     - ``match_ready`` launched high just before core_rst_n falls lets one
+       more transfer complete at the next edge, and the beat is lost.
+     - serious
+     - Every ``_ready`` and ``out_valid`` is gated by the reset
+       synchronizer's output after its register.
+     - bench run ``core_reset`` (assertion on every stream port)
+   * - R7
+     - Three lanes: a group straddling two tiles writes band bank 0 while
+       phase B still reads it.
+     - serious
+     - Rows 0 and 1 are never written; a half goes back to phase A only when
+       phase B has finished with it.
+     - open: the bench runs at two lanes only; three lanes elaborate and
+       synthesize but have no functional run
+   * - R8
+     - Lanes 0 and 1 read rows 0 and 2 of one reorder bank in one cycle.
+     - minor
+     - Each row reads a whole beat into a register, once every 8 cycles.
+     - assertion of one access a cycle in every memory model, in every run
+   * - R9
+     - Column-state fields straddling words needed 39 writes in 32 cycles.
+     - minor
+     - One 34-bit stream, packed and written as whole words.
+     - the same assertion, in every run
+   * - R10
+     - The backward pass could read columns 255 to 248 before the forward
+       pass wrote them.
+     - minor
+     - It starts exactly the forward latency after the slot, and both run
+       without stalls inside a group time.
+     - bench run ``stalls`` against the model
+   * - R11
+     - The logic budget assumed 50 ps clock-to-output; the scan flop takes
+       77 to 94 ps at the slow corner.
+     - minor
+     - Stages are sized to about 650 ps of logic.
+     - placed timing at the slow corner (runs/)
+   * - R12
+     - SRAM hold buffers (up to 18,000) were missing from the cell and
+       channel budgets.
+     - minor
+     - Counted in the estimate and the channels; SRAM clock pins on the
+       register tree.
+     - cell count of the first synthesis (runs/); hold after the first
+       routed run, not run yet
+   * - R13
+     - 2 stripes of 4 tiles read 3,000 cycles a tile because of fill.
+     - minor
+     - The workload runs 12 tiles across a stripe change and reports the
+       steady interval.
+     - bench run ``workload`` (``FIGURE cycles_per_tile``)
+   * - R14
+     - The locked cell count is twice the estimate.
+     - none
+     - No change: it is a ceiling against a runaway synthesis.
+     - cell count of the first synthesis (runs/)
+   * - S1
+     - Flat luma, w = 240/256, constant disparity 2,000: C held in whole
+       counts sticks 8 above its input and the output reads 1,765.
+     - serious
+     - N and C are carried at 21 bits in every pass, 8 bits below the 13
+       that a narrow word stores, and rounded only where stored.
+     - bench run ``flat``; model check ``test_flat_disparity``
+   * - S2
+     - An odd number of accesses leaves the request toggle at 1; a core reset
+       clears the core's last-seen toggle and the last write runs again.
+     - serious
+     - The core loads its last-seen toggle from its synchronizer during its
+       own reset; toggles have no reset.
+     - bench run ``core_reset`` (last access a write, both toggle values)
+   * - S3
+     - A core reset near a frame end leaves match one frame ahead of flow, and
+       every later frame pairs the wrong flow.
+     - serious
+     - After a core reset every ready stays low until software sets START,
+       having restarted all sources at one frame's first beat.
+     - bench run ``core_reset`` (reset at a frame boundary)

@@ -1,0 +1,61 @@
+Integration notes
+=================
+
+These notes are for the chip integration of havelock-tdr: what the sources,
+the sink and software must do, and what the block assumes of the chip. The
+ports and registers themselves are in the interface notes
+(doc/interface.rst); the design is in the specification (doc/plan.rst).
+
+Streams and sources
+-------------------
+
+- All four streams are valid/ready on ``core_clk``. A source must hold valid
+  and data until the transfer, and the sink of ``out_`` may drop ready at any
+  time. There is no combinational path from any input to any output.
+- The match and flow sources send every tile's 20 rows, padding pixels outside
+  the frame themselves, with rows shared by two tiles sent twice. The DMA
+  read of the previous frame sends 320-pixel line segments, stripe by stripe.
+- The DMA write places each output beat by its tag. Within a strip of columns
+  the lines leave bottom to top, so the writes are not in raster order.
+- Frame width W must be a multiple of 4 and lie between 224(S-1)+4 and 224S.
+
+Starting and resets
+-------------------
+
+After a core reset every ready is low until software sets START. Before that,
+software must restart the match, flow and previous-frame sources at the first
+beat of one and the same frame, so that the three streams stay paired. A
+frame that was in flight when the reset came is lost and must be sent again.
+
+Every ``_ready`` and ``out_valid`` is a register ANDed with the core reset
+synchronizer's output, which falls as soon as ``core_rst_n`` does. No transfer
+therefore completes on the first edge after the reset is asserted. The gate is
+on the pin side of the register, so the sources see a path from
+``core_rst_n`` to the readies with a bounded delay; the constraints bound it
+to one core clock period. Sources must treat ready as low while the core
+reset is asserted and must not count a beat that moved in the cycle in which
+``core_rst_n`` fell.
+
+A ring reset alone idles ``ring_out`` and leaves the refiner running with its
+settings. A core reset alone leaves the ring forwarding, and the ring slave
+answers this node's frames with an error status until the core is out of
+reset.
+
+Clocks and test
+---------------
+
+``core_clk`` runs at 1.2 GHz (833 ps) and ``ring_clk`` at 200 MHz,
+asynchronous to each other. In shift mode both run at 10 ns with
+``scan_en`` = 1 and ``test_mode`` = 1. There are 16 scan chains on
+``scan_in[15:0]`` and ``scan_out[15:0]``; the chains invert, because the
+scan flop has only an inverted output. The ``ring_clk`` registers sit at the
+start of one chain behind a lockup latch.
+
+Supply
+------
+
+For static IR analysis we assume the chip's supply lands on the block's M9
+straps through pads of 16 µm at a 50 µm pitch for each rail. The positions of
+the landings are given with the hand-off views of the routed block. The aging
+monitor sits directly under one landing. The drop budget of 3% is the block's
+share; the chip's own grid adds to it.
