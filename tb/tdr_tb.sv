@@ -1,0 +1,904 @@
+// Self-checking testbench of the refiner top level, one test a run.
+module tdr_tb;
+
+  import tdr_pkg::*;
+  import tdr_bench_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Clock periods and reset offsets come from plusargs and random numbers.
+  // verilator lint_off ZERODLY
+
+  localparam int DEPTH = 32768;
+  localparam int MAX_REGS = 256;
+  localparam int MAX_TILES = 1024;
+  localparam real RING_HALF = 2.5;
+  localparam real RING_PHASE = 1.37;
+  localparam longint IDLE_LIMIT = 20000;
+  // Rising edges of ring_clk that the ring slave stays in reset after
+  // ring_rst_n rises (its two-stage synchronizer).
+  localparam int RING_RELEASE_EDGES = 2;
+
+  // CLOCKS
+  real period_ns;
+  real core_high;
+  real core_low;
+  logic core_clk;
+  logic ring_clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.833;
+    core_high = real'(int'(period_ns * 500.0)) / 1000.0;
+    core_low = period_ns - core_high;
+    core_clk = 1'b0;
+    forever begin
+      #(core_low) core_clk = 1'b1;
+      #(core_high) core_clk = 1'b0;
+    end
+  end
+
+  // The phase offset keeps the ring edges off the core edges.
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_PHASE);
+    forever begin
+      #(RING_HALF) ring_clk = 1'b1;
+      #(RING_HALF) ring_clk = 1'b0;
+    end
+  end
+
+  // DESIGN
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic match_valid;
+  logic match_ready;
+  logic match_sof;
+  logic [75:0] match_data;
+  logic flow_valid;
+  logic flow_ready;
+  logic flow_sof;
+  logic [95:0] flow_data;
+  logic prev_valid;
+  logic prev_ready;
+  logic prev_sof;
+  logic [75:0] prev_data;
+  logic out_valid;
+  logic out_ready;
+  logic [75:0] out_data;
+  logic [21:0] out_tag;
+  logic [7:0] ring_in;
+  logic [7:0] ring_out;
+
+  initial begin
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+  end
+
+  havelock_tdr dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .match_valid(match_valid),
+    .match_ready(match_ready),
+    .match_sof(match_sof),
+    .match_data(match_data),
+    .flow_valid(flow_valid),
+    .flow_ready(flow_ready),
+    .flow_sof(flow_sof),
+    .flow_data(flow_data),
+    .prev_valid(prev_valid),
+    .prev_ready(prev_ready),
+    .prev_sof(prev_sof),
+    .prev_data(prev_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_tag(out_tag),
+    .ring_in(ring_in),
+    .ring_out(ring_out)
+  );
+
+  // BENCH COMPONENTS
+  tdr_stream_source #(.WIDTH(76), .DEPTH(DEPTH)) u_match (
+    .clk(core_clk),
+    .ready(match_ready),
+    .valid(match_valid),
+    .sof(match_sof),
+    .data(match_data)
+  );
+
+  tdr_stream_source #(.WIDTH(96), .DEPTH(DEPTH)) u_flow (
+    .clk(core_clk),
+    .ready(flow_ready),
+    .valid(flow_valid),
+    .sof(flow_sof),
+    .data(flow_data)
+  );
+
+  tdr_stream_source #(.WIDTH(76), .DEPTH(DEPTH)) u_prev (
+    .clk(core_clk),
+    .ready(prev_ready),
+    .valid(prev_valid),
+    .sof(prev_sof),
+    .data(prev_data)
+  );
+
+  tdr_out_checker #(.DEPTH(DEPTH)) u_out (
+    .clk(core_clk),
+    .valid(out_valid),
+    .ready(out_ready),
+    .data(out_data),
+    .tag(out_tag)
+  );
+
+  tdr_ring_master #(.NODE(RING_NODE)) u_ring (
+    .ring_clk(ring_clk),
+    .ring_in(ring_in),
+    .ring_out(ring_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  string case_name;
+  int unsigned seed;
+  int unsigned random_state;
+
+  function automatic int unsigned random_below(input int unsigned bound);
+    return next_random(random_state) % bound;
+  endfunction
+
+  // Delay in ns between low and high, in whole picoseconds.
+  function automatic real random_delay(input real low, input real high);
+    int unsigned span;
+    span = int'((high - low) * 1000.0);
+    return low + real'(random_below(span + 1)) / 1000.0;
+  endfunction
+
+  // CASE VECTORS
+  logic [32:0] counts [16];
+  logic [32:0] counts2 [16];
+  logic [40:0] regs [MAX_REGS];
+  logic [40:0] regs2 [MAX_REGS];
+  logic [40:0] reads [MAX_REGS];
+  logic [32:0] tiles [MAX_TILES];
+  int match_count;
+  int flow_count;
+  int prev_count;
+  int out_count;
+  int reg_count;
+  int read_count;
+  int tile_count;
+  int frame_count;
+  int reg2_count;
+  int match_second_frame;           // index of the second frame's first match beat
+  int first_frame_beats;            // output beats of the first frame
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic read_counts(input string path);
+    int found;
+    for (int i = 0; i < 16; i++)
+      counts[i] = {1'b1, 32'h0};
+    found = 0;
+    if (!file_exists(path)) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    $readmemh(path, counts);
+    while (found < 16 && !counts[found][32])
+      found++;
+    if (found < 8)
+      fail($sformatf("%s holds %0d words, expected 8", path, found));
+  endtask
+
+  task automatic read_entries(input string path, input int expected, ref logic [40:0] table_entries [MAX_REGS]);
+    int found;
+    for (int i = 0; i < MAX_REGS; i++)
+      table_entries[i] = {1'b1, 40'h0};
+    if (expected > MAX_REGS) begin
+      fail($sformatf("%s: %0d entries do not fit the bench", path, expected));
+      return;
+    end
+    if (!file_exists(path)) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    $readmemh(path, table_entries);
+    found = 0;
+    while (found < MAX_REGS && !table_entries[found][40])
+      found++;
+    if (expected > 0 && found != expected)
+      fail($sformatf("%s holds %0d entries, the counts say %0d", path, found, expected));
+  endtask
+
+  // Output beats of the first frame, from the last GEOMETRY write of regs.hex.
+  function automatic int first_frame_output();
+    logic [31:0] geometry;
+    geometry = GEOMETRY_RESET;
+    for (int i = 0; i < reg_count; i++) begin
+      if (regs[i][39:32] == ADDR_GEOMETRY)
+        geometry = regs[i][31:0];
+    end
+    return int'(geometry[15:8]) * 16 * (int'(geometry[27:16]) / 4);
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    read_counts({folder, "counts.hex"});
+    match_count = int'(counts[0][31:0]);
+    flow_count = int'(counts[1][31:0]);
+    prev_count = int'(counts[2][31:0]);
+    out_count = int'(counts[3][31:0]);
+    reg_count = int'(counts[4][31:0]);
+    read_count = int'(counts[5][31:0]);
+    tile_count = int'(counts[6][31:0]);
+    frame_count = int'(counts[7][31:0]);
+    if (failures > 0)
+      return;
+
+    read_entries({folder, "regs.hex"}, reg_count, regs);
+    read_entries({folder, "reads.hex"}, read_count, reads);
+    u_match.load("match", {folder, "match.hex"}, match_count);
+    u_flow.load("flow", {folder, "flow.hex"}, flow_count);
+    u_prev.load("prev", {folder, "prev.hex"}, prev_count);
+    u_out.load({folder, "out.hex"}, out_count);
+
+    for (int i = 0; i < MAX_TILES; i++)
+      tiles[i] = {1'b1, 32'h0};
+    if (tile_count > MAX_TILES)
+      fail($sformatf("%0d tiles do not fit the bench", tile_count));
+    else if (!file_exists({folder, "tiles.hex"}))
+      fail($sformatf("cannot open %stiles.hex", folder));
+    else
+      $readmemh({folder, "tiles.hex"}, tiles);
+    for (int i = 0; i < tile_count && i < MAX_TILES; i++) begin
+      if (tiles[i][32] || int'(tiles[i][31:0]) >= out_count) begin
+        fail($sformatf("tiles.hex entry %0d is missing or past the output", i));
+        break;
+      end
+    end
+
+    // A second frame waits for its settings after the first frame's output.
+    reg2_count = 0;
+    match_second_frame = match_count;
+    first_frame_beats = out_count;
+    if (frame_count == 2 && file_exists({folder, "regs2.hex"})) begin
+      for (int i = 0; i < 16; i++)
+        counts2[i] = {1'b1, 32'h0};
+      if (file_exists({folder, "counts2.hex"})) begin
+        $readmemh({folder, "counts2.hex"}, counts2);
+        reg2_count = int'(counts2[4][31:0]);
+      end
+      read_entries({folder, "regs2.hex"}, reg2_count, regs2);
+      if (reg2_count == 0) begin
+        while (reg2_count < MAX_REGS && !regs2[reg2_count][40])
+          reg2_count++;
+      end
+      for (int i = 1; i < match_count; i++) begin
+        if (u_match.beats[i][76]) begin
+          match_second_frame = i;
+          break;
+        end
+      end
+      first_frame_beats = first_frame_output();
+    end
+    $display("case %s: %0d match, %0d flow, %0d prev, %0d out beats, %0d tiles, %0d frames",
+             name, match_count, flow_count, prev_count, out_count, tile_count, frame_count);
+  endtask
+
+  // WATCHDOGS
+  longint cycle;
+  longint cycle_limit;
+  bit traffic;
+
+  task automatic abandon(input string reason);
+    fail(reason);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    cycle = 0;
+    cycle_limit = 200000;
+    traffic = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (cycle > cycle_limit)
+      abandon($sformatf("watchdog: run limit of %0d core cycles reached", cycle_limit));
+    if (traffic && u_out.index < u_out.count && cycle - u_out.progress_cycle > IDLE_LIMIT)
+      abandon($sformatf("watchdog: no output beat for %0d core cycles, %0d of %0d received",
+                        IDLE_LIMIT, u_out.index, u_out.count));
+  end
+
+  // PORT CHECKS
+  // From the first core edge after core_rst_n falls until START is written
+  // again, no ready and no out_valid may be high.
+  bit ports_closed;
+  bit powered;
+  int ring_reset_edges;
+
+  initial begin
+    ports_closed = 1'b0;
+    powered = 1'b0;
+    ring_reset_edges = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (ports_closed && (match_ready || flow_ready || prev_ready || out_valid))
+      fail($sformatf("port open while it must be closed: ready match %b flow %b prev %b, out_valid %b",
+                     match_ready, flow_ready, prev_ready, out_valid));
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n)
+      ring_reset_edges = 0;
+    else
+      ring_reset_edges++;
+  end
+
+  // At power-on the synchronizer itself needs an edge before it resets
+  // ring_out, so the check starts one edge later.
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n && ring_reset_edges > (powered ? 0 : 1) && ring_out !== 8'h00)
+      fail($sformatf("ring_out is %h during the ring reset", ring_out));
+  end
+
+  // RESETS
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    #(random_delay(0.05, 0.7));
+    core_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #(random_delay(0.2, 2.0));
+    ring_rst_n = 1'b1;
+    repeat (RING_RELEASE_EDGES + 2) @(posedge ring_clk);
+    u_ring.start_checking();
+    ports_closed = 1'b1;
+    powered = 1'b1;
+    u_out.armed = 1'b1;
+  endtask
+
+  task automatic rewind_streams();
+    u_match.rewind();
+    u_flow.rewind();
+    u_prev.rewind();
+    u_out.restart();
+  endtask
+
+  // Asserts core_rst_n away from any edge; the streams restart from their
+  // first beat at the next falling edge.
+  task automatic core_reset_begin();
+    core_rst_n = 1'b0;
+    ports_closed = 1'b1;
+    @(negedge core_clk);
+    rewind_streams();
+  endtask
+
+  // REGISTERS
+  function automatic bit sets_start(input logic [40:0] entry);
+    return entry[39:32] == ADDR_CONTROL && entry[0];
+  endfunction
+
+  task automatic apply_register(input logic [40:0] entry);
+    if (sets_start(entry))
+      ports_closed = 1'b0;
+    u_ring.write(entry[39:32], entry[31:0]);
+  endtask
+
+  task automatic compare_reads();
+    for (int i = 0; i < read_count; i++)
+      u_ring.expect_read(reads[i][39:32], reads[i][31:0], $sformatf("reads.hex entry %0d", i));
+  endtask
+
+  // TRAFFIC
+  int match_junk;
+  int flow_junk;
+  int prev_junk;
+
+  initial begin
+    match_junk = 0;
+    flow_junk = 0;
+    prev_junk = 0;
+  end
+
+  task automatic configure_stalls(input bit stalls);
+    u_match.configure(stalls, seed_for(seed, 1));
+    u_flow.configure(stalls, seed_for(seed, 2));
+    u_prev.configure(stalls, seed_for(seed, 3));
+    u_out.configure(stalls, seed_for(seed, 4));
+  endtask
+
+  // Flow and prev junk goes out only once the frame has started, where the
+  // block drops it until each stream's own sof.
+  task automatic open_streams();
+    u_match.add_junk(match_junk);
+    u_match.open(match_second_frame);
+    if (flow_junk == 0 && prev_junk == 0) begin
+      u_flow.open(flow_count);
+      u_prev.open(prev_count);
+    end else begin
+      fork
+        begin
+          wait (u_match.sof_transfers > 0);
+          @(negedge core_clk);
+          u_flow.add_junk(flow_junk);
+          u_flow.open(flow_count);
+          if (prev_count > 0)
+            u_prev.add_junk(prev_junk);
+          u_prev.open(prev_count);
+        end
+      join_none
+    end
+    u_out.restart();
+    traffic = 1'b1;
+  endtask
+
+  // Programs regs.hex and lets the streams go; they are offered before
+  // START whenever START is the last write, to show that nothing moves early.
+  task automatic start_traffic();
+    bit early;
+    early = reg_count > 0 && sets_start(regs[reg_count - 1]);
+    if (early)
+      open_streams();
+    for (int i = 0; i < reg_count; i++)
+      apply_register(regs[i]);
+    if (!early)
+      open_streams();
+  endtask
+
+  task automatic finish_traffic();
+    if (reg2_count > 0) begin
+      wait (u_out.index >= first_frame_beats);
+      for (int i = 0; i < reg2_count; i++)
+        apply_register(regs2[i]);
+      $display("settings of the second frame applied after %0d output beats", u_out.index);
+    end
+    u_match.open(match_count);
+    wait (u_out.index >= out_count);
+    repeat (400) @(posedge core_clk);
+    if (u_out.index != out_count)
+      fail($sformatf("out: %0d beats received, %0d expected", u_out.index, out_count));
+    if (u_match.transfers != match_count + match_junk)
+      fail($sformatf("match: %0d beats taken, %0d offered", u_match.transfers, match_count + match_junk));
+    if (u_flow.transfers != flow_count + flow_junk)
+      fail($sformatf("flow: %0d beats taken, %0d offered", u_flow.transfers, flow_count + flow_junk));
+    if (u_prev.transfers != prev_count + (prev_count > 0 ? prev_junk : 0))
+      fail($sformatf("prev: %0d beats taken, %0d offered", u_prev.transfers, prev_count));
+  endtask
+
+  task automatic check_status(input int frames_done);
+    logic [31:0] dropped;
+    dropped = {16'(prev_count > 0 ? prev_junk : 0), 16'(match_junk + flow_junk)};
+    u_ring.expect_read(ADDR_STATUS, {16'(frames_done), 16'h0000}, "status after the traffic");
+    u_ring.expect_read(ADDR_DROPPED, dropped, "dropped beats after the traffic");
+  endtask
+
+  // Settings written in mid-frame act from the next frame, so the rest of
+  // this frame must still match.
+  task automatic mid_frame_writes();
+    wait (u_out.index >= out_count / 2);
+    u_ring.expect_read(ADDR_STATUS, 32'h0000_0001, "status in mid-frame");
+    u_ring.write(ADDR_GEOMETRY, GEOMETRY_RESET);
+    u_ring.write(ADDR_FILTER, 32'h0FFF_00FF);
+    u_ring.write(ADDR_CONTROL, regs_value(ADDR_CONTROL, 32'h1) ^ 32'h2);
+  endtask
+
+  task automatic print_figures(input bit steady_rate);
+    longint first;
+    longint last;
+    first = u_match.first_sof_cycle;
+    last = u_out.beat_cycle[out_count - 1];
+    $display("FIGURE cycles %0d", last - first);
+    if (steady_rate) begin
+      longint third;
+      longint final_tile;
+      longint intervals;
+      if (tile_count < 4) begin
+        fail($sformatf("cycles_per_tile needs at least 4 tiles, the case has %0d", tile_count));
+        return;
+      end
+      third = u_out.beat_cycle[tiles[2][31:0]];
+      final_tile = u_out.beat_cycle[tiles[tile_count - 1][31:0]];
+      intervals = longint'(tile_count) - 3;
+      $display("FIGURE cycles_per_tile %0d", (final_tile - third + intervals / 2) / intervals);
+      $display("FIGURE lanes %0d", LANES);
+    end
+  endtask
+
+  // TESTS
+  task automatic test_frames(input bit stalls, input bit steady_rate);
+    configure_stalls(stalls);
+    if (stalls) begin
+      match_junk = 3;
+      flow_junk = 2;
+      prev_junk = 4;
+    end
+    cycle_limit = 40000 + 8000 * tile_count;
+    start_traffic();
+    if (frame_count == 1)
+      mid_frame_writes();
+    finish_traffic();
+    check_status(frame_count);
+    compare_reads();
+    print_figures(steady_rate);
+  endtask
+
+  // Every read-write register after a core reset, with the one write that
+  // may have gone through right after it.
+  task automatic check_reset_values(input logic [31:0] filter_value);
+    u_ring.expect_read(ADDR_ID, ID_VALUE, "after the core reset");
+    u_ring.expect_read(ADDR_CONTROL, 32'h0, "after the core reset");
+    u_ring.expect_read(ADDR_GEOMETRY, GEOMETRY_RESET, "after the core reset");
+    u_ring.expect_read(ADDR_FILTER, filter_value, "after the core reset");
+    u_ring.expect_read(ADDR_STATUS, 32'h0, "after the core reset");
+    u_ring.expect_read(ADDR_DROPPED, 32'h0, "after the core reset");
+    u_ring.expect_read(ADDR_MON_CTRL, 32'h0, "after the core reset");
+    u_ring.expect_read(ADDR_MON_TEMP, MON_TEMP_RESET, "after the core reset");
+    u_ring.expect_read(ADDR_MON_LAMBDA, 32'h0, "after the core reset");
+    u_ring.expect_read(ADDR_MON_LAMBDA + 8'd15, 32'h0, "after the core reset");
+  endtask
+
+  // A write right after a core reset may fail with an error, but then it
+  // must not act, and if it is acknowledged it must act.
+  task automatic probe_write(input int id, input logic [31:0] probe, output logic [31:0] filter_value);
+    logic [31:0] echo;
+    logic [7:0] status;
+    bit cut;
+    u_ring.collect(id, echo, status, cut);
+    if (status === STATUS_OK) begin
+      filter_value = probe;
+      $display("write right after the core reset: acknowledged");
+    end else if (status[STATUS_ERROR_BIT] === 1'b1 && status[7:2] === 6'b0) begin
+      filter_value = FILTER_RESET;
+      $display("write right after the core reset: error status");
+    end else begin
+      filter_value = FILTER_RESET;
+      fail($sformatf("write after the core reset gave status %h", status));
+    end
+  endtask
+
+  // Returns on the rising ring edge that samples the given symbol of a frame.
+  task automatic wait_symbol_sampled(input int id, input int symbol);
+    do
+      @(posedge ring_clk);
+    while (u_ring.frame_start(id) < 0 || u_ring.tick <= u_ring.frame_start(id) + longint'(symbol));
+  endtask
+
+  task automatic test_core_reset();
+    int target;
+    int id;
+    int probe_id;
+    logic [31:0] value;
+    logic [7:0] status;
+    logic [31:0] filter_value;
+    bit cut;
+    configure_stalls(1'b0);
+    cycle_limit = 60000 + 3 * 8000 * tile_count;
+
+    // Reset in mid-frame with a read outstanding
+    start_traffic();
+    target = out_count / 4 + int'(random_below(out_count / 4 + 1));
+    wait (u_out.index >= target);
+    u_ring.write(ADDR_MON_TEMP, 32'h0000_2A15);
+    u_ring.post(1'b0, RING_NODE, ADDR_GEOMETRY, 32'h0, id);
+    wait_symbol_sampled(id, 1);
+    #(random_delay(0.05, 0.75));
+    $display("core reset in mid-frame after %0d of %0d output beats", u_out.index, out_count);
+    core_reset_begin();
+    repeat (5 + random_below(5)) @(posedge core_clk);
+    #(random_delay(0.05, 0.75));
+    core_rst_n = 1'b1;
+    u_ring.post(1'b1, RING_NODE, ADDR_FILTER, 32'h0ABC_00F1, probe_id);
+    u_ring.collect(id, value, status, cut);
+    if (status[STATUS_ERROR_BIT] !== 1'b1 || status[7:2] !== 6'b0 || value !== 32'h0)
+      fail($sformatf("read cut by the core reset gave status %h data %h, expected an error and 0",
+                     status, value));
+    probe_write(probe_id, 32'h0ABC_00F1, filter_value);
+    check_reset_values(filter_value);
+
+    // Replay from the first beat
+    start_traffic();
+    finish_traffic();
+    check_status(1);
+
+    // Reset between frames, right after a write that must not come back.
+    // A write sent during the reset must fail and stay undone, and a read
+    // goes out in the first ring cycle after the reset.
+    u_ring.write(ADDR_MON_TEMP, 32'h0000_2A15);
+    repeat (random_below(40)) @(posedge core_clk);
+    #(random_delay(0.05, 0.75));
+    $display("core reset between frames");
+    core_reset_begin();
+    u_ring.expect_error(1'b1, ADDR_MON_TEMP, 32'h0000_3C3C, "write during the core reset");
+    repeat (3) @(posedge ring_clk);
+    #(random_delay(0.1, 2.0));
+    core_rst_n = 1'b1;
+    u_ring.access(1'b0, RING_NODE, ADDR_ID, 32'h0, value, status);
+    if (status === STATUS_OK && value === ID_VALUE)
+      $display("read in the first ring cycle after the core reset: acknowledged");
+    else if (status[STATUS_ERROR_BIT] === 1'b1 && status[7:2] === 6'b0 && value === 32'h0)
+      $display("read in the first ring cycle after the core reset: error status");
+    else
+      fail($sformatf("read in the first ring cycle after the core reset gave status %h data %h",
+                     status, value));
+    check_reset_values(FILTER_RESET);
+    start_traffic();
+    finish_traffic();
+    check_status(1);
+  endtask
+
+  task automatic test_ring_reset();
+    int target;
+    int id;
+    logic [31:0] value;
+    logic [7:0] status;
+    configure_stalls(1'b0);
+    cycle_limit = 40000 + 8000 * tile_count;
+    start_traffic();
+    target = out_count / 4 + int'(random_below(out_count / 4 + 1));
+    wait (u_out.index >= target);
+
+    // Reset with a read outstanding
+    u_ring.post(1'b0, RING_NODE, ADDR_GEOMETRY, 32'h0, id);
+    wait_symbol_sampled(id, 2);
+    #(random_delay(0.1, 2.2));
+    $display("ring reset after %0d of %0d output beats", u_out.index, out_count);
+    ring_rst_n = 1'b0;
+    u_ring.stop_checking();
+    u_ring.abort();
+    repeat (7 + random_below(4)) @(posedge ring_clk);
+    #(random_delay(0.1, 2.2));
+    ring_rst_n = 1'b1;
+
+    // First frame once the synchronizer has let go
+    repeat (RING_RELEASE_EDGES) @(posedge ring_clk);
+    u_ring.start_checking();
+    u_ring.access(1'b0, RING_NODE, ADDR_FILTER, 32'h0, value, status);
+    if (status !== STATUS_OK || value !== regs_value(ADDR_FILTER, FILTER_RESET))
+      fail($sformatf("read in the first ring cycle after the ring reset gave status %h data %h",
+                     status, value));
+    u_ring.expect_read(ADDR_GEOMETRY, regs_value(ADDR_GEOMETRY, GEOMETRY_RESET), "after the ring reset");
+    u_ring.expect_read(ADDR_CONTROL, regs_value(ADDR_CONTROL, 32'h0), "after the ring reset");
+    finish_traffic();
+    check_status(1);
+  endtask
+
+  function automatic logic [31:0] regs_value(input logic [7:0] address, input logic [31:0] reset_value);
+    logic [31:0] value;
+    value = reset_value;
+    for (int i = 0; i < reg_count; i++) begin
+      if (regs[i][39:32] == address)
+        value = regs[i][31:0];
+    end
+    return value;
+  endfunction
+
+  // Read-write registers with the bits that read back.
+  typedef struct {
+    logic [7:0] address;
+    logic [31:0] mask;
+    logic [31:0] reset_value;
+  } register_t;
+
+  task automatic test_ring();
+    register_t rw [21];
+    logic [7:0] ro [20];
+    logic [7:0] unmapped [12];
+    logic [31:0] patterns [3];
+    logic [31:0] value;
+    logic [31:0] returned;
+    logic [7:0] status;
+    int ids [8];
+    longint starts [8];
+    bit cut;
+
+    rw[0] = '{ADDR_CONTROL, 32'h0000_0003, 32'h0};
+    rw[1] = '{ADDR_GEOMETRY, 32'h0FFF_FF1F, GEOMETRY_RESET};
+    rw[2] = '{ADDR_FILTER, 32'h0FFF_00FF, FILTER_RESET};
+    rw[3] = '{ADDR_MON_CTRL, 32'h0000_0F06, 32'h0};
+    rw[4] = '{ADDR_MON_TEMP, 32'h0000_FFFF, MON_TEMP_RESET};
+    for (int i = 0; i < 16; i++)
+      rw[5 + i] = '{ADDR_MON_LAMBDA + 8'(i), 32'h0000_FFFF, 32'h0};
+    ro[0] = ADDR_ID;
+    ro[1] = ADDR_STATUS;
+    ro[2] = ADDR_DROPPED;
+    ro[3] = ADDR_MON_STATUS;
+    for (int i = 0; i < 8; i++) begin
+      ro[4 + i] = ADDR_MON_RAW + 8'(i);
+      ro[12 + i] = ADDR_MON_CORR + 8'(i);
+    end
+    unmapped = '{8'h06, 8'h07, 8'h0B, 8'h0F, 8'h30, 8'h3F, 8'h41, 8'h42, 8'h80, 8'h81, 8'hC3, 8'hFF};
+    patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A4, 32'h5A5A_5A5A};
+
+    // Identity and reset values
+    u_ring.expect_read(ADDR_ID, ID_VALUE, "identity");
+    foreach (rw[i])
+      u_ring.expect_read(rw[i].address, rw[i].reset_value, "reset value");
+    foreach (ro[i])
+      u_ring.expect_read(ro[i], ro[i] == ADDR_ID ? ID_VALUE : 32'h0, "reset value");
+
+    // Read-write registers; MEASURE stays clear so that no round starts
+    ports_closed = 1'b0;
+    foreach (patterns[p]) begin
+      foreach (rw[i]) begin
+        value = patterns[p] ^ 32'(i * 32'h0101_0101);
+        if (rw[i].address == ADDR_MON_CTRL)
+          value[0] = 1'b0;
+        u_ring.write(rw[i].address, value);
+      end
+      foreach (rw[i]) begin
+        value = patterns[p] ^ 32'(i * 32'h0101_0101);
+        u_ring.expect_read(rw[i].address, value & rw[i].mask, "write and read back");
+      end
+    end
+
+    // Read-only registers ignore writes
+    foreach (ro[i])
+      u_ring.write(ro[i], 32'hFFFF_FFFF);
+    foreach (ro[i])
+      u_ring.expect_read(ro[i], ro[i] == ADDR_ID ? ID_VALUE : 32'h0, "read-only after a write");
+
+    // Unmapped addresses answer with an error and change nothing
+    foreach (rw[i])
+      u_ring.write(rw[i].address, rw[i].reset_value);
+    foreach (unmapped[i]) begin
+      u_ring.expect_error(1'b0, unmapped[i], 32'h0, "unmapped address");
+      u_ring.expect_error(1'b1, unmapped[i], 32'hFFFF_FFFE, "unmapped address");
+    end
+    foreach (rw[i])
+      u_ring.expect_read(rw[i].address, rw[i].reset_value, "after unmapped writes");
+
+    // Frames for other nodes pass unchanged
+    foreach (rw[i]) begin
+      logic [5:0] node;
+      node = RING_NODE ^ (6'd1 << (i % 6));
+      u_ring.access(1'b1, node, rw[i].address, 32'hFFFF_FFFE, returned, status);
+      u_ring.access(1'b0, node, rw[i].address, 32'h0, returned, status);
+    end
+    foreach (rw[i])
+      u_ring.expect_read(rw[i].address, rw[i].reset_value, "after frames for other nodes");
+
+    // Back-to-back frames with exactly six idles between them
+    u_ring.set_gap(6);
+    u_ring.post(1'b1, RING_NODE, ADDR_FILTER, 32'h0155_0033, ids[0]);
+    u_ring.post(1'b0, RING_NODE, ADDR_FILTER, 32'h0, ids[1]);
+    u_ring.post(1'b1, RING_NODE ^ 6'd2, ADDR_FILTER, 32'h0FFF_00FF, ids[2]);
+    u_ring.post(1'b0, RING_NODE, ADDR_ID, 32'h0, ids[3]);
+    u_ring.post(1'b1, RING_NODE, ADDR_GEOMETRY, 32'h0190_0602, ids[4]);
+    u_ring.post(1'b0, RING_NODE, ADDR_GEOMETRY, 32'h0, ids[5]);
+    u_ring.post(1'b0, RING_NODE, 8'h06, 32'h0, ids[6]);
+    u_ring.post(1'b0, RING_NODE, ADDR_FILTER, 32'h0, ids[7]);
+    foreach (ids[i]) begin
+      u_ring.collect(ids[i], returned, status, cut);
+      starts[i] = u_ring.frame_start(ids[i]);
+      case (i)
+        0, 4: value = 32'h0;
+        1, 7: value = 32'h0155_0033;
+        2: value = 32'h0FFF_00FF;
+        3: value = ID_VALUE;
+        5: value = 32'h0190_0602;
+        default: value = 32'h0;
+      endcase
+      if (i == 6) begin
+        if (status[STATUS_ERROR_BIT] !== 1'b1 || returned !== 32'h0)
+          fail($sformatf("back-to-back frame %0d: status %h data %h, expected an error", i, status, returned));
+      end else if (i == 2) begin
+        if (status !== 8'h00 || returned !== 32'h0FFF_00FF)
+          fail($sformatf("back-to-back frame %0d for another node came back changed", i));
+      end else if (status !== STATUS_OK || (i != 0 && i != 4 && returned !== value)) begin
+        fail($sformatf("back-to-back frame %0d: status %h data %h, expected data %h", i, status,
+                       returned, value));
+      end
+      if (i > 0 && starts[i] - starts[i - 1] != 16)
+        fail($sformatf("back-to-back frame %0d started %0d ring cycles after the one before, not 16",
+                       i, starts[i] - starts[i - 1]));
+    end
+  endtask
+
+  task automatic test_monitor();
+    logic [31:0] status;
+    bit measuring;
+    int polls;
+    cycle_limit = 300000;
+    u_ring.write(ADDR_MON_CTRL, 32'h0000_0001);
+    u_ring.expect_read(ADDR_MON_STATUS, 32'h0, "MEASURE without ENABLE");
+    u_ring.expect_read(ADDR_MON_CTRL, 32'h0, "MEASURE without ENABLE");
+    for (int i = 0; i < reg_count; i++)
+      apply_register(regs[i]);
+    measuring = reg_count > 0 && regs[reg_count - 1][39:32] == ADDR_MON_CTRL &&
+                regs[reg_count - 1][0] && regs[reg_count - 1][2];
+    if (!measuring)
+      fail("regs.hex of the monitor case does not end by starting a round");
+    polls = 0;
+    do begin
+      u_ring.read(ADDR_MON_STATUS, status);
+      if (polls == 0 && status[0] !== 1'b1)
+        fail($sformatf("MON_STATUS is %h right after MEASURE, expected busy", status));
+      if (polls == 0)
+        u_ring.expect_read(ADDR_MON_CTRL, regs[reg_count - 1][31:0] & 32'h0000_0F07, "MEASURE while busy");
+      polls++;
+      if (polls > 1000)
+        abandon("monitor round still busy after 1000 polls");
+    end while (status[0] !== 1'b0);
+    if (status !== 32'h0000_0100)
+      fail($sformatf("MON_STATUS is %h after the round, expected one round and not busy", status));
+    $display("monitor round done after %0d polls", polls);
+    u_ring.expect_read(ADDR_MON_CTRL, regs[reg_count - 1][31:0] & 32'h0000_0F06, "MEASURE after the round");
+    compare_reads();
+  endtask
+
+  // MAIN
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = seed_for(seed, 0);
+    case (test_name)
+      "core_reset", "ring_reset": case_name = "resets";
+      "ring": case_name = "";
+      default: case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    $display("test %s, case %s, seed %0d, core period %0.3f ns", test_name, case_name, seed, period_ns);
+
+    reg_count = 0;
+    read_count = 0;
+    tile_count = 0;
+    frame_count = 0;
+    out_count = 0;
+    if (case_name != "")
+      load_case(case_name);
+    if (failures > 0)
+      abandon("the case vectors could not be read");
+    power_on();
+
+    case (test_name)
+      "workload": test_frames(1'b0, 1'b1);
+      "stalls": test_frames(1'b1, 1'b0);
+      "clamps", "first_frame", "divide", "flat": test_frames(1'b0, 1'b0);
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "ring": test_ring();
+      "monitor": test_monitor();
+      default: abandon($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge ring_clk);
+    if (u_out.mismatches > 0)
+      $display("%0d output beats mismatched in all", u_out.mismatches);
+    $display("test %s done after %0d core cycles, %0d failures", test_name, cycle, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
