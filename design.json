@@ -50,11 +50,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tdr_tb",
     "files": [
@@ -65,26 +83,50 @@
       "tb/tdr_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=clamps",
-      "+test=first_frame",
-      "+test=divide",
-      "+test=flat",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring",
-      "+test=monitor"
-    ]
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=stalls +seed=11",
+      "+test=clamps +seed=3",
+      "+test=first_frame +seed=4",
+      "+test=divide +seed=5",
+      "+test=flat +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=ring +seed=9",
+      "+test=monitor +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/tdr_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram7_256x256", "fakeram7_256x34", "fakeram_256x128", "fakeregfile_128x64", "aging_monitor"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x256",
+    "fakeram7_256x34",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "aging_monitor"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "tile_cycles_times_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Implementation of Aging Mechanism Analysis and Prediction for XILINX 7-Series FPGAs with a 28-nm Process (Sensors, 2022)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "tile_cycles_times_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Implementation of Aging Mechanism Analysis and Prediction for XILINX 7-Series FPGAs with a 28-nm Process (Sensors, 2022)"
+    ]
+  }
 }

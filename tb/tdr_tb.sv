@@ -516,17 +516,19 @@ module tdr_tb;
     last = u_out.beat_cycle[out_count - 1];
     $display("FIGURE cycles %0d", last - first);
     if (steady_rate) begin
-      longint third;
+      longint third_tile;
       longint final_tile;
       longint intervals;
       if (tile_count < 4) begin
         fail($sformatf("cycles_per_tile needs at least 4 tiles, the case has %0d", tile_count));
         return;
       end
-      third = u_out.beat_cycle[tiles[2][31:0]];
-      final_tile = u_out.beat_cycle[tiles[tile_count - 1][31:0]];
+      // Tiles are timed by their first beats, because a tile's last beat
+      // moves with the number of strips that the frame width leaves it.
+      third_tile = u_out.beat_cycle[tiles[1][31:0] + 1];
+      final_tile = u_out.beat_cycle[tiles[tile_count - 2][31:0] + 1];
       intervals = longint'(tile_count) - 3;
-      $display("FIGURE cycles_per_tile %0d", (final_tile - third + intervals / 2) / intervals);
+      $display("FIGURE cycles_per_tile %0d", (final_tile - third_tile + intervals / 2) / intervals);
       $display("FIGURE lanes %0d", LANES);
     end
   endtask
