@@ -1,0 +1,22 @@
+# Run as: gatesyn tools/synth.tcl, with the variables that tools/flow.mk exports.
+
+# LIBRARIES
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+set_thread_count $::env(NUM_CORES)
+
+# SOURCES
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$::env(SYNTH_RTL)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# BUILD
+synthesize
+report_results
+report_cell_usage -flat
+write_netlist -flat $::env(SYNTH_NETLIST)
