@@ -1,0 +1,43 @@
+# SOURCES
+# The design's file list, less the monitor's black-box stub, which synthesis
+# takes from the monitor's Liberty view.
+RTL := $(filter-out rtl/aging_monitor.sv,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
+MONITOR_VIEWS := $(wildcard views/aging_monitor.lef views/aging_monitor_*.lib)
+
+include tools/flow.mk
+
+# IMPLEMENTATION
+# Each stage reruns only when its inputs or its own scripts change.
+.PHONY: synth floorplan place
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.def
+
+$(RESULTS)/1_synth.odb: $(RTL) constraints/func.sdc tools/synth.tcl $(MONITOR_VIEWS)
+	$(SYNTHESIZE)
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+	$(FLOW) do-floorplan
+
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_outputs.tcl
+	$(FLOW) do-place
+
+# CHECKS
+.PHONY: check-floorplan
+check-floorplan: $(RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk
+
+# PICTURES
+build/havelock_tdr_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ MONITOR_LEF=views/aging_monitor.lef QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl
+
+.PHONY: picture
+picture: build/havelock_tdr_placed.png
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(WORK)
+
+# SIMULATION
+include tools/sim.mk

@@ -1,0 +1,46 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+VIEWS_DIR ?= $(PROJECT_DIR)/views
+
+# DESIGN
+export DESIGN_NAME = havelock_tdr
+export DESIGN_NICKNAME = havelock_tdr
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# LIBRARIES
+# Cells in LVT first, with RVT and SLVT beside it. The memories have one
+# typical view, which serves every corner.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MEMORY_NAMES = fakeram7_2048x39 fakeram7_256x256 fakeram_256x128 fakeram7_256x34 fakeregfile_128x64
+MEMORY_LIBS = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) \
+                         $(VIEWS_DIR)/aging_monitor.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(VIEWS_DIR)/aging_monitor_ss.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(VIEWS_DIR)/aging_monitor_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(VIEWS_DIR)/aging_monitor_ff.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# Core 378 x 301.32 um (7,000 sites by 1,116 rows), 1:1.25, inside a margin
+# of 2.16 um, a multiple of both the site and the row. The first synthesis
+# gave 75,165 um2 of cells, taps and macros, 66.0% of this core.
+export CORE_AREA = 2.16 2.16 380.16 303.48
+export DIE_AREA = 0 0 382.32 305.64
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export OR_SEED = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_outputs.tcl

@@ -1,0 +1,127 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_w [expr {double([$core dx]) / $dbu}]
+set core_h [expr {double([$core dy]) / $dbu}]
+
+# Instances of one master, in name order, so that lanes, banks and halves
+# come in the order that their generate loops give them.
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Lower-left corner in core coordinates. x snaps down to the site and y to
+# the M4 track pitch, which puts every memory pin on a track.
+proc put {name x y orient} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {floor($x / 0.054 + 1e-6) * 0.054 + double([$core xMin]) / $dbu}]
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048 + double([$core yMin]) / $dbu}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+
+# Pitches round up to whole sites, so that snapped neighbours never overlap.
+proc whole_sites {length} {
+  return [expr {ceil($length / 0.054 - 1e-6) * 0.054}]
+}
+
+proc master_size {master} {
+  set m [[ord::get_db] findMaster $master]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$m getWidth]) / $dbu}] [expr {double([$m getHeight]) / $dbu}]]
+}
+
+# CHANNELS
+# A channel holds the read registers of the memories whose pins face it and
+# up to five hold buffers on each of their inputs. Past the 2 um row halo on
+# either side it needs at least 8.4 um of rows, which every supply net
+# crosses (tapcell.tcl).
+#   warp pair:    2 x (52 inputs x 5 + 39 registers) = 600 cells, about
+#                 100 um2 along 166 um, so the 8.4 um of rows suffice.
+#   band pair:    2 x (266 inputs x 5 + 256 registers) = 3,200 cells, about
+#                 520 um2 along 84 um, which is 12 um of rows at half density.
+#   reorder:      one column's 138 inputs x 5 + 128 registers = 820 cells,
+#                 about 130 um2 along 168 um.
+set warp_channel 14.04
+set band_channel 16.2
+set reorder_channel 14.04
+
+# INPUT REORDER, WEST
+# Two columns of two banks against the west edge, pins facing east.
+lassign [master_size fakeram_256x128] reorder_w reorder_h
+set reorder [instances_of fakeram_256x128]
+set column_pitch [whole_sites [expr {$reorder_w + $reorder_channel}]]
+foreach name $reorder index {0 1 2 3} {
+  put $name [expr {($index / 2) * $column_pitch}] [expr {($index % 2) * $reorder_h}] MY
+}
+set lanes_west [whole_sites [expr {$column_pitch + $reorder_w}]]
+
+# WARP WINDOW, SOUTH-EAST
+# Mirrored pairs face a shared channel. Lane 0 takes the two western pairs.
+lassign [master_size fakeram7_2048x39] warp_w warp_h
+set warp [instances_of fakeram7_2048x39]
+set pair_w [whole_sites [expr {2 * $warp_w + $warp_channel}]]
+set lanes_east [expr {floor(($core_w - 4 * $pair_w) / 0.054) * 0.054}]
+foreach {west east} $warp pair {0 1 2 3} {
+  set x [expr {$lanes_east + $pair * $pair_w}]
+  put $west $x 0 MY
+  put $east [expr {$x + $warp_w + $warp_channel}] 0 R0
+}
+
+# ROW BUFFERS, SOUTH-CENTRE
+# Two stacks back to back between the lanes. Lane 0 faces west and lane 1 east.
+lassign [master_size fakeram7_256x34] row_w row_h
+set rows [instances_of fakeram7_256x34]
+set middle [expr {floor(($lanes_west + $lanes_east) / 2 / 0.054) * 0.054}]
+foreach name [lrange $rows 0 3] level {0 1 2 3} {
+  put $name [expr {$middle - $row_w}] [expr {$level * $row_h}] R0
+}
+foreach name [lrange $rows 4 7] level {0 1 2 3} {
+  put $name $middle [expr {$level * $row_h}] MY
+}
+
+# MONITOR
+# In lane 1 beside the row filter, 60 um up from the south edge. Its VDD pin
+# goes under a VDD strap on M9, whose centres lie 5.16 um from the core edge
+# every 6.72 um (pdn.tcl); the VSS pin then falls under a VSS strap. Its halo
+# is a hard placement blockage, which also keeps taps and rows out.
+set monitor_halo 5.0
+set monitor [lindex [instances_of aging_monitor] 0]
+lassign [master_size aging_monitor] monitor_w monitor_h
+set lane1_west [whole_sites [expr {$middle + $row_w}]]
+set centred [expr {($lane1_west + $lanes_east - $monitor_w) / 2}]
+set vdd_box [lindex [[lindex [[[[ord::get_db] findMaster aging_monitor] findMTerm VDD] getMPins] 0] getGeometry] 0]
+set vdd_pin_centre [expr {([$vdd_box xMin] + [$vdd_box xMax]) / 2.0 / $dbu}]
+set monitor_x [expr {5.16 - $vdd_pin_centre + 6.72 * round(($centred + $vdd_pin_centre - 5.16) / 6.72)}]
+put $monitor $monitor_x 60.0 R0
+set box [[$block findInst $monitor] getBBox]
+set margin [expr {round($monitor_halo * $dbu)}]
+odb::dbBlockage_create $block \
+  [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+  [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+
+# BAND BUFFERS, NORTH
+# Pairs of bank b of both halves face a shared channel, which carries that
+# bank's write data to both.
+lassign [master_size fakeram7_256x256] band_w band_h
+set band [instances_of fakeram7_256x256]
+set band_y [expr {$core_h - $band_h}]
+set band_pitch [whole_sites [expr {2 * $band_w + $band_channel}]]
+foreach bank {0 1 2 3} {
+  set x [expr {$bank * $band_pitch}]
+  put [lindex $band $bank] $x $band_y MY
+  put [lindex $band [expr {$bank + 4}]] [expr {$x + $band_w + $band_channel}] $band_y R0
+}
+
+# COLUMN STATE
+# Under the band row, above lane 0, next to the down chain.
+lassign [master_size fakeregfile_128x64] state_w state_h
+set state [lindex [instances_of fakeregfile_128x64] 0]
+put $state [expr {$lanes_west + $reorder_channel}] [expr {$band_y - $state_h}] R0
