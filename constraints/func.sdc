@@ -15,8 +15,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The memories have a typical view only, so they get twice the derate of the cells.
-set typical_only [get_lib_cells {*/fakeram* */fakeregfile*}]
+# The memories have a typical view only, and the monitor's views come from its
+# data sheet, so both get twice the derate of the cells.
+set typical_only [get_lib_cells {*/fakeram* */fakeregfile* */aging_monitor}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
@@ -57,9 +58,9 @@ set_output_delay {*}$ring -max 2000 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
 
 # RESET AND SCAN PORTS
-# These carry no functional data, so they get an input or output delay of 0
-# to keep every path constrained. scan_in[15] heads the chain of the ring_clk
-# registers, so it counts from ring_clk.
+# These carry no functional data. They get an input or output delay of 0 so
+# that every path is timed; the resets' bounds follow below. scan_in[15]
+# heads the chain of the ring_clk registers, so it counts from ring_clk.
 set core_scan_inputs {}
 for {set bit 0} {$bit < 15} {incr bit} {
   lappend core_scan_inputs scan_in\[$bit\]
@@ -67,6 +68,10 @@ for {set bit 0} {$bit < 15} {incr bit} {
 set_input_delay {*}$core 0 [get_ports [concat core_rst_n $core_scan_inputs]]
 set_input_delay {*}$ring 0 [get_ports {ring_rst_n scan_in[15]}]
 set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+
+# The end of every chain still drives its scan output in functional mode,
+# where nothing reads it; one core cycle bounds that path.
+set_max_delay 833 -to [get_ports {scan_out[*]}]
 
 # CROSSINGS AND RESETS
 # Every single-bit crossing between core_clk and ring_clk enters the first
@@ -92,13 +97,15 @@ set_max_delay 833 -ignore_clock_latency -from $held_reply -to [get_clocks ring_c
 # Hold has no meaning across unrelated clocks, and the bound above stays.
 set_false_path -hold -from $held_reply -to [get_clocks ring_clk]
 
-# The ring_clk registers hand the chain over to core_clk registers through a
-# lockup latch. Functional mode never selects a scan input, so that handover
-# is no crossing here, and shift mode times it with both clocks in phase.
-# Scan inputs exist once the flops are swapped for scan flops.
-set scan_inputs [get_pins -quiet */SI]
-if {[llength $scan_inputs] > 0} {
-  set_false_path -from [get_clocks ring_clk] -through $scan_inputs -to [get_clocks core_clk]
+# The chain of the ring_clk registers enters the core_clk registers through
+# a lockup latch on core_clk (scan_lockup), which the stitch adds. Only shift
+# mode uses it, timed there with both clocks in phase; here the bound of one
+# core cycle keeps that crossing constrained.
+set lockup_inputs [get_pins -quiet scan_lockup/D]
+if {[llength $lockup_inputs] > 0} {
+  set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to $lockup_inputs
+  # Hold has no meaning across unrelated clocks, and the bound above stays.
+  set_false_path -hold -from [get_clocks ring_clk] -to $lockup_inputs
 }
 
 # core_rst_n is asynchronous. Its assertion clears the core synchronizer,

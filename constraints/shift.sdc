@@ -17,8 +17,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The memories have a typical view only, so they get twice the derate of the cells.
-set typical_only [get_lib_cells {*/fakeram* */fakeregfile*}]
+# The memories have a typical view only, and the monitor's views come from its
+# data sheet, so both get twice the derate of the cells.
+set typical_only [get_lib_cells {*/fakeram* */fakeregfile* */aging_monitor}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
