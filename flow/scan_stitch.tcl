@@ -103,16 +103,18 @@ proc drive_port {name net} {
 }
 
 # RING REGISTERS AND LOCKUP LATCH
-# The ring_clk registers head the eastern chain, behind a latch that is open
-# while ring_clk is low. It holds the last ring register's value through the
-# high phase, so that the first core_clk register still takes the previous
-# shift value when the two clock trees arrive apart.
+# The ring_clk registers head the eastern chain. Their last one feeds a latch
+# on the clock of the first core_clk register, open while that clock is low,
+# so the shift value waits for the falling edge before it moves on. The
+# crossing then ends at the latch's data input, a path that functional mode
+# times as well.
 set ring [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $ring]] {lindex $entry 0}]
 set last [lindex $chains end]
 if {[llength $ring] > 0} {
   set ring_tail [lindex $ring end]
+  set core_head [lindex $last 0]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup]
-  [$latch findITerm CLK] connect [[$ring_tail findITerm CLK] getNet]
+  [$latch findITerm CLK] connect [[$core_head findITerm CLK] getNet]
   [$latch findITerm D] connect [output_net $ring_tail QN]
   set ring [concat $ring [list $latch]]
   set last [concat $ring $last]
@@ -144,3 +146,6 @@ foreach chain $chains port_in $ports_in port_out $ports_out {
   lappend counts $flops
 }
 utl::info FLW 704 "Scan chains: $counts"
+
+# The constraints name the lockup latch, which exists only from here on.
+read_sdc $::env(FLOW_SDC_FILE)
