@@ -27,6 +27,3 @@ define SYNTHESIZE
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 endef
-
-# The flow's database is read by laypnr only; the DEF carries it to others.
-LAYOUT_SCRIPT = laypnr -exit -no_init -threads $(THREADS)
