@@ -23,9 +23,12 @@ $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pla
 	$(FLOW) do-place
 
 # CHECKS
-.PHONY: check-floorplan
+.PHONY: check-floorplan early
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/havelock_tdr.toml --early $<
 
 # PICTURES
 build/havelock_tdr_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
