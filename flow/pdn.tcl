@@ -36,6 +36,8 @@ foreach obstruction $keep_out {
 }
 
 # RAILS AND MACROS
+# Every via stack keeps its cuts 0.114 um apart, which clears the cut spacing
+# of V6 to V8 in the rule deck; the flow's own arrays pack V6 and V7 closer.
 # A second pass treats the mesh as existing wires, so that the rails' via
 # stacks are placed around the M8 straps. Built in one pass, the flow counts
 # the rail areas between M8 straps as channels it cannot repair.
@@ -46,11 +48,11 @@ define_pdn_grid -name rails -voltage_domains CORE
 add_pdn_stripe -grid rails -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid rails -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # The memories' and the monitor's supply pins are M4 bars, joined to the M9
 # straps that cross them.
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE
-add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 define_pdn_grid -name monitor -macro -cells {aging_monitor} -voltage_domains CORE
-add_pdn_connect -grid monitor -layers {M4 M9}
+add_pdn_connect -grid monitor -layers {M4 M9} -cut_pitch 0.114
