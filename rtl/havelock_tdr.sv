@@ -55,8 +55,22 @@ module havelock_tdr
     .rst_n_out (ring_rst_n_sync)
   );
 
-  assign core_rst = ~core_rst_n_sync;
   assign ring_rst = ~ring_rst_n_sync;
+
+  // The core reset reaches the datapath through one register for each unit,
+  // so that the synchronizer itself drives only these and the port gates.
+  logic front_rst;
+  logic warp_rst;
+  logic filter_rst;
+  logic phase_b_rst;
+
+  always_ff @(posedge core_clk) begin
+    core_rst <= ~core_rst_n_sync;
+    front_rst <= ~core_rst_n_sync;
+    warp_rst <= ~core_rst_n_sync;
+    filter_rst <= ~core_rst_n_sync;
+    phase_b_rst <= ~core_rst_n_sync;
+  end
 
   // Scan chains are stitched after placement; the RTL leaves the outputs low.
   assign scan_out = '0;
@@ -139,7 +153,7 @@ module havelock_tdr
 
   tdr_front u_front (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (front_rst),
     .scan_en          (scan_en),
     .live_settings    (live_settings),
     .start            (start),
@@ -172,7 +186,7 @@ module havelock_tdr
 
   tdr_warp u_warp (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (warp_rst),
     .scan_en          (scan_en),
     .lane_clk         (lane_clk),
     .settings         (settings),
@@ -204,7 +218,7 @@ module havelock_tdr
 
   tdr_filter u_filter (
     .clk         (core_clk),
-    .rst         (core_rst),
+    .rst         (filter_rst),
     .scan_en     (scan_en),
     .lane_clk    (lane_clk),
     .ctl_in      (warp_ctl),
@@ -223,7 +237,7 @@ module havelock_tdr
   // PHASE B
   tdr_phase_b u_phase_b (
     .clk         (core_clk),
-    .rst         (core_rst),
+    .rst         (phase_b_rst),
     .settings    (settings),
     .tile_done   (tile_done),
     .tile_meta   (tile_meta),

@@ -17,7 +17,8 @@ module tdr_recurrence
 
   // The sum is formed as (w*p + (256 - w)*x + 128) >> 8, which equals the
   // recurrence exactly because x is an integer. Only w*p is left between p
-  // and y, so the x term is built two cycles ahead, outside the loop.
+  // and y, so the x term is built ahead, outside the loop. Sums wrap at
+  // SUM_BITS, which holds the true result.
   localparam int PRODUCT_BITS = FILTER_BITS + 4;
   localparam int SUM_BITS = FILTER_BITS + WEIGHT_BITS;
 
@@ -33,13 +34,27 @@ module tdr_recurrence
   logic [1:0][PRODUCT_BITS-1:0] x_high;
   logic [1:0][SUM_BITS-1:0] x_term;
   logic [1:0][SUM_BITS-1:0] x_term_next;
-  logic [1:0][SUM_BITS-1:0] x_term_3;
-  logic [1:0][PRODUCT_BITS-1:0] p_low;
-  logic [1:0][PRODUCT_BITS-1:0] p_high;
-  logic [1:0][PRODUCT_BITS-1:0] p_low_next;
-  logic [1:0][PRODUCT_BITS-1:0] p_high_next;
+  logic [1:0][8:0][SUM_BITS-1:0] rows;
+  logic [1:0][5:0][SUM_BITS-1:0] level_1;
+  logic [1:0][3:0][SUM_BITS-1:0] level_2;
+  logic [1:0][2:0][SUM_BITS-1:0] level_3;
+  logic [1:0][SUM_BITS-1:0] sum_next;
+  logic [1:0][SUM_BITS-1:0] carry_next;
+  logic [1:0][SUM_BITS-1:0] sum_word;
+  logic [1:0][SUM_BITS-1:0] carry_word;
   logic [1:0][SUM_BITS-1:0] y_sum;
   logic [1:0][FILTER_BITS-1:0] y;
+
+  // carry word of a 3:2 compressor, shifted to its weight
+  function automatic logic [SUM_BITS-1:0] carry(
+    input logic [SUM_BITS-1:0] a,
+    input logic [SUM_BITS-1:0] b,
+    input logic [SUM_BITS-1:0] c
+  );
+    logic [SUM_BITS-1:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return majority << 1;
+  endfunction
 
   assign x = {x_c, x_n};
   assign p = {p_c, p_n};
@@ -83,7 +98,6 @@ module tdr_recurrence
       x_low <= '0;
       x_high <= '0;
       x_term <= '0;
-      x_term_3 <= '0;
     end else begin
       for (int ch = 0; ch < 2; ch++) begin
         if (valid) begin
@@ -94,38 +108,51 @@ module tdr_recurrence
         if (valid_1) begin
           x_term[ch] <= x_term_next[ch];
         end
-        if (valid_2) begin
-          x_term_3[ch] <= x_term[ch];
-        end
       end
     end
   end
 
   // LOOP
-  // w*p is summed from rows selected by the weight bits, so a zero weight
-  // gives zero even while p is still unknown in a four-state simulation.
+  // The first loop cycle reduces the eight weighted rows of p and the x term
+  // to a sum and a carry word; the second adds them. The carry-save register
+  // splits the loop into two even halves. Rows are selected by the weight
+  // bits, so a zero weight gives zero even while p is still unknown in a
+  // four-state simulation.
   always_comb begin
     for (int ch = 0; ch < 2; ch++) begin
-      p_low_next[ch] = '0;
-      p_high_next[ch] = '0;
-      for (int i = 0; i < 4; i++) begin
-        p_low_next[ch] = p_low_next[ch] + (weight_2[i] ? PRODUCT_BITS'(p[ch]) << i : '0);
-        p_high_next[ch] = p_high_next[ch] + (weight_2[i+4] ? PRODUCT_BITS'(p[ch]) << i : '0);
+      for (int i = 0; i < 8; i++) begin
+        rows[ch][i] = weight_2[i] ? SUM_BITS'(p[ch]) << i : '0;
       end
-      y_sum[ch] = {p_high[ch], 4'd0} + SUM_BITS'(p_low[ch]) + x_term_3[ch];
+      rows[ch][8] = x_term[ch];
+      level_1[ch][0] = rows[ch][0] ^ rows[ch][1] ^ rows[ch][2];
+      level_1[ch][1] = carry(rows[ch][0], rows[ch][1], rows[ch][2]);
+      level_1[ch][2] = rows[ch][3] ^ rows[ch][4] ^ rows[ch][5];
+      level_1[ch][3] = carry(rows[ch][3], rows[ch][4], rows[ch][5]);
+      level_1[ch][4] = rows[ch][6] ^ rows[ch][7] ^ rows[ch][8];
+      level_1[ch][5] = carry(rows[ch][6], rows[ch][7], rows[ch][8]);
+      level_2[ch][0] = level_1[ch][0] ^ level_1[ch][1] ^ level_1[ch][2];
+      level_2[ch][1] = carry(level_1[ch][0], level_1[ch][1], level_1[ch][2]);
+      level_2[ch][2] = level_1[ch][3] ^ level_1[ch][4] ^ level_1[ch][5];
+      level_2[ch][3] = carry(level_1[ch][3], level_1[ch][4], level_1[ch][5]);
+      level_3[ch][0] = level_2[ch][0] ^ level_2[ch][1] ^ level_2[ch][2];
+      level_3[ch][1] = carry(level_2[ch][0], level_2[ch][1], level_2[ch][2]);
+      level_3[ch][2] = level_2[ch][3];
+      sum_next[ch] = level_3[ch][0] ^ level_3[ch][1] ^ level_3[ch][2];
+      carry_next[ch] = carry(level_3[ch][0], level_3[ch][1], level_3[ch][2]);
+      y_sum[ch] = sum_word[ch] + carry_word[ch];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      p_low <= '0;
-      p_high <= '0;
+      sum_word <= '0;
+      carry_word <= '0;
       y <= '0;
     end else begin
       for (int ch = 0; ch < 2; ch++) begin
         if (valid_2) begin
-          p_low[ch] <= p_low_next[ch];
-          p_high[ch] <= p_high_next[ch];
+          sum_word[ch] <= sum_next[ch];
+          carry_word[ch] <= carry_next[ch];
         end
         if (valid_3) begin
           y[ch] <= y_sum[ch][SUM_BITS-1:8];
