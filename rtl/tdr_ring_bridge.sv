@@ -72,10 +72,15 @@ module tdr_ring_bridge (
   assign access_wdata = req_wdata;
 
   // REPLY
-  // The acknowledge and the reply it carries have no reset and change only
-  // on an access.
+  // The acknowledge and the reply it carries are cleared only while both
+  // sides are in reset, as at power-up, and otherwise change only on an
+  // access.
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (rst && ring_rst_seen) begin
+      ack_toggle <= 1'b0;
+      reply_rdata <= 32'h0;
+      reply_error <= 1'b0;
+    end else if (access) begin
       ack_toggle <= !ack_toggle;
       reply_rdata <= access_rdata;
       reply_error <= access_error;

@@ -118,35 +118,51 @@ module tdr_ring_slave
   logic [23:0] frame_data;
   logic [31:0] reply_data_q;
 
+  logic both_in_reset;
+
+  assign both_in_reset = rst && core_hold_seen;
+
   tdr_clock_gate u_holding_gate (
     .clk     (clk),
-    .enable  (in_frame && mine),
+    .enable  ((in_frame && mine) || both_in_reset),
     .scan_en (scan_en),
     .gclk    (holding_clk)
   );
 
-  // Request and reply holding registers have no reset: they change only on
-  // a new request or reply, so a reset never disturbs an access in flight.
+  // Request and reply holding registers are cleared only while both sides
+  // are in reset, as at power-up. A reset of one side alone leaves them as
+  // they are, so it never makes a toggle edge or disturbs an access in
+  // flight.
   always_ff @(posedge holding_clk) begin
-    if (in_frame && position == 4'd1) begin
-      frame_addr <= in_q;
-    end
-    if (in_frame && position >= 4'd5 && position <= 4'd7) begin
-      frame_data <= {in_q, frame_data[23:8]};
-    end
-    if (issue_read) begin
-      req_toggle <= !req_toggle;
+    if (both_in_reset) begin
+      frame_addr <= 8'h00;
+      frame_data <= 24'h0;
+      req_toggle <= 1'b0;
       req_write <= 1'b0;
-      req_addr <= in_q;
-    end
-    if (issue_write) begin
-      req_toggle <= !req_toggle;
-      req_write <= 1'b1;
-      req_addr <= frame_addr;
-      req_wdata <= {in_q, frame_data};
-    end
-    if (ack_edge && outstanding) begin
-      reply_data_q <= reply_rdata;
+      req_addr <= 8'h00;
+      req_wdata <= 32'h0;
+      reply_data_q <= 32'h0;
+    end else begin
+      if (in_frame && position == 4'd1) begin
+        frame_addr <= in_q;
+      end
+      if (in_frame && position >= 4'd5 && position <= 4'd7) begin
+        frame_data <= {in_q, frame_data[23:8]};
+      end
+      if (issue_read) begin
+        req_toggle <= !req_toggle;
+        req_write <= 1'b0;
+        req_addr <= in_q;
+      end
+      if (issue_write) begin
+        req_toggle <= !req_toggle;
+        req_write <= 1'b1;
+        req_addr <= frame_addr;
+        req_wdata <= {in_q, frame_data};
+      end
+      if (ack_edge && outstanding) begin
+        reply_data_q <= reply_rdata;
+      end
     end
   end
 

@@ -11,9 +11,14 @@ module fakeram7_256x256 (
   logic [255:0] mem [256];
 
   always_ff @(posedge clk) begin
-    assert (!$isunknown({ce_in, we_in}))
-      else $error("fakeram7_256x256: ce_in or we_in unknown at the clock edge");
-    if (ce_in && we_in) begin
+    // An unknown enable, as before the first reset edge, leaves the whole
+    // array unknown, as the macro's own model does.
+    if ($isunknown({ce_in, we_in})) begin
+      foreach (mem[i]) begin
+        mem[i] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
       rd_out <= 'x;
     end else if (ce_in) begin

@@ -14,17 +14,19 @@ module fakeregfile_128x64 (
   logic [63:0] mem [128];
 
   always_ff @(posedge wclk) begin
-    assert (!$isunknown(wen_in))
-      else $error("fakeregfile_128x64: wen_in unknown at the clock edge");
-    if (wen_in) begin
+    // An unknown enable, as before the first reset edge, leaves the whole
+    // array unknown, as the macro's own model does.
+    if ($isunknown(wen_in)) begin
+      foreach (mem[i]) begin
+        mem[i] <= 'x;
+      end
+    end else if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
   end
 
   always_ff @(posedge rclk) begin
-    assert (!$isunknown(ren_in))
-      else $error("fakeregfile_128x64: ren_in unknown at the clock edge");
-    if (ren_in) begin
+    if (ren_in === 1'b1) begin
       rdata_out <= mem[raddr_in];
     end else begin
       rdata_out <= 'x;
