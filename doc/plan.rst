@@ -10,15 +10,18 @@ macros at two lanes and the aging monitor as a black box. One frame is refined
 at a time. The block serves six 3840 x 2160 streams at 30 fps.
 
 This document is the specification that the reference model (model/), the RTL
-(rtl/) and the testbench (tb/) are written from. Port and register details are
-in the interface notes (doc/interface.rst).
+(rtl/) and the testbench (tb/) are written from. Ports, beat layouts, the
+output order, the registers and the order of requests that meet are in the
+interface notes (havelock-tdr interface).
 
 Frames and tiles
 ----------------
 
 A frame is W pixels wide and H = 16·T rows high, cut into S stripes of 224
 kept columns and T tiles down each stripe. W, S and T are registers, with
-3840, 18 and 135 after reset. W must be a multiple of 4 and at most 224·S.
+3840, 18 and 135 after reset. Valid settings have S and T of at least 1, W a
+multiple of 4 with 224(S-1) < W ≤ 224·S, and S·H below 65,536, because the
+lines of the previous frame are numbered in 16 bits.
 
 Tile t of stripe s covers columns 224s-16 to 224s+239 (tile columns 0 to 255)
 and rows 16t-2 to 16t+17 (tile rows 0 to 19). Its kept part is tile columns
@@ -33,7 +36,7 @@ We use these sizes throughout:
 =====================  ===========================================
 quantity               value at LANES = 2
 =====================  ===========================================
-lanes L                2 (1 to 3 accepted by the RTL parameters)
+lanes L                2
 group                  2L = 4 tile rows, 256 columns
 groups a tile          5 (tile rows 4g to 4g+3)
 group time             512 cycles (two rows a lane, interleaved)
@@ -45,55 +48,40 @@ Six streams at 30 fps need 437,400 tiles a second, so a tile may take at most
 2,743 cycles at 1.2 GHz. The requirement is 5,440/L cycles (2,720 at two
 lanes), sustained, and phase A's 2,560 cycles leave 160 for group changes.
 
+The RTL parameters elaborate at LANES = 1, 2 and 3, but the design is correct
+only at two lanes. At one lane the 3-bit group index cannot count the 10
+groups of a tile. At three lanes the 6-row groups do not divide the tile's 20
+rows, so the last group of a tile runs past it, and a strip of 6 columns does
+not make 4-pixel beats.
+
 Streams
 -------
 
-Every stream is valid/ready and carries 4 pixels a beat, pixel 0 in the low
-bits. A transfer happens on a rising edge of ``core_clk`` where valid and ready
-are both high. ``*_sof`` marks the first beat of a frame on each input.
-
-Match and flow (west)
-    Both carry, for each tile in tile order, the tile's 20 rows from tile row
-    0 to 19, each as 64 beats from tile column 0 to 255. A frame has
-    S·T·20·64 beats on each. Rows shared by two tiles are sent twice.
-    A match pixel is {confidence[6:0], disparity[11:0]} (19 bits), a flow pixel
-    {luma[7:0], flow_y[6:0], flow_x[8:0]} (24 bits). Flow is signed, in quarter
-    pixels.
-
-Previous frame (east)
-    The previous refined frame, stripe by stripe, as line segments of 320
-    pixels (frame columns 224s-48 to 224s+271), 80 beats a line, rows 0 to
-    H-1 of stripe 0, then of stripe 1 and so on. A frame has S·H·80 beats.
-    Pixels are laid out like match pixels. When the first-frame bit is set,
-    no previous frame is read and the port stays idle.
-
-Refined output (east)
-    ``out_data`` holds 4 pixels of one frame row at frame columns 4j to 4j+3,
-    laid out like match pixels, and ``out_tag`` = {row[11:0], j[9:0]}. For
-    each tile in tile order, strips of 4 kept columns go from left to right;
-    within a strip the kept rows leave from the bottom (tile row 17) to the
-    top (tile row 2). A beat whose first column is W or more is not sent, so
-    a frame has T·16·W/4 beats.
+Every stream is valid/ready on ``core_clk`` and carries 4 pixels a beat. Match
+and flow (west) carry every tile's 20 rows in tile order, so rows shared by two
+tiles are sent twice. The previous refined frame (east) arrives stripe by
+stripe as line segments of 320 pixels (frame columns 224s-48 to 224s+271), and
+is not read when the first-frame bit is set. The refined output (east) leaves
+tile by tile in strips of 4 kept columns, each strip from its bottom row up.
+The beat layouts, orders and counts, the ``_sof`` rules and the output tags are
+in the interface notes (Streams, Output order).
 
 Frame control
 ~~~~~~~~~~~~~
 
-After a core reset every input's ready stays low until software sets the
-START bit. Before that it must restart all three sources at the first beat of
-one frame, so that their frames stay paired.
+After a core reset every input's ready stays low until software sets START,
+and before that it must restart all three sources at the first beat of one
+frame, so that their frames stay paired.
 
-The block is idle when no frame is in flight. A frame starts when the block is
-idle, START is set and the match input delivers a beat with ``match_sof``.
-Settings (W, S, T, decay, threshold, first-frame bit) are sampled at that
-transfer and hold for the whole frame, so a register write during a frame
-takes effect at the next one. A match beat without ``match_sof`` while idle is
-accepted and dropped.
-
-Within a frame the flow and previous-frame inputs each drop beats until their
-own ``_sof`` beat, which is their first beat of the frame. An ``_sof`` inside
-a frame is treated as data. Each input stops accepting once it has taken the
-frame's last beat. The frame ends when its last output beat has been sent; the
-block is then idle. Dropped beats are counted in a status register.
+A frame starts when no frame is in flight, START is set and the match input
+takes a beat with ``match_sof``. The settings (W, S, T, decay, threshold,
+first-frame bit) are sampled at that transfer and hold for the whole frame, so
+a register write during a frame takes effect at the next one. The frame start
+is the second core cycle after the transfer. In that cycle the settings hold
+the new values, the flow and previous-frame inputs still have ready low, and
+at its end the phase A sequencer, the window loader and the previous-frame
+port are cleared. The frame ends when its last output beat has been sent, and
+the block is then idle.
 
 Arithmetic
 ----------
@@ -119,6 +107,10 @@ lies within rows r0-16 to r0+2L+15, which the window holds for the group. The
 warped pixel is the previous frame's pixel at (x', y'), with disparity d_p and
 confidence c_p. On the first frame d_p = c_p = 0.
 
+With valid settings both clamp ranges lie inside the window. The RTL
+saturates a clamp bound that falls outside the window to the window's edge,
+which changes a result only for settings outside the limits above.
+
 Fusion
 ~~~~~~
 
@@ -143,7 +135,7 @@ Weights
 ~~~~~~~
 
 Two ROM tables of 256 entries of 8 bits give the weight for a luma difference
-g = |a - b| (0 to 255). Horizontal passes use w_h, vertical passes w_v::
+g = ``|a - b|`` (0 to 255). Horizontal passes use w_h, vertical passes w_v::
 
     w_h(g) = min(255, round(256·exp(-(sqrt(2)/16)·(1 + g·16/24))))
     w_v(g) = min(255, round(256·exp(-(sqrt(2)/8)·(1 + g·8/24))))
@@ -163,7 +155,9 @@ pass and x the input::
 
 p - x is signed (22 bits) and the product is signed. Because w < 256, y lies
 between x and p, so no pass leaves the range of its inputs and store() never
-exceeds 13 bits.
+exceeds 13 bits. The RTL computes y as (w·p + (256 - w)·x + 128) >> 8 in
+unsigned arithmetic. This is the same integer, because x is an integer, and it
+needs no sign because N and C are never negative.
 
 Passes
 ~~~~~~
@@ -189,7 +183,8 @@ of y_b, for tile rows R = 0..19::
 
 where p(R) is y_d(R-1) when row R-1 is in the same group, and
 expand(store(y_d(R-1))) when R is the first row of a group (the column state
-memory carries it between groups). luma(R-1) is exact in both cases.
+memory carries it between groups). luma(R-1) is exact in both cases. The
+stored weight of row R in the band buffer is this v(R).
 
 Up (column, bottom to top), on rows 19 to 2, for each kept column::
 
@@ -207,9 +202,16 @@ For each kept pixel of tile rows 2 to 17, with N = y_u of N and C = y_u of C::
                     disparity = min(4095, (q + 1) >> 1)
     confidence = min(127, (C + 8192) >> 14)                  (when C > 0)
 
-Disparity is 4N/C rounded and saturated at 4,095; confidence is C/2 rounded
-and saturated at 127. With c_n = 1, c_w = 2 and d = 4,095 on a flat patch,
+Because N/C is disparity/4096, the disparity is 4096·N/C, taken as
+q = floor(8192·N/C) and rounded by (q + 1) >> 1, then saturated at 4,095. The
+confidence is C/16384 rounded, which is half the fused confidence count,
+saturated at 127. With c_n = 1, c_w = 2 and d = 4,095 on a flat patch,
 N = 24,570 and C = 24,576 give 4,095, not a wrapped 0.
+
+Low confidence is coarse. Where N is stored in 13 bits it moves in steps of
+256 units, which is a disparity step of 128/c for a fused confidence
+c = c_n + c_w, so a pixel of confidence 1 on its own can be off by up to 64
+levels. Filtering with neighbours of higher confidence removes this.
 
 Monitor correction
 ~~~~~~~~~~~~~~~~~~
@@ -232,9 +234,11 @@ Memories
 
 Every SRAM is behind a wrapper. Its read data is registered before any logic,
 because the macros' view gives 218 ps clock-to-output (240 ps with the 10%
-derate, an estimate from a typical-only model). A macro takes one access a
-cycle; the wrappers' simulation models assert that. Read data is valid only
-in the cycle after a read; a write returns nothing.
+derate, an estimate from a typical-only model). A macro has one port and takes
+one access a cycle. Where two requests could meet on one (reorder banks, row
+buffers, band-buffer merge) the RTL asserts that they never do, and the warp
+window banks arbitrate. Read data is valid only in the cycle after a read, and
+a write returns nothing.
 
 ==================  =====  ==================  ===============================
 memory              count  macro               organisation
@@ -257,29 +261,34 @@ column state        1      fakeregfile_128x64  224 entries of {luma, C13, N13}
 
 Warp window
     48 line slots of 320 columns. Line n of the frame's previous-frame stream
-    (n = s·H + row) goes into slot n mod 48. A word holds window columns 2m
-    (bits 18:0) and 2m+1 (bits 37:19). Every lane's copy is written with the
-    same lines. A group at row r0 of stripe s needs lines s·H + max(0, r0-16)
-    to s·H + min(H-1, r0+2L+15). Its window slot base, the slot of line
-    s·H + r0 - 16 taken mod 48, starts at 30 for the first group of a frame
-    and grows by 2L each group except at the first group of a tile, because
-    the first group of tile t+1 has the rows of the last group of tile t, and
-    H = 16T keeps the same rule across stripes. The loader writes ahead of
-    use, at most 48 lines past the oldest line still needed, and a group
-    starts only when all its lines are in every copy.
+    (n = s·H + row, counted in 16 bits from the frame start) goes into slot
+    n mod 48. A word holds window columns 2m (bits 18:0) and 2m+1
+    (bits 37:19). Every lane's copy is written with the same lines. A group
+    at row r0 of stripe s needs lines s·H + max(0, r0-16) to
+    s·H + min(H-1, r0+2L+15). It addresses them from its window slot base
+    win_base = (s·H + r0 - 16) mod 48. At two lanes win_base starts at 30 for
+    the first group of a frame and grows by 2L each group except at the first
+    group of a tile, because the first group of tile t+1 has the rows of the
+    last group of tile t, and H = 16T keeps the same rule across stripes.
+    The loader counts the lines written in full into every copy
+    (win_lines_loaded, cleared at the frame start), and a group starts only
+    when all its lines are counted. The loader writes ahead of use, taking
+    line n only while n is below the first line of the current group plus
+    48.
 
 Row buffers
     A word is {luma[7:0], C13[12:0], N13[12:0]} at address = tile column.
-    Group g writes set g mod 2 and its backward pass reads it in the next
-    group time.
+    Consecutive groups of a frame write the two sets in turn, and a group's
+    backward pass reads its set in the next group time.
 
 Band buffers
     A pixel is {w_v[7:0], C[20:0], N[20:0]} (50 bits) and a word holds rows
-    5b to 5b+4 of one kept column, row 5b+i at bits 50i+49:50i; bits 255:250
+    5b to 5b+4 of one kept column, row 5b+i at bits 50i+49:50i. Bits 255:250
     are zero. Tile k uses half k mod 2. Tile rows 0 and 1 are never written,
-    because the up pass stops at row 2. A group whose first row is not the
-    first row of its bank merges into a word written by the group before, by
-    a read-modify-write; its other bank is written plainly.
+    because the up pass stops at row 2. Group 0 of a tile writes bank 0
+    plainly, with the fields of rows 0, 1 and 4 at zero. A group merges into
+    a bank by a read-modify-write only when an earlier group of the tile
+    wrote that bank, and writes its other bank plainly.
 
 Column state
     Entries in the down pass's column order (kept column 223 first), entry i
@@ -299,8 +308,9 @@ an entry number into a table of the last four groups.
 A group time starts only when all of these hold: its match and flow banks are
 full, its window lines are loaded, and, when its backward part is group 0 of
 a tile, that tile's band half has been released by phase B. If a backward part
-is pending but no new group can start, the group time runs with the backward
-part alone, so the last group of a frame always drains.
+is pending but no new group can start, it waits up to 511 cycles for one and
+then runs alone in a group time of its own. At the end of a frame it runs at
+once, so the last group of a frame always drains.
 
 1. Input reorder. Each row holds the current beat of its match and flow
    banks in a 4-pixel register, read once every 8 slots, so a bank is read 4
@@ -315,45 +325,70 @@ part alone, so the last group of a frame always drains.
    forward pass of that group wrote it, and column 0 before the next group
    overwrites it.
 6. Down pass. A chain of 2L units, one per row of the group, each two cycles
-   behind the one above. Unit 0 takes p and luma of the row above from the
-   column state memory (except in group 0 of a tile); the last unit writes
-   them back.
+   behind the one above. Unit 0 reads p and luma of the row above from the
+   column state memory in every group. In group 0 of a tile it uses weight 0,
+   so y_d(0) = y_b(0) and the state read is ignored. The last unit writes p
+   and luma back.
 7. Band write. The chain's results for tile rows 2 to 19, with v(R), go to the
    tile's half, one kept column every two cycles.
 
 Phase B: up pass, divide and output
 -----------------------------------
 
-Phase B takes a tile once its half is complete and releases the half when done.
-It works on strips of 2L kept columns (4 at two lanes); lane l takes the
-columns 2l and 2l+1 of the strip, interleaved, from tile row 19 up to row 2,
-so each up recurrence has two cycles. A lane reads a band word when it enters
-a bank and keeps it for that bank's rows. Each lane has a pipelined restoring
-divider (one quotient bit a stage). Rows 17 to 2 go to the output packer, which
-forms one beat from the 4 columns of a row and its tag. A strip starts only when
-the output queue has room for all its beats, so the up pass never stalls inside
+Phase B queues up to two tiles whose halves phase A has completed. It takes
+the next one when idle and raises that half's busy flag, which keeps the
+half's clock running, before its first read. It works on strips of 2L kept
+columns (4 at two lanes) from left to right. Lane l takes the columns 2l and
+2l+1 of the strip, interleaved, from tile row 19 up to row 2, so each up
+recurrence has two cycles. A lane reads a band word when it enters a bank and
+keeps it for that bank's rows. Each lane has a pipelined restoring divider (one
+quotient bit a stage).
+
+A strip m whose first frame column 224s + 4m is W or more is skipped, and the
+first skipped strip ends the tile. A tile with no strip to send still ends, so
+the frame end still comes after the last tile. The half is released 2L cycles
+after the tile's last strip, when the last lane's last read has returned.
+
+Rows 17 to 2 go to the output packer, which forms one beat from the 4 columns
+of a row and tags it with row 16t + R - 2 for tile row R. The output queue
+holds 32 beats (two strips), counted until each beat has left the port, and a
+strip starts only when 16 places are free, so the up pass never stalls inside
 a strip.
 
 Register ring and monitor controller
 ------------------------------------
 
 The register ring carries one 8-bit symbol per ``ring_clk`` cycle (200 MHz,
-asynchronous to the core). The ring slave forwards every frame not addressed
-to node 9 with a fixed latency of two cycles and answers its own in place. A
-register access crosses to ``core_clk`` as a request held stable behind a
+asynchronous to the core). The ring slave passes every symbol through three
+registers, forwards every frame not addressed to node 9 with a fixed latency
+of two cycles, and answers its own in place. Its status symbol is 0x01 for an
+acknowledged access and 0x03 for an error. A write is answered before the core
+performs it, so the slave decodes the register map itself and refuses an
+unmapped write at S9. While the ring is in reset, ``ring_out`` is 0x00.
+
+A register access crosses to ``core_clk`` as a request held stable behind a
 toggle synchronizer, and the reply returns the same way. Each domain's reset
-state crosses to the other through its own synchronizer. While either side is
-in reset, and until its synchronizers have settled after its own reset, each
-side loads its last-seen toggle from its synchronized input, so no access is
-invented or repeated by a reset of either domain. The register file, the
-frame settings and the monitor controller are on ``core_clk``. The frame
-format, register map and the order of requests that meet are in the interface
-notes.
+state crosses to the other through its own synchronizer. Each side's last-seen
+copy of the other's toggle follows its synchronizer in every cycle, and each
+side acts on a toggle edge only while neither side is held, so no access is
+invented or repeated by a reset of either domain. The core side stays held for
+16 core cycles after its reset ends, so that even a short core reset is seen
+on the ring side. A request issued within about 36 ns of ``core_rst_n`` rising
+may therefore get an error. A read sent in the first ring cycle after a core
+reset gets one, and a write sent then succeeds, because it is issued at S8.
+
+The register file, the frame settings and the monitor controller are on
+``core_clk``. The frame format, register map and the order of requests that
+meet are in the interface notes.
 
 The monitor controller runs each of the 8 oscillators (0 to 3 stressed, 4 to 7
 fresh) for a window of core cycles, reads its count, and keeps the raw and the
-corrected count of each readable. Between measurements it holds ``stress`` as
-the control register says.
+corrected count of each readable. A round starts on a MON_CTRL write with
+MEASURE and ENABLE both set, the ENABLE of that write counting, and a write of
+ENABLE = 0 abandons it. The window exponent of the starting write, T and T0
+are sampled at the round start, and λ is read at the edge where each count is
+taken. ``stress`` follows the control register between rounds and is held low
+during a round.
 
 Clocks, resets and test
 -----------------------
@@ -367,15 +402,25 @@ shift mode     10 ns both   scan_en = 1, test_mode = 1
 =============  ===========  ============================================
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. Every other register has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. In test mode the
-synchronizers are bypassed.
+synchronizer of its own clock. The core reset then reaches each unit through a
+register of its own, so that the synchronizer drives only these and the port
+gates. The other registers have a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one, with these exceptions:
 
-A core reset alone empties the datapath, clears START and the settings, and
-makes the ring slave answer core registers with an error status while it keeps
-forwarding. Every ``_ready`` and ``out_valid`` is gated after its register by
-the core reset synchronizer's output, which falls as soon as ``core_rst_n``
-does, so no transfer completes on the first edge after the reset is asserted.
+- The toggles and the held request and reply of the ring crossing are cleared
+  only while both domains are in reset, so a reset of one side alone leaves
+  them as they are.
+- The other synchronizers, the last-seen toggle copies and the memories' read
+  registers have no reset.
+
+In test mode the synchronizers are bypassed.
+
+A core reset alone empties the datapath, loses the frame in flight, and clears
+START and the settings. The ring slave keeps forwarding and answers core
+registers with an error status until 16 core cycles after the reset ends.
+Every ``_ready`` and ``out_valid`` is gated after its register by the core
+reset synchronizer's output, which falls as soon as ``core_rst_n`` does, so
+no transfer completes on the first edge after the reset is asserted.
 A ring reset alone idles ``ring_out`` and leaves the core running with its
 settings.
 
@@ -440,4 +485,4 @@ The reference model (``model/``) is bit-exact to this document and writes the
 testbench's vectors into ``tests/cases/``. The testbench (``tb/``) drives the
 ports from those vectors, checks every output beat and tag in order, and has a
 watchdog. Its runs are listed in the testbench's own notes and in the review
-table (doc/design_review.rst).
+table (Design review).
