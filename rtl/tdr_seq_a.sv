@@ -309,12 +309,13 @@ module tdr_seq_a
   end
 
   // LANE CLOCK ENABLE
+  // The lanes' clocks run during reset, so that their registers see it.
   logic [6:0] hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hold <= '0;
-      lane_enable <= 1'b0;
+      lane_enable <= 1'b1;
     end else begin
       if (running) begin
         hold <= 7'(HOLD_CYCLES);
