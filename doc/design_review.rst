@@ -50,9 +50,10 @@ brought the findings S1 to S3, which we took the same way.
      - A ring write completes, then core_rst_n pulses and the write is
        repeated; a ring reset alone makes a toggle edge with half-reset data.
      - serious
-     - Toggles and held request and reply registers have no reset; each side
-       loads its last-seen toggle while either side is in reset; the slave
-       drops an outstanding request and answers with an error.
+     - Toggles and held request and reply words change only on an access
+       (cleared only while both sides are in reset); each side acts on an
+       edge only while neither side is held; the slave drops an outstanding
+       request and answers with an error.
      - bench runs ``core_reset`` and ``ring_reset``
    * - R6
      - ``match_ready`` launched high just before core_rst_n falls lets one
@@ -73,19 +74,22 @@ brought the findings S1 to S3, which we took the same way.
      - Lanes 0 and 1 read rows 0 and 2 of one reorder bank in one cycle.
      - minor
      - Each row reads a whole beat into a register, once every 8 cycles.
-     - assertion of one access a cycle in every memory model, in every run
+     - RTL assertion of one access a cycle at every reorder bank, in every
+       bench run
    * - R9
      - Column-state fields straddling words needed 39 writes in 32 cycles.
      - minor
      - One 34-bit stream, packed and written as whole words.
-     - the same assertion, in every run
+     - bench runs against the model (the column state is checked through the
+       output); no assertion on the write port
    * - R10
      - The backward pass could read columns 255 to 248 before the forward
        pass wrote them.
      - minor
      - It starts exactly the forward latency after the slot, and both run
        without stalls inside a group time.
-     - bench run ``stalls`` against the model
+     - bench runs against the model; RTL assertion that a row buffer never
+       sees a forward write and a backward read in one cycle
    * - R11
      - The logic budget assumed 50 ps clock-to-output; the scan flop takes
        77 to 94 ps at the slow corner.
@@ -122,8 +126,9 @@ brought the findings S1 to S3, which we took the same way.
      - An odd number of accesses leaves the request toggle at 1; a core reset
        clears the core's last-seen toggle and the last write runs again.
      - serious
-     - The core loads its last-seen toggle from its synchronizer during its
-       own reset; toggles have no reset.
+     - The last-seen toggles follow their synchronizers in every cycle and an
+       edge is acted on only while neither side is held; the toggles and held
+       words are cleared only while both sides are in reset.
      - bench run ``core_reset`` (last access a write, both toggle values)
    * - S3
      - A core reset near a frame end leaves match one frame ahead of flow, and

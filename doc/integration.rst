@@ -3,8 +3,8 @@ Integration notes
 
 These notes are for the chip integration of havelock-tdr: what the sources,
 the sink and software must do, and what the block assumes of the chip. The
-ports and registers themselves are in the interface notes
-(doc/interface.rst); the design is in the specification (doc/plan.rst).
+ports and registers themselves are in the interface notes, and the design is
+in the specification.
 
 Streams and sources
 -------------------
