@@ -30,6 +30,18 @@ check-floorplan: $(RESULTS)/3_place.def
 early: $(RESULTS)/3_place.def
 	signoff run signoff/havelock_tdr.toml --early $<
 
+.PHONY: check-slack
+check-slack: $(RESULTS)/3_place.def
+	python3 scripts/check_slack.py --report $(REPORTS)/3_place_timing.rpt --stage placed
+
+# SIGN-OFF
+.PHONY: signoff-rtl ci
+signoff-rtl:
+	signoff run signoff/havelock_tdr.toml --only lock,design,bench,mutants
+
+ci:
+	bash scripts/ci.sh
+
 # PICTURES
 build/havelock_tdr_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ MONITOR_LEF=views/aging_monitor.lef QT_QPA_PLATFORM=offscreen \

@@ -55,3 +55,11 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each released through its own two-stage synchronizer"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# Scan inputs reach only the scan multiplexers, which case analysis holds on
+# their functional input, so their budget counts from the clock edge itself.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]

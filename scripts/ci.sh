@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Runs every check of a landing and prints one line a check and a total.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    printf '%-16s PASS %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf '%-16s FAIL %5d s (build/ci/%s.log)\n' "$name" $((SECONDS - start)) "$name"
+    tail -25 "$log"
+  fi
+}
+
+# FUNCTION
+step model python3 model/test_model.py
+step signoff_rtl make signoff-rtl
+
+# IMPLEMENTATION
+step place make place
+step floorplan make check-floorplan
+step slack make check-slack
+step early make early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
