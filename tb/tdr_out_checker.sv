@@ -19,27 +19,18 @@ module tdr_out_checker #(
   // STATE
   logic [98:0] expected [DEPTH];    // {missing, tag, data}
   longint beat_cycle [DEPTH];
-  int count;
-  int index;                        // next expected beat
-  int mismatches;
-  bit armed;
-  bit stalls;
-  int unsigned random_state;
-  int pause;
-  longint cycle;
-  longint progress_cycle;           // last beat, or last restart
+  int count = 0;
+  int index = 0;                    // next expected beat
+  int mismatches = 0;
+  bit armed = 1'b0;
+  bit stalls = 1'b0;
+  int unsigned random_state = 1;
+  int pause = 0;
+  longint cycle = 0;
+  longint progress_cycle = 0;       // last beat, or last restart
 
   initial begin
     ready = 1'b1;
-    count = 0;
-    index = 0;
-    mismatches = 0;
-    armed = 1'b0;
-    stalls = 1'b0;
-    random_state = 1;
-    pause = 0;
-    cycle = 0;
-    progress_cycle = 0;
   end
 
   // CONTROL

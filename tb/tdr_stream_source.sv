@@ -17,18 +17,18 @@ module tdr_stream_source #(
 
   // STATE
   logic [WIDTH+1:0] beats [DEPTH];  // {missing, sof, data}
-  string name;
-  int count;
-  int next;                         // index of the beat on offer
-  int limit;                        // beats that may be offered
-  int junk;                         // beats without sof still to send ahead of the stream
-  bit stalls;
-  int unsigned random_state;
-  int pause;                        // cycles left in a long stall
-  bit moved;
-  longint cycle;
-  int transfers;
-  int junk_transfers;
+  string name = "stream";
+  int count = 0;
+  int next = 0;                     // index of the beat on offer
+  int limit = 0;                    // beats that may be offered
+  int junk = 0;                     // beats without sof still to send ahead of the stream
+  bit stalls = 1'b0;
+  int unsigned random_state = 1;
+  int pause = 0;                    // cycles left in a long stall
+  bit moved = 1'b0;
+  longint cycle = 0;
+  int transfers = 0;
+  int junk_transfers = 0;
   int sof_transfers;
   longint first_sof_cycle;
 
@@ -36,18 +36,6 @@ module tdr_stream_source #(
     valid = 1'b0;
     sof = 1'b0;
     data = '0;
-    name = "stream";
-    count = 0;
-    next = 0;
-    limit = 0;
-    junk = 0;
-    stalls = 1'b0;
-    random_state = 1;
-    pause = 0;
-    moved = 1'b0;
-    cycle = 0;
-    transfers = 0;
-    junk_transfers = 0;
     sof_transfers = 0;
     first_sof_cycle = -1;
   end
