@@ -56,3 +56,12 @@ clean-flow:
 
 # SIMULATION
 include tools/sim.mk
+
+# OWN CHECKS
+# Targets that the sign-off command does not measure. They read the placed
+# DEF until the routed one exists; set CHECK_DEF to judge another.
+CHECK_DEF ?= $(RESULTS)/3_place.def
+
+.PHONY: check-slvt
+check-slvt: $(CHECK_DEF)
+	python3 scripts/check_slvt.py $<
