@@ -65,3 +65,7 @@ CHECK_DEF ?= $(RESULTS)/3_place.def
 .PHONY: check-slvt
 check-slvt: $(CHECK_DEF)
 	python3 scripts/check_slvt.py $<
+
+.PHONY: check-monitor
+check-monitor: $(CHECK_DEF)
+	python3 scripts/check_monitor.py --def $< --config flow/config.mk
