@@ -69,3 +69,9 @@ check-slvt: $(CHECK_DEF)
 .PHONY: check-monitor
 check-monitor: $(CHECK_DEF)
 	python3 scripts/check_monitor.py --def $< --config flow/config.mk
+
+# The drop at the monitor's supply pins, from the voltage files that the
+# sign-off run's ir check leaves behind.
+.PHONY: check-monitor-ir
+check-monitor-ir:
+	python3 scripts/check_monitor_ir.py --folder build/signoff/havelock_tdr/ir
