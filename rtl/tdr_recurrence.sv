@@ -19,21 +19,24 @@ module tdr_recurrence
   // recurrence exactly because x is an integer. Only w*p is left between p
   // and y, so the x term is built ahead, outside the loop. Sums wrap at
   // SUM_BITS, which holds the true result.
-  localparam int PRODUCT_BITS = FILTER_BITS + 4;
   localparam int SUM_BITS = FILTER_BITS + WEIGHT_BITS;
+
+  typedef logic [SUM_BITS-1:0] word_t;
 
   logic valid_1;
   logic valid_2;
   logic valid_3;
   logic [WEIGHT_BITS-1:0] weight_1;
-  logic [WEIGHT_BITS-1:0] weight_2;
+  logic [1:0][WEIGHT_BITS-1:0] weight_2;  // one copy per channel
   logic [1:0][FILTER_BITS-1:0] x;
   logic [1:0][FILTER_BITS-1:0] p;
-  logic [1:0][FILTER_BITS-1:0] x_1;
-  logic [1:0][PRODUCT_BITS-1:0] x_low;    // x times the low weight nibble
-  logic [1:0][PRODUCT_BITS-1:0] x_high;
-  logic [1:0][SUM_BITS-1:0] x_term;
+  logic [1:0][8:0][SUM_BITS-1:0] x_rows;
+  logic [1:0][5:0][SUM_BITS-1:0] x_level_1;
+  logic [1:0][3:0][SUM_BITS-1:0] x_level_2;
+  logic [1:0][2:0][SUM_BITS-1:0] x_part_next;
+  logic [1:0][2:0][SUM_BITS-1:0] x_part;
   logic [1:0][SUM_BITS-1:0] x_term_next;
+  logic [1:0][SUM_BITS-1:0] x_term;
   logic [1:0][8:0][SUM_BITS-1:0] rows;
   logic [1:0][5:0][SUM_BITS-1:0] level_1;
   logic [1:0][3:0][SUM_BITS-1:0] level_2;
@@ -46,14 +49,8 @@ module tdr_recurrence
   logic [1:0][FILTER_BITS-1:0] y;
 
   // carry word of a 3:2 compressor, shifted to its weight
-  function automatic logic [SUM_BITS-1:0] carry(
-    input logic [SUM_BITS-1:0] a,
-    input logic [SUM_BITS-1:0] b,
-    input logic [SUM_BITS-1:0] c
-  );
-    logic [SUM_BITS-1:0] majority;
-    majority = (a & b) | (a & c) | (b & c);
-    return majority << 1;
+  function automatic word_t carry(input word_t a, input word_t b, input word_t c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
   assign x = {x_c, x_n};
@@ -79,36 +76,47 @@ module tdr_recurrence
         weight_1 <= weight;
       end
       if (valid_1) begin
-        weight_2 <= weight_1;
+        weight_2 <= {2{weight_1}};
       end
     end
   end
 
   // X TERM
+  // (256 - w)*x + 128 is x*(1 + ~w) + 128. Row 0 takes x*(1 + ~w[0]), so the
+  // sum has nine rows: three levels of 3:2 compressors in the first cycle,
+  // the last level and the carry-propagate add in the second.
   always_comb begin
     for (int ch = 0; ch < 2; ch++) begin
-      x_term_next[ch] = {x_1[ch], 8'd0} + SUM_BITS'(128)
-                      - ({x_high[ch], 4'd0} + SUM_BITS'(x_low[ch]));
+      x_rows[ch][0] = weight[0] ? SUM_BITS'(x[ch]) : SUM_BITS'(x[ch]) << 1;
+      for (int i = 1; i < 8; i++) begin
+        x_rows[ch][i] = weight[i] ? '0 : SUM_BITS'(x[ch]) << i;
+      end
+      x_rows[ch][8] = SUM_BITS'(128);
+      for (int group = 0; group < 3; group++) begin
+        x_level_1[ch][2*group] = x_rows[ch][3*group] ^ x_rows[ch][3*group+1] ^ x_rows[ch][3*group+2];
+        x_level_1[ch][2*group+1] = carry(x_rows[ch][3*group], x_rows[ch][3*group+1], x_rows[ch][3*group+2]);
+      end
+      x_level_2[ch][0] = x_level_1[ch][0] ^ x_level_1[ch][1] ^ x_level_1[ch][2];
+      x_level_2[ch][1] = carry(x_level_1[ch][0], x_level_1[ch][1], x_level_1[ch][2]);
+      x_level_2[ch][2] = x_level_1[ch][3] ^ x_level_1[ch][4] ^ x_level_1[ch][5];
+      x_level_2[ch][3] = carry(x_level_1[ch][3], x_level_1[ch][4], x_level_1[ch][5]);
+      x_part_next[ch][0] = x_level_2[ch][0] ^ x_level_2[ch][1] ^ x_level_2[ch][2];
+      x_part_next[ch][1] = carry(x_level_2[ch][0], x_level_2[ch][1], x_level_2[ch][2]);
+      x_part_next[ch][2] = x_level_2[ch][3];
+      x_term_next[ch] = (x_part[ch][0] ^ x_part[ch][1] ^ x_part[ch][2])
+                      + carry(x_part[ch][0], x_part[ch][1], x_part[ch][2]);
     end
   end
 
+  // The x term registers load every cycle: each value is read exactly one
+  // cycle later, so an enable would only lengthen the paths into them.
   always_ff @(posedge clk) begin
     if (rst) begin
-      x_1 <= '0;
-      x_low <= '0;
-      x_high <= '0;
+      x_part <= '0;
       x_term <= '0;
     end else begin
-      for (int ch = 0; ch < 2; ch++) begin
-        if (valid) begin
-          x_1[ch] <= x[ch];
-          x_low[ch] <= PRODUCT_BITS'(x[ch]) * PRODUCT_BITS'(weight[3:0]);
-          x_high[ch] <= PRODUCT_BITS'(x[ch]) * PRODUCT_BITS'(weight[7:4]);
-        end
-        if (valid_1) begin
-          x_term[ch] <= x_term_next[ch];
-        end
-      end
+      x_part <= x_part_next;
+      x_term <= x_term_next;
     end
   end
 
@@ -121,15 +129,13 @@ module tdr_recurrence
   always_comb begin
     for (int ch = 0; ch < 2; ch++) begin
       for (int i = 0; i < 8; i++) begin
-        rows[ch][i] = weight_2[i] ? SUM_BITS'(p[ch]) << i : '0;
+        rows[ch][i] = weight_2[ch][i] ? SUM_BITS'(p[ch]) << i : '0;
       end
       rows[ch][8] = x_term[ch];
-      level_1[ch][0] = rows[ch][0] ^ rows[ch][1] ^ rows[ch][2];
-      level_1[ch][1] = carry(rows[ch][0], rows[ch][1], rows[ch][2]);
-      level_1[ch][2] = rows[ch][3] ^ rows[ch][4] ^ rows[ch][5];
-      level_1[ch][3] = carry(rows[ch][3], rows[ch][4], rows[ch][5]);
-      level_1[ch][4] = rows[ch][6] ^ rows[ch][7] ^ rows[ch][8];
-      level_1[ch][5] = carry(rows[ch][6], rows[ch][7], rows[ch][8]);
+      for (int group = 0; group < 3; group++) begin
+        level_1[ch][2*group] = rows[ch][3*group] ^ rows[ch][3*group+1] ^ rows[ch][3*group+2];
+        level_1[ch][2*group+1] = carry(rows[ch][3*group], rows[ch][3*group+1], rows[ch][3*group+2]);
+      end
       level_2[ch][0] = level_1[ch][0] ^ level_1[ch][1] ^ level_1[ch][2];
       level_2[ch][1] = carry(level_1[ch][0], level_1[ch][1], level_1[ch][2]);
       level_2[ch][2] = level_1[ch][3] ^ level_1[ch][4] ^ level_1[ch][5];
@@ -147,13 +153,17 @@ module tdr_recurrence
     if (rst) begin
       sum_word <= '0;
       carry_word <= '0;
+    end else begin
+      sum_word <= sum_next;
+      carry_word <= carry_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       y <= '0;
     end else begin
       for (int ch = 0; ch < 2; ch++) begin
-        if (valid_2) begin
-          sum_word[ch] <= sum_next[ch];
-          carry_word[ch] <= carry_next[ch];
-        end
         if (valid_3) begin
           y[ch] <= y_sum[ch][SUM_BITS-1:8];
         end
