@@ -16,7 +16,7 @@ module tdr_out_queue
   input  logic out_ready,
   output logic [4*PIXEL_BITS-1:0] out_data,
   output logic [TAG_BITS-1:0] out_tag,
-  output logic beat_sent
+  output logic beat_sent                     // registered, the cycle after a transfer
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -32,13 +32,24 @@ module tdr_out_queue
   logic [STRIP_POINTER_BITS-1:0] strip_read_pointer;
   logic [3:0] row_index;                     // beat of the head strip, tile row 17 first
 
-  logic load;
+  logic read;
+  logic advance;
   logic [7:0] head_tile;
   logic [9:0] head_column;
+  logic [4*PIXEL_BITS-1:0] head_data;
+  logic [TAG_BITS-1:0] head_tag;
+  logic skid_valid;
+  logic [4*PIXEL_BITS-1:0] skid_data;
+  logic [TAG_BITS-1:0] skid_tag;
 
-  assign beat_sent = out_valid_q && out_ready;
-  assign load = beat_count != '0 && (!out_valid_q || out_ready);
+  // The queue is read whenever the skid register is empty, so out_ready only
+  // moves the output register and the skid flag, and never reaches the
+  // pointers. The output register takes the skid beat first.
+  assign read = beat_count != '0 && !skid_valid;
+  assign advance = !out_valid_q || out_ready;
   assign {head_tile, head_column} = strips[strip_read_pointer];
+  assign head_data = beats[read_pointer];
+  assign head_tag = {head_tile, ~row_index, head_column};
 
   // BEAT STORE
   always_ff @(posedge clk) begin
@@ -52,8 +63,8 @@ module tdr_out_queue
         beats[write_pointer] <= beat_data;
         write_pointer <= write_pointer + 1'b1;
       end
-      if (load) read_pointer <= read_pointer + 1'b1;
-      beat_count <= beat_count + (POINTER_BITS+1)'(beat_push) - (POINTER_BITS+1)'(load);
+      if (read) read_pointer <= read_pointer + 1'b1;
+      beat_count <= beat_count + (POINTER_BITS+1)'(beat_push) - (POINTER_BITS+1)'(read);
     end
   end
 
@@ -69,10 +80,27 @@ module tdr_out_queue
         strips[strip_write_pointer] <= {strip_tile, strip_column};
         strip_write_pointer <= strip_write_pointer + 1'b1;
       end
-      if (load) begin
+      if (read) begin
         row_index <= row_index + 1'b1;
         if (row_index == 4'd15) strip_read_pointer <= strip_read_pointer + 1'b1;
       end
+    end
+  end
+
+  // SKID REGISTER
+  // It loads the head whenever it is empty and keeps it only when the output
+  // register cannot take it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+      skid_data <= '0;
+      skid_tag <= '0;
+    end else begin
+      if (!skid_valid) begin
+        skid_data <= head_data;
+        skid_tag <= head_tag;
+      end
+      skid_valid <= skid_valid ? !advance : read && !advance;
     end
   end
 
@@ -83,21 +111,26 @@ module tdr_out_queue
       out_valid_q <= 1'b0;
       out_data <= '0;
       out_tag <= '0;
+    end else if (advance) begin
+      out_valid_q <= skid_valid || read;
+      out_data <= skid_valid ? skid_data : head_data;
+      out_tag <= skid_valid ? skid_tag : head_tag;
+    end
+  end
+
+  // A transfer returns its credit one cycle later, from a register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_sent <= 1'b0;
     end else begin
-      if (load) begin
-        out_valid_q <= 1'b1;
-        out_data <= beats[read_pointer];
-        out_tag <= {head_tile, ~row_index, head_column};
-      end else if (out_ready) begin
-        out_valid_q <= 1'b0;
-      end
+      beat_sent <= out_valid_q && out_ready;
     end
   end
 
   // Overflow is excluded by the credits of the strip sequencer.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(beat_push && !load && beat_count == (POINTER_BITS+1)'(DEPTH)))
+      assert (!(beat_push && !read && beat_count == (POINTER_BITS+1)'(DEPTH)))
         else $error("output queue overflow");
     end
   end
