@@ -26,44 +26,45 @@ module tdr_warp_lane
 
   localparam int MATCH_DELAY = 8;
 
-  // INPUT
-  logic [7:0] col_1;
-  logic row_1;
+  // ROUNDED STEP
+  // Half away from zero is (f + 2) >> 2 for f >= 0 and (f + 1) >> 2 for
+  // f < 0, both arithmetic shifts. It is taken straight from the guide pixel,
+  // so that only the column add is left behind the lane's long input wires.
   logic [FLOW_X_BITS-1:0] flow_x;
   logic [FLOW_Y_BITS-1:0] flow_y;
+  logic [7:0] col_1;
+  logic row_1;
+  logic [7:0] step_x_1;
+  logic [5:0] step_y_1;
+
+  assign flow_x = guide_px[FLOW_X_BITS-1:0];
+  assign flow_y = guide_px[FLOW_X_BITS+FLOW_Y_BITS-1:FLOW_X_BITS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       col_1 <= '0;
       row_1 <= 1'b0;
-      flow_x <= '0;
-      flow_y <= '0;
+      step_x_1 <= '0;
+      step_y_1 <= '0;
     end else begin
       col_1 <= col;
       row_1 <= row;
-      flow_x <= guide_px[FLOW_X_BITS-1:0];
-      flow_y <= guide_px[FLOW_X_BITS+FLOW_Y_BITS-1:FLOW_X_BITS];
+      step_x_1 <= 8'($signed({flow_x[FLOW_X_BITS-1], flow_x} + (flow_x[FLOW_X_BITS-1] ? 10'd1 : 10'd2)) >>> 2);
+      step_y_1 <= 6'($signed({flow_y[FLOW_Y_BITS-1], flow_y} + (flow_y[FLOW_Y_BITS-1] ? 8'd1 : 8'd2)) >>> 2);
     end
   end
 
-  // ROUNDED POSITION
-  // Half away from zero is (f + 2) >> 2 for f >= 0 and (f + 1) >> 2 for
-  // f < 0, both arithmetic shifts.
-  logic [7:0] step_x;
-  logic [5:0] step_y;
+  // POSITION
   logic signed [9:0] column_2;               // window column before clamping
   logic [5:0] line_2;                        // row relative to r0 - 16
-
-  assign step_x = 8'($signed({flow_x[FLOW_X_BITS-1], flow_x} + (flow_x[FLOW_X_BITS-1] ? 10'd1 : 10'd2)) >>> 2);
-  assign step_y = 6'($signed({flow_y[FLOW_Y_BITS-1], flow_y} + (flow_y[FLOW_Y_BITS-1] ? 8'd1 : 8'd2)) >>> 2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       column_2 <= '0;
       line_2 <= '0;
     end else begin
-      column_2 <= $signed({2'd0, col_1}) + 10'(WINDOW_LEFT - MARGIN_COLS) + $signed({{2{step_x[7]}}, step_x});
-      line_2 <= 6'(2 * LANE + 16) + 6'(row_1) + step_y;
+      column_2 <= $signed({2'd0, col_1}) + 10'(WINDOW_LEFT - MARGIN_COLS) + $signed({{2{step_x_1[7]}}, step_x_1});
+      line_2 <= 6'(2 * LANE + 16) + 6'(row_1) + step_y_1;
     end
   end
 
