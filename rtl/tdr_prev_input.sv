@@ -23,13 +23,18 @@ module tdr_prev_input
   localparam int LAST_BEAT = PREV_BEATS_PER_LINE - 1;
 
   // FRAME SIZE
+  // Two stages, product then decrement. The settings hold for the whole
+  // frame, and the last line is compared only at the end of the stream.
+  logic [11:0] tile_count;
   logic [15:0] last_line;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      tile_count <= '0;
       last_line <= '0;
     end else begin
-      last_line <= 16'(stripes) * {tiles, 4'd0} - 16'd1;
+      tile_count <= 12'(stripes) * 12'(tiles);
+      last_line <= {tile_count, 4'd0} - 16'd1;
     end
   end
 
