@@ -23,9 +23,12 @@ module tdr_fusion
   assign new_conf = match_px[PIXEL_BITS-1:DISP_BITS];
 
   // DECAY PRODUCT AND DIFFERENCE
+  // The product is kept as two nibble products and summed with the rounding
+  // constant in the next stage.
   logic [12:0] forward_diff;
   logic [11:0] backward_diff;
-  logic [14:0] decayed_1;
+  logic [10:0] decayed_low_1;
+  logic [10:0] decayed_high_1;
   logic [11:0] distance_1;
   logic [18:0] new_term_1;
   logic [DISP_BITS-1:0] prev_disp_1;
@@ -37,14 +40,16 @@ module tdr_fusion
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      decayed_1 <= '0;
+      decayed_low_1 <= '0;
+      decayed_high_1 <= '0;
       distance_1 <= '0;
       new_term_1 <= '0;
       prev_disp_1 <= '0;
       new_conf_1 <= '0;
       luma_1 <= '0;
     end else begin
-      decayed_1 <= prev_conf * decay;
+      decayed_low_1 <= 11'(prev_conf) * 11'(decay[3:0]);
+      decayed_high_1 <= 11'(prev_conf) * 11'(decay[7:4]);
       distance_1 <= forward_diff[12] ? backward_diff : forward_diff[11:0];
       new_term_1 <= new_conf * new_disp;
       prev_disp_1 <= prev_disp;
@@ -61,7 +66,7 @@ module tdr_fusion
   logic [CONF_BITS-1:0] new_conf_2;
   logic [LUMA_BITS-1:0] luma_2;
 
-  assign decayed_weight = 7'((decayed_1 + 15'd128) >> 8);
+  assign decayed_weight = 7'((15'(decayed_low_1) + {decayed_high_1, 4'd0} + 15'd128) >> 8);
 
   always_ff @(posedge clk) begin
     if (rst) begin
