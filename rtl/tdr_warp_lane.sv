@@ -18,13 +18,13 @@ module tdr_warp_lane
   input  logic [5:0] win_base,               // cycle 3
   output logic [10:0] read_addr,             // cycle 5
   output logic [1:0] read_bank,
-  input  logic [WINDOW_BANKS-1:0][38:0] bank_rdata,  // cycle 7
-  output logic [PIXEL_BITS-1:0] prev_px,     // cycle 8
+  input  logic [WINDOW_BANKS-1:0][38:0] bank_rdata,  // cycle 8
+  output logic [PIXEL_BITS-1:0] prev_px,     // cycle 9
   output logic [PIXEL_BITS-1:0] match_out,
   output logic [LUMA_BITS-1:0] luma_out
 );
 
-  localparam int MATCH_DELAY = 8;
+  localparam int MATCH_DELAY = 9;
 
   // ROUNDED STEP
   // Half away from zero is (f + 2) >> 2 for f >= 0 and (f + 1) >> 2 for
@@ -113,6 +113,8 @@ module tdr_warp_lane
   logic half_6;
   logic [1:0] bank_7;
   logic half_7;
+  logic [1:0] bank_8;
+  logic half_8;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -123,6 +125,8 @@ module tdr_warp_lane
       half_6 <= 1'b0;
       bank_7 <= '0;
       half_7 <= 1'b0;
+      bank_8 <= '0;
+      half_8 <= 1'b0;
     end else begin
       read_addr <= {slot_4, 5'd0} + {2'd0, slot_4, 3'd0} + 11'(column_4[8:3]);
       read_bank <= column_4[2:1];
@@ -131,13 +135,15 @@ module tdr_warp_lane
       half_6 <= half_5;
       bank_7 <= bank_6;
       half_7 <= half_6;
+      bank_8 <= bank_7;
+      half_8 <= half_7;
     end
   end
 
   // PIXEL SELECT
-  logic [37:0] word_7;
+  logic [37:0] word_8;
 
-  assign word_7 = bank_rdata[bank_7][37:0];
+  assign word_8 = bank_rdata[bank_8][37:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,7 +151,7 @@ module tdr_warp_lane
     end else if (first_frame) begin
       prev_px <= '0;
     end else begin
-      prev_px <= half_7 ? word_7[37:19] : word_7[18:0];
+      prev_px <= half_8 ? word_8[37:19] : word_8[18:0];
     end
   end
 

@@ -39,13 +39,36 @@ module tdr_window_bank (
   assign write = count != '0 && !read;
   assign marker_written = write && head[49];
 
+  // MACRO INPUTS
+  // The access is registered beside the macro, because the lane's address
+  // register sits with the lane logic, far from the warp strips. Reads and
+  // writes keep their order through this register.
+  logic access;
+  logic access_write;
+  logic [10:0] access_addr;
+  logic [37:0] access_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access <= 1'b0;
+      access_write <= 1'b0;
+      access_addr <= '0;
+      access_word <= '0;
+    end else begin
+      access <= read || write;
+      access_write <= write;
+      access_addr <= read ? read_addr : head[48:38];
+      access_word <= head[37:0];
+    end
+  end
+
   tdr_sram_2048x39 u_sram (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (read || write),
-    .we      (write),
-    .addr    (read ? read_addr : head[48:38]),
-    .wdata   ({1'b0, head[37:0]}),
+    .ce      (access),
+    .we      (access_write),
+    .addr    (access_addr),
+    .wdata   ({1'b0, access_word}),
     .rdata   (rdata)
   );
 
