@@ -39,6 +39,8 @@ module tdr_prev_input
   end
 
   // PIN SIDE
+  // prev_valid reaches the counters only as a select: the next values and
+  // the end-of-line and end-of-frame tests are kept in registers.
   logic transfer;
   logic counted;
   logic started;
@@ -46,10 +48,15 @@ module tdr_prev_input
   logic at_last;
   logic [15:0] line;
   logic [6:0] beat;
+  logic beat_at_end;                         // beat is the line's last
+  logic line_at_end;                         // line is the frame's last
+  logic [15:0] line_next;                    // line + 1, a cycle late
+  logic [6:0] beat_next;
 
   assign transfer = prev_valid && prev_ready_q;
   assign counted = transfer && (started || prev_sof);
-  assign at_last = line == last_line && beat == 7'(LAST_BEAT);
+  assign at_last = line_at_end && beat_at_end;
+  assign beat_next = beat_at_end ? '0 : beat + 7'd1;
 
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
@@ -57,15 +64,26 @@ module tdr_prev_input
       done <= 1'b0;
       line <= '0;
       beat <= '0;
+      beat_at_end <= 1'b0;
     end else if (counted) begin
       started <= 1'b1;
       done <= done || at_last;
-      if (beat == 7'(LAST_BEAT)) begin
-        beat <= '0;
-        line <= line + 16'd1;
-      end else begin
-        beat <= beat + 7'd1;
+      beat <= beat_next;
+      beat_at_end <= beat == 7'(LAST_BEAT - 1);
+      if (beat_at_end) begin
+        line <= line_next;
       end
+    end
+  end
+
+  // A line lasts 80 beats, so these may lag a change of line by a cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_at_end <= 1'b0;
+      line_next <= '0;
+    end else begin
+      line_at_end <= line == last_line;
+      line_next <= line + 16'd1;
     end
   end
 
