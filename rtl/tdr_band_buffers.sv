@@ -13,7 +13,7 @@ module tdr_band_buffers (
   input  logic b_half,
   input  logic [1:0] b_bank,
   input  logic [7:0] b_addr,
-  output logic [255:0] b_rdata,         // two cycles after the read
+  output logic [255:0] b_rdata,         // three cycles after the read
   input  logic [1:0] b_half_busy
 );
 
@@ -94,6 +94,15 @@ module tdr_band_buffers (
   end
 
   assign a_rdata = rdata[a_half_2];
-  assign b_rdata = rdata[b_half_2][b_bank_2];
+
+  // Phase B's word comes from any of the eight macros along the north edge,
+  // so it is registered once more after the select, before the lanes.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_rdata <= '0;
+    end else begin
+      b_rdata <= rdata[b_half_2][b_bank_2];
+    end
+  end
 
 endmodule

@@ -24,8 +24,8 @@ module tdr_phase_b
   localparam int STRIP_COLS = 2 * LANES;
   localparam int STRIP_BEATS = KEPT_ROWS;
   localparam int QUEUE_BEATS = 2 * STRIP_BEATS;
-  localparam int CAPTURE_STAGE = 3;          // band read issued at stage 0 returns here
-  localparam int PIXEL_STAGE = 24;           // lane pixel out, 21 cycles after capture
+  localparam int CAPTURE_STAGE = 4;          // band read issued at stage 0 returns here
+  localparam int PIXEL_STAGE = 25;           // lane pixel out, 21 cycles after capture
   localparam int LINE_STAGES = 2 * (LANES - 1) + CAPTURE_STAGE + 1;
   localparam int RELEASE_STAGES = 2 * LANES;
 
@@ -219,7 +219,7 @@ module tdr_phase_b
 
   // STEP LINE
   // Stage 0 is the sequencer. Lane l issues its reads at stage 2l and takes the band word at
-  // stage 2l + 3, so the lanes' reads never meet on the band port.
+  // stage 2l + 4, so the lanes' reads never meet on the band port.
   step_t step_now;
   step_t [LINE_STAGES-1:1] line_delayed;
   step_t [LINE_STAGES-1:0] line;
