@@ -13,8 +13,7 @@ module tdr_up_lane
 );
 
   logic [255:0] word [2];
-  logic parity_s4;
-  logic [2:0] slot_s4;
+  logic [1:0][4:0] pick_s4;                  // one-hot column and row of the band word
   logic top_s4;
   logic top_s5;
   logic [BAND_PIXEL_BITS-1:0] band_pixel;
@@ -26,30 +25,33 @@ module tdr_up_lane
   logic [FILTER_BITS-1:0] up_c;
 
   // WORD HOLD
+  // The row select is decoded into one-hot registers here, so that the wide
+  // select below is a plain AND-OR behind them.
   always_ff @(posedge clk) begin
     if (rst) begin
       word[0] <= '0;
       word[1] <= '0;
-      parity_s4 <= 1'b0;
-      slot_s4 <= '0;
+      pick_s4 <= '0;
       top_s4 <= 1'b0;
     end else begin
       if (capture) word[parity] <= band_word;
-      parity_s4 <= parity;
-      slot_s4 <= slot;
+      for (int column = 0; column < 2; column++) begin
+        for (int row = 0; row < 5; row++) begin
+          pick_s4[column][row] <= parity == 1'(column) && (slot == 3'(row) || (row == 4 && slot > 3'd4));
+        end
+      end
       top_s4 <= top;
     end
   end
 
   // ROW SELECT
   always_comb begin
-    case (slot_s4)
-      3'd0: selected = word[parity_s4][49:0];
-      3'd1: selected = word[parity_s4][99:50];
-      3'd2: selected = word[parity_s4][149:100];
-      3'd3: selected = word[parity_s4][199:150];
-      default: selected = word[parity_s4][249:200];
-    endcase
+    selected = '0;
+    for (int column = 0; column < 2; column++) begin
+      for (int row = 0; row < 5; row++) begin
+        selected = selected | ({BAND_PIXEL_BITS{pick_s4[column][row]}} & word[column][BAND_PIXEL_BITS*row +: BAND_PIXEL_BITS]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
