@@ -69,23 +69,35 @@ module tdr_warp_lane
   end
 
   // CLAMPS
+  // clamp(v, lo, hi) is min(max(v, lo), hi). Both comparisons are made on v
+  // side by side, and lo > hi gives hi as the nested form does.
   logic signed [9:0] left_x;
-  logic signed [9:0] low_x;
-  logic [5:0] low_y;
+  logic signed [9:0] right_x;
   logic [8:0] column_3;
   logic [5:0] line_3;
 
   assign left_x = left_edge ? 10'(WINDOW_LEFT) : 10'sd0;
-  assign low_x = column_2 < left_x ? left_x : column_2;
-  assign low_y = line_2 < top_bound ? top_bound : line_2;
+  assign right_x = $signed({1'b0, right_bound});
 
   always_ff @(posedge clk) begin
     if (rst) begin
       column_3 <= '0;
       line_3 <= '0;
     end else begin
-      column_3 <= low_x > $signed({1'b0, right_bound}) ? right_bound : low_x[8:0];
-      line_3 <= low_y > bottom_bound ? bottom_bound : low_y;
+      if (column_2 > right_x || left_x > right_x) begin
+        column_3 <= right_bound;
+      end else if (column_2 < left_x) begin
+        column_3 <= left_x[8:0];
+      end else begin
+        column_3 <= column_2[8:0];
+      end
+      if (line_2 > bottom_bound || top_bound > bottom_bound) begin
+        line_3 <= bottom_bound;
+      end else if (line_2 < top_bound) begin
+        line_3 <= top_bound;
+      end else begin
+        line_3 <= line_2;
+      end
     end
   end
 
