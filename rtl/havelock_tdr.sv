@@ -81,6 +81,7 @@ module havelock_tdr
   logic frame_active;
   logic frame_start;
   logic frame_done;
+  logic phase_b_done;
   logic [15:0] input_dropped;
   logic [15:0] prev_dropped;
   logic mon_enable;
@@ -252,8 +253,18 @@ module havelock_tdr
     .out_ready   (out_ready),
     .out_data    (out_data),
     .out_tag     (out_tag),
-    .frame_done  (frame_done)
+    .frame_done  (phase_b_done)
   );
+
+  // Phase B sits at the east end and the frame control at the west, so the
+  // end of a frame is registered once more on its way across.
+  always_ff @(posedge core_clk) begin
+    if (front_rst) begin
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= phase_b_done;
+    end
+  end
 
   // PORT HANDSHAKES
   // The synchronizer output falls as soon as core_rst_n does, so these gates
