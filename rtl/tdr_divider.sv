@@ -15,7 +15,7 @@ module tdr_divider
   logic saturate [QUOTIENT_BITS+1];
   logic [CONF_BITS-1:0] confidence [QUOTIENT_BITS+1];
   logic [FILTER_BITS-1:0] divisor [QUOTIENT_BITS+1];
-  logic [FILTER_BITS-1:0] remainder [QUOTIENT_BITS+1];
+  logic signed [FILTER_BITS:0] remainder [QUOTIENT_BITS+1];
   logic [QUOTIENT_BITS-1:0] quotient [QUOTIENT_BITS+1];
 
   logic [CONF_BITS:0] confidence_round;
@@ -35,20 +35,24 @@ module tdr_divider
       saturate[0] <= numerator >= denominator;
       confidence[0] <= confidence_round[CONF_BITS] ? {CONF_BITS{1'b1}} : confidence_round[CONF_BITS-1:0];
       divisor[0] <= denominator;
-      remainder[0] <= numerator;
+      remainder[0] <= {1'b0, numerator};
       quotient[0] <= '0;
     end
   end
 
   // QUOTIENT BITS
-  // When N >= C the stages run on a remainder that is not below the divisor, and the
-  // result is overridden at the end.
+  // Non-restoring: a negative remainder is kept and the divisor added back in
+  // the next stage, which gives the restoring quotient bits with no select
+  // after the adder. With N < C the remainder stays within (-C, C). When
+  // N >= C it may wrap, and the result is overridden at the end.
   for (genvar stage = 1; stage <= QUOTIENT_BITS; stage++) begin : g_stage
-    logic [FILTER_BITS:0] doubled;
-    logic [FILTER_BITS+1:0] difference;
+    logic signed [FILTER_BITS+1:0] doubled;
+    logic signed [FILTER_BITS+1:0] step;
+    logic signed [FILTER_BITS+1:0] next;
 
     assign doubled = {remainder[stage-1], 1'b0};
-    assign difference = {1'b0, doubled} - {2'b0, divisor[stage-1]};
+    assign step = $signed({2'b0, divisor[stage-1]});
+    assign next = remainder[stage-1] < 0 ? doubled + step : doubled - step;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -63,13 +67,8 @@ module tdr_divider
         saturate[stage] <= saturate[stage-1];
         confidence[stage] <= confidence[stage-1];
         divisor[stage] <= divisor[stage-1];
-        if (!difference[FILTER_BITS+1]) begin
-          remainder[stage] <= difference[FILTER_BITS-1:0];
-          quotient[stage] <= {quotient[stage-1][QUOTIENT_BITS-2:0], 1'b1};
-        end else begin
-          remainder[stage] <= doubled[FILTER_BITS-1:0];
-          quotient[stage] <= {quotient[stage-1][QUOTIENT_BITS-2:0], 1'b0};
-        end
+        remainder[stage] <= next[FILTER_BITS:0];
+        quotient[stage] <= {quotient[stage-1][QUOTIENT_BITS-2:0], !next[FILTER_BITS+1]};
       end
     end
   end
