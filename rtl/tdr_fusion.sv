@@ -22,6 +22,22 @@ module tdr_fusion
   assign new_disp = match_px[DISP_BITS-1:0];
   assign new_conf = match_px[PIXEL_BITS-1:DISP_BITS];
 
+  // SETTINGS
+  // Local copies, because the frame settings come from the far end of the
+  // block. They change only when a frame starts, long before its first pixel.
+  logic [7:0] decay_q;
+  logic [11:0] threshold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decay_q <= '0;
+      threshold_q <= '0;
+    end else begin
+      decay_q <= decay;
+      threshold_q <= threshold;
+    end
+  end
+
   // DECAY PRODUCT AND DIFFERENCE
   // The product is kept as two nibble products and summed with the rounding
   // constant in the next stage.
@@ -48,8 +64,8 @@ module tdr_fusion
       new_conf_1 <= '0;
       luma_1 <= '0;
     end else begin
-      decayed_low_1 <= 11'(prev_conf) * 11'(decay[3:0]);
-      decayed_high_1 <= 11'(prev_conf) * 11'(decay[7:4]);
+      decayed_low_1 <= 11'(prev_conf) * 11'(decay_q[3:0]);
+      decayed_high_1 <= 11'(prev_conf) * 11'(decay_q[7:4]);
       distance_1 <= forward_diff[12] ? backward_diff : forward_diff[11:0];
       new_term_1 <= new_conf * new_disp;
       prev_disp_1 <= prev_disp;
@@ -76,7 +92,7 @@ module tdr_fusion
       new_conf_2 <= '0;
       luma_2 <= '0;
     end else begin
-      weight_2 <= distance_1 > threshold ? '0 : decayed_weight;
+      weight_2 <= distance_1 > threshold_q ? '0 : decayed_weight;
       new_term_2 <= new_term_1;
       prev_disp_2 <= prev_disp_1;
       new_conf_2 <= new_conf_1;
