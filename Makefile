@@ -75,3 +75,28 @@ check-monitor: $(CHECK_DEF)
 .PHONY: check-monitor-ir
 check-monitor-ir:
 	python3 scripts/check_monitor_ir.py --folder build/signoff/havelock_tdr/ir
+
+# The monitor's interface in each mode at each corner: setup against its slow
+# view and hold against its fast one. Once routed, CHECK_SPEF replaces the
+# parasitics estimated from placement.
+CHECK_SPEF ?=
+MONITOR_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,check-monitor-timing-$(mode)-$(corner)))
+FLOW_SETTING = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk print-$(1) | sed -n 's/^$(1): //p'
+FLOW_LEFS = TECH_LEF="$$($(call FLOW_SETTING,TECH_LEF))" SC_LEF="$$($(call FLOW_SETTING,SC_LEF))" \
+	ADDITIONAL_LEFS="$$($(call FLOW_SETTING,ADDITIONAL_LEFS))"
+
+.PHONY: check-monitor-timing $(MONITOR_TIMING)
+check-monitor-timing: $(MONITOR_TIMING)
+
+$(MONITOR_TIMING): check-monitor-timing-%: $(CHECK_DEF)
+	mkdir -p build/checks
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) DEF_FILE=$< SPEF_FILE=$(CHECK_SPEF) \
+	SDC_FILE=constraints/$(word 1,$(subst -, ,$*)).sdc \
+	$(FLOW_LEFS) SET_RC_TCL="$$($(call FLOW_SETTING,SET_RC_TCL))" \
+	CORNER_LIB_FILES="$$($(call FLOW_SETTING,$(if $(findstring slow,$*),SLOW,FAST)_LIB_FILES))" \
+	MONITOR_SLOW_LIB=views/aging_monitor_ss.lib MONITOR_FAST_LIB=views/aging_monitor_ff.lib \
+	timeout 1200 openroad -no_init -exit scripts/check_monitor_timing.tcl > build/checks/monitor_timing_$*.log 2>&1; \
+	status=$$?; \
+	grep -E '^(NOTE|PASS|FAIL|Error)' build/checks/monitor_timing_$*.log; \
+	[ $$status -ne 124 ] || echo "FAIL monitor timing $*: no verdict within 20 minutes"; \
+	exit $$status
