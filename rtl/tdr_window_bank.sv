@@ -19,7 +19,8 @@ module tdr_window_bank (
   logic [2:0] count;
   logic write;
 
-  assign queue_full = count == 3'd4;
+  // One entry is kept for the push that the loader has in flight.
+  assign queue_full = count >= 3'd3;
 
   tdr_write_queue #(
     .WIDTH (50),
@@ -38,6 +39,12 @@ module tdr_window_bank (
   // The warp read always wins, because its slot cannot wait.
   assign write = count != '0 && !read;
   assign marker_written = write && head[49];
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && !write && count == 3'd4)) else $error("window write queue overflow");
+    end
+  end
 
   // MACRO INPUTS
   // The access is registered beside the macro, because the lane's address

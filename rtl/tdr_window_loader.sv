@@ -46,14 +46,28 @@ module tdr_window_loader
   assign keep_ok = {1'b0, line} < {1'b0, win_keep_seq} + 17'(WINDOW_LINES);
   assign beat_take = beat_valid && keep_ok && room;
 
-  assign push[0] = beat_take && !beat[0];
-  assign push[1] = beat_take && !beat[0];
-  assign push[2] = beat_take && beat[0];
-  assign push[3] = beat_take && beat[0];
-  assign push_addr = slot_addr + 11'(beat[6:1]);
-  assign push_low = beat_data[37:0];
-  assign push_high = beat_data[75:38];
-  assign push_marker = beat >= 7'(LAST_BEAT - 1);
+  // PUSH REGISTERS
+  // The queues sit in the warp strips, far from here, so the push reaches
+  // them from registers a cycle after the beat is taken. The queues report
+  // full one entry early to leave room for it.
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      push <= '0;
+      push_addr <= '0;
+      push_low <= '0;
+      push_high <= '0;
+      push_marker <= 1'b0;
+    end else begin
+      push[0] <= beat_take && !beat[0];
+      push[1] <= beat_take && !beat[0];
+      push[2] <= beat_take && beat[0];
+      push[3] <= beat_take && beat[0];
+      push_addr <= slot_addr + 11'(beat[6:1]);
+      push_low <= beat_data[37:0];
+      push_high <= beat_data[75:38];
+      push_marker <= beat >= 7'(LAST_BEAT - 1);
+    end
+  end
 
   // LINE POSITION
   always_ff @(posedge clk) begin
