@@ -33,23 +33,25 @@ module tdr_out_queue
   logic [3:0] row_index;                     // beat of the head strip, tile row 17 first
 
   logic read;
+  logic take;
   logic advance;
   logic [7:0] head_tile;
   logic [9:0] head_column;
+  logic head_valid;
   logic [4*PIXEL_BITS-1:0] head_data;
   logic [TAG_BITS-1:0] head_tag;
   logic skid_valid;
   logic [4*PIXEL_BITS-1:0] skid_data;
   logic [TAG_BITS-1:0] skid_tag;
 
-  // The queue is read whenever the skid register is empty, so out_ready only
-  // moves the output register and the skid flag, and never reaches the
-  // pointers. The output register takes the skid beat first.
-  assign read = beat_count != '0 && !skid_valid;
+  // The queue's head is prefetched into a register, which passes its beat on
+  // whenever the skid register is empty. out_ready thus only moves the output
+  // register and the skid flag, never the pointers, and the output register
+  // loads from registers alone, the skid beat first.
+  assign take = head_valid && !skid_valid;
+  assign read = beat_count != '0 && (!head_valid || take);
   assign advance = !out_valid_q || out_ready;
   assign {head_tile, head_column} = strips[strip_read_pointer];
-  assign head_data = beats[read_pointer];
-  assign head_tag = {head_tile, ~row_index, head_column};
 
   // BEAT STORE
   always_ff @(posedge clk) begin
@@ -87,6 +89,22 @@ module tdr_out_queue
     end
   end
 
+  // HEAD REGISTER
+  // Frame row 16*tile + R - 2 with R = 17 - row_index is the tile with the inverted index below it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_data <= '0;
+      head_tag <= '0;
+    end else begin
+      if (read) begin
+        head_data <= beats[read_pointer];
+        head_tag <= {head_tile, ~row_index, head_column};
+      end
+      head_valid <= read || (head_valid && !take);
+    end
+  end
+
   // SKID REGISTER
   // It loads the head whenever it is empty and keeps it only when the output
   // register cannot take it.
@@ -100,19 +118,18 @@ module tdr_out_queue
         skid_data <= head_data;
         skid_tag <= head_tag;
       end
-      skid_valid <= skid_valid ? !advance : read && !advance;
+      skid_valid <= skid_valid ? !advance : take && !advance;
     end
   end
 
   // OUTPUT PORT
-  // Frame row 16*tile + R - 2 with R = 17 - row_index is the tile with the inverted index below it.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
       out_data <= '0;
       out_tag <= '0;
     end else if (advance) begin
-      out_valid_q <= skid_valid || read;
+      out_valid_q <= skid_valid || take;
       out_data <= skid_valid ? skid_data : head_data;
       out_tag <= skid_valid ? skid_tag : head_tag;
     end
