@@ -39,14 +39,15 @@ module tdr_fusion
   end
 
   // DECAY PRODUCT AND DIFFERENCE
-  // The product is kept as two nibble products and summed with the rounding
-  // constant in the next stage.
+  // Both products are kept as two partial products and summed in the next
+  // stage, the decay product with its rounding constant.
   logic [12:0] forward_diff;
   logic [11:0] backward_diff;
   logic [10:0] decayed_low_1;
   logic [10:0] decayed_high_1;
   logic [11:0] distance_1;
-  logic [18:0] new_term_1;
+  logic [12:0] new_low_1;                   // c_n times the low half of d_n
+  logic [12:0] new_high_1;
   logic [DISP_BITS-1:0] prev_disp_1;
   logic [CONF_BITS-1:0] new_conf_1;
   logic [LUMA_BITS-1:0] luma_1;
@@ -59,7 +60,8 @@ module tdr_fusion
       decayed_low_1 <= '0;
       decayed_high_1 <= '0;
       distance_1 <= '0;
-      new_term_1 <= '0;
+      new_low_1 <= '0;
+      new_high_1 <= '0;
       prev_disp_1 <= '0;
       new_conf_1 <= '0;
       luma_1 <= '0;
@@ -67,7 +69,8 @@ module tdr_fusion
       decayed_low_1 <= 11'(prev_conf) * 11'(decay_q[3:0]);
       decayed_high_1 <= 11'(prev_conf) * 11'(decay_q[7:4]);
       distance_1 <= forward_diff[12] ? backward_diff : forward_diff[11:0];
-      new_term_1 <= new_conf * new_disp;
+      new_low_1 <= 13'(new_conf) * 13'(new_disp[5:0]);
+      new_high_1 <= 13'(new_conf) * 13'(new_disp[11:6]);
       prev_disp_1 <= prev_disp;
       new_conf_1 <= new_conf;
       luma_1 <= luma;
@@ -93,7 +96,7 @@ module tdr_fusion
       luma_2 <= '0;
     end else begin
       weight_2 <= distance_1 > threshold_q ? '0 : decayed_weight;
-      new_term_2 <= new_term_1;
+      new_term_2 <= 19'(new_low_1) + {new_high_1, 6'd0};
       prev_disp_2 <= prev_disp_1;
       new_conf_2 <= new_conf_1;
       luma_2 <= luma_1;
