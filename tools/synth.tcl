@@ -16,6 +16,11 @@ read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
+# The estimate counts wires by fan-out alone, and placement added 50 to 100 ps
+# to paths that it built to just fit the clock, mostly through slow adder
+# cells and weak fan-out trees. Aiming at 90% of the period leaves that
+# margin for the wires.
+set_layout_estimate -figures {aim 0.9}
 synthesize
 report_results
 report_cell_usage -flat
