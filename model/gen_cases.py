@@ -112,6 +112,18 @@ def smooth_scene(settings, rng):
     return scene
 
 
+# Low confidence keeps C near 8192, where one unit of C moves the quotient,
+# and the horizontal luma steps of 5 give the weight 175 (binary 10101111),
+# so the low bits of every recurrence product are used.
+def texture_scene(settings, rng):
+    scene = smooth_scene(settings, rng)
+    for x, y in scene.cells():
+        scene.confidence[y][x] = rng.randint(1, 3)
+        scene.luma[y][x] = 100 + 5 * (x % 2) + 10 * (y % 2) + 25 * ((x // 7) % 2)
+        scene.previous_confidence[y][x] = rng.randint(1, 3)
+    return scene
+
+
 EXTREME_X = [-256, 255, -254, 254, -130, 130, -6, 6, -2, 2, 0]
 EXTREME_Y = [-64, 63, -62, 62, -30, 30, -6, 6, -2, 2, 0]
 
@@ -177,6 +189,13 @@ FRAME_CASES = {
     "divide": (Settings(width=224, stripes=1, tiles=2, decay=224, threshold=48, first_frame=True), divide_scene, 15),
     "flat": (Settings(width=224, stripes=1, tiles=2, decay=224, threshold=48), flat_scene, 16),
     "resets": (Settings(width=224, stripes=1, tiles=2, decay=224, threshold=48), smooth_scene, 17),
+    "geometry": (Settings(width=4092, stripes=20, tiles=1, decay=224, threshold=48), texture_scene, 18),
+}
+
+# Frames too long for the testbench keep only their first tiles, and the lines
+# of the previous frame that those tiles and the two after them read.
+PREFIX_CASES = {
+    "long": (Settings(width=224, stripes=1, tiles=65, decay=224, threshold=48), smooth_scene, 19, 5),
 }
 
 MONITOR_LAMBDAS = [
@@ -185,6 +204,13 @@ MONITOR_LAMBDAS = [
 MONITOR_TEMPERATURE = 62
 MONITOR_REFERENCE = 27
 MONITOR_EXPONENT = 0
+
+# The second round saturates the first oscillator's correction and is
+# abandoned while the second one counts.
+ABORT_LAMBDA = 32767
+ABORT_TEMPERATURE = 127
+ABORT_REFERENCE = -128
+ABORT_EXPONENT = 7
 
 
 def west_streams(settings, scene):
@@ -214,10 +240,20 @@ def previous_stream(settings, scene):
 
 
 def frame_case(name):
-    settings, build, seed = FRAME_CASES[name]
+    if name in PREFIX_CASES:
+        settings, build, seed, _ = PREFIX_CASES[name]
+    else:
+        settings, build, seed = FRAME_CASES[name]
     scene = build(settings, random.Random(seed))
     match, flow = west_streams(settings, scene)
     return settings, match, flow, previous_stream(settings, scene)
+
+
+def prefix(settings, kept, match, flow, previous, out, tile_last):
+    beats = kept * model.BEATS_PER_TILE
+    lines = min(settings.height, model.KEPT_ROWS * (kept + 2))
+    return (match[:beats], flow[:beats], previous[:lines * model.BEATS_PER_LINE],
+            out[:tile_last[kept - 1] + 1], tile_last[:kept])
 
 
 def frame_registers(settings):
@@ -231,14 +267,37 @@ def frame_registers(settings):
     ]
 
 
+def temperatures(temperature, reference):
+    return (temperature & 0xFF) | ((reference & 0xFF) << 8)
+
+
 def monitor_case():
     registers = [(MON_LAMBDA + i, value & 0xFFFF) for i, value in enumerate(MONITOR_LAMBDAS)]
-    registers.append((MON_TEMP, (MONITOR_TEMPERATURE & 0xFF) | ((MONITOR_REFERENCE & 0xFF) << 8)))
+    registers.append((MON_TEMP, temperatures(MONITOR_TEMPERATURE, MONITOR_REFERENCE)))
     registers.append((MON_CTRL, ENABLE | (MONITOR_EXPONENT << 8)))
     registers.append((MON_CTRL, ENABLE | (MONITOR_EXPONENT << 8) | MEASURE))
     raws, corrections = monitor.measure_round(MONITOR_LAMBDAS, MONITOR_TEMPERATURE, MONITOR_REFERENCE, MONITOR_EXPONENT)
     reads = [(MON_RAW + i, raw) for i, raw in enumerate(raws)]
     reads += [(MON_CORR + i, value) for i, value in enumerate(corrections)]
+    return registers, reads, raws, corrections
+
+
+# Only oscillator 0 finishes the abandoned round, the others keep the first
+# round's results. The first read is the one the testbench polls.
+def monitor_abort_case(raws, corrections):
+    lambdas = list(MONITOR_LAMBDAS)
+    band = monitor.band(ABORT_TEMPERATURE)
+    lambdas[band] = ABORT_LAMBDA
+    registers = [
+        (MON_LAMBDA + band, ABORT_LAMBDA & 0xFFFF),
+        (MON_TEMP, temperatures(ABORT_TEMPERATURE, ABORT_REFERENCE)),
+        (MON_CTRL, ENABLE | (ABORT_EXPONENT << 8) | MEASURE),
+    ]
+    raw = monitor.raw_count(0, ABORT_EXPONENT)
+    correction = monitor.corrected(raw, lambdas, ABORT_TEMPERATURE, ABORT_REFERENCE)
+    reads = [(MON_RAW, raw), (MON_CORR, correction)]
+    reads += [(MON_RAW + i, raws[i]) for i in range(1, monitor.OSCILLATORS)]
+    reads += [(MON_CORR + i, corrections[i]) for i in range(1, monitor.OSCILLATORS)]
     return registers, reads
 
 
@@ -264,20 +323,32 @@ def write_case(name, match, flow, previous, out, tile_last, registers, reads, fr
     return sum(path.stat().st_size for path in folder.iterdir())
 
 
+def write_stage(name, registers, reads):
+    folder = CASES_DIR / name
+    write_hex(folder / "regs2.hex", [(address << 32) | data for address, data in registers], REG_DIGITS)
+    write_hex(folder / "reads2.hex", [(address << 32) | data for address, data in reads], REG_DIGITS)
+
+
 def main(names):
     for name in names:
         if name == "monitor":
-            registers, reads = monitor_case()
+            registers, reads, raws, corrections = monitor_case()
             size = write_case(name, [], [], [], [], [], registers, reads, 0)
+            write_stage(name, *monitor_abort_case(raws, corrections))
             print(f"{name:12s} {len(reads)} reads, {size // 1024} KiB")
             continue
         settings, match, flow, previous = frame_case(name)
         stats = Stats()
         out, tile_last = model.refine_frame(settings, match, flow, previous, stats=stats)
-        size = write_case(name, match, flow, previous, out, tile_last, frame_registers(settings), [], 1)
+        frames = 1
+        if name in PREFIX_CASES:
+            kept = PREFIX_CASES[name][3]
+            match, flow, previous, out, tile_last = prefix(settings, kept, match, flow, previous, out, tile_last)
+            frames = 0
+        size = write_case(name, match, flow, previous, out, tile_last, frame_registers(settings), [], frames)
         clamps = ", ".join(f"{edge} {count}" for edge, count in sorted(stats.clamps.items()))
         print(f"{name:12s} {len(out)} out beats, {size // 1024} KiB, rejected {stats.rejected}, clamps: {clamps or 'none'}")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:] or [*FRAME_CASES, "monitor"])
+    main(sys.argv[1:] or [*FRAME_CASES, *PREFIX_CASES, "monitor"])
