@@ -95,6 +95,7 @@
       "+test=first_frame +seed=4",
       "+test=divide +seed=5",
       "+test=flat +seed=6",
+      "+test=geometry +seed=12",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=ring +seed=9",

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.." || exit 1
 
-ALL_RUNS="workload stalls stalls2 clamps first_frame divide flat core_reset ring_reset ring monitor"
+ALL_RUNS="workload stalls stalls2 clamps first_frame divide flat geometry core_reset ring_reset ring monitor"
 
 plusargs_of() {
   case "$1" in
@@ -13,6 +13,7 @@ plusargs_of() {
     first_frame) echo "+test=first_frame +seed=4" ;;
     divide) echo "+test=divide +seed=5" ;;
     flat) echo "+test=flat +seed=6" ;;
+    geometry) echo "+test=geometry +seed=12" ;;
     core_reset) echo "+test=core_reset +seed=7" ;;
     ring_reset) echo "+test=ring_reset +seed=8" ;;
     ring) echo "+test=ring +seed=9" ;;

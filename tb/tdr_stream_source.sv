@@ -22,6 +22,7 @@ module tdr_stream_source #(
   int next = 0;                     // index of the beat on offer
   int limit = 0;                    // beats that may be offered
   int junk = 0;                     // beats without sof still to send ahead of the stream
+  int tail = 0;                     // beats without sof offered after the stream
   bit stalls = 1'b0;
   int unsigned random_state = 1;
   int pause = 0;                    // cycles left in a long stall
@@ -83,6 +84,10 @@ module tdr_stream_source #(
     junk = beats_ahead;
   endtask
 
+  task automatic add_tail(input int beats_after);
+    tail = beats_after;
+  endtask
+
   // Called at or after a core reset: the next offer is the first beat again.
   task automatic rewind();
     next = 0;
@@ -103,6 +108,8 @@ module tdr_stream_source #(
       if (junk > 0) begin
         junk--;
         junk_transfers++;
+      end else if (next >= count) begin
+        tail--;
       end else begin
         if (sof) begin
           sof_transfers++;
@@ -129,7 +136,7 @@ module tdr_stream_source #(
         data = beats[next][WIDTH-1:0];
       end
     end else begin
-      offer = junk > 0 || (next < limit && next < count);
+      offer = junk > 0 || (next < limit && next < count) || (next >= count && limit >= count && tail > 0);
       if (offer && stalls) begin
         if (pause > 0) begin
           pause--;
@@ -142,7 +149,7 @@ module tdr_stream_source #(
         end
       end
       valid = offer;
-      if (junk > 0) begin
+      if (junk > 0 || (offer && next >= count)) begin
         for (int i = 0; i < 4; i++)
           noise[32*i +: 32] = next_random(random_state);
         sof = 1'b0;
@@ -151,7 +158,6 @@ module tdr_stream_source #(
         sof = beats[next][WIDTH];
         data = beats[next][WIDTH-1:0];
       end else begin
-        valid = 1'b0;
         sof = 1'b0;
         data = '0;
       end

@@ -16,6 +16,8 @@ module tdr_tb;
   localparam real RING_HALF = 2.5;
   localparam real RING_PHASE = 1.37;
   localparam longint IDLE_LIMIT = 20000;
+  localparam int DROP_BEATS = 65540;
+  localparam int TAIL_BEATS = 8;
   // Rising edges of ring_clk that the ring slave stays in reset after
   // ring_rst_n rises (its two-stage synchronizer).
   localparam int RING_RELEASE_EDGES = 2;
@@ -174,6 +176,7 @@ module tdr_tb;
   logic [40:0] regs [MAX_REGS];
   logic [40:0] regs2 [MAX_REGS];
   logic [40:0] reads [MAX_REGS];
+  logic [40:0] reads2 [MAX_REGS];
   logic [32:0] tiles [MAX_TILES];
   int match_count;
   int flow_count;
@@ -184,6 +187,7 @@ module tdr_tb;
   int tile_count;
   int frame_count;
   int reg2_count;
+  int read2_count;
   int match_second_frame;           // index of the second frame's first match beat
   int first_frame_beats;            // output beats of the first frame
 
@@ -231,6 +235,14 @@ module tdr_tb;
     if (expected > 0 && found != expected)
       fail($sformatf("%s holds %0d entries, the counts say %0d", path, found, expected));
   endtask
+
+  function automatic int entries_in(ref logic [40:0] table_entries [MAX_REGS]);
+    int found;
+    found = 0;
+    while (found < MAX_REGS && !table_entries[found][40])
+      found++;
+    return found;
+  endfunction
 
   // Output beats of the first frame, from the last GEOMETRY write of regs.hex.
   function automatic int first_frame_output();
@@ -472,6 +484,25 @@ module tdr_tb;
       open_streams();
   endtask
 
+  // True when the last stripe lies wholly beyond W. Such a stripe sends no
+  // beats, so the frame ends only after phase A has taken its tiles.
+  function automatic bit last_stripe_empty();
+    logic [31:0] geometry;
+    geometry = regs_value(ADDR_GEOMETRY, GEOMETRY_RESET);
+    return int'(geometry[27:16]) <= KEPT_COLS * (int'(geometry[4:0]) - 1);
+  endfunction
+
+  task automatic wait_frame_end();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_ring.read(ADDR_STATUS, status);
+      polls++;
+    end while (status[0] === 1'b1 && polls < 200);
+    $display("frame ended %0d STATUS polls after its last output beat", polls);
+  endtask
+
   task automatic finish_traffic();
     if (reg2_count > 0) begin
       wait (u_out.index >= first_frame_beats);
@@ -481,6 +512,8 @@ module tdr_tb;
     end
     u_match.open(match_count);
     wait (u_out.index >= out_count);
+    if (frame_count == 1 && last_stripe_empty())
+      wait_frame_end();
     repeat (400) @(posedge core_clk);
     if (u_out.index != out_count)
       fail($sformatf("out: %0d beats received, %0d expected", u_out.index, out_count));
@@ -542,6 +575,10 @@ module tdr_tb;
       prev_junk = 4;
     end
     cycle_limit = 40000 + 8000 * tile_count;
+
+    // Trailing beats on flow and prev, never to be taken
+    u_flow.add_tail(TAIL_BEATS);
+    u_prev.add_tail(TAIL_BEATS);
     start_traffic();
     if (frame_count == 1)
       mid_frame_writes();
@@ -603,7 +640,13 @@ module tdr_tb;
     configure_stalls(1'b0);
     cycle_limit = 60000 + 3 * 8000 * tile_count;
 
-    // Reset in mid-frame with a read outstanding
+    // Reset in mid-frame with a read outstanding. The frame of case long has
+    // 65 tiles, so that the last tile number needs bit 6, and the case holds
+    // only its first tiles.
+    load_case("long");
+    if (frame_count != 0)
+      fail("case long must hold the start of a frame, with 0 frames in counts.hex");
+    cycle_limit += 8000 * tile_count;
     start_traffic();
     target = out_count / 4 + int'(random_below(out_count / 4 + 1));
     wait (u_out.index >= target);
@@ -613,6 +656,7 @@ module tdr_tb;
     #(random_delay(0.05, 0.75));
     $display("core reset in mid-frame after %0d of %0d output beats", u_out.index, out_count);
     core_reset_begin();
+    load_case(case_name);
     repeat (5 + random_below(5)) @(posedge core_clk);
     #(random_delay(0.05, 0.75));
     core_rst_n = 1'b1;
@@ -821,10 +865,53 @@ module tdr_tb;
         fail($sformatf("back-to-back frame %0d started %0d ring cycles after the one before, not 16",
                        i, starts[i] - starts[i - 1]));
     end
+
+    // Dropped match beats past the 16-bit count
+    u_ring.write(ADDR_CONTROL, 32'h0000_0001);
+    u_match.add_junk(DROP_BEATS);
+    wait (u_match.junk == 0);
+    u_ring.expect_read(ADDR_DROPPED, 32'h0000_FFFF, $sformatf("after %0d dropped beats", DROP_BEATS));
+    u_ring.write(ADDR_CONTROL, 32'h0);
+  endtask
+
+  // The second round of regs2.hex is abandoned by clearing ENABLE once the
+  // first entry of reads2.hex reads its value.
+  task automatic abandon_round();
+    string folder;
+    logic [31:0] control;
+    logic [31:0] value;
+    int polls;
+    folder = {"tests/cases/", case_name, "/"};
+    read_entries({folder, "regs2.hex"}, 0, regs2);
+    read_entries({folder, "reads2.hex"}, 0, reads2);
+    reg2_count = entries_in(regs2);
+    read2_count = entries_in(reads2);
+    if (reg2_count == 0 || read2_count == 0 || regs2[reg2_count - 1][39:32] != ADDR_MON_CTRL ||
+        !regs2[reg2_count - 1][0] || !regs2[reg2_count - 1][2]) begin
+      fail("regs2.hex and reads2.hex of the monitor case must start a second round and give its reads");
+      return;
+    end
+    for (int i = 0; i < reg2_count; i++)
+      apply_register(regs2[i]);
+    control = regs2[reg2_count - 1][31:0];
+    polls = 0;
+    do begin
+      u_ring.read(reads2[0][39:32], value);
+      polls++;
+      if (polls > 1000)
+        abandon("second monitor round did not reach its first result in 1000 polls");
+    end while (value !== reads2[0][31:0]);
+    u_ring.write(ADDR_MON_CTRL, control & ~32'h0000_0005);
+    $display("second monitor round abandoned after %0d polls", polls);
+    u_ring.expect_read(ADDR_MON_STATUS, 32'h0000_0100, "after the abandoned round");
+    u_ring.expect_read(ADDR_MON_CTRL, control & 32'h0000_0F02, "after the abandoned round");
+    for (int i = 0; i < read2_count; i++)
+      u_ring.expect_read(reads2[i][39:32], reads2[i][31:0], $sformatf("reads2.hex entry %0d", i));
   endtask
 
   task automatic test_monitor();
     logic [31:0] status;
+    logic [31:0] temperatures;
     bit measuring;
     int polls;
     cycle_limit = 300000;
@@ -835,6 +922,7 @@ module tdr_tb;
       apply_register(regs[i]);
     measuring = reg_count > 0 && regs[reg_count - 1][39:32] == ADDR_MON_CTRL &&
                 regs[reg_count - 1][0] && regs[reg_count - 1][2];
+    temperatures = regs_value(ADDR_MON_TEMP, MON_TEMP_RESET);
     if (!measuring)
       fail("regs.hex of the monitor case does not end by starting a round");
     polls = 0;
@@ -842,8 +930,12 @@ module tdr_tb;
       u_ring.read(ADDR_MON_STATUS, status);
       if (polls == 0 && status[0] !== 1'b1)
         fail($sformatf("MON_STATUS is %h right after MEASURE, expected busy", status));
-      if (polls == 0)
+      // The address of a read stays on the core side, so MON_TEMP is read
+      // during the round and after it to show that a read writes nothing.
+      if (polls == 0) begin
         u_ring.expect_read(ADDR_MON_CTRL, regs[reg_count - 1][31:0] & 32'h0000_0F07, "MEASURE while busy");
+        u_ring.expect_read(ADDR_MON_TEMP, temperatures, "during the round");
+      end
       polls++;
       if (polls > 1000)
         abandon("monitor round still busy after 1000 polls");
@@ -852,7 +944,9 @@ module tdr_tb;
       fail($sformatf("MON_STATUS is %h after the round, expected one round and not busy", status));
     $display("monitor round done after %0d polls", polls);
     u_ring.expect_read(ADDR_MON_CTRL, regs[reg_count - 1][31:0] & 32'h0000_0F06, "MEASURE after the round");
+    u_ring.expect_read(ADDR_MON_TEMP, temperatures, "after the round");
     compare_reads();
+    abandon_round();
   endtask
 
   // MAIN
@@ -884,7 +978,7 @@ module tdr_tb;
     case (test_name)
       "workload": test_frames(1'b0, 1'b1);
       "stalls": test_frames(1'b1, 1'b0);
-      "clamps", "first_frame", "divide", "flat": test_frames(1'b0, 1'b0);
+      "clamps", "first_frame", "divide", "flat", "geometry": test_frames(1'b0, 1'b0);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring": test_ring();
