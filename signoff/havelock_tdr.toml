@@ -1,10 +1,17 @@
 include = "signoff/havelock_tdr.limits.toml"
 design = "design.json"
 
+# The flow's own results: synthesis in the base variant, the layout in base
+# or, after an ECO, in eco (-D layout=eco). Another work folder is named by
+# -D work=build/NAME.
+[vars]
+work = "build/flow"
+layout = "base"
+
 [files]
-synth = "build/havelock_tdr/synth/havelock_tdr.v"
-def = "build/havelock_tdr/final/havelock_tdr.def"
-gds = "build/havelock_tdr/final/havelock_tdr.gds"
+synth = "$work/results/asap7/havelock_tdr/base/1_2_yosys.v"
+def = "$work/results/asap7/havelock_tdr/$layout/6_final.def"
+gds = "$work/results/asap7/havelock_tdr/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -63,3 +70,34 @@ reason = "outside reset pins, each released through its own two-stage synchroniz
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.0]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "tdr_divider"
+text = ["confidence_round[CONF_BITS] ?"]
+reason = "C is at most (127 + 127) << 13 = 2,080,768, so the rounded confidence (C + 8192) >> 14 never reaches 128"
+
+[[coverage.exclude]]
+module = "tdr_phase_b"
+text = ["if (queue_count == 2'd0) queue[0] <= arriving;", "2'b11: begin", "if (queue_count == 2'd1) begin"]
+reason = "with two band halves at most one finished tile waits while phase B works on the other, and the tile after it can only finish a tile time after phase B has released its half and taken the waiting tile"
+
+[[coverage.exclude]]
+module = "tdr_seq_a"
+text = ["end else if (win_sum < 7'sd0) begin"]
+reason = "at two lanes the window base steps by 4 within a tile and by 0 between tiles, so the sum is never negative; the arm serves one and three lanes, where the step between tiles is -2"
+
+[[coverage.exclude]]
+module = "tdr_warp_control"
+text = ["end else if (top_full > 15'sd63) begin", "if (bottom_full < 0) begin"]
+reason = "a group's first row r0 lies between -2 and 16T - 2, so 16 - r0 is at most 18 and 16T + 15 - r0 at least 17"
+
+[[coverage.exclude]]
+module = "tdr_reset_sync"
+text = ["test_mode ? rst_n_in : stage2"]
+reason = "test_mode is a shift-mode input, held at 0 in every functional run as [[inserted]] holds it for the netlists"
+
+[[coverage.exclude]]
+module = "tdr_monitor_ctl"
+text = ["test_mode ? 3'd0 : osc"]
+reason = "test_mode is a shift-mode input, held at 0 in every functional run as [[inserted]] holds it for the netlists"
