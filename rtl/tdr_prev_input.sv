@@ -40,7 +40,8 @@ module tdr_prev_input
 
   // PIN SIDE
   // prev_valid reaches the counters only as a select: the next values and
-  // the end-of-line and end-of-frame tests are kept in registers.
+  // the end-of-line and end-of-frame tests are kept in registers, and the
+  // line advances a cycle after its last beat, from a registered event.
   logic transfer;
   logic counted;
   logic started;
@@ -50,6 +51,7 @@ module tdr_prev_input
   logic [6:0] beat;
   logic beat_at_end;                         // beat is the line's last
   logic line_at_end;                         // line is the frame's last
+  logic line_done;                           // the line's last beat was counted
   logic [15:0] line_next;                    // line + 1, a cycle late
   logic [6:0] beat_next;
 
@@ -62,21 +64,30 @@ module tdr_prev_input
     if (rst || frame_start) begin
       started <= 1'b0;
       done <= 1'b0;
-      line <= '0;
       beat <= '0;
       beat_at_end <= 1'b0;
-    end else if (counted) begin
-      started <= 1'b1;
-      done <= done || at_last;
-      beat <= beat_next;
-      beat_at_end <= beat == 7'(LAST_BEAT - 1);
-      if (beat_at_end) begin
-        line <= line_next;
+      line_done <= 1'b0;
+    end else begin
+      line_done <= counted && beat_at_end;
+      if (counted) begin
+        started <= 1'b1;
+        done <= done || at_last;
+        beat <= beat_next;
+        beat_at_end <= beat == 7'(LAST_BEAT - 1);
       end
     end
   end
 
-  // A line lasts 80 beats, so these may lag a change of line by a cycle.
+  // LINE
+  // A line lasts 80 beats, so the line and its tests may lag by two cycles.
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      line <= '0;
+    end else if (line_done) begin
+      line <= line_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       line_at_end <= 1'b0;
