@@ -64,7 +64,7 @@ module tdr_front
   logic [ADDR_BITS-1:0] flow_write_addr;
   logic [95:0] flow_write_data;
 
-  // Match opens a frame with its sof beat; flow waits for its own sof in it.
+  // Match opens a frame with its sof beat, and flow then waits for its own sof.
   tdr_stream_in #(
     .WIDTH (76)
   ) u_match_in (

@@ -299,12 +299,18 @@ module tdr_seq_a
   end
 
   // WINDOW KEEP LINE
-  // Advanced well after the previous group's last warp read.
+  // Advanced well after the previous group's last warp read. The next group
+  // is included because with other than two lanes the last group of a tile
+  // starts below the first group of the next tile.
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       win_keep_seq <= '0;
     end else if (running && cur_fwd && slot == 9'(KEEP_SLOT)) begin
-      win_keep_seq <= cur_low_line;
+      if (next_valid && low_line < cur_low_line) begin
+        win_keep_seq <= low_line;
+      end else begin
+        win_keep_seq <= cur_low_line;
+      end
     end
   end
 
