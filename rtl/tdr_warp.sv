@@ -25,8 +25,8 @@ module tdr_warp
 );
 
   // Both are set by the stages of tdr_warp_lane and tdr_fusion.
-  localparam int LATENCY = 14;
-  localparam int READ_STAGE = 6;
+  localparam int LATENCY = 13;
+  localparam int READ_STAGE = 5;
 
   // PREVIOUS-FRAME INPUT
   logic beat_valid;

@@ -2,8 +2,8 @@
 module tdr_warp_control
   import tdr_pkg::*;
 #(
-  parameter int LATENCY = 14,                // ctl_in to ctl_out
-  parameter int READ_STAGE = 6               // cycle of the window read after the slot
+  parameter int LATENCY = 12,                // ctl_in to ctl_out
+  parameter int READ_STAGE = 5               // cycle of the window read after the slot
 ) (
   input  logic clk,
   input  logic rst,
@@ -14,11 +14,11 @@ module tdr_warp_control
   input  group_meta_t meta [4],
   output slot_ctl_t ctl_out,
   output logic read_valid,
-  output logic left_edge,                    // stripe 0, from cycle 3 on
+  output logic left_edge,                    // stripe 0, from cycle 2 on
   output logic [8:0] right_bound,            // window column
   output logic [5:0] top_bound,              // row from r0 - 16
   output logic [5:0] bottom_bound,
-  output logic [5:0] win_base                // cycle 4
+  output logic [5:0] win_base                // cycle 3
 );
 
   // SLOT DELAY
@@ -41,41 +41,27 @@ module tdr_warp_control
   assign read_valid = ctl_pipe[READ_STAGE].fwd_valid && !first_frame;
 
   // GROUP OF THE SLOT
-  // The group's position is taken in cycle 1 and held a cycle more, so that
-  // the bounds reach the lanes in cycle 3 with their slot.
-  logic signed [12:0] r0_1;
-  logic first_stripe_1;
-  logic [12:0] stripe_left_1;                // 224 * stripe
   logic signed [12:0] r0;
   logic first_stripe;
-  logic [12:0] stripe_left;
+  logic [12:0] stripe_left;                  // 224 * stripe
   logic [5:0] base_1;
   logic [5:0] base_2;
-  logic [5:0] base_3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r0_1 <= '0;
-      first_stripe_1 <= 1'b0;
-      stripe_left_1 <= '0;
       r0 <= '0;
       first_stripe <= 1'b0;
       stripe_left <= '0;
       base_1 <= '0;
       base_2 <= '0;
-      base_3 <= '0;
       win_base <= '0;
     end else begin
-      r0_1 <= meta[ctl_in.fwd_seq].r0;
-      first_stripe_1 <= meta[ctl_in.fwd_seq].stripe == '0;
-      stripe_left_1 <= {meta[ctl_in.fwd_seq].stripe, 8'd0} - {3'd0, meta[ctl_in.fwd_seq].stripe, 5'd0};
-      r0 <= r0_1;
-      first_stripe <= first_stripe_1;
-      stripe_left <= stripe_left_1;
+      r0 <= meta[ctl_in.fwd_seq].r0;
+      first_stripe <= meta[ctl_in.fwd_seq].stripe == '0;
+      stripe_left <= {meta[ctl_in.fwd_seq].stripe, 8'd0} - {3'd0, meta[ctl_in.fwd_seq].stripe, 5'd0};
       base_1 <= meta[ctl_in.fwd_seq].win_base;
       base_2 <= base_1;
-      base_3 <= base_2;
-      win_base <= base_3;
+      win_base <= base_2;
     end
   end
 

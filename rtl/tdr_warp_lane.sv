@@ -11,24 +11,25 @@ module tdr_warp_lane
   input  logic row,
   input  logic [PIXEL_BITS-1:0] match_px,
   input  logic [GUIDE_BITS-1:0] guide_px,
-  input  logic left_edge,                    // cycle 3
+  input  logic left_edge,                    // cycle 2
   input  logic [8:0] right_bound,
   input  logic [5:0] top_bound,
   input  logic [5:0] bottom_bound,
-  input  logic [5:0] win_base,               // cycle 4
-  output logic [10:0] read_addr,             // cycle 6
+  input  logic [5:0] win_base,               // cycle 3
+  output logic [10:0] read_addr,             // cycle 5
   output logic [1:0] read_bank,
-  input  logic [WINDOW_BANKS-1:0][38:0] bank_rdata,  // cycle 9
-  output logic [PIXEL_BITS-1:0] prev_px,     // cycle 10
+  input  logic [WINDOW_BANKS-1:0][38:0] bank_rdata,  // cycle 8
+  output logic [PIXEL_BITS-1:0] prev_px,     // cycle 9
   output logic [PIXEL_BITS-1:0] match_out,
   output logic [LUMA_BITS-1:0] luma_out
 );
 
-  localparam int MATCH_DELAY = 10;
+  localparam int MATCH_DELAY = 9;
 
   // ROUNDED STEP
   // Half away from zero is (f + 2) >> 2 for f >= 0 and (f + 1) >> 2 for
-  // f < 0, both arithmetic shifts.
+  // f < 0, both arithmetic shifts. It is taken straight from the guide pixel,
+  // so that only the column add is left behind the lane's long input wires.
   logic [FLOW_X_BITS-1:0] flow_x;
   logic [FLOW_Y_BITS-1:0] flow_y;
   logic [7:0] col_1;
@@ -53,39 +54,17 @@ module tdr_warp_lane
     end
   end
 
-  // WIRE STAGE
-  // The guide pixels come from the reorder banks at the west edge and the
-  // lane's logic sits near the middle, so one stage only carries the wire.
-  logic [7:0] col_2;
-  logic row_2;
-  logic [7:0] step_x_2;
-  logic [5:0] step_y_2;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      col_2 <= '0;
-      row_2 <= 1'b0;
-      step_x_2 <= '0;
-      step_y_2 <= '0;
-    end else begin
-      col_2 <= col_1;
-      row_2 <= row_1;
-      step_x_2 <= step_x_1;
-      step_y_2 <= step_y_1;
-    end
-  end
-
   // POSITION
-  logic signed [9:0] column_3;               // window column before clamping
-  logic [5:0] line_3;                        // row relative to r0 - 16
+  logic signed [9:0] column_2;               // window column before clamping
+  logic [5:0] line_2;                        // row relative to r0 - 16
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      column_3 <= '0;
-      line_3 <= '0;
+      column_2 <= '0;
+      line_2 <= '0;
     end else begin
-      column_3 <= $signed({2'd0, col_2}) + 10'(WINDOW_LEFT - MARGIN_COLS) + $signed({{2{step_x_2[7]}}, step_x_2});
-      line_3 <= 6'(2 * LANE + 16) + 6'(row_2) + step_y_2;
+      column_2 <= $signed({2'd0, col_1}) + 10'(WINDOW_LEFT - MARGIN_COLS) + $signed({{2{step_x_1[7]}}, step_x_1});
+      line_2 <= 6'(2 * LANE + 16) + 6'(row_1) + step_y_1;
     end
   end
 
@@ -94,89 +73,89 @@ module tdr_warp_lane
   // side by side, and lo > hi gives hi as the nested form does.
   logic signed [9:0] left_x;
   logic signed [9:0] right_x;
-  logic [8:0] column_4;
-  logic [5:0] line_4;
+  logic [8:0] column_3;
+  logic [5:0] line_3;
 
   assign left_x = left_edge ? 10'(WINDOW_LEFT) : 10'sd0;
   assign right_x = $signed({1'b0, right_bound});
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      column_4 <= '0;
-      line_4 <= '0;
+      column_3 <= '0;
+      line_3 <= '0;
     end else begin
-      if (column_3 > right_x || left_x > right_x) begin
-        column_4 <= right_bound;
-      end else if (column_3 < left_x) begin
-        column_4 <= left_x[8:0];
+      if (column_2 > right_x || left_x > right_x) begin
+        column_3 <= right_bound;
+      end else if (column_2 < left_x) begin
+        column_3 <= left_x[8:0];
       end else begin
-        column_4 <= column_3[8:0];
+        column_3 <= column_2[8:0];
       end
-      if (line_3 > bottom_bound || top_bound > bottom_bound) begin
-        line_4 <= bottom_bound;
-      end else if (line_3 < top_bound) begin
-        line_4 <= top_bound;
+      if (line_2 > bottom_bound || top_bound > bottom_bound) begin
+        line_3 <= bottom_bound;
+      end else if (line_2 < top_bound) begin
+        line_3 <= top_bound;
       end else begin
-        line_4 <= line_3;
+        line_3 <= line_2;
       end
     end
   end
 
   // WINDOW SLOT
   logic [6:0] slot_sum;
-  logic [5:0] slot_5;
-  logic [8:0] column_5;
+  logic [5:0] slot_4;
+  logic [8:0] column_4;
 
-  assign slot_sum = 7'(win_base) + 7'(line_4);
+  assign slot_sum = 7'(win_base) + 7'(line_3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_5 <= '0;
-      column_5 <= '0;
+      slot_4 <= '0;
+      column_4 <= '0;
     end else begin
-      slot_5 <= slot_sum >= 7'(WINDOW_LINES) ? 6'(slot_sum - 7'(WINDOW_LINES)) : slot_sum[5:0];
-      column_5 <= column_4;
+      slot_4 <= slot_sum >= 7'(WINDOW_LINES) ? 6'(slot_sum - 7'(WINDOW_LINES)) : slot_sum[5:0];
+      column_4 <= column_3;
     end
   end
 
   // ADDRESS
   // Word column m = column / 2 sits in bank m mod 4 at slot * 40 + m / 4.
+  logic half_5;
+  logic [1:0] bank_6;
   logic half_6;
   logic [1:0] bank_7;
   logic half_7;
   logic [1:0] bank_8;
   logic half_8;
-  logic [1:0] bank_9;
-  logic half_9;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_addr <= '0;
       read_bank <= '0;
+      half_5 <= 1'b0;
+      bank_6 <= '0;
       half_6 <= 1'b0;
       bank_7 <= '0;
       half_7 <= 1'b0;
       bank_8 <= '0;
       half_8 <= 1'b0;
-      bank_9 <= '0;
-      half_9 <= 1'b0;
     end else begin
-      read_addr <= {slot_5, 5'd0} + {2'd0, slot_5, 3'd0} + 11'(column_5[8:3]);
-      read_bank <= column_5[2:1];
-      half_6 <= column_5[0];
-      bank_7 <= read_bank;
+      read_addr <= {slot_4, 5'd0} + {2'd0, slot_4, 3'd0} + 11'(column_4[8:3]);
+      read_bank <= column_4[2:1];
+      half_5 <= column_4[0];
+      bank_6 <= read_bank;
+      half_6 <= half_5;
+      bank_7 <= bank_6;
       half_7 <= half_6;
       bank_8 <= bank_7;
       half_8 <= half_7;
-      bank_9 <= bank_8;
-      half_9 <= half_8;
     end
   end
 
   // PIXEL SELECT
-  logic [37:0] word_9;
+  logic [37:0] word_8;
 
-  assign word_9 = bank_rdata[bank_9][37:0];
+  assign word_8 = bank_rdata[bank_8][37:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -184,7 +163,7 @@ module tdr_warp_lane
     end else if (first_frame) begin
       prev_px <= '0;
     end else begin
-      prev_px <= half_9 ? word_9[37:19] : word_9[18:0];
+      prev_px <= half_8 ? word_8[37:19] : word_8[18:0];
     end
   end
 
