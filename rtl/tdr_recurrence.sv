@@ -7,7 +7,7 @@ module tdr_recurrence
   input  logic valid,
   input  logic [FILTER_BITS-1:0] x_n,
   input  logic [FILTER_BITS-1:0] x_c,
-  input  logic [WEIGHT_BITS-1:0] weight,
+  input  logic [1:0][WEIGHT_BITS-1:0] weight,  // one copy per channel
   input  logic [FILTER_BITS-1:0] p_n,   // two cycles after x
   input  logic [FILTER_BITS-1:0] p_c,
   output logic y_valid,                 // four cycles after x
@@ -73,7 +73,7 @@ module tdr_recurrence
       valid_3 <= valid_2;
       y_valid <= valid_3;
       if (valid) begin
-        weight_1 <= weight;
+        weight_1 <= weight[0];
       end
       if (valid_1) begin
         weight_2 <= {2{weight_1}};
@@ -87,9 +87,9 @@ module tdr_recurrence
   // the last level and the carry-propagate add in the second.
   always_comb begin
     for (int ch = 0; ch < 2; ch++) begin
-      x_rows[ch][0] = weight[0] ? SUM_BITS'(x[ch]) : SUM_BITS'(x[ch]) << 1;
+      x_rows[ch][0] = weight[ch][0] ? SUM_BITS'(x[ch]) : SUM_BITS'(x[ch]) << 1;
       for (int i = 1; i < 8; i++) begin
-        x_rows[ch][i] = weight[i] ? '0 : SUM_BITS'(x[ch]) << i;
+        x_rows[ch][i] = weight[ch][i] ? '0 : SUM_BITS'(x[ch]) << i;
       end
       x_rows[ch][8] = SUM_BITS'(128);
       for (int group = 0; group < 3; group++) begin

@@ -81,7 +81,7 @@ module tdr_row_pass
   // WEIGHT
   logic [WEIGHT_BITS-1:0] rom_weight;
   logic weight_valid;
-  logic [WEIGHT_BITS-1:0] weight;
+  logic [1:0][WEIGHT_BITS-1:0] weight;      // a copy for each channel's rows
   logic [FILTER_BITS-1:0] weight_n;
   logic [FILTER_BITS-1:0] weight_c;
 
@@ -102,7 +102,7 @@ module tdr_row_pass
     end else begin
       weight_valid <= grad_valid;
       if (grad_valid) begin
-        weight <= grad_first ? '0 : rom_weight;
+        weight <= {2{grad_first ? '0 : rom_weight}};
         weight_n <= grad_n;
         weight_c <= grad_c;
       end
