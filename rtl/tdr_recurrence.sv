@@ -20,14 +20,17 @@ module tdr_recurrence
   // and y, so the x term is built ahead, outside the loop. Sums wrap at
   // SUM_BITS, which holds the true result.
   localparam int SUM_BITS = FILTER_BITS + WEIGHT_BITS;
+  localparam int DIGITS = WEIGHT_BITS / 2 + 1;
+  localparam int HALF_BITS = 15;          // row bits selected by the low copy of the digits
 
   typedef logic [SUM_BITS-1:0] word_t;
+  typedef logic [2:0] digit_t;          // radix-4 digit as {neg, two, one}
 
   logic valid_1;
   logic valid_2;
   logic valid_3;
   logic [WEIGHT_BITS-1:0] weight_1;
-  logic [1:0][WEIGHT_BITS-1:0] weight_2;  // one copy per channel
+  logic [1:0][1:0][DIGITS-1:0][2:0] digits_2;  // per channel, for the low and high halves of a row
   logic [1:0][FILTER_BITS-1:0] x;
   logic [1:0][FILTER_BITS-1:0] p;
   logic [1:0][8:0][SUM_BITS-1:0] x_rows;
@@ -37,10 +40,12 @@ module tdr_recurrence
   logic [1:0][2:0][SUM_BITS-1:0] x_part;
   logic [1:0][SUM_BITS-1:0] x_term_next;
   logic [1:0][SUM_BITS-1:0] x_term;
-  logic [1:0][8:0][SUM_BITS-1:0] rows;
-  logic [1:0][5:0][SUM_BITS-1:0] level_1;
-  logic [1:0][3:0][SUM_BITS-1:0] level_2;
-  logic [1:0][2:0][SUM_BITS-1:0] level_3;
+  logic [1:0][1:0][DIGITS-1:0][FILTER_BITS:0] multiple;
+  logic [1:0][1:0][DIGITS-1:0][SUM_BITS-1:0] shifted;
+  logic [1:0][1:0][DIGITS-1:0][SUM_BITS-1:0] half_rows;
+  logic [1:0][5:0][SUM_BITS-1:0] rows;
+  logic [1:0][3:0][SUM_BITS-1:0] level_1;
+  logic [1:0][2:0][SUM_BITS-1:0] level_2;
   logic [1:0][SUM_BITS-1:0] sum_next;
   logic [1:0][SUM_BITS-1:0] carry_next;
   logic [1:0][SUM_BITS-1:0] sum_word;
@@ -51,6 +56,27 @@ module tdr_recurrence
   // carry word of a 3:2 compressor, shifted to its weight
   function automatic word_t carry(input word_t a, input word_t b, input word_t c);
     return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // radix-4 digit j of the unsigned weight, from bits 2j+1 down to 2j-1
+  function automatic digit_t recode(input logic [WEIGHT_BITS-1:0] w, input int j);
+    logic [WEIGHT_BITS+2:0] extended;
+    logic [2:0] bits;
+    extended = {2'b00, w, 1'b0};
+    bits = extended[2*j +: 3];
+    return {bits[2] & ~(bits[1] & bits[0]),
+            (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]),
+            bits[1] ^ bits[0]};
+  endfunction
+
+  // number of negative digits, which the rows' one's complements leave out
+  function automatic logic [2:0] negatives(input logic [WEIGHT_BITS-1:0] w);
+    logic [2:0] count;
+    count = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      count = count + (recode(w, j) >> 2);
+    end
+    return count;
   endfunction
 
   assign x = {x_c, x_n};
@@ -66,7 +92,7 @@ module tdr_recurrence
       valid_3 <= 1'b0;
       y_valid <= 1'b0;
       weight_1 <= '0;
-      weight_2 <= '0;
+      digits_2 <= '0;
     end else begin
       valid_1 <= valid;
       valid_2 <= valid_1;
@@ -76,7 +102,13 @@ module tdr_recurrence
         weight_1 <= weight[0];
       end
       if (valid_1) begin
-        weight_2 <= {2{weight_1}};
+        for (int ch = 0; ch < 2; ch++) begin
+          for (int half = 0; half < 2; half++) begin
+            for (int j = 0; j < DIGITS; j++) begin
+              digits_2[ch][half][j] <= recode(weight_1, j);
+            end
+          end
+        end
       end
     end
   end
@@ -84,14 +116,15 @@ module tdr_recurrence
   // X TERM
   // (256 - w)*x + 128 is x*(1 + ~w) + 128. Row 0 takes x*(1 + ~w[0]), so the
   // sum has nine rows: three levels of 3:2 compressors in the first cycle,
-  // the last level and the carry-propagate add in the second.
+  // the last level and the carry-propagate add in the second. The constant
+  // row also carries the ones that the loop's negative rows leave out.
   always_comb begin
     for (int ch = 0; ch < 2; ch++) begin
       x_rows[ch][0] = weight[ch][0] ? SUM_BITS'(x[ch]) : SUM_BITS'(x[ch]) << 1;
       for (int i = 1; i < 8; i++) begin
         x_rows[ch][i] = weight[ch][i] ? '0 : SUM_BITS'(x[ch]) << i;
       end
-      x_rows[ch][8] = SUM_BITS'(128);
+      x_rows[ch][8] = SUM_BITS'(128) | SUM_BITS'(negatives(weight[ch]));
       for (int group = 0; group < 3; group++) begin
         x_level_1[ch][2*group] = x_rows[ch][3*group] ^ x_rows[ch][3*group+1] ^ x_rows[ch][3*group+2];
         x_level_1[ch][2*group+1] = carry(x_rows[ch][3*group], x_rows[ch][3*group+1], x_rows[ch][3*group+2]);
@@ -121,30 +154,33 @@ module tdr_recurrence
   end
 
   // LOOP
-  // The first loop cycle reduces the eight weighted rows of p and the x term
-  // to a sum and a carry word; the second adds them. The carry-save register
-  // splits the loop into two even halves. Rows are selected by the weight
-  // bits, so a zero weight gives zero even while p is still unknown in a
+  // w*p is summed as five radix-4 rows of 0, p or 2p, a negative row as its
+  // one's complement. With the x term that makes six rows, which three
+  // levels of 3:2 compressors reduce to a sum and a carry word in the first
+  // loop cycle; the second adds them. The rows are selected by registered
+  // digits, so a zero weight gives zero even while p is still unknown in a
   // four-state simulation.
   always_comb begin
     for (int ch = 0; ch < 2; ch++) begin
-      for (int i = 0; i < 8; i++) begin
-        rows[ch][i] = weight_2[ch][i] ? SUM_BITS'(p[ch]) << i : '0;
+      for (int j = 0; j < DIGITS; j++) begin
+        for (int half = 0; half < 2; half++) begin
+          multiple[ch][half][j] = digits_2[ch][half][j][1] ? {p[ch], 1'b0}
+                                : (digits_2[ch][half][j][0] ? {1'b0, p[ch]} : '0);
+          shifted[ch][half][j] = SUM_BITS'(multiple[ch][half][j]) << (2 * j);
+          half_rows[ch][half][j] = digits_2[ch][half][j][2] ? ~shifted[ch][half][j] : shifted[ch][half][j];
+        end
+        rows[ch][j] = {half_rows[ch][1][j][SUM_BITS-1:HALF_BITS], half_rows[ch][0][j][HALF_BITS-1:0]};
       end
-      rows[ch][8] = x_term[ch];
-      for (int group = 0; group < 3; group++) begin
+      rows[ch][5] = x_term[ch];
+      for (int group = 0; group < 2; group++) begin
         level_1[ch][2*group] = rows[ch][3*group] ^ rows[ch][3*group+1] ^ rows[ch][3*group+2];
         level_1[ch][2*group+1] = carry(rows[ch][3*group], rows[ch][3*group+1], rows[ch][3*group+2]);
       end
       level_2[ch][0] = level_1[ch][0] ^ level_1[ch][1] ^ level_1[ch][2];
       level_2[ch][1] = carry(level_1[ch][0], level_1[ch][1], level_1[ch][2]);
-      level_2[ch][2] = level_1[ch][3] ^ level_1[ch][4] ^ level_1[ch][5];
-      level_2[ch][3] = carry(level_1[ch][3], level_1[ch][4], level_1[ch][5]);
-      level_3[ch][0] = level_2[ch][0] ^ level_2[ch][1] ^ level_2[ch][2];
-      level_3[ch][1] = carry(level_2[ch][0], level_2[ch][1], level_2[ch][2]);
-      level_3[ch][2] = level_2[ch][3];
-      sum_next[ch] = level_3[ch][0] ^ level_3[ch][1] ^ level_3[ch][2];
-      carry_next[ch] = carry(level_3[ch][0], level_3[ch][1], level_3[ch][2]);
+      level_2[ch][2] = level_1[ch][3];
+      sum_next[ch] = level_2[ch][0] ^ level_2[ch][1] ^ level_2[ch][2];
+      carry_next[ch] = carry(level_2[ch][0], level_2[ch][1], level_2[ch][2]);
       y_sum[ch] = sum_word[ch] + carry_word[ch];
     end
   end
