@@ -104,19 +104,24 @@ module tdr_fusion
   end
 
   // WARPED TERM
-  logic [18:0] prev_term_3;
+  // c_w*d_p is also kept as two partial products, added with the new term
+  // in the last stage.
+  logic [12:0] prev_low_3;                   // c_w times the low half of d_p
+  logic [12:0] prev_high_3;
   logic [18:0] new_term_3;
   logic [7:0] conf_sum_3;
   logic [LUMA_BITS-1:0] luma_3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      prev_term_3 <= '0;
+      prev_low_3 <= '0;
+      prev_high_3 <= '0;
       new_term_3 <= '0;
       conf_sum_3 <= '0;
       luma_3 <= '0;
     end else begin
-      prev_term_3 <= weight_2 * prev_disp_2;
+      prev_low_3 <= 13'(weight_2) * 13'(prev_disp_2[5:0]);
+      prev_high_3 <= 13'(weight_2) * 13'(prev_disp_2[11:6]);
       new_term_3 <= new_term_2;
       conf_sum_3 <= 8'(weight_2) + 8'(new_conf_2);
       luma_3 <= luma_2;
@@ -126,7 +131,7 @@ module tdr_fusion
   // SUM
   logic [19:0] sum;
 
-  assign sum = 20'(prev_term_3) + 20'(new_term_3);
+  assign sum = 20'(prev_low_3) + {1'b0, prev_high_3, 6'd0} + 20'(new_term_3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
