@@ -23,6 +23,7 @@ module tdr_window_loader
   localparam int LAST_SLOT_ADDR = (WINDOW_LINES - 1) * WINDOW_WORDS_PER_BANK;
 
   logic [15:0] line;                         // sequence number from frame start
+  logic [15:0] line_next;                    // line + 1, a cycle late
   logic [6:0] beat;
   logic [10:0] slot_addr;                    // (line mod 48) * 40
 
@@ -78,7 +79,7 @@ module tdr_window_loader
     end else if (beat_take) begin
       if (beat == 7'(LAST_BEAT)) begin
         beat <= '0;
-        line <= line + 16'd1;
+        line <= line_next;
         if (slot_addr == 11'(LAST_SLOT_ADDR)) begin
           slot_addr <= '0;
         end else begin
@@ -87,6 +88,15 @@ module tdr_window_loader
       end else begin
         beat <= beat + 7'd1;
       end
+    end
+  end
+
+  // A line lasts 80 beats, so its successor may lag it by a cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_next <= '0;
+    end else begin
+      line_next <= line + 16'd1;
     end
   end
 
