@@ -19,7 +19,7 @@ module tdr_window_bank (
   logic [2:0] count;
   logic write;
 
-  // One entry is kept for the push that the loader has in flight.
+  // Up to two pushes may be on their way from the loader.
   assign queue_full = count >= 3'd3;
 
   tdr_write_queue #(

@@ -29,23 +29,28 @@ module tdr_window_loader
 
   // ACCEPT
   // Beat j writes banks 0 and 1 when j is even, banks 2 and 3 when odd, and
-  // must fit in both queues of every lane at once.
-  logic room;
+  // must fit in both queues of every lane at once. The room of each bank
+  // pair comes from a register, so that the take is a gate behind registers.
+  // Taken beats alternate between the pairs, so the register and the push
+  // register leave at most two pushes unseen by a queue's fill, which its
+  // full flag covers.
+  logic [1:0] room;                          // bank pair 0 and 1, bank pair 2 and 3
   logic keep_ok;
 
-  always_comb begin
-    room = 1'b1;
-    for (int l = 0; l < LANES; l++) begin
-      if (beat[0]) begin
-        room = room && !queue_full[l][2] && !queue_full[l][3];
-      end else begin
-        room = room && !queue_full[l][0] && !queue_full[l][1];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room <= '0;
+    end else begin
+      room <= 2'b11;
+      for (int l = 0; l < LANES; l++) begin
+        if (queue_full[l][0] || queue_full[l][1]) room[0] <= 1'b0;
+        if (queue_full[l][2] || queue_full[l][3]) room[1] <= 1'b0;
       end
     end
   end
 
   assign keep_ok = {1'b0, line} < {1'b0, win_keep_seq} + 17'(WINDOW_LINES);
-  assign beat_take = beat_valid && keep_ok && room;
+  assign beat_take = beat_valid && keep_ok && room[beat[0]];
 
   // PUSH REGISTERS
   // The queues sit in the warp strips, far from here, so the push reaches
