@@ -8,10 +8,12 @@ THREADS := 8
 # list is repeated because make's command line replaces it.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# ROUTER_HOOK_TCL holds laypnr's own settings; the clock tree step sources it,
+# and the database keeps them for the later steps.
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS='$(DONT_USE)'
+	DONT_USE_CELLS='$(DONT_USE)' ROUTER_HOOK_TCL=$(CURDIR)/tools/laypnr_hook.tcl
 
 # Synthesis writes the netlist and constraints under the names that the flow's
 # first layout step reads, then that step builds the database.
