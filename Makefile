@@ -22,6 +22,43 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/scan_swap
 $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_outputs.tcl
 	$(FLOW) do-place
 
+# Global routing stands alone, so that a change can be judged there before
+# the detailed route.
+.PHONY: cts grt route finish
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.def constraints/shift.sdc flow/cts_pre.tcl flow/cts_post.tcl flow/timing.tcl
+	$(FLOW) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_pre.tcl flow/grt_post.tcl
+	$(FLOW) do-grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_pre.tcl flow/final_post.tcl
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+
+# ECO
+# Repairs what timing the routed layout still misses, on sign-off's
+# parasitics when ECO_SPEF names them, and writes the result as the eco
+# variant, whose final step and GDS the flow then makes as for base.
+ECO_RESULTS := $(WORK)/results/asap7/havelock_tdr/eco
+ECO_REPORTS := $(WORK)/reports/asap7/havelock_tdr/eco
+ECO_LOGS := $(WORK)/logs/asap7/havelock_tdr/eco
+ECO_SPEF ?=
+
+.PHONY: eco
+eco: $(RESULTS)/6_final.gds flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF='$(ECO_SPEF)' \
+		$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # CHECKS
 .PHONY: check-floorplan early
 check-floorplan: $(RESULTS)/3_place.def
@@ -33,6 +70,16 @@ early: $(RESULTS)/3_place.def
 .PHONY: check-slack
 check-slack: $(RESULTS)/3_place.def
 	python3 scripts/check_slack.py --report $(REPORTS)/3_place_timing.rpt --stage placed
+
+# One line a stage: timing at both corners and modes, overflow, routing
+# violations, cells, utilization and run time.
+.PHONY: flow-report
+flow-report:
+	python3 scripts/flow_report.py --reports $(REPORTS) --logs $(LOGS)
+	if [ -d $(ECO_REPORTS) ]; then \
+		echo "eco variant"; \
+		python3 scripts/flow_report.py --reports $(ECO_REPORTS) --logs $(ECO_LOGS); \
+	fi
 
 # SIGN-OFF
 .PHONY: signoff-rtl ci
@@ -47,8 +94,13 @@ build/havelock_tdr_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ MONITOR_LEF=views/aging_monitor.lef QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl
 
-.PHONY: picture
+build/havelock_tdr_routed.png: $(RESULTS)/6_final.gds flow/picture.tcl
+	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$@ MONITOR_LEF=views/aging_monitor.lef QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl
+
+.PHONY: picture picture-routed
 picture: build/havelock_tdr_placed.png
+picture-routed: build/havelock_tdr_routed.png
 
 .PHONY: clean-flow
 clean-flow:

@@ -23,7 +23,8 @@ export ADDITIONAL_LEFS = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lef/$(na
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(VIEWS_DIR)/aging_monitor_ss.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(VIEWS_DIR)/aging_monitor_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(VIEWS_DIR)/aging_monitor_ff.lib
-export GDS_ALLOW_EMPTY = fake.*
+# Neither the memories nor the monitor have a layout of their own.
+export GDS_ALLOW_EMPTY = fake.*|aging_monitor
 
 # FLOORPLAN
 # Core 378 x 301.32 um (7,000 sites by 1,116 rows), 1:1.25, inside a margin
@@ -44,3 +45,35 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export OR_SEED = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_outputs.tcl
+
+# CLOCK TREE
+# Strong LVT buffers alone, so that every leaf keeps the clock's polarity for
+# the macros that hang on it. Timing is repaired in POST_CTS_TCL, once the
+# constraints are read again against the tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
+export SCAN_ENABLE_MAX_FANOUT = 64
+export SCAN_ENABLE_SLEW_MARGIN = 20
+export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+
+# TIMING REPAIR
+# Margins in ps, kept at every repair from the tree on. Global-route
+# estimates came out up to 13 ps optimistic for hold against extraction.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
+
+# ECO
+# On extracted wires a smaller hold margin serves: sign-off read hold 4 ps
+# worse than the flow's own extraction.
+export ECO_HOLD_SLACK_MARGIN = 6

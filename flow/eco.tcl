@@ -1,0 +1,102 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] timing.tcl]
+set started [clock seconds]
+
+# DESIGN
+# The routed layout of the base variant; results go to this variant's folder.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+load_modes
+free_delay_cells
+set block [ord::get_db_block]
+
+# PARASITICS
+# ASAP7 has one set of RC rules, so one SPEF serves every corner.
+if {[env_var_exists_and_non_empty ECO_SPEF]} {
+  read_spef $::env(ECO_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco_input.spef
+  read_spef $::env(RESULTS_DIR)/6_0_eco_input.spef
+}
+report_stage 6_0_eco_input
+
+# Each net's pins, to find afterwards the nets whose wiring no longer fits.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+repair_timing_helper
+
+# Only new and resized cells move; the others are locked while the rows are
+# legalized.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    dict set locked $name 1
+  } else {
+    incr changed
+  }
+}
+detailed_placement
+foreach name [dict keys $locked] {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
+# REROUTE
+# A net loses its wires and is routed again if its pins changed, or if one of
+# its cells is new, resized or moved.
+set touched {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $locked [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 720 "ECO: $changed cells new or resized, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+
+# FILL AND OUTPUT
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 721 "ECO run time [expr {[clock seconds] - $started}] s"
