@@ -53,13 +53,18 @@ set warp_channel 14.04
 set band_channel 16.2
 set reorder_channel 14.04
 
+# Memories stacked in a column stand one M4 track apart. Abutted, the wire
+# into the lowest pin of the upper memory came within 0.048 um of the lower
+# one's obstruction, which as wide metal needs 0.072 um.
+set stack_gap 0.048
+
 # INPUT REORDER, WEST
 # Two columns of two banks against the west edge, pins facing east.
 lassign [master_size fakeram_256x128] reorder_w reorder_h
 set reorder [instances_of fakeram_256x128]
 set column_pitch [whole_sites [expr {$reorder_w + $reorder_channel}]]
 foreach name $reorder index {0 1 2 3} {
-  put $name [expr {($index / 2) * $column_pitch}] [expr {($index % 2) * $reorder_h}] MY
+  put $name [expr {($index / 2) * $column_pitch}] [expr {($index % 2) * ($reorder_h + $stack_gap)}] MY
 }
 set lanes_west [whole_sites [expr {$column_pitch + $reorder_w}]]
 
@@ -81,10 +86,10 @@ lassign [master_size fakeram7_256x34] row_w row_h
 set rows [instances_of fakeram7_256x34]
 set middle [expr {floor(($lanes_west + $lanes_east) / 2 / 0.054) * 0.054}]
 foreach name [lrange $rows 0 3] level {0 1 2 3} {
-  put $name [expr {$middle - $row_w}] [expr {$level * $row_h}] R0
+  put $name [expr {$middle - $row_w}] [expr {$level * ($row_h + $stack_gap)}] R0
 }
 foreach name [lrange $rows 4 7] level {0 1 2 3} {
-  put $name $middle [expr {$level * $row_h}] MY
+  put $name $middle [expr {$level * ($row_h + $stack_gap)}] MY
 }
 
 # MONITOR
