@@ -24,7 +24,7 @@ module tdr_out_queue
 
   logic [4*PIXEL_BITS-1:0] beats [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0] read_select;             // one-hot read pointer
   logic [POINTER_BITS:0] beat_count;
 
   logic [17:0] strips [STRIPS];
@@ -53,19 +53,30 @@ module tdr_out_queue
   assign advance = !out_valid_q || out_ready;
   assign {head_tile, head_column} = strips[strip_read_pointer];
 
+  // The read pointer is kept one-hot, so the wide read below is an AND-OR
+  // behind registers, with no decoder in front of its 76-bit fan-out.
+  logic [4*PIXEL_BITS-1:0] head_word;
+
+  always_comb begin
+    head_word = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_word = head_word | ({4*PIXEL_BITS{read_select[entry]}} & beats[entry]);
+    end
+  end
+
   // BEAT STORE
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int entry = 0; entry < DEPTH; entry++) beats[entry] <= '0;
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       beat_count <= '0;
     end else begin
       if (beat_push) begin
         beats[write_pointer] <= beat_data;
         write_pointer <= write_pointer + 1'b1;
       end
-      if (read) read_pointer <= read_pointer + 1'b1;
+      if (read) read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       beat_count <= beat_count + (POINTER_BITS+1)'(beat_push) - (POINTER_BITS+1)'(read);
     end
   end
@@ -98,7 +109,7 @@ module tdr_out_queue
       head_tag <= '0;
     end else begin
       if (read) begin
-        head_data <= beats[read_pointer];
+        head_data <= head_word;
         head_tag <= {head_tile, ~row_index, head_column};
       end
       head_valid <= read || (head_valid && !take);
