@@ -1,0 +1,27 @@
+run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
+1,a067849,place,-223.6,-3069.8,-4.8,0.0995,0,102890,75583,start: reset ports -224; forward x term -128; out_ready into the credits -60 and the queue -37; warp column -72; up loop -36
+2,bb3c9f2,place,-267.5,-806.3,-5.1,0.0994,0,99844,75518,x term in carry-save; skid register; warp rounding; up loop carry-save; frame size and decay product split; window address -76 and x term -69 left
+3,8e5dda2+,place,-359.6,-2762.3,-6.2,0.0985,0,99660,75610,window access registered; the forward loop misses by 229 through full-adder cells with 6 fF loads
+4,b626f77+,place,-266.9,-2293.2,-6.1,0.0985,0,101319,75739,band word registered; up lane one-hot select; warp clamp -81 and frame_done into the drop counter -56 appear
+5,92af815,place,-301.0,-1871.3,-6.3,0.0987,0,101371,75779,clamps side by side; frame_done registered; divider -35 and fusion settings wire -37 appear
+6,35f1ce5,place,-167.6,-873.7,-6.4,0.0985,0,102860,75958,non-restoring divide; local settings copies; loader into the window queues -20
+7,8cd4cfc,place,-163.2,-709.8,-6.3,0.0995,0,102621,75993,loader pushes registered; output register behind the queue select -98
+8,a52a4ea,place,-123.5,-366.1,-6.4,0.0997,0,104443,76177,queue head register; fusion new product split; core_clk without the reset ports -26
+9,ce7436f,place,-136.0,-408.1,-6.1,0.0996,0,103698,76100,synthesis aims at 90% of the period; core_clk without the reset ports +1.3
+10,006513a,place,-246.4,-701.0,-6.7,0.0987,0,103536,76143,warp wire stage and prev line event; fusion warped product -40; x term -27
+11,006513a+,place,-135.1,-1368.3,-6.1,0.0991,0,104240,76229,weight copies and warped product split; fusion distance -100 behind a 150 um wire
+12,006513a+,place,-157.0,-3173.0,-6.2,0.0989,0,104836,76301,trial wire stage after the warped pixel; forward loop -157 and warp control -140; not kept
+13,adbf9b2+,place,-188.4,-858.2,-6.3,0.0995,0,104379,76182,warp wire stage taken back; forward loop -123 through four full-adder levels
+14,dbf3fc1+,place,-145.3,-390.5,-6.4,0.0994,0,105195,76445,radix-4 loops with one digit copy per channel; forward loop -18; loader line counter -10
+15,309aad7,place,-151.6,-2069.9,-6.2,0.0999,0,105691,76556,digit copies per half row; loader line successor registered; loader take into the prev port -144
+16,caf4ade,place,-301.1,-752.7,-6.3,0.0998,0,106881,76605,queue room registered; core_clk without the reset ports -6.8; reset ports -139 to -301
+17,5116b8c,place,-122.5,-633.2,-6.2,0.0987,0,105627,76572,final: one-hot queue read; reset ports -90 to -123; fusion sum -87 and forward loop -45 through wires and full-adder cells
+t1,8e5dda2+,place trial,-223.8,-603.2,-6.1,,0,116529,,full-adder cells barred in synthesis; core_clk without the reset ports -12; 17% more cells
+t2,b626f77+,place trial,-130.7,-4343.3,-6.4,0.1000,0,101667,75641,port gates removed to see the core_clk paths alone; up lane select -131
+t3,a52a4ea,place trial,-271.9,-1479.8,-6.4,0.0999,0,117873,77563,full-adder cells barred on the later RTL; core_clk without the reset ports -48; not kept
+t4,a52a4ea,place trial,-136.0,-408.1,-6.1,0.0996,0,103698,76100,synthesis aim 0.9; kept as run 9
+t5,006513a,place trial,-227.1,-1242.1,-6.1,0.0993,0,105045,76279,synthesis aim 0.85; frame control drop counter -61; not kept
+t6,ce7436f,place trial,-62.4,-404.0,-7.0,0.0996,0,103368,76096,core_rst_n at the north edge over the middle band channel; reset ports -62 east and +40 west
+t7,caf4ade,place trial,-175.8,-985.9,-4.7,0.0992,0,108396,76703,core_rst_n north; reset ports -15 to +67; queue head select -176
+t8,5116b8c,place trial,-294.7,-2770.9,-8.5,0.0993,0,105739,76577,core_rst_n north; reset ports -74 to +3; x term -295 through full-adder cells at 6 to 7 fF
+t9,5116b8c,place trial,-212.1,-1837.1,-6.2,0.0991,0,120389,77975,full-adder cells barred on the final RTL; core_clk without the reset ports -49; not kept
