@@ -152,3 +152,14 @@ $(MONITOR_TIMING): check-monitor-timing-%: $(CHECK_DEF)
 	grep -E '^(NOTE|PASS|FAIL|Error)' build/checks/monitor_timing_$*.log; \
 	[ $$status -ne 124 ] || echo "FAIL monitor timing $*: no verdict within 20 minutes"; \
 	exit $$status
+
+# Scan shift through every chain of the netlist written from the DEF, with
+# cell models made from the slow corner's Liberty.
+.PHONY: check-scan
+check-scan: $(CHECK_DEF)
+	mkdir -p build/scan
+	$(FLOW_LEFS) LIB_FILES="$$($(call FLOW_SETTING,SLOW_LIB_FILES))" DEF_FILE=$< NETLIST_FILE=build/scan/havelock_tdr.v \
+		timeout 600 openroad -no_init -exit scripts/write_netlist.tcl > build/scan/netlist.log 2>&1 \
+		|| { tail -5 build/scan/netlist.log; echo "FAIL scan shift: no netlist from $<"; exit 1; }
+	python3 scripts/check_scan_shift.py --netlist build/scan/havelock_tdr.v --work build/scan \
+		--liberty $$($(call FLOW_SETTING,SLOW_LIB_FILES))
