@@ -114,6 +114,9 @@ include tools/sim.mk
 # DEF until the routed one exists; set CHECK_DEF to judge another.
 CHECK_DEF ?= $(RESULTS)/3_place.def
 
+# The four-state run in which no control output may be unknown after reset.
+include tools/checks.mk
+
 .PHONY: check-slvt
 check-slvt: $(CHECK_DEF)
 	python3 scripts/check_slvt.py $<
