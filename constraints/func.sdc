@@ -108,11 +108,16 @@ if {[llength $lockup_inputs] > 0} {
   set_false_path -hold -from [get_clocks ring_clk] -to $lockup_inputs
 }
 
-# core_rst_n is asynchronous. Its assertion clears the core synchronizer,
-# whose output gates every ready and out_valid, so the drop must reach those
-# ports within one core cycle less their output budget.
+# core_rst_n is asynchronous. Its assertion clears the core synchronizer
+# within one core cycle.
 set_max_delay 833 -ignore_clock_latency -from [get_ports core_rst_n]
-# Hold has no meaning for an asynchronous input, and the bound above stays.
+# The synchronizer's output also gates every ready and out_valid, and that
+# drop crosses the whole block from the reset pin to both stream edges. It
+# must reach a source's register by the second core edge after the fall,
+# which the integration notes make the sources' rule, so the pin-to-pin path
+# gets two core cycles with the ports' output budget inside them.
+set_max_delay 1666 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {match_ready flow_ready prev_ready out_valid}]
+# Hold has no meaning for an asynchronous input, and the bounds above stay.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # ring_rst_n is asynchronous and idles ring_out through the ring synchronizer

@@ -60,8 +60,12 @@ brought the findings S1 to S3, which we took the same way.
        more transfer complete at the next edge, and the beat is lost.
      - serious
      - Every ``_ready`` and ``out_valid`` is gated by the reset
-       synchronizer's output after its register.
-     - bench run ``core_reset`` (assertion on every stream port)
+       synchronizer's output after its register. The gate's path crosses the
+       block, so it is bounded to reach the sources by the second edge after
+       the fall, and the integration notes give the sources that rule.
+     - bench run ``core_reset`` (assertion on every stream port, with no
+       wire delay); the bound in the functional constraints, timed at
+       placement
    * - R7
      - Three lanes: a group straddling two tiles writes band bank 0 while
        phase B still reads it.

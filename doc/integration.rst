@@ -28,13 +28,17 @@ beat of one and the same frame, so that the three streams stay paired. A
 frame that was in flight when the reset came is lost and must be sent again.
 
 Every ``_ready`` and ``out_valid`` is a register ANDed with the core reset
-synchronizer's output, which falls as soon as ``core_rst_n`` does. No transfer
-therefore completes on the first edge after the reset is asserted. The gate is
-on the pin side of the register, so the sources see a path from
-``core_rst_n`` to the readies with a bounded delay; the constraints bound it
-to one core clock period. Sources must treat ready as low while the core
-reset is asserted and must not count a beat that moved in the cycle in which
-``core_rst_n`` fell.
+synchronizer's output, which falls as soon as ``core_rst_n`` does. The gate
+is on the pin side of the register, so the ready pins follow ``core_rst_n``
+through a path that crosses the block from the reset pin to both stream
+edges. The constraints bound that path so that the drop reaches a source's
+register by the second ``core_clk`` edge after ``core_rst_n`` falls at the
+block's pin (1,666 ps from the reset pin to the source's register, the
+ports' output budget included). A source must therefore treat ready as low
+while the core reset is asserted, and must not count a beat at the first two
+``core_clk`` edges after ``core_rst_n`` falls. In simulation, with no wire
+delay, no transfer completes at or after the first edge, and the testbench
+asserts that.
 
 A ring reset alone idles ``ring_out`` and leaves the refiner running with its
 settings. A core reset alone leaves the ring forwarding, and the ring slave

@@ -332,8 +332,11 @@ frame in flight        lost                                 continues
 =====================  ===================================  ======================
 
 The readies and ``out_valid`` are gated after their registers by the core
-reset synchronizer's output, which falls with ``core_rst_n``, so no transfer
-completes at the first core edge after the reset is asserted.
+reset synchronizer's output, which falls with ``core_rst_n``. With no wire
+delay no transfer completes at the first core edge after the reset is
+asserted. In the layout the drop crosses the block, and it is bounded to
+reach a source's register by the second core edge after ``core_rst_n``
+falls, so a source counts no beat at the first two edges after the fall.
 
 After a core reset
     In the first core cycle after the reset ends every ready and
