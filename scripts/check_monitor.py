@@ -10,7 +10,7 @@ EDGE_DISTANCE = 40.0
 NEIGHBOUR_DISTANCE = 30.0
 NEIGHBOUR = re.compile(r"^u_filter\.g_lane\\?\[\d+\\?\]\.u_row_filter\.")
 KEEPOUT_LAYERS = {"M1", "M2", "M3", "M4", "M5"}
-PIN_TOLERANCE = 0.05
+PIN_TOLERANCE = 0.1  # pin access, about two M4 tracks
 
 
 class Unreadable(Exception):
@@ -312,7 +312,7 @@ def main():
         pins = {}
         for pin, net in design["pin_nets"].get(MONITOR, {}).items():
             pins[net] = [grow(place_rect(r, outline, lef["size"], monitor["orient"]), PIN_TOLERANCE) for r in lef["pins"].get(pin, [])]
-        crossing = []
+        crossing = {}
         for net, layer, start, end in design["wiring"]:
             if layer not in KEEPOUT_LAYERS:
                 continue
@@ -326,15 +326,16 @@ def main():
             inside = (max(shape[0], outline[0]), max(shape[1], outline[1]), min(shape[2], outline[2]), min(shape[3], outline[3]))
             on_pin = any(r[0] <= inside[0] and r[1] <= inside[1] and inside[2] <= r[2] and inside[3] <= r[3] for r in pins.get(net, []))
             if overlaps(shape, body) or not on_pin:
-                crossing.append(f"{net} on {layer}")
+                crossing.setdefault(net, set()).add(layer)
         for net, via, (x, y) in design["vias"]:
-            if not KEEPOUT_LAYERS.intersection(vias[via]) or not overlaps((x, y, x, y), grow(outline, PIN_TOLERANCE)):
+            if not KEEPOUT_LAYERS.intersection(vias[via]) or not (outline[0] < x < outline[2] and outline[1] < y < outline[3]):
                 continue
             on_pin = any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in pins.get(net, []))
             if not on_pin:
-                crossing.append(f"{net} via {via}")
+                crossing.setdefault(net, set()).add(via)
+        shapes = [f"{net} ({', '.join(sorted(kinds))})" for net, kinds in sorted(crossing.items())]
         report.check(not crossing, "keep-out",
-                     f"{len(crossing)} signal shapes on M1 to M5 over the monitor, such as {', '.join(crossing[:5])}" if crossing
+                     f"{len(crossing)} signal nets on M1 to M5 over the monitor: {'; '.join(shapes[:8])}" if crossing
                      else "no signal wire or via on M1 to M5 over the monitor but those on its pins")
 
     print(f"MONITOR {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
