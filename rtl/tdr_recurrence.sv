@@ -1,14 +1,16 @@
 // Two-cycle recurrence y = x + ((w*(p - x) + 128) >> 8) on N and C.
 module tdr_recurrence
   import tdr_pkg::*;
-(
+#(
+  parameter bit OWN_FEEDBACK = 1'b0     // p is this module's own y, from a copy register
+) (
   input  logic clk,
   input  logic rst,
   input  logic valid,
   input  logic [FILTER_BITS-1:0] x_n,
   input  logic [FILTER_BITS-1:0] x_c,
   input  logic [1:0][WEIGHT_BITS-1:0] weight,  // one copy per channel
-  input  logic [FILTER_BITS-1:0] p_n,   // two cycles after x
+  input  logic [FILTER_BITS-1:0] p_n,   // two cycles after x, unused with OWN_FEEDBACK
   input  logic [FILTER_BITS-1:0] p_c,
   output logic y_valid,                 // four cycles after x
   output logic [FILTER_BITS-1:0] y_n,
@@ -52,6 +54,7 @@ module tdr_recurrence
   logic [1:0][SUM_BITS-1:0] carry_word;
   logic [1:0][SUM_BITS-1:0] y_sum;
   logic [1:0][FILTER_BITS-1:0] y;
+  logic [1:0][FILTER_BITS-1:0] y_loop;
 
   // carry word of a 3:2 compressor, shifted to its weight
   function automatic word_t carry(input word_t a, input word_t b, input word_t c);
@@ -80,7 +83,7 @@ module tdr_recurrence
   endfunction
 
   assign x = {x_c, x_n};
-  assign p = {p_c, p_n};
+  assign p = OWN_FEEDBACK ? y_loop : {p_c, p_n};
   assign y_n = y[0];
   assign y_c = y[1];
 
@@ -195,13 +198,17 @@ module tdr_recurrence
     end
   end
 
+  // The loop reads its own copy of y, so that the output's loads do not pull
+  // the register away from the row selects.
   always_ff @(posedge clk) begin
     if (rst) begin
       y <= '0;
+      y_loop <= '0;
     end else begin
       for (int ch = 0; ch < 2; ch++) begin
         if (valid_3) begin
           y[ch] <= y_sum[ch][SUM_BITS-1:8];
+          y_loop[ch] <= y_sum[ch][SUM_BITS-1:8];
         end
       end
     end

@@ -111,15 +111,17 @@ module tdr_row_pass
 
   // RECURRENCE
   // Each row's previous output comes back two cycles later, after the other row.
-  tdr_recurrence u_recurrence (
+  tdr_recurrence #(
+    .OWN_FEEDBACK (1'b1)
+  ) u_recurrence (
     .clk     (clk),
     .rst     (rst),
     .valid   (weight_valid),
     .x_n     (weight_n),
     .x_c     (weight_c),
     .weight  (weight),
-    .p_n     (y_n),
-    .p_c     (y_c),
+    .p_n     ('0),
+    .p_c     ('0),
     .y_valid (out_valid),
     .y_n     (y_n),
     .y_c     (y_c)
