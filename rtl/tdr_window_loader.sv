@@ -35,7 +35,7 @@ module tdr_window_loader
   // register leave at most two pushes unseen by a queue's fill, which its
   // full flag covers.
   logic [1:0] room;                          // bank pair 0 and 1, bank pair 2 and 3
-  logic keep_ok;
+  logic keep_ok;                             // line < keep_limit
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,8 +49,28 @@ module tdr_window_loader
     end
   end
 
-  assign keep_ok = {1'b0, line} < {1'b0, win_keep_seq} + 17'(WINDOW_LINES);
   assign beat_take = beat_valid && keep_ok && room[beat[0]];
+
+  // KEEP BOUND
+  // The bound and the test against it are registered, so that the take stays
+  // a gate behind registers. The test looks at the line that the next cycle
+  // will hold, so it is exact when the line advances; a rise of the keep line
+  // shows two cycles late, which only delays a take.
+  logic [16:0] keep_limit;                   // win_keep_seq + WINDOW_LINES
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      keep_limit <= 17'(WINDOW_LINES);
+      keep_ok <= 1'b1;
+    end else begin
+      keep_limit <= {1'b0, win_keep_seq} + 17'(WINDOW_LINES);
+      if (beat_take && beat == 7'(LAST_BEAT)) begin
+        keep_ok <= {1'b0, line_next} < keep_limit;
+      end else begin
+        keep_ok <= {1'b0, line} < keep_limit;
+      end
+    end
+  end
 
   // PUSH REGISTERS
   // The queues sit in the warp strips, far from here, so the push reaches
