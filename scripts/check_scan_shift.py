@@ -102,10 +102,15 @@ def write_models(path, masters, libraries, own_models):
     with open(path, "w") as handle:
         handle.write("\n\n".join(models) + "\n")
     outputs = {}
+    repeaters = {}
     for model in models:
         name = re.match(r"module (\w+)", model).group(1)
         outputs[name] = set(re.findall(r"^  output (\w+);", model, re.M))
-    return outputs
+        # A cell whose output copies or inverts one input can sit in a chain.
+        repeater = re.findall(r"^  assign (\w+) = (~?)([A-Za-z_]\w*);$", model, re.M)
+        if len(outputs[name]) == 1 and len(repeater) == 1:
+            repeaters[name] = (repeater[0][0], repeater[0][2], repeater[0][1] == "~")
+    return outputs, repeaters
 
 
 def own_outputs(paths):
@@ -180,8 +185,9 @@ def single(connections, pin):
 
 # CHAINS
 # Each chain is followed back from its scan output through buffers,
-# inverters, the lockup latch and the scan flops to a scan input.
-def trace(instances, aliases, outputs):
+# inverters (clock cells too, which the repair may use), the lockup latch and
+# the scan flops to a scan input.
+def trace(instances, aliases, outputs, repeaters):
     drivers = {}
     for name, (master, connections, _) in instances.items():
         for pin, nets in connections.items():
@@ -216,11 +222,9 @@ def trace(instances, aliases, outputs):
                 net = single(connections, "SI")
             elif master.startswith("DLL") and pin == "Q":
                 net = single(connections, "D")
-            elif master.startswith("INV") and pin == "Y":
-                inversions += 1
-                net = single(connections, "A")
-            elif re.match(r"(BUF|HB)", master) and pin == "Y":
-                net = single(connections, "A")
+            elif master in repeaters and pin == repeaters[master][0]:
+                inversions += repeaters[master][2]
+                net = single(connections, repeaters[master][1])
             else:
                 problems.append(f"scan_out[{chain}] passes through {name} ({master}) after {flops} flops")
                 break
@@ -312,13 +316,14 @@ def main():
         outputs = own_outputs(own)
         masters = {master for master, _, _ in instances.values()}
         models = os.path.join(args.work, "cells.v")
-        outputs.update(write_models(models, masters, args.liberty, set(outputs)))
+        cell_outputs, repeaters = write_models(models, masters, args.liberty, set(outputs))
+        outputs.update(cell_outputs)
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
         print(f"FAIL scan shift: cannot read the inputs ({error})")
         return 1
 
     # TRACE
-    chains, problems = trace(instances, aliases, outputs)
+    chains, problems = trace(instances, aliases, outputs, repeaters)
     scan_flops = sum(1 for master, _, _ in instances.values() if master.startswith("SDFH"))
     stitched = sum(flops for _, flops, _ in chains)
     sources = sorted(source for source, _, _ in chains if source is not None)
