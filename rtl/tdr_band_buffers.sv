@@ -4,7 +4,7 @@ module tdr_band_buffers (
   input  logic rst,
   input  logic scan_en,
   input  logic a_half,
-  input  logic [3:0] a_ce,
+  input  logic [1:0][3:0] a_ce,         // per half
   input  logic a_we,
   input  logic [7:0] a_addr,
   input  logic [3:0][255:0] a_wdata,
@@ -44,7 +44,7 @@ module tdr_band_buffers (
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic gclk;
 
-    assign a_active[h] = (a_ce != '0) && (a_half == 1'(h));
+    assign a_active[h] = a_ce[h] != '0;
     assign b_active[h] = b_ce && (b_half == 1'(h));
 
     tdr_clock_gate u_gate (
@@ -59,7 +59,7 @@ module tdr_band_buffers (
       logic a_sel;
       logic b_sel;
 
-      assign a_sel = a_ce[b] && (a_half == 1'(h));
+      assign a_sel = a_ce[h][b];
       assign b_sel = b_ce && (b_half == 1'(h)) && (b_bank == 2'(b));
 
       tdr_sram_256x256 u_sram (

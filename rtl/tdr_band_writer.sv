@@ -10,7 +10,7 @@ module tdr_band_writer
   input  logic [1:0] col_seq,
   input  logic [GROUP_ROWS-1:0][BAND_PIXEL_BITS-1:0] pixel,  // unit k: 2k + 6 cycles after col_valid
   output logic half,
-  output logic [3:0] ce,
+  output logic [1:0][3:0] ce,           // per half, so that each macro's select is a register
   output logic we,
   output logic [7:0] addr,
   output logic [3:0][255:0] wdata,
@@ -135,7 +135,7 @@ module tdr_band_writer
       we <= 1'b0;
       if (merge_valid) begin
         half <= meta[merge_seq].half;
-        ce <= merge_plan.write;
+        ce[meta[merge_seq].half] <= merge_plan.write;
         we <= 1'b1;
         addr <= 8'd239 - merge_slot;
         for (int b = 0; b < BANKS; b++) begin
@@ -145,7 +145,7 @@ module tdr_band_writer
         end
       end else if (read_valid) begin
         half <= meta[read_seq].half;
-        ce <= read_plan.merge;
+        ce[meta[read_seq].half] <= read_plan.merge;
         addr <= 8'd239 - read_slot;
       end
     end

@@ -107,7 +107,7 @@ module tdr_filter
 
   // BAND WRITE
   logic a_half;
-  logic [3:0] a_ce;
+  logic [1:0][3:0] a_ce;
   logic a_we;
   logic [7:0] a_addr;
   logic [3:0][255:0] a_wdata;
