@@ -157,10 +157,23 @@ module tdr_warp_lane
 
   assign word_8 = bank_rdata[bank_8][37:0];
 
+  // The first-frame flag comes from the frame control at the far end of the
+  // block, so the select reads a local copy. It changes only when a frame
+  // starts, many cycles before the frame's first pixel reaches this stage.
+  logic first_frame_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_frame_q <= 1'b0;
+    end else begin
+      first_frame_q <= first_frame;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       prev_px <= '0;
-    end else if (first_frame) begin
+    end else if (first_frame_q) begin
       prev_px <= '0;
     end else begin
       prev_px <= half_8 ? word_8[37:19] : word_8[18:0];
