@@ -113,6 +113,7 @@ module tdr_phase_b
   logic start;
   logic finish;
   logic beat_sent;
+  logic credit_back;                         // beat_sent, registered beside the counter
   logic pending_end;
   logic [RELEASE_STAGES-1:0] release_valid;
   logic [RELEASE_STAGES-1:0] release_half;
@@ -172,13 +173,18 @@ module tdr_phase_b
   end
 
   // CREDITS AND FRAME END
+  // The queue sits by the east edge, so its returned credit takes one more
+  // register before the counter. A credit then comes back a cycle later,
+  // which only delays a start.
   always_ff @(posedge clk) begin
     if (rst) begin
+      credit_back <= 1'b0;
       credits <= 6'(QUEUE_BEATS);
       pending_end <= 1'b0;
       frame_done <= 1'b0;
     end else begin
-      credits <= credits - (start ? 6'(STRIP_BEATS) : 6'd0) + (beat_sent ? 6'd1 : 6'd0);
+      credit_back <= beat_sent;
+      credits <= credits - (start ? 6'(STRIP_BEATS) : 6'd0) + (credit_back ? 6'd1 : 6'd0);
       frame_done <= 1'b0;
       if (finish && current.last) pending_end <= 1'b1;
       if (pending_end && credits == 6'(QUEUE_BEATS)) begin
