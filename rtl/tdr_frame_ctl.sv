@@ -48,17 +48,27 @@ module tdr_frame_ctl
   end
 
   // DROPPED BEATS
+  // The stream inputs decide a drop late in the cycle, so the counter adds
+  // registered copies of the drop pulses and counts each a cycle later.
+  logic match_drop_q;
+  logic flow_drop_q;
   logic [16:0] dropped_sum;
 
-  assign dropped_sum = {1'b0, input_dropped} + {16'd0, match_drop} + {16'd0, flow_drop};
+  assign dropped_sum = {1'b0, input_dropped} + {16'd0, match_drop_q} + {16'd0, flow_drop_q};
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      match_drop_q <= 1'b0;
+      flow_drop_q <= 1'b0;
       input_dropped <= '0;
-    end else if (dropped_sum[16]) begin
-      input_dropped <= 16'hffff;
     end else begin
-      input_dropped <= dropped_sum[15:0];
+      match_drop_q <= match_drop;
+      flow_drop_q <= flow_drop;
+      if (dropped_sum[16]) begin
+        input_dropped <= 16'hffff;
+      end else begin
+        input_dropped <= dropped_sum[15:0];
+      end
     end
   end
 
