@@ -61,8 +61,9 @@ export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
 # TIMING REPAIR
 # Margins in ps, kept at every repair from the tree on. Global-route
-# estimates came out up to 13 ps optimistic for hold against extraction.
-export SETUP_SLACK_MARGIN = 0
+# estimates came out up to 13 ps optimistic for hold against extraction,
+# and sign-off read setup up to 7 ps worse than the flow's extraction.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
