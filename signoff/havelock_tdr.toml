@@ -1,10 +1,17 @@
 include = "signoff/havelock_tdr.limits.toml"
 design = "design.json"
 
+# The flow's own results: synthesis in the base variant, the layout in base
+# or, after an ECO, in eco (-D layout=eco). Another work folder is named by
+# -D work=build/NAME.
+[vars]
+work = "build/flow"
+layout = "base"
+
 [files]
-synth = "build/havelock_tdr/synth/havelock_tdr.v"
-def = "build/havelock_tdr/final/havelock_tdr.def"
-gds = "build/havelock_tdr/final/havelock_tdr.gds"
+synth = "$work/results/asap7/havelock_tdr/base/1_2_yosys.v"
+def = "$work/results/asap7/havelock_tdr/$layout/6_final.def"
+gds = "$work/results/asap7/havelock_tdr/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
