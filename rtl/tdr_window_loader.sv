@@ -129,7 +129,10 @@ module tdr_window_loader
   // A line is complete once every queue has written its last word of that
   // line. The next line's last words cannot enter any queue before then, so
   // one flag per queue is enough.
+  // Completions are a line of pushes apart, so the count loads a successor
+  // that was formed a cycle before.
   logic [LANES-1:0][WINDOW_BANKS-1:0] line_written;
+  logic [15:0] loaded_next;                  // win_lines_loaded + 1, a cycle late
 
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
@@ -137,9 +140,17 @@ module tdr_window_loader
       win_lines_loaded <= '0;
     end else if (&line_written) begin
       line_written <= marker_written;
-      win_lines_loaded <= win_lines_loaded + 16'd1;
+      win_lines_loaded <= loaded_next;
     end else begin
       line_written <= line_written | marker_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loaded_next <= '0;
+    end else begin
+      loaded_next <= win_lines_loaded + 16'd1;
     end
   end
 
