@@ -53,6 +53,9 @@ module tdr_recurrence
   logic [1:0][SUM_BITS-1:0] sum_word;
   logic [1:0][SUM_BITS-1:0] carry_word;
   logic [1:0][SUM_BITS-1:0] y_sum;
+  logic [1:0][SUM_BITS-1:0] out_sum_word;
+  logic [1:0][SUM_BITS-1:0] out_carry_word;
+  logic [1:0][SUM_BITS-1:0] out_sum;
   logic [1:0][FILTER_BITS-1:0] y;
   logic [1:0][FILTER_BITS-1:0] y_loop;
 
@@ -185,21 +188,26 @@ module tdr_recurrence
       sum_next[ch] = level_2[ch][0] ^ level_2[ch][1] ^ level_2[ch][2];
       carry_next[ch] = carry(level_2[ch][0], level_2[ch][1], level_2[ch][2]);
       y_sum[ch] = sum_word[ch] + carry_word[ch];
+      out_sum[ch] = out_sum_word[ch] + out_carry_word[ch];
     end
   end
 
+  // The output has its own copy of the two words and its own add, so that
+  // neither the wire to the output's loads nor its register sits in the loop.
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_word <= '0;
       carry_word <= '0;
+      out_sum_word <= '0;
+      out_carry_word <= '0;
     end else begin
       sum_word <= sum_next;
       carry_word <= carry_next;
+      out_sum_word <= sum_next;
+      out_carry_word <= carry_next;
     end
   end
 
-  // The loop reads its own copy of y, so that the output's loads do not pull
-  // the register away from the row selects.
   always_ff @(posedge clk) begin
     if (rst) begin
       y <= '0;
@@ -207,7 +215,7 @@ module tdr_recurrence
     end else begin
       for (int ch = 0; ch < 2; ch++) begin
         if (valid_3) begin
-          y[ch] <= y_sum[ch][SUM_BITS-1:8];
+          y[ch] <= out_sum[ch][SUM_BITS-1:8];
           y_loop[ch] <= y_sum[ch][SUM_BITS-1:8];
         end
       end
