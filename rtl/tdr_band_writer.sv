@@ -129,7 +129,6 @@ module tdr_band_writer
       ce <= '0;
       we <= 1'b0;
       addr <= '0;
-      wdata <= '0;
     end else begin
       ce <= '0;
       we <= 1'b0;
@@ -138,15 +137,30 @@ module tdr_band_writer
         ce[meta[merge_seq].half] <= merge_plan.write;
         we <= 1'b1;
         addr <= 8'd239 - merge_slot;
-        for (int b = 0; b < BANKS; b++) begin
-          if (merge_plan.write[b]) begin
-            wdata[b] <= word[b];
-          end
-        end
       end else if (read_valid) begin
         half <= meta[read_seq].half;
         ce[meta[read_seq].half] <= read_plan.merge;
         addr <= 8'd239 - read_slot;
+      end
+    end
+  end
+
+  // The write data registers reset from a local copy of rst, because the
+  // unit's reset tree and the banks' load enables met late at all of them.
+  logic wdata_rst;
+
+  always_ff @(posedge clk) begin
+    wdata_rst <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wdata_rst) begin
+      wdata <= '0;
+    end else if (merge_valid) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (merge_plan.write[b]) begin
+          wdata[b] <= word[b];
+        end
       end
     end
   end
