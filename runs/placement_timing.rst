@@ -116,3 +116,115 @@ Not done or not checked
   a registered drop pulse in the frame control, which we did not change.
 - Equivalence, the mutant runs of sign-off and the clock tree stage were not
   run on these changes.
+
+Round two
+---------
+
+With the reset ports under their two-cycle bound, we placed the same RTL
+again as run 18. The ports passed, but the forward loop of lane 0 went from
+-45 to -146 ps, and two paths from the front sequencer into the window
+loader failed. The next five runs each fixed the worst causes that the run
+before had shown. Each fix is a commit of its own, and the bench passed
+before every run.
+
+Failing paths
+~~~~~~~~~~~~~
+
+- Forward loop (run 18, -146 ps). The lane's other three row passes met the
+  same loop with 95 to 115 ps. Here the y register, which also feeds the row
+  buffer's store and the pass output, was placed 27 um from the digit
+  registers, and the full-adder cells between them drove long wires::
+
+      1    6.43  271.68  753.14 v _147571_/SN (FAx1_ASAP7_75t_R)
+
+- Window keep test (run 18, -89 ps into the loader's beat, -41 ps into the
+  previous-frame buffer). The take waited on ``win_keep_seq + 48`` and a
+  17-bit compare, then fanned out across the warp unit.
+- Band macro address (run 19, -68 ps). One half register of the band writer
+  decoded the select of all eight macros along the north edge.
+- Reset into the unit resets (run 20, -197 ps). The synchronizer was placed
+  590 ps from the pin, and the path from ``core_rst_n`` through its
+  test-mode select into ``front_rst`` has one cycle::
+
+      2    7.34   45.72  587.16 v load_slew14723/Y (BUFx4f_ASAP7_75t_R)
+      1    1.78   38.01  652.85 ^ _151241_/Y (OA222x2_ASAP7_75t_SL)
+                   1.14  998.31 ^ front_rst$_DFF_P_/D (SDFHx2_ASAP7_75t_SL)
+
+- Phase B credits (run 20, -54 ps), with 330 ps of wire from the output
+  queue's ``beat_sent`` register, and the warp lane's ``prev_px`` select
+  behind ``first_frame`` from the frame control (-28 ps).
+- Forward loop add (run 22, -75 ps). With its own copy of y, the loop's add
+  drove both copies, and the wire to the output's copy sat in the add cycle::
+
+      1   21.56   57.24  556.65 v load_slew13606/Y (BUFx3_ASAP7_75t_R)
+      2   22.88   88.81  757.89 ^ _160008_/Y (OR2x2_ASAP7_75t_L)
+
+- Band write data (run 22, -39 ps). The filter's reset and the banks' load
+  enables met at all 1,024 write data registers.
+
+Fixes
+~~~~~
+
+- The row passes feed their loop from a copy of y with no other load, and
+  the output has its own copy of the sum and carry words and its own add.
+  The wire to the output's loads now starts at the end of the compressor
+  cycle, which has about 100 ps to spare. The down chain keeps its outside
+  p. These copies cost 1,750 cells.
+- The loader registers the keep bound and the keep test. The test looks at
+  the line of the next cycle, so it is exact when the line advances.
+- The band writer registers a chip enable for each half and bank, and its
+  write data registers reset from a local copy of ``rst``.
+- Each warp lane keeps a copy of ``first_frame``, phase B registers the
+  returned credit beside its counter, and the frame control registers
+  ``match_drop`` and ``flow_drop`` before the dropped-beat counter.
+- The loader's count of loaded lines loads a successor formed a cycle before.
+
+Results
+~~~~~~~
+
+===================  ========  ========  =========  =======  ==========
+run                  WNS (ps)  TNS (ps)  hold (ps)  cells    area (um2)
+===================  ========  ========  =========  =======  ==========
+18, start of round   -146.4    -1,344.3  -6.0       105,537  76,566
+19                   -67.8     -109.5    -6.5       106,235  76,657
+20                   -197.4    -505.8    -6.5       106,366  76,678
+21                   -3.5      -4.5      -8.7       106,498  76,670
+22                   -75.3     -290.9    -6.3       106,106  76,674
+23, present RTL      -9.3      -23.5     -5.9       107,856  76,958
+===================  ========  ========  =========  =======  ==========
+
+In run 23 the worst paths are the warp lane's column clamp (-9 ps, from
+``column_2`` through a 13 fF wire into the compare), the previous-frame port
+counters behind ``prev_valid`` (+0.2 ps) and the lane's position registers
+(+1 to +5 ps). The four port gates have 57 ps or more from the
+synchronizer, the paths from the reset pin 100 ps or more, and the row
+passes 13 ps or more. Hold is the SRAM inputs' 50 ps against ideal clocks,
+as before.
+
+Changes a reader of the specification needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A rise of ``win_keep_seq`` reaches the loader's take two cycles later.
+  It can only delay a beat.
+- Phase B's credits return a cycle later, so a strip start and the frame
+  end that waits for all credits can come a cycle later.
+- ``input_dropped`` counts each drop a cycle after the drop.
+- The warp lane's first-frame select sees ``settings.first_frame`` a cycle
+  later, long before the first pixel of a frame.
+- No unit latency changed.
+
+Not done or not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The spread between runs is still about 100 ps for a small netlist change:
+  runs 20 and 22 each showed a path that had met with margin in the run
+  before. We did not reach the aim of +30 ps in one run.
+- The reset synchronizer is placed between the pin on the south edge, the
+  four port gates on the west and east edges and the five unit reset
+  registers. In run 20 it went 590 ps from the pin, and the one-cycle path
+  from ``core_rst_n`` into the unit resets missed by 197 ps. No RTL change
+  was made for it; it met with 68 ps or more in runs 21 to 23.
+- The port gate on ``out_valid`` had 4.7 ps in run 21, from the
+  synchronizer's register through 40 fF of wire.
+- The clock tree, routing, equivalence and the mutant runs of sign-off were
+  not run on these changes.

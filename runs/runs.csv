@@ -16,6 +16,12 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 15,309aad7,place,-151.6,-2069.9,-6.2,0.0999,0,105691,76556,digit copies per half row; loader line successor registered; loader take into the prev port -144
 16,caf4ade,place,-301.1,-752.7,-6.3,0.0998,0,106881,76605,queue room registered; core_clk without the reset ports -6.8; reset ports -139 to -301
 17,5116b8c,place,-122.5,-633.2,-6.2,0.0987,0,105627,76572,final: one-hot queue read; reset ports -90 to -123; fusion sum -87 and forward loop -45 through wires and full-adder cells
+18,68a7ffc,place,-146.4,-1344.3,-6.0,0.0999,0,105537,76566,two-cycle bound on the reset ports: they pass; forward loop -146 in lane 0 through full-adder cells at 6 fF; window keep test into the loader -89 and the prev port -41
+19,703dec7,place,-67.8,-109.5,-6.5,0.0984,0,106235,76657,loop copy of y and registered keep bound; forward loop +17; band macro address behind the writer's half -68; fusion -15
+20,eb3f506,place,-197.4,-505.8,-6.5,0.0998,0,106366,76678,chip enable per band macro; core_rst_n through the synchronizer's select into front_rst -197 with the synchronizer 590 ps from the pin; credits -54; warp prev_px behind first_frame -28
+21,1e051ba,place,-3.5,-4.5,-8.7,0.0984,0,106498,76670,first_frame copy per lane; credit registered; drop pulses registered; unit resets +68; lines loaded -3.5; up offset -0.9; out_valid +4.7
+22,09dc57c,place,-75.3,-290.9,-6.3,0.0986,0,106106,76674,lines loaded successor; forward loop add -75 as it drove y and the loop copy apart; band write data behind the filter reset -39
+23,28d5390,place,-9.3,-23.5,-5.9,0.0991,0,107856,76958,output copy of the carry-save words; local reset of the band write data; warp column clamp -9; prev_valid into the port counters +0.2
 t1,8e5dda2+,place trial,-223.8,-603.2,-6.1,,0,116529,,full-adder cells barred in synthesis; core_clk without the reset ports -12; 17% more cells
 t2,b626f77+,place trial,-130.7,-4343.3,-6.4,0.1000,0,101667,75641,port gates removed to see the core_clk paths alone; up lane select -131
 t3,a52a4ea,place trial,-271.9,-1479.8,-6.4,0.0999,0,117873,77563,full-adder cells barred on the later RTL; core_clk without the reset ports -48; not kept
