@@ -58,18 +58,23 @@ module havelock_tdr
   assign ring_rst = ~ring_rst_n_sync;
 
   // The core reset reaches the datapath through one register for each unit,
-  // so that the synchronizer itself drives only these and the port gates.
+  // behind a single register that the synchronizer drives besides the port
+  // gates. The path from core_rst_n through the synchronizer's test-mode
+  // select has one cycle, and the unit registers are placed out by their
+  // units, so it ends at that single register instead.
+  logic unit_rst;
   logic front_rst;
   logic warp_rst;
   logic filter_rst;
   logic phase_b_rst;
 
   always_ff @(posedge core_clk) begin
-    core_rst <= ~core_rst_n_sync;
-    front_rst <= ~core_rst_n_sync;
-    warp_rst <= ~core_rst_n_sync;
-    filter_rst <= ~core_rst_n_sync;
-    phase_b_rst <= ~core_rst_n_sync;
+    unit_rst <= ~core_rst_n_sync;
+    core_rst <= unit_rst;
+    front_rst <= unit_rst;
+    warp_rst <= unit_rst;
+    filter_rst <= unit_rst;
+    phase_b_rst <= unit_rst;
   end
 
   // Scan chains are stitched after placement; the RTL leaves the outputs low.
