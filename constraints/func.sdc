@@ -58,15 +58,21 @@ set_output_delay {*}$ring -max 2000 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
 
 # RESET AND SCAN PORTS
-# These carry no functional data. They get an input or output delay of 0 so
-# that every path is timed; the resets' bounds follow below. scan_in[15]
+# These carry no functional data. The resets get an input delay of 0 so that
+# every path is timed, and their bounds follow below. The scan inputs reach
+# only scan multiplexers, which case analysis holds on their functional
+# input here; they get the smallest stream budget of the block. scan_in[15]
 # heads the chain of the ring_clk registers, so it counts from ring_clk.
 set core_scan_inputs {}
 for {set bit 0} {$bit < 15} {incr bit} {
   lappend core_scan_inputs scan_in\[$bit\]
 }
-set_input_delay {*}$core 0 [get_ports [concat core_rst_n $core_scan_inputs]]
-set_input_delay {*}$ring 0 [get_ports {ring_rst_n scan_in[15]}]
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -max 375 [get_ports $core_scan_inputs]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -max 375 [get_ports {scan_in[15]}]
 set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
 
 # The end of every chain still drives its scan output in functional mode,

@@ -65,11 +65,11 @@ reason = "outside reset pins, each released through its own two-stage synchroniz
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # Scan inputs reach only the scan multiplexers, which case analysis holds on
-# their functional input, so their budget counts from the clock edge itself.
+# their functional input; they get the smallest stream budget of the block.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.375]
 
 # COVERAGE
 [[coverage.exclude]]
