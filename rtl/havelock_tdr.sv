@@ -37,22 +37,25 @@ module havelock_tdr
 
   // RESETS
   logic core_rst_n_sync;
+  logic core_rst_n_east;                // the synchronizer's copy for the east port gates
   logic ring_rst_n_sync;
   logic core_rst;
   logic ring_rst;
 
   tdr_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n_sync)
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n_sync),
+    .rst_n_copy (core_rst_n_east)
   );
 
   tdr_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_rst_n_sync)
+    .clk        (ring_clk),
+    .rst_n_in   (ring_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (ring_rst_n_sync),
+    .rst_n_copy ()
   );
 
   assign ring_rst = ~ring_rst_n_sync;
@@ -276,7 +279,7 @@ module havelock_tdr
   // stop every transfer from the first edge after a core reset is asserted.
   assign match_ready = match_ready_q & core_rst_n_sync;
   assign flow_ready = flow_ready_q & core_rst_n_sync;
-  assign prev_ready = prev_ready_q & core_rst_n_sync;
-  assign out_valid = out_valid_q & core_rst_n_sync;
+  assign prev_ready = prev_ready_q & core_rst_n_east;
+  assign out_valid = out_valid_q & core_rst_n_east;
 
 endmodule
