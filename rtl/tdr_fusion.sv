@@ -80,6 +80,7 @@ module tdr_fusion
   // REJECTION
   logic [CONF_BITS-1:0] decayed_weight;
   logic [CONF_BITS-1:0] weight_2;
+  logic [1:0][CONF_BITS-1:0] product_weight_2;   // a copy for each partial product
   logic [18:0] new_term_2;
   logic [DISP_BITS-1:0] prev_disp_2;
   logic [CONF_BITS-1:0] new_conf_2;
@@ -90,12 +91,14 @@ module tdr_fusion
   always_ff @(posedge clk) begin
     if (rst) begin
       weight_2 <= '0;
+      product_weight_2 <= '0;
       new_term_2 <= '0;
       prev_disp_2 <= '0;
       new_conf_2 <= '0;
       luma_2 <= '0;
     end else begin
       weight_2 <= distance_1 > threshold_q ? '0 : decayed_weight;
+      product_weight_2 <= {2{distance_1 > threshold_q ? '0 : decayed_weight}};
       new_term_2 <= 19'(new_low_1) + {new_high_1, 6'd0};
       prev_disp_2 <= prev_disp_1;
       new_conf_2 <= new_conf_1;
@@ -120,8 +123,8 @@ module tdr_fusion
       conf_sum_3 <= '0;
       luma_3 <= '0;
     end else begin
-      prev_low_3 <= 13'(weight_2) * 13'(prev_disp_2[5:0]);
-      prev_high_3 <= 13'(weight_2) * 13'(prev_disp_2[11:6]);
+      prev_low_3 <= 13'(product_weight_2[0]) * 13'(prev_disp_2[5:0]);
+      prev_high_3 <= 13'(product_weight_2[1]) * 13'(prev_disp_2[11:6]);
       new_term_3 <= new_term_2;
       conf_sum_3 <= 8'(weight_2) + 8'(new_conf_2);
       luma_3 <= luma_2;
