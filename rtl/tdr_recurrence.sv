@@ -194,6 +194,8 @@ module tdr_recurrence
 
   // The output has its own copy of the two words and its own add, so that
   // neither the wire to the output's loads nor its register sits in the loop.
+  // The copy holds between samples, so y can load every cycle and its add
+  // has no select behind it.
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_word <= '0;
@@ -203,8 +205,10 @@ module tdr_recurrence
     end else begin
       sum_word <= sum_next;
       carry_word <= carry_next;
-      out_sum_word <= sum_next;
-      out_carry_word <= carry_next;
+      if (valid_2) begin
+        out_sum_word <= sum_next;
+        out_carry_word <= carry_next;
+      end
     end
   end
 
@@ -214,8 +218,8 @@ module tdr_recurrence
       y_loop <= '0;
     end else begin
       for (int ch = 0; ch < 2; ch++) begin
+        y[ch] <= out_sum[ch][SUM_BITS-1:8];
         if (valid_3) begin
-          y[ch] <= out_sum[ch][SUM_BITS-1:8];
           y_loop[ch] <= y_sum[ch][SUM_BITS-1:8];
         end
       end
