@@ -80,10 +80,10 @@ module tdr_warp
 
   // SLOT CONTROL
   logic read_valid;
-  logic left_edge;
-  logic [8:0] right_bound;
-  logic [5:0] top_bound;
-  logic [5:0] bottom_bound;
+  logic [LANES-1:0] left_edge;
+  logic [LANES-1:0][8:0] right_bound;
+  logic [LANES-1:0][5:0] top_bound;
+  logic [LANES-1:0][5:0] bottom_bound;
   logic [5:0] win_base;
 
   tdr_warp_control #(
@@ -142,10 +142,10 @@ module tdr_warp
       .row          (ctl_in.row),
       .match_px     (match_px[l]),
       .guide_px     (guide_px[l]),
-      .left_edge    (left_edge),
-      .right_bound  (right_bound),
-      .top_bound    (top_bound),
-      .bottom_bound (bottom_bound),
+      .left_edge    (left_edge[l]),
+      .right_bound  (right_bound[l]),
+      .top_bound    (top_bound[l]),
+      .bottom_bound (bottom_bound[l]),
       .win_base     (win_base),
       .read_addr    (read_addr),
       .read_bank    (read_bank),

@@ -14,10 +14,10 @@ module tdr_warp_control
   input  group_meta_t meta [4],
   output slot_ctl_t ctl_out,
   output logic read_valid,
-  output logic left_edge,                    // stripe 0, from cycle 2 on
-  output logic [8:0] right_bound,            // window column
-  output logic [5:0] top_bound,              // row from r0 - 16
-  output logic [5:0] bottom_bound,
+  output logic [LANES-1:0] left_edge,        // stripe 0, from cycle 2 on; a copy per lane
+  output logic [LANES-1:0][8:0] right_bound, // window column
+  output logic [LANES-1:0][5:0] top_bound,   // row from r0 - 16
+  output logic [LANES-1:0][5:0] bottom_bound,
   output logic [5:0] win_base                // cycle 3
 );
 
@@ -84,6 +84,8 @@ module tdr_warp_control
   // The clamps of the warp are taken relative to the window, whose column 0
   // is frame column 224s - 48 and whose row 0 is frame row r0 - 16. Bounds
   // beyond the reachable range are saturated, which never changes a result.
+  // Every lane has its own copy of the bound registers, so that each clamp
+  // reads registers placed by its lane.
   logic signed [14:0] right_full;
   logic signed [14:0] top_full;
   logic signed [14:0] bottom_full;
@@ -94,32 +96,34 @@ module tdr_warp_control
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      left_edge <= 1'b0;
+      left_edge <= '0;
       right_bound <= '0;
       top_bound <= '0;
       bottom_bound <= '0;
     end else begin
-      left_edge <= first_stripe;
-      if (right_full < 0) begin
-        right_bound <= '0;
-      end else if (right_full > 15'(WINDOW_COLS - 1)) begin
-        right_bound <= 9'(WINDOW_COLS - 1);
-      end else begin
-        right_bound <= right_full[8:0];
-      end
-      if (top_full < 0) begin
-        top_bound <= '0;
-      end else if (top_full > 15'sd63) begin
-        top_bound <= 6'd63;
-      end else begin
-        top_bound <= top_full[5:0];
-      end
-      if (bottom_full < 0) begin
-        bottom_bound <= '0;
-      end else if (bottom_full > 15'sd63) begin
-        bottom_bound <= 6'd63;
-      end else begin
-        bottom_bound <= bottom_full[5:0];
+      for (int l = 0; l < LANES; l++) begin
+        left_edge[l] <= first_stripe;
+        if (right_full < 0) begin
+          right_bound[l] <= '0;
+        end else if (right_full > 15'(WINDOW_COLS - 1)) begin
+          right_bound[l] <= 9'(WINDOW_COLS - 1);
+        end else begin
+          right_bound[l] <= right_full[8:0];
+        end
+        if (top_full < 0) begin
+          top_bound[l] <= '0;
+        end else if (top_full > 15'sd63) begin
+          top_bound[l] <= 6'd63;
+        end else begin
+          top_bound[l] <= top_full[5:0];
+        end
+        if (bottom_full < 0) begin
+          bottom_bound[l] <= '0;
+        end else if (bottom_full > 15'sd63) begin
+          bottom_bound[l] <= 6'd63;
+        end else begin
+          bottom_bound[l] <= bottom_full[5:0];
+        end
       end
     end
   end
