@@ -112,14 +112,22 @@ module tdr_front
   );
 
   // SEQUENCER
+  // The sequencer resets from a local copy of rst, a cycle after the rest of
+  // the front, because its clear with frame_start reaches most of its
+  // registers and the unit's reset tree ended late in front of it.
   logic read;
   logic read_bank;
   logic [ADDR_BITS-1:0] read_addr;
   logic [LANES-1:0][2:0] pick;
+  logic seq_rst;
+
+  always_ff @(posedge clk) begin
+    seq_rst <= rst;
+  end
 
   tdr_seq_a u_seq (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (seq_rst),
     .stripes          (settings.stripes),
     .tiles            (settings.tiles),
     .first_frame      (settings.first_frame),
