@@ -84,7 +84,7 @@ set_max_delay 833 -to [get_ports {scan_out[*]}]
 # stage (stage1) of a two-flop synchronizer; the reset synchronizers' own
 # stages take a constant. The bound of one core cycle keeps a toggle and the
 # word that it qualifies within one receiving cycle of each other.
-set sync_stages [get_cells -filter "full_name !~ u_*_reset.*" {*.stage1*}]
+set sync_stages [get_cells -filter "full_name !~ u_*_reset*" {*.stage1*}]
 set crossing_ends [get_pins -of_objects $sync_stages -filter "name == D"]
 set_max_delay 833 -ignore_clock_latency -to $crossing_ends
 # Hold has no meaning across unrelated clocks, and the bound above stays.

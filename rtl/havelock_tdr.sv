@@ -37,25 +37,34 @@ module havelock_tdr
 
   // RESETS
   logic core_rst_n_sync;
-  logic core_rst_n_east;                // the synchronizer's copy for the east port gates
+  logic core_rst_n_east;
   logic ring_rst_n_sync;
   logic core_rst;
   logic ring_rst;
 
   tdr_reset_sync u_core_reset (
-    .clk        (core_clk),
-    .rst_n_in   (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (core_rst_n_sync),
-    .rst_n_copy (core_rst_n_east)
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n_sync)
+  );
+
+  // The east handshake gates have a synchronizer of their own, placed beside
+  // them, because their release is a one-cycle path into the ports' output
+  // budget and the reset pin is on the south edge. It can release one cycle
+  // apart from the main one, while every ready is still low.
+  tdr_reset_sync u_core_reset_east (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n_east)
   );
 
   tdr_reset_sync u_ring_reset (
-    .clk        (ring_clk),
-    .rst_n_in   (ring_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_out  (ring_rst_n_sync),
-    .rst_n_copy ()
+    .clk       (ring_clk),
+    .rst_n_in  (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_rst_n_sync)
   );
 
   assign ring_rst = ~ring_rst_n_sync;
