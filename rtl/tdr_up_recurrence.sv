@@ -24,8 +24,9 @@ module tdr_up_recurrence
   logic [8:0][SUM_BITS-1:0] x_rows;
   logic [5:0][SUM_BITS-1:0] x_level_1;
   logic [3:0][SUM_BITS-1:0] x_level_2;
-  logic [2:0][SUM_BITS-1:0] x_part_next;
-  logic [2:0][SUM_BITS-1:0] x_part;
+  logic [2:0][SUM_BITS-1:0] x_level_3;
+  logic [1:0][SUM_BITS-1:0] x_part_next;
+  logic [1:0][SUM_BITS-1:0] x_part;
   logic [SUM_BITS-1:0] offset;
   logic [DIGITS-1:0][FILTER_BITS:0] multiple;
   logic [DIGITS-1:0][SUM_BITS-1:0] shifted;
@@ -63,8 +64,8 @@ module tdr_up_recurrence
   endfunction
 
   // OFFSET (256 - w)*x + 128
-  // This is x*(1 + ~w) + 128 in nine rows, row 0 taking x*(1 + ~w[0]): three
-  // levels of 3:2 compressors in the first cycle, the last level and the
+  // This is x*(1 + ~w) + 128 in nine rows, row 0 taking x*(1 + ~w[0]): all
+  // four levels of 3:2 compressors in the first cycle and the
   // carry-propagate add in the second. The constant row also carries the
   // ones that the loop's negative rows leave out.
   always_comb begin
@@ -81,9 +82,11 @@ module tdr_up_recurrence
     x_level_2[1] = carry(x_level_1[0], x_level_1[1], x_level_1[2]);
     x_level_2[2] = x_level_1[3] ^ x_level_1[4] ^ x_level_1[5];
     x_level_2[3] = carry(x_level_1[3], x_level_1[4], x_level_1[5]);
-    x_part_next[0] = x_level_2[0] ^ x_level_2[1] ^ x_level_2[2];
-    x_part_next[1] = carry(x_level_2[0], x_level_2[1], x_level_2[2]);
-    x_part_next[2] = x_level_2[3];
+    x_level_3[0] = x_level_2[0] ^ x_level_2[1] ^ x_level_2[2];
+    x_level_3[1] = carry(x_level_2[0], x_level_2[1], x_level_2[2]);
+    x_level_3[2] = x_level_2[3];
+    x_part_next[0] = x_level_3[0] ^ x_level_3[1] ^ x_level_3[2];
+    x_part_next[1] = carry(x_level_3[0], x_level_3[1], x_level_3[2]);
   end
 
   always_ff @(posedge clk) begin
@@ -95,7 +98,7 @@ module tdr_up_recurrence
     end else begin
       x_part <= x_part_next;
       weight_a <= weight;
-      offset <= (x_part[0] ^ x_part[1] ^ x_part[2]) + carry(x_part[0], x_part[1], x_part[2]);
+      offset <= x_part[0] + x_part[1];
       for (int j = 0; j < DIGITS; j++) begin
         digits_b[j] <= recode(weight_a, j);
       end
