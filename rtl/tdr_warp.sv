@@ -132,11 +132,19 @@ module tdr_warp
       );
     end
 
+    // Each lane resets from its own copy of rst, a cycle after the unit,
+    // because the unit's reset tree ended late in front of the lane's selects.
+    logic lane_rst;
+
+    always_ff @(posedge clk) begin
+      lane_rst <= rst;
+    end
+
     tdr_warp_lane #(
       .LANE (l)
     ) u_lane (
       .clk          (lane_clk[l]),
-      .rst          (rst),
+      .rst          (lane_rst),
       .first_frame  (settings.first_frame),
       .col          (ctl_in.col),
       .row          (ctl_in.row),
@@ -157,7 +165,7 @@ module tdr_warp
 
     tdr_fusion u_fusion (
       .clk       (lane_clk[l]),
-      .rst       (rst),
+      .rst       (lane_rst),
       .decay     (settings.decay),
       .threshold (settings.threshold),
       .prev_px   (prev_px),
