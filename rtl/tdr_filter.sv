@@ -29,9 +29,18 @@ module tdr_filter
   logic [LANES-1:0][LUMA_BITS-1:0] lane_luma;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // Each row filter resets from its own copy of rst, a cycle after the
+    // unit, because the unit's reset tree ended late in front of the
+    // recurrence's load selects.
+    logic row_rst;
+
+    always_ff @(posedge clk) begin
+      row_rst <= rst;
+    end
+
     tdr_row_filter u_row_filter (
       .clk       (lane_clk[lane]),
-      .rst       (rst),
+      .rst       (row_rst),
       .scan_en   (scan_en),
       .ctl_in    (ctl_in),
       .fused     (fused[lane]),
