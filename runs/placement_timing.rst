@@ -123,61 +123,81 @@ Round two
 With the reset ports under their two-cycle bound, we placed the same RTL
 again as run 18. The ports passed, but the forward loop of lane 0 went from
 -45 to -146 ps, and two paths from the front sequencer into the window
-loader failed. The next five runs each fixed the worst causes that the run
-before had shown. Each fix is a commit of its own, and the bench passed
-before every run.
+loader failed. Each of the next thirteen runs fixed the worst causes that
+the run before had shown, one cause per commit, and the bench passed before
+every run. Run 31 meets every path.
 
 Failing paths
 ~~~~~~~~~~~~~
 
-- Forward loop (run 18, -146 ps). The lane's other three row passes met the
-  same loop with 95 to 115 ps. Here the y register, which also feeds the row
-  buffer's store and the pass output, was placed 27 um from the digit
-  registers, and the full-adder cells between them drove long wires::
+Most failures were a register placed between two groups of logic, with the
+wire landing in whichever cycle had the least to spare:
 
-      1    6.43  271.68  753.14 v _147571_/SN (FAx1_ASAP7_75t_R)
+- Forward recurrence (runs 18, 22, 25). The row passes of each lane sit on
+  both sides of the lane's row buffer stack, and the loop's registers were
+  pulled towards the outside loads. In run 18 the y register, which also
+  fed the row buffer's store, was placed 27 um from the digit registers and
+  the full-adder cells between them drove long wires. In runs 22 and 25 the
+  wire moved to the add cycle in front of the output register::
 
-- Window keep test (run 18, -89 ps into the loader's beat, -41 ps into the
-  previous-frame buffer). The take waited on ``win_keep_seq + 48`` and a
-  17-bit compare, then fanned out across the warp unit.
-- Band macro address (run 19, -68 ps). One half register of the band writer
-  decoded the select of all eight macros along the north edge.
-- Reset into the unit resets (run 20, -197 ps). The synchronizer was placed
-  590 ps from the pin, and the path from ``core_rst_n`` through its
-  test-mode select into ``front_rst`` has one cycle::
+      1    6.43  271.68  753.14 v _147571_/SN (FAx1_ASAP7_75t_R)      run 18, loop
+      1   18.61   63.32  509.95 v load_slew13775/Y (BUFx3_ASAP7_75t_R)  run 25, add to y
+      1   18.78  110.38  620.34 v load_slew13776/Y (BUFx3_ASAP7_75t_R)
 
-      2    7.34   45.72  587.16 v load_slew14723/Y (BUFx4f_ASAP7_75t_R)
+- Shared control registers far from their loads: the window keep test
+  behind ``win_keep_seq + 48`` (-89 ps, run 18), the band writer's half
+  register in front of all eight macro selects (-68 ps, run 19), phase B's
+  returned credit (-54 ps, run 20), ``first_frame`` at the warp lane's
+  previous-pixel select (-28 ps, run 20), the warp control's bound
+  registers at both lanes' clamps (-22 ps, run 26) and the fusion's weight
+  with 14 loads a bit (-12 ps, run 24).
+- Unit reset trees ending in a load select (runs 22, 27, 29, 30): the band
+  write data, the phase A sequencer's clear with ``frame_start``, the warp
+  lane's previous pixel and the row filter's loop copy, each 350 to 700 ps
+  behind its unit's reset register.
+- Reset synchronizer (runs 20, 24). With the unit reset registers placed by
+  their units, the synchronizer went 590 ps from the pin in run 20, and the
+  one-cycle path from ``core_rst_n`` through its test-mode select into
+  ``front_rst`` missed by 197 ps. When it stayed near the pin, its register
+  was 250 ps of wire from ``out_valid`` on the east edge (-3.6 ps, run 24)::
+
       1    1.78   38.01  652.85 ^ _151241_/Y (OA222x2_ASAP7_75t_SL)
                    1.14  998.31 ^ front_rst$_DFF_P_/D (SDFHx2_ASAP7_75t_SL)
 
-- Phase B credits (run 20, -54 ps), with 330 ps of wire from the output
-  queue's ``beat_sent`` register, and the warp lane's ``prev_px`` select
-  behind ``first_frame`` from the frame control (-28 ps).
-- Forward loop add (run 22, -75 ps). With its own copy of y, the loop's add
-  drove both copies, and the wire to the output's copy sat in the add cycle::
-
-      1   21.56   57.24  556.65 v load_slew13606/Y (BUFx3_ASAP7_75t_R)
-      2   22.88   88.81  757.89 ^ _160008_/Y (OR2x2_ASAP7_75t_L)
-
-- Band write data (run 22, -39 ps). The filter's reset and the banks' load
-  enables met at all 1,024 write data registers.
+- Arithmetic split unevenly: phase B's offset took its last compressor
+  level and the 29-bit add in one cycle (-40 ps, run 28) with 154 ps spare
+  in the cycle before.
 
 Fixes
 ~~~~~
 
-- The row passes feed their loop from a copy of y with no other load, and
-  the output has its own copy of the sum and carry words and its own add.
-  The wire to the output's loads now starts at the end of the compressor
-  cycle, which has about 100 ps to spare. The down chain keeps its outside
-  p. These copies cost 1,750 cells.
-- The loader registers the keep bound and the keep test. The test looks at
-  the line of the next cycle, so it is exact when the line advances.
-- The band writer registers a chip enable for each half and bank, and its
-  write data registers reset from a local copy of ``rst``.
-- Each warp lane keeps a copy of ``first_frame``, phase B registers the
-  returned credit beside its counter, and the frame control registers
-  ``match_drop`` and ``flow_drop`` before the dropped-beat counter.
-- The loader's count of loaded lines loads a successor formed a cycle before.
+- Recurrence: the row passes feed their loop from a copy of y with no other
+  load, and the output has its own copy of the sum and carry words and its
+  own add. The output copies load with a sample and hold between samples,
+  so y loads every cycle with the same values as before and its add has no
+  select behind it. The down chain keeps its outside p. These copies cost
+  about 1,750 cells.
+- Shared registers: the loader registers the keep bound and the keep test,
+  which looks at the line of the next cycle and so stays exact as the line
+  advances. The band writer registers a chip enable per half and bank.
+  Phase B registers the returned credit beside its counter. Each warp lane
+  keeps a copy of ``first_frame`` and its own bound registers, and each
+  fusion partial product its own weight copy.
+- Reset trees: the band write data, the phase A sequencer, each warp lane
+  with its fusion, and each row filter reset from a local register copy of
+  their unit's reset, a cycle later than the unit. The lanes' clocks run
+  through the reset, so the lanes see it as before.
+- Synchronizer: the unit reset registers load from one register behind the
+  synchronizer. The east gates first took a doubled last stage of the
+  synchronizer (run 25); since the crossing rules ask for a plain two-stage
+  chain, they now have a core reset synchronizer of their own beside the
+  east edge (runs 30 and 31), which may release a cycle apart from the main
+  one while every ready is still low.
+- Phase B's offset has all four compressor levels before its register, and
+  the add alone after it.
+- Also the frame control counts dropped beats from registered
+  ``match_drop`` and ``flow_drop``, and the loader's count of loaded lines
+  loads a successor formed a cycle before.
 
 Results
 ~~~~~~~
@@ -186,45 +206,60 @@ Results
 run                  WNS (ps)  TNS (ps)  hold (ps)  cells    area (um2)
 ===================  ========  ========  =========  =======  ==========
 18, start of round   -146.4    -1,344.3  -6.0       105,537  76,566
-19                   -67.8     -109.5    -6.5       106,235  76,657
-20                   -197.4    -505.8    -6.5       106,366  76,678
 21                   -3.5      -4.5      -8.7       106,498  76,670
-22                   -75.3     -290.9    -6.3       106,106  76,674
-23, present RTL      -9.3      -23.5     -5.9       107,856  76,958
+23                   -9.3      -23.5     -5.9       107,856  76,958
+25                   -205.8    -987.2    -6.1       107,022  76,936
+29                   -101.1    -891.1    -6.4       106,809  76,937
+30                   -9.3      -43.1     -5.9       107,639  77,017
+31, present RTL      +17.4     0         -6.4       106,907  76,982
 ===================  ========  ========  =========  =======  ==========
 
-In run 23 the worst paths are the warp lane's column clamp (-9 ps, from
-``column_2`` through a 13 fF wire into the compare), the previous-frame port
-counters behind ``prev_valid`` (+0.2 ps) and the lane's position registers
-(+1 to +5 ps). The four port gates have 57 ps or more from the
-synchronizer, the paths from the reset pin 100 ps or more, and the row
-passes 13 ps or more. Hold is the SRAM inputs' 50 ps against ideal clocks,
-as before.
+The other runs are in the run table. In run 31 the worst paths are the x
+terms of the down units (+17 to +28 ps), the gate on ``out_valid`` from its
+synchronizer (+38 ps) and phase B's divider (+38 ps). Only four endpoints
+have less than 30 ps. The other port gates have 46 ps or more, the paths
+from the reset pin 120 ps or more, and the row passes' recurrences 70 ps or
+more. Hold is the SRAM inputs' 50 ps against ideal clocks, as before. The
+cells grew by 1.3% over run 18.
 
 Changes a reader of the specification needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A rise of ``win_keep_seq`` reaches the loader's take two cycles later.
-  It can only delay a beat.
-- Phase B's credits return a cycle later, so a strip start and the frame
-  end that waits for all credits can come a cycle later.
-- ``input_dropped`` counts each drop a cycle after the drop.
-- The warp lane's first-frame select sees ``settings.first_frame`` a cycle
-  later, long before the first pixel of a frame.
-- No unit latency changed.
+No unit latency changed, and no value at a unit's output changed in the
+cycles where it is valid. These timings did:
+
+=================  ==========================================================
+item               change
+=================  ==========================================================
+unit resets        A core cycle later at entry and release, because the unit
+                   reset registers load from a register behind the
+                   synchronizer.
+local resets       The phase A sequencer, each warp lane with its fusion,
+                   each row filter and the band write data follow their
+                   unit's reset a cycle later still.
+east port gates    ``prev_ready`` and ``out_valid`` are gated by a second
+                   core synchronizer, which may release a cycle apart from
+                   the first.
+keep line          A rise of ``win_keep_seq`` reaches the loader's take two
+                   cycles later, which can only delay a beat.
+credits            Phase B's credits return a cycle later, so a strip start
+                   and the frame end that waits for all credits can come a
+                   cycle later.
+dropped beats      ``input_dropped`` counts each drop a cycle later.
+first frame        The warp lane's select sees ``settings.first_frame`` a
+                   cycle later, long before a frame's first pixel.
+=================  ==========================================================
 
 Not done or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The spread between runs is still about 100 ps for a small netlist change:
-  runs 20 and 22 each showed a path that had met with margin in the run
-  before. We did not reach the aim of +30 ps in one run.
-- The reset synchronizer is placed between the pin on the south edge, the
-  four port gates on the west and east edges and the five unit reset
-  registers. In run 20 it went 590 ps from the pin, and the one-cycle path
-  from ``core_rst_n`` into the unit resets missed by 197 ps. No RTL change
-  was made for it; it met with 68 ps or more in runs 21 to 23.
-- The port gate on ``out_valid`` had 4.7 ps in run 21, from the
-  synchronizer's register through 40 fF of wire.
+- The spread between runs stays about 100 ps for a small netlist change:
+  runs 22, 25 and 27 each showed a path that had met with margin in the run
+  before. Run 31 is one placement, with 17 ps at its worst, short of the
+  30 ps we aimed for.
+- The forward recurrences straddle the row buffer stacks. A placement
+  region for each lane's row filter would keep the loops on one side, but
+  that is a change of the floorplan, which we did not make.
 - The clock tree, routing, equivalence and the mutant runs of sign-off were
-  not run on these changes.
+  not run on these changes. The bench and the four-state reset check
+  passed on every change.

@@ -22,6 +22,14 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 21,1e051ba,place,-3.5,-4.5,-8.7,0.0984,0,106498,76670,first_frame copy per lane; credit registered; drop pulses registered; unit resets +68; lines loaded -3.5; up offset -0.9; out_valid +4.7
 22,09dc57c,place,-75.3,-290.9,-6.3,0.0986,0,106106,76674,lines loaded successor; forward loop add -75 as it drove y and the loop copy apart; band write data behind the filter reset -39
 23,28d5390,place,-9.3,-23.5,-5.9,0.0991,0,107856,76958,output copy of the carry-save words; local reset of the band write data; warp column clamp -9; prev_valid into the port counters +0.2
+24,0754ab9,place,-12.1,-23.8,-6.1,0.0986,0,107168,76927,unit resets behind one register after the synchronizer; pin paths +100 or more; fusion warped product -12 behind a weight with 14 loads; out_valid gate -3.6
+25,92882de,place,-205.8,-987.2,-6.1,0.0998,0,107022,76936,east port gates from a copy of the synchronizer's last stage and fusion weight copies; ports +115; forward pass output add into y -206 with y placed by the store; loop -107 behind a wire from x_term
+26,e251177,place,-22.5,-117.2,-7.2,0.0994,0,108077,77005,output words hold between samples and y loads every cycle; row passes +52; warp lane line clamp -22
+27,bb94462,place,-53.5,-1137.9,-8.0,0.0989,0,108849,77063,bound registers copied per lane; clamps +90; front reset tree into win_keep_seq -54; warp reset tree into match_pipe -19
+28,7594ec9,place,-39.6,-90.4,-6.0,0.0988,0,108597,77027,local reset of the phase A sequencer; up offset -40; warp prev_px behind the reset tree -17
+29,dd1dfb1,place,-101.1,-891.1,-6.4,0.0997,0,106809,76937,up offset compressors all in the first cycle; offset +48; warp reset tree into prev_px -101
+30,6de0372,place,-9.3,-43.1,-5.9,0.0995,0,107639,77017,lane reset copies in the warp; east gates now on a synchronizer of their own; prev_px +150; filter reset tree into the loop copy's select -9
+31,de583f6,place,17.4,0.0,-6.4,0.0996,0,106907,76982,row filter reset copies; every path met; worst slack +17.4 in a down unit's x term; out_valid gate +38
 t1,8e5dda2+,place trial,-223.8,-603.2,-6.1,,0,116529,,full-adder cells barred in synthesis; core_clk without the reset ports -12; 17% more cells
 t2,b626f77+,place trial,-130.7,-4343.3,-6.4,0.1000,0,101667,75641,port gates removed to see the core_clk paths alone; up lane select -131
 t3,a52a4ea,place trial,-271.9,-1479.8,-6.4,0.0999,0,117873,77563,full-adder cells barred on the later RTL; core_clk without the reset ports -48; not kept
