@@ -38,8 +38,9 @@ module tdr_recurrence
   logic [1:0][8:0][SUM_BITS-1:0] x_rows;
   logic [1:0][5:0][SUM_BITS-1:0] x_level_1;
   logic [1:0][3:0][SUM_BITS-1:0] x_level_2;
-  logic [1:0][2:0][SUM_BITS-1:0] x_part_next;
-  logic [1:0][2:0][SUM_BITS-1:0] x_part;
+  logic [1:0][2:0][SUM_BITS-1:0] x_level_3;
+  logic [1:0][1:0][SUM_BITS-1:0] x_part_next;
+  logic [1:0][1:0][SUM_BITS-1:0] x_part;
   logic [1:0][SUM_BITS-1:0] x_term_next;
   logic [1:0][SUM_BITS-1:0] x_term;
   logic [1:0][1:0][DIGITS-1:0][FILTER_BITS:0] multiple;
@@ -121,9 +122,9 @@ module tdr_recurrence
 
   // X TERM
   // (256 - w)*x + 128 is x*(1 + ~w) + 128. Row 0 takes x*(1 + ~w[0]), so the
-  // sum has nine rows: three levels of 3:2 compressors in the first cycle,
-  // the last level and the carry-propagate add in the second. The constant
-  // row also carries the ones that the loop's negative rows leave out.
+  // sum has nine rows: all four levels of 3:2 compressors in the first
+  // cycle and the carry-propagate add in the second. The constant row also
+  // carries the ones that the loop's negative rows leave out.
   always_comb begin
     for (int ch = 0; ch < 2; ch++) begin
       x_rows[ch][0] = weight[ch][0] ? SUM_BITS'(x[ch]) : SUM_BITS'(x[ch]) << 1;
@@ -139,11 +140,12 @@ module tdr_recurrence
       x_level_2[ch][1] = carry(x_level_1[ch][0], x_level_1[ch][1], x_level_1[ch][2]);
       x_level_2[ch][2] = x_level_1[ch][3] ^ x_level_1[ch][4] ^ x_level_1[ch][5];
       x_level_2[ch][3] = carry(x_level_1[ch][3], x_level_1[ch][4], x_level_1[ch][5]);
-      x_part_next[ch][0] = x_level_2[ch][0] ^ x_level_2[ch][1] ^ x_level_2[ch][2];
-      x_part_next[ch][1] = carry(x_level_2[ch][0], x_level_2[ch][1], x_level_2[ch][2]);
-      x_part_next[ch][2] = x_level_2[ch][3];
-      x_term_next[ch] = (x_part[ch][0] ^ x_part[ch][1] ^ x_part[ch][2])
-                      + carry(x_part[ch][0], x_part[ch][1], x_part[ch][2]);
+      x_level_3[ch][0] = x_level_2[ch][0] ^ x_level_2[ch][1] ^ x_level_2[ch][2];
+      x_level_3[ch][1] = carry(x_level_2[ch][0], x_level_2[ch][1], x_level_2[ch][2]);
+      x_level_3[ch][2] = x_level_2[ch][3];
+      x_part_next[ch][0] = x_level_3[ch][0] ^ x_level_3[ch][1] ^ x_level_3[ch][2];
+      x_part_next[ch][1] = carry(x_level_3[ch][0], x_level_3[ch][1], x_level_3[ch][2]);
+      x_term_next[ch] = x_part[ch][0] + x_part[ch][1];
     end
   end
 
