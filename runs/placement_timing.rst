@@ -123,9 +123,9 @@ Round two
 With the reset ports under their two-cycle bound, we placed the same RTL
 again as run 18. The ports passed, but the forward loop of lane 0 went from
 -45 to -146 ps, and two paths from the front sequencer into the window
-loader failed. Each of the next thirteen runs fixed the worst causes that
+loader failed. Each of the next fourteen runs fixed the worst causes that
 the run before had shown, one cause per commit, and the bench passed before
-every run. Run 31 meets every path.
+every run. Runs 31 and 32 meet every path, run 32 with 25 ps at its worst.
 
 Failing paths
 ~~~~~~~~~~~~~
@@ -166,7 +166,8 @@ wire landing in whichever cycle had the least to spare:
 
 - Arithmetic split unevenly: phase B's offset took its last compressor
   level and the 29-bit add in one cycle (-40 ps, run 28) with 154 ps spare
-  in the cycle before.
+  in the cycle before. The x term of the other recurrences had the same
+  split (+17 ps in a down unit, run 31).
 
 Fixes
 ~~~~~
@@ -193,8 +194,8 @@ Fixes
   chain, they now have a core reset synchronizer of their own beside the
   east edge (runs 30 and 31), which may release a cycle apart from the main
   one while every ready is still low.
-- Phase B's offset has all four compressor levels before its register, and
-  the add alone after it.
+- Phase B's offset and the other recurrences' x term have all four
+  compressor levels before their register, and the add alone after it.
 - Also the frame control counts dropped beats from registered
   ``match_drop`` and ``flow_drop``, and the loader's count of loaded lines
   loads a successor formed a cycle before.
@@ -211,16 +212,16 @@ run                  WNS (ps)  TNS (ps)  hold (ps)  cells    area (um2)
 25                   -205.8    -987.2    -6.1       107,022  76,936
 29                   -101.1    -891.1    -6.4       106,809  76,937
 30                   -9.3      -43.1     -5.9       107,639  77,017
-31, present RTL      +17.4     0         -6.4       106,907  76,982
+31                   +17.4     0         -6.4       106,907  76,982
+32, present RTL      +25.3     0         -6.6       106,320  76,711
 ===================  ========  ========  =========  =======  ==========
 
-The other runs are in the run table. In run 31 the worst paths are the x
-terms of the down units (+17 to +28 ps), the gate on ``out_valid`` from its
-synchronizer (+38 ps) and phase B's divider (+38 ps). Only four endpoints
-have less than 30 ps. The other port gates have 46 ps or more, the paths
-from the reset pin 120 ps or more, and the row passes' recurrences 70 ps or
-more. Hold is the SRAM inputs' 50 ps against ideal clocks, as before. The
-cells grew by 1.3% over run 18.
+The other runs are in the run table. In run 32 the worst path is the last
+stage of phase B's divider (+25 ps), the only endpoint with less than
+30 ps. The fusion follows (+43 ps), then the port gates (+56 ps or more).
+The paths from the reset pin have 124 ps or more, and the recurrences 57 ps
+or more. Hold is the SRAM inputs' 50 ps against ideal clocks, as before.
+The cells grew by 0.7% over run 18.
 
 Changes a reader of the specification needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,8 +256,8 @@ Not done or not checked
 
 - The spread between runs stays about 100 ps for a small netlist change:
   runs 22, 25 and 27 each showed a path that had met with margin in the run
-  before. Run 31 is one placement, with 17 ps at its worst, short of the
-  30 ps we aimed for.
+  before. Run 32 is one placement, with 25 ps at its worst, a little short
+  of the 30 ps we aimed for.
 - The forward recurrences straddle the row buffer stacks. A placement
   region for each lane's row filter would keep the loops on one side, but
   that is a change of the floorplan, which we did not make.

@@ -30,6 +30,7 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
 29,dd1dfb1,place,-101.1,-891.1,-6.4,0.0997,0,106809,76937,up offset compressors all in the first cycle; offset +48; warp reset tree into prev_px -101
 30,6de0372,place,-9.3,-43.1,-5.9,0.0995,0,107639,77017,lane reset copies in the warp; east gates now on a synchronizer of their own; prev_px +150; filter reset tree into the loop copy's select -9
 31,de583f6,place,17.4,0.0,-6.4,0.0996,0,106907,76982,row filter reset copies; every path met; worst slack +17.4 in a down unit's x term; out_valid gate +38
+32,266ece3,place,25.3,0.0,-6.6,0.0989,0,106320,76711,x term compressors all in the first cycle; every path met; worst slack +25.3 in phase B's divider; one endpoint under +30; ports +56 or more
 t1,8e5dda2+,place trial,-223.8,-603.2,-6.1,,0,116529,,full-adder cells barred in synthesis; core_clk without the reset ports -12; 17% more cells
 t2,b626f77+,place trial,-130.7,-4343.3,-6.4,0.1000,0,101667,75641,port gates removed to see the core_clk paths alone; up lane select -131
 t3,a52a4ea,place trial,-271.9,-1479.8,-6.4,0.0999,0,117873,77563,full-adder cells barred on the later RTL; core_clk without the reset ports -48; not kept
