@@ -402,10 +402,14 @@ shift mode     10 ns both   scan_en = 1, test_mode = 1
 =============  ===========  ============================================
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. The core reset then reaches each unit through a
-register of its own, so that the synchronizer drives only these and the port
-gates. The other registers have a synchronous reset, because no ASAP7 scan
-flop has an asynchronous one, with these exceptions:
+synchronizer of its own clock. The core reset has a second synchronizer, which
+gates only the east handshake ports and sits beside them, because their
+release is a one-cycle path into the ports' output budget; it may release one
+cycle apart from the main one, while every ready is still low. The main core
+synchronizer drives one register, from which each unit loads a reset register
+of its own, so that the units enter and leave reset two cycles after the
+synchronizer. The other registers have a synchronous reset, because no ASAP7
+scan flop has an asynchronous one, with these exceptions:
 
 - The toggles and the held request and reply of the ring crossing are cleared
   only while both domains are in reset, so a reset of one side alone leaves
@@ -418,13 +422,15 @@ In test mode the synchronizers are bypassed.
 A core reset alone empties the datapath, loses the frame in flight, and clears
 START and the settings. The ring slave keeps forwarding and answers core
 registers with an error status until 16 core cycles after the reset ends.
-Every ``_ready`` and ``out_valid`` is gated after its register by the core
-reset synchronizer's output, which falls as soon as ``core_rst_n`` does, so
-no transfer completes on the first edge after the reset is asserted.
+Every ``_ready`` and ``out_valid`` is gated after its register by a core
+reset synchronizer's output, which falls as soon as ``core_rst_n`` does. With
+no wire delay no transfer completes on the first edge after the reset is
+asserted; in the layout the drop is bounded to reach the sources by the
+second edge, which the integration notes make the sources' rule.
 A ring reset alone idles ``ring_out`` and leaves the core running with its
 settings.
 
-Scan is full: every register but the two reset synchronizers is a scan flop,
+Scan is full: every register but the three reset synchronizers is a scan flop,
 in 16 chains balanced within 2%, stitched by location. The ``ring_clk``
 registers sit at the start of one chain behind a lockup latch. Clock gates are
 ICGs with their test enable on ``scan_en``: one for each lane's pipeline, each
