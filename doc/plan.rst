@@ -407,8 +407,8 @@ gates only the east handshake ports and sits beside them, because their
 release is a one-cycle path into the ports' output budget; it may release one
 cycle apart from the main one, while every ready is still low. The main core
 synchronizer drives one register, from which each unit loads a reset register
-of its own, so that the units enter and leave reset two cycles after the
-synchronizer. The other registers have a synchronous reset, because no ASAP7
+of its own, and some units copy that once more beside their logic, so that
+the units enter and leave reset two or three cycles after the synchronizer. The other registers have a synchronous reset, because no ASAP7
 scan flop has an asynchronous one, with these exceptions:
 
 - The toggles and the held request and reply of the ring crossing are cleared
