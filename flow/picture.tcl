@@ -11,7 +11,7 @@ read_lef $::env(MONITOR_LEF)
 read_def $::env(DEF_FILE)
 
 # Supply wiring would cover the cells.
-save_image -resolution 0.25 \
+save_image -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
