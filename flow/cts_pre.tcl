@@ -18,39 +18,28 @@ set_wire_rc -clock -layer M5
 # slew at sign-off (limit 320). The tree is repaired here with the enable
 # free, with a margin for the routes to come, and its cells are kept from
 # then on.
+
+# The buffers and inverters of the tree below a net, and the most loads that
+# any of its nets drives.
 proc scan_tree {net} {
   set cells {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      lappend cells $inst
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal]} {
-          lappend cells {*}[scan_tree [$pin getNet]]
-        }
-      }
-    }
-  }
-  return $cells
-}
-
-proc tree_fanout {net} {
-  set widest 0
   set loads 0
+  set widest 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     incr loads
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal]} {
-          set widest [expr {max($widest, [tree_fanout [$pin getNet]])}]
-        }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    lappend cells $inst
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        lassign [scan_tree [$pin getNet]] below below_widest
+        lappend cells {*}$below
+        set widest [expr {max($widest, $below_widest)}]
       }
     }
   }
-  return [expr {max($widest, $loads)}]
+  return [list $cells [expr {max($loads, $widest)}]]
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -58,12 +47,10 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN) -cap_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
-set scan_cells [scan_tree $scan_enable]
+lassign [scan_tree $scan_enable] scan_cells scan_fanout
 foreach inst $scan_cells {
   $inst setDoNotTouch 1
 }
-
-set scan_fanout [tree_fanout $scan_enable]
 if {$scan_fanout > $::env(SCAN_ENABLE_MAX_FANOUT)} {
   utl::error FLW 710 "scan_en drives $scan_fanout loads from one net; it has no tree"
 }
@@ -73,7 +60,7 @@ utl::info FLW 711 "scan_en tree: [llength $scan_cells] cells kept, at most $scan
 # The tree builder would give the memories and the monitor a macro tree of
 # their own, clocked well before the registers, and hold into the memories
 # would then need thousands of buffers. Their clock pins come off here and
-# go back onto the leaves of the register tree once it is built.
+# go back onto the register tree once it is built.
 set ::macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -65,8 +65,8 @@ proc scene_slack {scene side} {
   return [list $worst $total [dict size $failing]]
 }
 
-# Cells without fill, decap and taps, their area, and the utilization as
-# sign-off counts it (cells, taps and macros over the core).
+# Cells without fill, decap and taps, their area, the area with taps and
+# macros, and the utilization as sign-off counts it (that over the core).
 proc cell_figures {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -85,7 +85,7 @@ proc cell_figures {} {
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  return [list $count $area [expr {100.0 * $used / $core_area}]]
+  return [list $count $area $used [expr {100.0 * $used / $core_area}]]
 }
 
 # FIGURES
@@ -101,9 +101,10 @@ proc report_stage {stage} {
       puts $out "$check $scene worst $worst total [format %.1f $total] failing $failing"
     }
   }
-  lassign [cell_figures] count area utilization
+  lassign [cell_figures] count area used utilization
   puts $out "cells $count"
   puts $out "cell_area [format %.1f $area]"
+  puts $out "design_area [format %.1f $used]"
   puts $out "utilization [format %.1f $utilization]"
   close $out
   puts [exec cat $::env(REPORTS_DIR)/${stage}_figures.rpt]

@@ -143,8 +143,10 @@ def main():
             else:
                 setup = worst(scenes, "setup")
                 hold = worst(scenes, "hold")
+                # Area counts cells, taps and macros, as the placement rows do.
+                area = f"{totals['design_area']:.0f}" if "design_area" in totals else ""
                 print(f"{run},{commit},{stage},{setup[0]:.1f},{setup[1]:.1f},{hold[0]:.1f},{spilled},{drc},"
-                      f"{int(totals['cells'])},{totals['cell_area']:.0f},{note}")
+                      f"{int(totals['cells'])},{area},{note}")
         return 0
 
     for stage, scenes, totals, placed, violations, seconds in rows:
@@ -158,6 +160,8 @@ def main():
         if totals:
             print(f"  cells {int(totals['cells'])}, cell area {totals['cell_area']:.0f} um2,"
                   f" utilization {totals['utilization']:.1f}%")
+            if "design_area" in totals:
+                print(f"  area with taps and macros {totals['design_area']:.0f} um2")
         if stage == "grt" and spill is not None:
             state = "all with free tracks" if free else "some without free tracks"
             print(f"  overflow {spill} tracks over the adjusted capacity, {state}")
