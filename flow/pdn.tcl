@@ -12,10 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the monitor's two supply pins, 16.8 um apart, under straps of their nets.
 # M8 runs parallel to the rails, so each M8 strap lies between two rails and
 # is narrow enough for the rails' via stacks to pass on either side. Rails
-# are VSS at 0 and VDD at 0.27 um from the core edge, every 0.54 um.
+# are VSS at 0 and VDD at 0.27 um from the core edge, every 0.54 um, and their
+# stacks take 0.02 um either side on M8. The offset places a strap's centre,
+# so the straps are centred at 0.135 and 0.405 um, 0.075 um clear of the
+# stacks (M8 needs 0.04 um, V8 cuts 0.057 um). At 0.095 they came within
+# 0.035 um and the deck found M8.S.1 and V8.S.1-2 along every rail.
 define_pdn_grid -name mesh -voltage_domains CORE -pins M9
 add_pdn_stripe -grid mesh -layer M9 -width 1.6 -pitch 6.72 -offset 1.0
-add_pdn_stripe -grid mesh -layer M8 -width 0.08 -pitch 0.54 -spacing 0.19 -offset 0.095
+add_pdn_stripe -grid mesh -layer M8 -width 0.08 -pitch 0.54 -spacing 0.19 -offset 0.135
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # Over the macros the supply pins do not follow the rail pitch, so M8 stays
