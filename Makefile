@@ -71,6 +71,10 @@ early: $(RESULTS)/3_place.def
 check-slack: $(RESULTS)/3_place.def
 	python3 scripts/check_slack.py --report $(REPORTS)/3_place_timing.rpt --stage placed
 
+.PHONY: check-routed
+check-routed: $(RESULTS)/6_final.gds
+	python3 scripts/check_routed.py --figures $(REPORTS)/6_final_figures.rpt --drc $(REPORTS)/5_route_drc.rpt
+
 # One line a stage: timing at both corners and modes, overflow, routing
 # violations, cells, utilization and run time.
 .PHONY: flow-report

@@ -33,6 +33,8 @@ step place make place
 step floorplan make check-floorplan
 step slack make check-slack
 step early make early
+step route make finish
+step routed make check-routed
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
