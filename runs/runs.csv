@@ -40,3 +40,40 @@ t6,ce7436f,place trial,-62.4,-404.0,-7.0,0.0996,0,103368,76096,core_rst_n at the
 t7,caf4ade,place trial,-175.8,-985.9,-4.7,0.0992,0,108396,76703,core_rst_n north; reset ports -15 to +67; queue head select -176
 t8,5116b8c,place trial,-294.7,-2770.9,-8.5,0.0993,0,105739,76577,core_rst_n north; reset ports -74 to +3; x term -295 through full-adder cells at 6 to 7 fF
 t9,5116b8c,place trial,-212.1,-1837.1,-6.2,0.0991,0,120389,77975,full-adder cells barred on the final RTL; core_clk without the reset ports -49; not kept
+r1,3474be7+,cts,-430.2,-1541.6,-373.9,,,105415,76076,memory clocks on the leaf of their own registers: 358 ps of wire to the band buffers; 4228 hold cells; setup misses are the reset port paths
+r2,3474be7+,cts,-425.6,-1371.3,10.0,,,111621,76534,memory clocks on the nearest leaf driver with trunks taken for leaves; 10519 hold cells
+r2,3474be7+,grt,-361.2,-1203.8,10.1,654,,116404,77002,4765 more hold cells; overflow against the adjusted capacity with free tracks everywhere
+r3,3474be7+,cts,-428.0,-1375.3,10.0,,,108376,76268,own BUFx12 beside each macro clock pin; 7260 hold cells
+r4,3474be7+,cts,-430.8,-1389.3,10.0,,,104818,75946,HB delay cells allowed; 3831 hold cells
+r4,3474be7+,grt,-337.3,-1133.6,10.1,619,,111781,76410,6645 more hold cells at the 10 ps margin
+r4,3474be7+,route,,,,,8,,,M4 spacing between wires and stacked memories; sign-off routing fails on the 8
+r4,3474be7+,final,-276.4,-882.6,10.0,,,111781,76410,extracted
+r5,3474be7+,cts,-394.9,-1449.3,10.0,,,104264,75908,stacked memories one M4 track apart
+r5,3474be7+,grt,-293.9,-1027.6,10.1,580,,108302,76174,
+r5,3474be7+,route,,,,,0,,,no marker on signal nets
+r5,3474be7+,final,-232.8,-808.7,-3.3,,,108302,76174,sign-off: scan enable slew over on 66 pins; hold -7.4
+r5,3474be7+,final eco,-232.9,-808.8,10.4,,,110097,76280,ECO at the 10 ps hold margin: 1795 hold cells
+r6,3474be7+,cts,-394.1,-1447.6,10.0,,,104747,75968,scan enable tree repaired with the enable free and kept
+r6,3474be7+,grt,-303.1,-1097.6,10.0,650,,110098,76336,
+r6,3474be7+,route,,,,,0,,,
+r6,3474be7+,final,-251.2,-906.4,-1.9,,,110098,76336,
+r6,3474be7+,final eco,-251.3,-906.5,9.8,,,111134,76396,ECO at 6 ps: 1036 hold cells; sign-off: electrical routing clocks pass; setup -6.5 on prev_valid paths
+r7,0055172+,cts,26.1,0.0,10.0,,,103835,75976,10 ps setup margin; reset drop bounded to two cycles in the constraints; netlist of r1
+r7,0055172+,grt,32.9,0.0,10.0,662,,110157,76400,
+r7,0055172+,route,,,,,0,,,
+r7,0055172+,final,17.9,0.0,6.2,,,110157,76400,
+r7,0055172+,final eco,17.9,0.0,8.9,,,110765,76436,
+r8,0ed73c6,place,-3.5,-4.5,-8.7,,,,,synthesis included
+r8,0ed73c6,cts,13.1,0.0,10.1,,,111108,77154,3817 hold cells
+r8,0ed73c6,grt,27.7,0.0,10.0,742,,115784,77460,4703 more hold cells
+r8,0ed73c6,route,,,,,0,,,
+r8,0ed73c6,final,12.6,0.0,-5.5,,,115784,77460,sign-off: all layout and timing checks run pass but hold -5.8 on 21 ends
+r8,0ed73c6,eco input,20.5,0.0,-5.8,,,115784,77460,sign-off's SPEF of the final layout
+r8,0ed73c6,final eco,12.6,0.0,8.4,,,117428,77556,1644 hold cells; 2925 nets routed again
+r9,305cb08,place,0.0,0.0,-6.6,,,,,M8 straps centred between the rails' via stacks; synthesis included
+r9,305cb08,cts,11.2,0.0,10.0,,,110395,77138,3312 hold cells
+r9,305cb08,grt,53.1,0.0,10.7,625,,115272,77465,4860 more hold cells
+r9,305cb08,route,,,,,0,,,no marker on signal nets or the supply grid; 24 between abutting macros
+r9,305cb08,final,55.9,0.0,4.5,,,115272,77465,
+r9,305cb08,eco input,55.9,0.0,4.5,,,115272,77465,the flow's own extraction
+r9,305cb08,final eco,55.9,0.0,11.8,,,116005,77508,733 hold cells; 1409 nets routed again
