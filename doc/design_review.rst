@@ -39,13 +39,16 @@ brought the findings S1 to S3, which we took the same way.
      - serious
      - The monitor LEF blocks M1 to M5 below the pin row only; the keep-out
        check allows access vias on the pins.
-     - not run yet: needs the first routed run and the keep-out check on it
+     - routing run r9 (every net routed, no router marker at the monitor);
+       the keep-out check on the routed layout still finds signal wires
+       along the pin row, so this stays open
    * - R4
      - Monitor midway between two landings reads 1.2 to 2.5% drop against 1%.
      - serious
      - Landings modelled as 16 µm pads at a 50 µm pitch; the monitor sits
        under a landing with its own strap pair.
-     - not run yet: needs the static IR run on the routed design
+     - open: the flow's own analysis reads 4.07% with default sources;
+       sign-off's drop check with the pad landings has not been run
    * - R5
      - A ring write completes, then core_rst_n pulses and the write is
        repeated; a ring reset alone makes a toggle edge with half-reset data.
@@ -99,15 +102,15 @@ brought the findings S1 to S3, which we took the same way.
        77 to 94 ps at the slow corner.
      - minor
      - Stages are sized to about 650 ps of logic.
-     - placed timing at the slow corner (runs/)
+     - placement run 32: +25.3 ps at the slow corner
    * - R12
      - SRAM hold buffers (up to 18,000) were missing from the cell and
        channel budgets.
      - minor
      - Counted in the estimate and the channels; SRAM clock pins on the
        register tree.
-     - cell count of the first synthesis (runs/); hold after the first
-       routed run, not run yet
+     - first synthesis (93,847 cells); routing run r9: about 8,900 hold
+       cells, hold +11.8 ps after the ECO
    * - R13
      - 2 stripes of 4 tiles read 3,000 cycles a tile because of fill.
      - minor
