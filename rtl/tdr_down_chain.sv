@@ -73,7 +73,7 @@ module tdr_down_chain
     logic [FILTER_BITS-1:0] x_c;
     logic [LUMA_BITS-1:0] luma;
 
-    // Row k arrives k%2 cycles after the lead and is used 2k + 1 cycles after it.
+    // Row k arrives k%2 cycles after its lane's first row and is used 2k + 1 cycles after that.
     tdr_align_delay #(
       .WIDTH (2 * FILTER_BITS + LUMA_BITS),
       .DEPTH (2 * k + 1 - k % 2)
