@@ -110,6 +110,11 @@ picture-routed: build/havelock_tdr_routed.png
 clean-flow:
 	rm -rf $(WORK)
 
+# EQUIVALENCE
+# The last netlist of the flow against the RTL. NETLIST names another one,
+# such as the eco variant's.
+include tools/equiv.mk
+
 # SIMULATION
 include tools/sim.mk
 
