@@ -35,6 +35,7 @@ step slack make check-slack
 step early make early
 step route make finish
 step routed make check-routed
+step equiv make equiv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
