@@ -14,8 +14,8 @@ aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 
 The block is **not signed off**. The RTL, its testbench and the flow are
 complete at full size, and the block routes and closes timing in both modes;
-a whole sign-off run, IR drop, LVS and equivalence are still open (see
-below).
+and CI proves the routed netlist equal to the RTL; a whole sign-off run,
+IR drop and LVS are still open (see below).
 
 Targets and results
 -------------------
@@ -42,7 +42,8 @@ run that made it (records in runs/).
 | router markers on signal nets | none | 0 | runs/routing.rst, r9; CI | met |
 | sign-off layout and timing checks (placement, macros, grid, routing, parasitics, slack, clocks, electrical, DRC deck) | pass | pass on the ECO'd layout of r9 | runs/routing.rst | met, not yet in a whole run |
 | static IR drop, block / monitor pins | 3% / 1% | 4.07% from the flow's own analysis with default sources; sign-off's not run | runs/routing.rst | open |
-| LVS, power, gate-level simulation, crossings, equivalence | pass | not run | | open |
+| equivalence of the routed netlist with the RTL (scan_en low) | proved | proved in 43 s | CI `make equiv` | met |
+| LVS, power, gate-level simulation, crossings | pass | not run | | open |
 | whole sign-off run, both modes | SIGNOFF PASS | not run | | open |
 
 What is open
@@ -53,8 +54,8 @@ cause. Beyond those:
 
 - No whole sign-off run has been made. Sign-off's IR drop, LVS, power,
   gate-level simulation, equivalence, structure and crossing checks have not
-  been run, and the equivalence check of the routed netlist against the RTL is
-  not yet part of CI.
+  been run. The project's own proof of the routed netlist against the RTL
+  (`make equiv`) runs in CI; it leaves scan mode to `make check-scan`.
 - Static IR drop reads 4.07% in the flow's own analysis against the 3%
   budget, before the pad landings of the plan are given as sources; the
   monitor's own strap pair and its 1% at the pins are not built or judged.
@@ -80,7 +81,8 @@ bench and mutants), the flow through placement with the floorplan check, a
 slack check against `signoff/pending` and the sign-off command's early run on
 the placed DEF, then the flow through detailed routing and the final report
 with a check of routed slack and router markers against `signoff/pending`,
-and ends with a line `N passed, N failed`. It takes about 16 minutes.
+and the proof of the routed netlist against the RTL, and ends with a line
+`N passed, N failed`. It takes about 15 minutes.
 
 Other targets: `make synth floorplan place` (each stage restarts only when its
 inputs change; results under `build/flow`), `make cts route finish` and
