@@ -13,9 +13,9 @@ aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 ![Routed layout, run r9](runs/havelock_tdr_routed.png)
 
 The block is **not signed off**. The RTL, its testbench and the flow are
-complete at full size, and the block routes and closes timing in both modes;
-and CI proves the routed netlist equal to the RTL; a whole sign-off run,
-IR drop and LVS are still open (see below).
+complete at full size. The block routes and closes timing in both modes, and
+CI proves the routed netlist equal to the RTL. A whole sign-off run, IR drop
+and LVS are still open (see below).
 
 Targets and results
 -------------------
