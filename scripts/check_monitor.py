@@ -44,11 +44,9 @@ def read_lef(paths):
             pins = {}
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
                 pins[pin.group(1)] = [tuple(float(v) for v in r.split()) for r in re.findall(r"RECT\s+([-\d.\s]+);", pin.group(2))]
-            obs = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", body, re.S | re.M)
-            body_top = None
-            if obs:
-                tops = [float(r.split()[3]) for r in re.findall(r"RECT\s+([-\d.\s]+);", obs.group(1))]
-                body_top = max(tops) if tops else None
+            # The body is what lies below the pin row, less the pin access.
+            bottoms = [rect[1] for rects in pins.values() for rect in rects]
+            body_top = min(bottoms) - PIN_TOLERANCE if bottoms else None
             macros[block.group(1)] = {
                 "size": (float(size.group(1)), float(size.group(2))) if size else None,
                 "class": kind.group(1) if kind else "",
