@@ -311,7 +311,11 @@ synchronizer on its own clock, so a reset ends at the second rising edge of
 its clock after the pin rises. The core reset then reaches every unit through
 a register of its own, so the core registers are reset from the second core
 edge after ``core_rst_n`` falls and leave reset one cycle after the
-synchronizer. In test mode the synchronizers are bypassed. A reset of one
+synchronizer. The ring reset likewise reaches the ring slave's registers
+through one register, so they are reset from the second ring edge after
+``ring_rst_n`` falls and leave reset at the third ring edge after it rises,
+while ``ring_out`` is idled by the synchronizer's output from the moment the
+pin falls. In test mode the synchronizers are bypassed. A reset of one
 domain alone leaves the other domain running.
 
 =====================  ===================================  ======================

@@ -41,6 +41,7 @@ module havelock_tdr
   logic ring_rst_n_sync;
   logic core_rst;
   logic ring_rst;
+  logic ring_rst_async;
 
   tdr_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -67,7 +68,16 @@ module havelock_tdr
     .rst_n_out (ring_rst_n_sync)
   );
 
-  assign ring_rst = ~ring_rst_n_sync;
+  // The ring reset reaches the ring slave and the core's view of it through
+  // one register, as the core reset does below, so that the raw pin, through
+  // the synchronizer's test-mode select, reaches no register but that one.
+  // The ring output alone is idled by the synchronizer's output itself,
+  // which falls with ring_rst_n.
+  always_ff @(posedge ring_clk) begin
+    ring_rst <= ~ring_rst_n_sync;
+  end
+
+  assign ring_rst_async = ~ring_rst_n_sync;
 
   // The core reset reaches the datapath through one register for each unit,
   // behind a single register that the synchronizer drives besides the port
@@ -113,6 +123,7 @@ module havelock_tdr
     .core_rst        (core_rst),
     .ring_clk        (ring_clk),
     .ring_rst        (ring_rst),
+    .ring_rst_async  (ring_rst_async),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .ring_in         (ring_in),

@@ -6,6 +6,7 @@ module tdr_control
   input  logic core_rst,
   input  logic ring_clk,
   input  logic ring_rst,
+  input  logic ring_rst_async,       // falls with ring_rst_n, for the output gate only
   input  logic scan_en,
   input  logic test_mode,
   input  logic [7:0] ring_in,
@@ -37,6 +38,7 @@ module tdr_control
   tdr_ring_slave u_ring_slave (
     .clk         (ring_clk),
     .rst         (ring_rst),
+    .rst_async   (ring_rst_async),
     .scan_en     (scan_en),
     .ring_in     (ring_in),
     .ring_out    (ring_out),

@@ -4,6 +4,7 @@ module tdr_ring_slave
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_async,            // the reset synchronizer's output, for ring_out only
   input  logic scan_en,
   input  logic [7:0] ring_in,
   output logic [7:0] ring_out,
@@ -262,8 +263,9 @@ module tdr_ring_slave
     end
   end
 
-  // The ring reset is asserted asynchronously, so this gate idles the output
-  // from the moment it is asserted.
-  assign ring_out = rst ? 8'h00 : out_q;
+  // The registers take the ring reset one register after its synchronizer;
+  // the output is idled by the synchronizer's output itself, which is
+  // asserted asynchronously, from the moment ring_rst_n falls.
+  assign ring_out = rst_async ? 8'h00 : out_q;
 
 endmodule

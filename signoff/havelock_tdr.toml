@@ -1,4 +1,4 @@
-include = "signoff/havelock_tdr.limits.toml"
+include = ["signoff/havelock_tdr.limits.toml", "signoff/havelock_tdr.landings.toml"]
 design = "design.json"
 
 # The flow's own results: synthesis in the base variant, the layout in base
@@ -56,12 +56,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# LOCKUP LATCH
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the scan chain passes from the ring_clk registers to the core_clk registers through this latch, open while core_clk is low, so that shift holds across the two clock trees; the stitch script adds it after the first global placement"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside reset pins, each released through its own two-stage synchronizer"
+reason = "outside reset pins, each released through its own two-stage synchronizer and one register after it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_control.u_ring_slave.*", "ring_rst"]
+to = ["scan_lockup"]
+modes = ["func"]
+reason = "scan path only, listed first so that it takes this crossing: the chain's last ring_clk register is whichever the stitch by location puts last; the lockup latch between the ring_clk registers and the core_clk registers of one chain drives nothing but the scan input of the first core_clk register, which scan_en = 0 deselects in this mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ring_slave.req_toggle", "u_control.u_ring_bridge.ack_toggle", "u_control.u_ring_bridge.core_hold", "ring_rst"]
+modes = ["func"]
+reason = "the ring access handshake: a request toggle into the core domain and an acknowledge toggle back, and each domain's reset state into the other, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ring_slave.req_addr", "u_control.u_ring_slave.req_wdata", "u_control.u_ring_slave.req_write"]
+modes = ["func"]
+reason = "request words held by the ring slave from before its request toggle changes until the acknowledge returns; the core reads them only on the synchronized toggle edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ring_bridge.reply_rdata", "u_control.u_ring_bridge.reply_error"]
+modes = ["func"]
+reason = "reply words held by the core from before its acknowledge toggle changes until the next request; the ring slave loads them only on the synchronized toggle edge"
+
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # Scan inputs reach only the scan multiplexers, which case analysis holds on

@@ -19,8 +19,8 @@ module tdr_tb;
   localparam int DROP_BEATS = 65540;
   localparam int TAIL_BEATS = 8;
   // Rising edges of ring_clk that the ring slave stays in reset after
-  // ring_rst_n rises (its two-stage synchronizer).
-  localparam int RING_RELEASE_EDGES = 2;
+  // ring_rst_n rises (its two-stage synchronizer and the register after it).
+  localparam int RING_RELEASE_EDGES = 3;
 
   // CLOCKS
   real period_ns;
