@@ -224,7 +224,10 @@ def check_monitor(report, core, design, macros):
     # Nets of the monitor may reach its pins through the pin row; everything
     # else on M1 to M5 must stay off the body.
     lef = macros[MONITOR_MASTER]
-    body_top = max((r[3] for layer, r in lef["obs"] if layer in MONITOR_KEEPOUT_LAYERS), default=lef["size"][1])
+    # The body ends below the pin row: its pins' lowest edge, less 0.1 um of
+    # pin access.
+    pin_bottoms = [r[1] for rects in lef["pins"].values() for r in rects]
+    body_top = min(pin_bottoms) - 0.1 if pin_bottoms else lef["size"][1]
     body = (box[0], box[1], box[2], box[1] + body_top)
     own_nets = {net for net, connections in design["nets"].items() if any(inst == name for inst, _ in connections)}
     crossing = []

@@ -24,7 +24,8 @@ SUPPLY_PIN_LENGTH = 20 * M5_PITCH
 # obstructed over the whole body. On M4 only the pin shapes stay open. On M5
 # a window over each pin, from just below the pin row to the north edge,
 # leaves room for the access via and the wire that leaves northwards, and
-# nothing else. The router takes an obstruction as wide metal, which needs
+# nothing else. M6 is closed as well but for the supply pins' via stacks, so
+# that no wire can reach a pin window from above. The router takes an obstruction as wide metal, which needs
 # 0.072 um of spacing on M4 and M5, so every opening keeps 0.096 um (two
 # tracks) between the router's shapes on a pin and the obstruction.
 FULL_LAYERS = ["M1", "M2", "M3"]
@@ -125,6 +126,13 @@ def obstructions(rects, pin_bottom):
     windows = [(rect[0] - WIDE_CLEARANCE, rect[2] + WIDE_CLEARANCE) for _, _, _, rect in rects]
     m5 += [(left, m5_bottom, right, HEIGHT) for left, right in gaps(windows, 0.0, WIDTH)]
     layers.append(("M5", m5))
+    # M6: everywhere but above the supply pins, whose via stacks rise to the
+    # M9 straps. Without it a wire crossing on M7 can drop through M6 into a
+    # pin's M5 window at the north edge, which the keep-out forbids.
+    supplies = [(rect[0] - WIDE_CLEARANCE, rect[2] + WIDE_CLEARANCE) for _, _, use, rect in rects if use in ("POWER", "GROUND")]
+    m6 = [(0.0, 0.0, WIDTH, m5_bottom)]
+    m6 += [(left, m5_bottom, right, HEIGHT) for left, right in gaps(supplies, 0.0, WIDTH)]
+    layers.append(("M6", m6))
     return layers
 
 
