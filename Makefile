@@ -59,6 +59,41 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl
 		$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
+# HAND-OFF VIEWS
+# The views of the ECO'd layout for chip integration, in build/views: GDS,
+# LEF abstract, netlist, parasitics, a timing model for each corner, the
+# constraints of each mode, the monitor's views and the supply landings. Each
+# view is written in a session of its own (flow/handoff.tcl says why).
+HANDOFF_DIR := build/views
+HANDOFF = HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef \
+	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl
+HANDOFF_LIBS_ss = $$($(call FLOW_SETTING,SLOW_LIB_FILES))
+HANDOFF_LIBS_tt = $$($(call FLOW_SETTING,TC_NLDM_LIB_FILES)) $$($(call FLOW_SETTING,MEMORY_LIBS)) $(CURDIR)/views/aging_monitor_tt.lib
+HANDOFF_LIBS_ff = $$($(call FLOW_SETTING,FAST_LIB_FILES))
+
+.PHONY: views
+views: flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "FAIL views: no $(ECO_RESULTS)/6_final.odb; make eco first"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/func_model.sdc
+	HANDOFF_VIEW=model HANDOFF_CORNER=ss HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" \
+		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_ss $(HANDOFF)
+	HANDOFF_VIEW=model HANDOFF_CORNER=tt HANDOFF_LIBS="$(HANDOFF_LIBS_tt)" \
+		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_tt $(HANDOFF)
+	HANDOFF_VIEW=model HANDOFF_CORNER=ff HANDOFF_LIBS="$(HANDOFF_LIBS_ff)" \
+		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_ff $(HANDOFF)
+	HANDOFF_VIEW=abstract RUN_LOG_NAME_STEM=7_handoff_abstract $(HANDOFF)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=func HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" \
+		HANDOFF_SDC=$(CURDIR)/constraints/func.sdc RUN_LOG_NAME_STEM=7_handoff_func $(HANDOFF)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" \
+		HANDOFF_SDC=$(CURDIR)/constraints/shift.sdc RUN_LOG_NAME_STEM=7_handoff_shift $(HANDOFF)
+	rm $(HANDOFF_DIR)/func_model.sdc
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/havelock_tdr.gds
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/havelock_tdr.spef
+	cp views/aging_monitor.lef views/aging_monitor_*.lib views/landings.csv $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
 # CHECKS
 .PHONY: check-floorplan early
 check-floorplan: $(RESULTS)/3_place.def
@@ -88,10 +123,18 @@ flow-report:
 # SIGN-OFF
 .PHONY: signoff-rtl ci
 signoff-rtl:
-	signoff run signoff/havelock_tdr.toml --only lock,design,bench,mutants
+	signoff run signoff/havelock_tdr.toml --only lock,design,bench,coverage,mutants
 
 ci:
 	bash scripts/ci.sh
+
+# The whole sign-off: the layout rebuilt to the GDS with its ECO, then
+# signoff run and every check of the project's own on it. The summary goes to
+# build/checks/signoff.txt and the sign-off report to build/signoff/havelock_tdr.
+# It runs outside CI.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # PICTURES
 build/havelock_tdr_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
@@ -141,9 +184,11 @@ check-monitor-ir:
 	python3 scripts/check_monitor_ir.py --folder build/signoff/havelock_tdr/ir
 
 # The monitor's interface in each mode at each corner: setup against its slow
-# view and hold against its fast one. Once routed, CHECK_SPEF replaces the
-# parasitics estimated from placement.
-CHECK_SPEF ?=
+# view and hold against its fast one. Once routed, CHECK_SPEF_SLOW and
+# CHECK_SPEF_FAST, each extracted at its corner, replace the parasitics
+# estimated from placement.
+CHECK_SPEF_SLOW ?=
+CHECK_SPEF_FAST ?=
 MONITOR_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,check-monitor-timing-$(mode)-$(corner)))
 FLOW_SETTING = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk print-$(1) | sed -n 's/^$(1): //p'
 FLOW_LEFS = TECH_LEF="$$($(call FLOW_SETTING,TECH_LEF))" SC_LEF="$$($(call FLOW_SETTING,SC_LEF))" \
@@ -154,7 +199,7 @@ check-monitor-timing: $(MONITOR_TIMING)
 
 $(MONITOR_TIMING): check-monitor-timing-%: $(CHECK_DEF)
 	mkdir -p build/checks
-	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) DEF_FILE=$< SPEF_FILE=$(CHECK_SPEF) \
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) DEF_FILE=$< SPEF_FILE=$(if $(findstring slow,$*),$(CHECK_SPEF_SLOW),$(CHECK_SPEF_FAST)) \
 	SDC_FILE=constraints/$(word 1,$(subst -, ,$*)).sdc \
 	$(FLOW_LEFS) SET_RC_TCL="$$($(call FLOW_SETTING,SET_RC_TCL))" \
 	CORNER_LIB_FILES="$$($(call FLOW_SETTING,$(if $(findstring slow,$*),SLOW,FAST)_LIB_FILES))" \

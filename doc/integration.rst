@@ -59,7 +59,35 @@ Supply
 ------
 
 For static IR analysis we assume the chip's supply lands on the block's M9
-straps through pads of 16 µm at a 50 µm pitch for each rail. The positions of
-the landings are given with the hand-off views of the routed block. The aging
-monitor sits directly under one landing. The drop budget of 3% is the block's
-share; the chip's own grid adds to it.
+straps through pads of 16 µm at a 50 µm pitch for each rail. Along each row
+of pads VDD and VSS alternate every 25 µm, and the rows are 50 µm apart: 48
+VDD and 42 VSS pads on the die. The grid is anchored on the aging monitor:
+its VDD pin lies 4 µm east of a VDD pad's centre and its VSS pin inside the
+next VSS pad. ``views/landings.csv`` lists every pad (net, centre, size and
+the number of M9 source points under it); ``scripts/gen_landings.py`` writes
+it, and the sign-off sources in ``signoff/havelock_tdr.landings.toml``, from
+the routed layout, and ``make signoff`` fails when the committed files differ
+from the layout. The drop budget of 3% is the block's share; the chip's own
+grid adds to it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the ECO'd layout to ``build/views``:
+
+- ``havelock_tdr.gds``, the merged layout; the memories and the monitor are
+  left as their abstracts and come from their own owners.
+- ``havelock_tdr.lef``, an abstract with the VDD and VSS pins on M9, every
+  layer that the block uses obstructed over the block, and
+  ``havelock_tdr.v``, the netlist with the scan chains.
+- ``havelock_tdr.spef``, the parasitics of the routed block.
+- ``havelock_tdr_ss.lib``, ``_tt.lib`` and ``_ff.lib``, a timing model for
+  each corner in the functional mode, each written with only that corner's
+  Liberty loaded, so that the fast model keeps the fast clock-to-output and
+  hold figures.
+- ``havelock_tdr_func.sdc`` and ``havelock_tdr_shift.sdc``, the constraints of
+  each mode with the port budgets written out as numbers.
+- the monitor's LEF and Liberty views and ``landings.csv``.
+
+The views are built, not committed: they follow from the committed sources
+through the flow.
