@@ -42,6 +42,8 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Timing-driven placement may drop a port's buffer; this puts it back.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PLACE_DENSITY = 0.60
 export OR_SEED = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_outputs.tcl
