@@ -39,16 +39,20 @@ brought the findings S1 to S3, which we took the same way.
      - serious
      - The monitor LEF blocks M1 to M5 below the pin row only; the keep-out
        check allows access vias on the pins.
-     - routing run r9 (every net routed, no router marker at the monitor);
-       the keep-out check on the routed layout still finds signal wires
-       along the pin row, so this stays open
+     - routing runs r10 and r11 (every net routed, no router marker at the
+       monitor) and ``make check-monitor`` on their ECO'd layouts, which
+       pass once the LEF also closes M6 and leaves two tracks round each pin
+       (runs/signoff.rst)
    * - R4
      - Monitor midway between two landings reads 1.2 to 2.5% drop against 1%.
      - serious
      - Landings modelled as 16 µm pads at a 50 µm pitch; the monitor sits
        under a landing with its own strap pair.
-     - open: the flow's own analysis reads 4.07% with default sources;
-       sign-off's drop check with the pad landings has not been run
+     - open: sign-off's ``ir`` check with the pad landings as sources
+       (``signoff/havelock_tdr.landings.toml``) and ``make
+       check-monitor-ir`` ran on r10 and read 5.9% at the monitor's pins
+       and 36.5% at a memory column (runs/signoff.rst); both are listed in
+       ``signoff/pending``
    * - R5
      - A ring write completes, then core_rst_n pulses and the write is
        repeated; a ring reset alone makes a toggle edge with half-reset data.

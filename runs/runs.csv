@@ -77,3 +77,15 @@ r9,305cb08,route,,,,,0,,,no marker on signal nets or the supply grid; 24 between
 r9,305cb08,final,55.9,0.0,4.5,,,115272,77465,
 r9,305cb08,eco input,55.9,0.0,4.5,,,115272,77465,the flow's own extraction
 r9,305cb08,final eco,55.9,0.0,11.8,,,116005,77508,733 hold cells; 1409 nets routed again
+r10,2a4092c,place,-69.6,-268.1,-6.5,,,,,ring reset through one register; forward recurrence of lane 0 -69.6 through full-adder cells and 13 to 14 fF wires
+r10,2a4092c,cts,10.6,0.0,10.0,,,111735,77216,
+r10,2a4092c,grt,55.8,0.0,10.1,854,,117884,77619,
+r10,2a4092c,route,,,,,0,,,no marker on signal nets or the supply grid; 24 between abutting macros
+r10,2a4092c,final,61.5,0.0,-1.6,,,117884,77619,3 hold misses of the fast corner after routing
+r10,2a4092c,final eco,61.5,0.0,9.0,,,119096,77689,1212 hold buffers; 2252 nets routed again; monitor keep-out passes with M6 closed
+r11,8214e4b,place,-70.3,-260.8,-6.5,,,,,port buffers of prev_valid and scan_en put back after global placement
+r11,8214e4b,cts,10.7,0.0,10.0,,,112793,77299,
+r11,8214e4b,grt,38.5,0.0,10.1,862,,119211,77714,
+r11,8214e4b,route,,,,,0,,,no marker on signal nets or the supply grid; 24 between abutting macros
+r11,8214e4b,final,43.2,0.0,-0.2,,,119211,77714,1 hold miss of the fast corner after routing
+r11,8214e4b,final eco,43.1,0.0,11.0,,,120179,77770,968 hold buffers; 1827 nets routed again; monitor keep-out passes

@@ -33,9 +33,12 @@ step place make place
 step floorplan make check-floorplan
 step slack make check-slack
 step early make early
-step route make finish
-step routed make check-routed
-step equiv make equiv
+ECO=build/flow/results/asap7/havelock_tdr/eco
+step route make eco
+step routed python3 scripts/check_routed.py --figures build/flow/reports/asap7/havelock_tdr/eco/6_final_figures.rpt \
+  --drc build/flow/reports/asap7/havelock_tdr/eco/6_0_eco_drc.rpt
+step scan make check-scan CHECK_DEF=$ECO/6_final.def
+step equiv make equiv NETLIST=$PWD/$ECO/6_final.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -71,7 +71,7 @@ reason = "outside reset pins, each released through its own two-stage synchroniz
 
 [[crossing]]
 scheme = "other"
-from = ["u_control.u_ring_slave.*", "ring_rst"]
+from = ["u_control.u_ring_slave.*"]
 to = ["scan_lockup"]
 modes = ["func"]
 reason = "scan path only, listed first so that it takes this crossing: the chain's last ring_clk register is whichever the stitch by location puts last; the lockup latch between the ring_clk registers and the core_clk registers of one chain drives nothing but the scan input of the first core_clk register, which scan_en = 0 deselects in this mode"

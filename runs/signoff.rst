@@ -1,0 +1,111 @@
+First whole sign-off run
+========================
+
+The RTL of commit 067dd9d went through the whole flow, ECO included, and the
+whole sign-off command ran on the ECO'd layout in both modes at SS, TT and
+FF. The runs are rows r10 and r11 of the run table. Flow runs used 8 threads,
+the sign-off run 6 jobs.
+
+Keep-out over the monitor (r10)
+-------------------------------
+
+An earlier layout with the monitor's M6 left open failed the keep-out check
+on the routed DEF. A signal wire crossing on M7 dropped through M6 into the
+stress pin's M5 window::
+
+    FAIL keep-out: net7715 on M5, VIA56 over the monitor body
+
+The monitor LEF now closes M6 over the body but above the supply pins, and
+keeps two tracks (0.096 um) between every pin and the obstructions, because
+the router spaces an obstruction as wide metal (0.072 um). A first try with
+one track of clearance stopped global routing on pins with no access point.
+On r10 and r11 the check passes::
+
+    PASS keep-out: no signal wire or via on M1 to M5 over the monitor but those on its pins
+
+Whole run on r10
+----------------
+
+``signoff run signoff/havelock_tdr.toml -D layout=eco -j 6`` on r10 (commit
+2a4092c) ended::
+
+    SIGNOFF FAIL havelock_tdr (not signed off): 25 passed; failed: crossings, ir, electrical, record
+
+Every other check passed, among them drc, lvs, equiv, gatesim, bench,
+coverage (99.9% of lines, 99.8% of branches), mutants (90%), slack (45 of
+45), corners, clocks, exceptions and power (240 mW at the workload, 165 mW
+of it in the macros). LVS traced the GDS metal to the cells' pins, since the
+kit has no LVS deck.
+
+===================  ========================================================  ===========================================
+check                report line                                               fix
+===================  ========================================================  ===========================================
+crossings            ``other/u_control.u_ring_slave.*: ring_rst: matches no    ``ring_rst`` dropped from the entry's
+                     crossing``                                                names; passes on r11 (``--only crossings``)
+electrical           ``port_buffers: 1 ports meet logic with no buffer or      buffers put back after global placement
+                     pad between: prev_valid``                                 (r11)
+ir                   ``drop/VDD 36.508 % (at most 3), 256 mV at                open, in ``signoff/pending``
+                     u_filter.g_lane[0].u_row_filter.g_buffer[0]...``
+record               ``runs/signoff.csv has no row for havelock_tdr``          open, in ``signoff/pending``
+===================  ========================================================  ===========================================
+
+Timing-driven global placement had removed the buffer that the flow puts on
+each port, and the input ``prev_valid`` met a NAND2 directly. A step after
+global placement (``flow/port_buffers.tcl``) now puts back a buffer on every
+data port that has lost it, and stops the flow if one is still missing. On
+r11 it put back those of ``prev_valid`` and ``scan_en``.
+
+Static IR drop
+--------------
+
+The sources were the pad landings of the integration notes, written from
+the routed layout by ``scripts/gen_landings.py`` (48 VDD and 42 VSS pads,
+1,152 source points). The average drop was 5.4 mV (0.8%). The worst nodes
+were the row-filter memories of lane 0, stacked four high, which read 0.444,
+0.472, 0.526 and 0.608 V from the south up. The steps between them (28, 54
+and 82 mV) grow as one, two and three memories' current flows down one M9
+strap, so the strap over the column is fed from its north end alone. The
+mesh keeps M8 off the macros to leave their via stacks a clear path, and
+without M8 nothing joins the M9 straps over a memory column or over a
+channel between the 167 um memories to their neighbours. The cells in those
+channels read up to 44 mV (6.3%). Away from the macros the cells read under
+2%.
+
+The monitor's pins read 41.1 mV (VDD) and 40.9 mV (VSS), against 7 mV
+(``make check-monitor-ir``). The monitor sits under a pad, but each supply
+pin is one M4 track high and its centre lies 0.8 um off its strap's centre,
+because the floorplan script took the VDD straps' centres to lie 5.16 um
+from the core edge where the grid puts them at 4.36 um. The stack down to
+the pin has one V5 cut and four cuts on each other via layer.
+
+The next grid runs M8 over the macros as well, with the macros' via stacks
+placed round it in the grid's second pass, and the monitor gets supply pins
+seven tracks high, centred under their straps. Neither change has been run
+yet.
+
+Own checks
+----------
+
+On the ECO'd layouts of r10 and r11 the floorplan, SLVT (2.5% of cells),
+monitor placement and keep-out, scan shift (16 chains of 1,626 to 1,627
+flops), four-state reset and equivalence scripts passed. The routed-slack
+check passes on both. The monitor interface timing on r10, with the
+sign-off run's SS and FF parasitics, passed in both modes, with 32.9 ps of
+hold slack out of the monitor at FF as the least. The crossings check alone
+(``--only crossings``) passed on r11 with the corrected entry.
+
+==========================  =============  =============
+figure                      r10            r11
+==========================  =============  =============
+placed setup slack          -69.6 ps       -70.3 ps
+setup, slow, after ECO      +61.5 ps       +43.1 ps
+hold, fast, after ECO       +9.0 ps        +11.0 ps
+cells after ECO             119,096        120,179
+hold buffers of the ECO     1,212          968
+router markers, signal      0              0
+monitor keep-out            pass           pass
+port buffers                prev_valid     all
+==========================  =============  =============
+
+No whole sign-off run has been made on r11. The routed picture in this
+folder is r11's.

@@ -10,64 +10,78 @@ ASAP7 block on a 1.2 GHz core clock, with two lanes, 29 SRAM macros and an
 aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 30 fps.
 
-![Routed layout, run r9](runs/havelock_tdr_routed.png)
+![Routed layout, run r11](runs/havelock_tdr_routed.png)
 
 The block is **not signed off**. The RTL, its testbench and the flow are
-complete at full size. The block routes and closes timing in both modes, and
-CI proves the routed netlist equal to the RTL. A whole sign-off run, IR drop
-and LVS are still open (see below).
+complete at full size, and the RTL is frozen. The block routes and closes
+timing in both modes, and a whole sign-off run on the routed layout failed
+on static IR drop, which is open (see below).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 067dd9d. From here an RTL change needs a reason
+from a report, a review or a failing test.
+
+| figure | value | source |
+|---|---|---|
+| synthesized cells | 96,641, of them 26,028 registers | synthesis report, r10 |
+| synthesized area | 72,928 µm², of it 14,269 µm² of standard cells | synthesis report, r10 |
+| macro area | 58,659 µm² (29 memories 58,339 µm², monitor 320 µm²) | macro LEF sizes |
+| core at 66% | 378 x 301.32 µm (113,899 µm²), 1:1.254 | `flow/config.mk` |
+| die | 382.32 x 305.64 µm, 116,853 µm² | `flow/config.mk` |
 
 Targets and results
 -------------------
 
-Figures come from commit 305cb08 (the RTL of placement run 32 with the
-back end of routing run r9) unless a row names another; each row names the
-run that made it (records in runs/).
+Figures come from the ECO'd layout of r11 (commit 8214e4b, RTL 067dd9d)
+and from the whole sign-off run on r10 (commit 2a4092c, same RTL) unless a
+row names another; records are in runs/, the sign-off run in
+runs/signoff.rst.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | bench `workload` | met |
-| bench on the RTL (12 runs) | every run passes | 12 of 12 pass | sign-off `bench` | met |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | sign-off `mutants` (commit 305cb08 RTL) | met |
-| RTL lines / branches covered | 90% / 90% | 99.9% / 99.8% | sign-off `coverage` (same run) | met |
-| placed setup slack, slow corner, 833 ps | within 5% (-42 ps) at placement; 0 at sign-off | +25.3 ps, TNS 0 (hold -6.6 ps before the clock tree) | runs/placement_timing.rst, run 32 | met at placement |
-| starting utilization | 66% | 65.98% | runs/first_synthesis.rst | met |
-| aspect ratio | 1:1 to 1:1.3 | 1:1.254 (core 378 x 301.32 µm) | `make check-floorplan` | met |
-| SLVT share | at most 28% of cells | 1.5% | `make check-slvt` | met |
-| scan | 16 chains, full scan, balanced within 2% | 16 chains of 1,628 to 1,629 flops, shift passes | `make check-scan` | met at placement |
-| monitor at least 40 µm from the edges, 5 µm halo | | 60 µm, no cell within 5 µm | `make check-monitor` | met at placement |
-| monitor interface timing, both modes | no negative slack | 46.5 ps least (placed, estimated parasitics) | `make check-monitor-timing` | met at placement |
-| synthesized cells | about 80,000 (limit 160,000) | 96,465 (106,320 placed, 14,320 taps) | runs/first_synthesis.rst, run 32 | 21% over the estimate |
-| setup and hold after routing, both modes, both corners | no negative slack | setup +55.9 ps, hold +11.8 ps after the ECO (+4.5 ps before it); sign-off's slack check read +41.3 ps and +11.5 ps | runs/routing.rst, r9 | met, not yet in a whole run |
-| router markers on signal nets | none | 0 | runs/routing.rst, r9; CI | met |
-| sign-off layout and timing checks (placement, macros, grid, routing, parasitics, slack, clocks, electrical, DRC deck) | pass | pass on the ECO'd layout of r9 | runs/routing.rst | met, not yet in a whole run |
-| static IR drop, block / monitor pins | 3% / 1% | 4.07% from the flow's own analysis with default sources; sign-off's not run | runs/routing.rst | open |
-| equivalence of the routed netlist with the RTL (scan_en low) | proved | proved in 43 s | CI `make equiv` | met |
-| LVS, power, gate-level simulation, crossings | pass | not run | | open |
-| whole sign-off run, both modes | SIGNOFF PASS | not run | | open |
+| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r10 run | met |
+| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r10 run | met |
+| mutants | the sign-off bar | 90% killed | sign-off `mutants`, r10 run | met |
+| RTL lines / branches covered | 90% / 90% | 99.9% / 99.8% | sign-off `coverage`, r10 run | met |
+| setup and hold after routing, both modes, SS/TT/FF | no negative slack | sign-off: setup +66.6 ps, hold +4.8 ps (r10); flow: setup +43.1 ps, hold +11.0 ps (r11) | sign-off `slack`; `make flow-report` | met |
+| placed setup slack | within 5% (-42 ps) | -70.3 ps (forward recurrence, lane 0) | r11 placement | listed in `signoff/pending` |
+| starting utilization | 66% | 66.74% at placement | `make check-floorplan`, r11 | met |
+| aspect ratio | 1:1 to 1:1.3 | 1:1.254 | `make check-floorplan`, r11 | met |
+| SLVT share | at most 28% of cells | 2.5% | `make check-slvt`, r10 and r11 | met |
+| scan | 16 chains, full scan, balanced | 16 chains of 1,626 to 1,627 flops, shift passes | `make check-scan`, r11 | met |
+| monitor 40 µm from edges, 5 µm halo, beside the row filter | | 60 µm, no cell within 5 µm, row filter at 5 µm | `make check-monitor`, r11 | met |
+| monitor keep-out on M1 to M5 | no signal shape but pin access | none | `make check-monitor`, r11 | met |
+| monitor interface timing, both modes | no negative slack | +32.9 ps least (hold, FF) | `make check-monitor-timing`, r10 | met |
+| router markers on signal nets | none | 0 | `make flow-report`, r11 | met |
+| sign-off DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, power, gate-level simulation, equivalence | pass | pass | whole sign-off run, r10 | met |
+| static IR drop per rail | 3% | 36.5% at a memory column; cells away from the macros under 2% | sign-off `ir`, r10 | **open** |
+| IR drop at the monitor's pins | 1% | 5.9% | `make check-monitor-ir`, r10 | **open** |
+| port buffers | every data port | `prev_valid` unbuffered on r10; put back on r11 | sign-off `electrical`, r10 | fixed, not rerun whole |
+| crossings | every crossing listed | entry corrected; passes alone on r11 | sign-off `crossings` | fixed, not rerun whole |
+| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL (25 passed; crossings, ir, electrical, record) | r10 | **open** |
 
 What is open
 ------------
 
-Every miss that CI meets has a row in `signoff/pending`, with its figure and
-cause. Beyond those:
+Every miss has a row in `signoff/pending`, with its figure and cause.
 
-- No whole sign-off run has been made. Sign-off's IR drop, LVS, power,
-  gate-level simulation, equivalence, structure and crossing checks have not
-  been run. The project's own proof of the routed netlist against the RTL
-  (`make equiv`) runs in CI; it leaves scan mode to `make check-scan`.
-- Static IR drop reads 4.07% in the flow's own analysis against the 3%
-  budget, before the pad landings of the plan are given as sources; the
-  monitor's own strap pair and its 1% at the pins are not built or judged.
-- The router runs signal wires over the monitor's pin row on M2 to M5, which
-  the monitor keep-out check (`make check-monitor CHECK_DEF=...`) reports on
-  the routed layout.
-- About 8,900 hold buffers stand mostly in front of the memory inputs.
+- Static IR drop. The mesh keeps M8 off the macros, so the M9 straps over
+  memory columns and over the channels between the tall memories are fed
+  only from their ends. The monitor's supply pins are one M4 track high and
+  lie 0.8 µm off their straps. The fix (M8 over the macros, taller monitor
+  supply pins centred under the straps) is written up in runs/signoff.rst
+  and has not been run.
+- No whole sign-off run has been made on r11, so the fixes of the port
+  buffers and the crossing entry are confirmed by the flow and by a
+  crossings-only run, and `runs/signoff.csv` has no record row yet.
+- `make signoff` has not yet been run end to end. Its steps were run one by
+  one on r10 and r11.
 - The RTL is correct at two lanes only. It elaborates and synthesizes at one
   and three lanes, but the group counter cannot count ten groups at one lane,
   and at three lanes groups straddle tiles and strips of six columns do not
   form 4-pixel beats.
-- RTL freeze has not been declared.
 
 Using it
 --------
@@ -77,21 +91,29 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the model checks, the sign-off command on the sources (lock, design,
-bench and mutants), the flow through placement with the floorplan check, a
-slack check against `signoff/pending` and the sign-off command's early run on
-the placed DEF, then the flow through detailed routing and the final report
-with a check of routed slack and router markers against `signoff/pending`,
-and the proof of the routed netlist against the RTL, and ends with a line
-`N passed, N failed`. It takes about 15 minutes.
+bench, coverage and mutants), the flow through placement with the floorplan
+check, a slack check against `signoff/pending` and the sign-off command's
+early run on the placed DEF, then the flow through detailed routing and the
+ECO with a check of routed slack and router markers against
+`signoff/pending`, the scan shift simulation through every chain, and the
+proof of the routed netlist against the RTL, and ends with a line
+`N passed, N failed`.
+
+`make signoff` rebuilds the layout to the GDS with its ECO, checks the
+committed supply landings against it, runs the whole sign-off command and
+every check of the project's own, and writes one line a step to
+`build/checks/signoff.txt`; the sign-off report goes to
+`build/signoff/havelock_tdr`. `make views` writes the hand-off views (GDS,
+LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of both modes, the
+monitor's views and the landings) to `build/views`.
 
 Other targets: `make synth floorplan place` (each stage restarts only when its
 inputs change; results under `build/flow`), `make cts route finish` and
 `make eco` for the back end (`make flow-report` prints each stage's
 figures), `bash tb/run.sh [run ...]` for the testbench in
 Verilator, `make sim` for it in the four-state simulator, `make check-*` for
-the project's own checks, `python3 model/gen_cases.py` to regenerate the test
-vectors, and `signoff run signoff/havelock_tdr.toml` for a
-sign-off run on the routed layout.
+the project's own checks, and `python3 model/gen_cases.py` to regenerate the
+test vectors.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in tools/README.rst
