@@ -16,14 +16,17 @@ proc instances_of {master} {
   return [lsort -dictionary $found]
 }
 
-# Lower-left corner in core coordinates. x snaps down to the site and y to
-# the M4 track pitch, which puts every memory pin on a track.
-proc put {name x y orient} {
+# Lower-left corner in core coordinates. x snaps down to the site. y snaps
+# down to the memory supply pitch of 0.384 um (eight M4 tracks), which puts
+# every memory pin on a track and every memory's supply bars at the same
+# place against the M8 straps (pdn.tcl); the monitor snaps to the M4 track.
+set ::memory_y_grid 0.384
+proc put {name x y orient {y_grid 0.384}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {floor($x / 0.054 + 1e-6) * 0.054 + double([$core xMin]) / $dbu}]
-  set y [expr {floor($y / 0.048 + 1e-6) * 0.048 + double([$core yMin]) / $dbu}]
+  set y [expr {floor($y / $y_grid + 1e-6) * $y_grid + double([$core yMin]) / $dbu}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
 
@@ -53,10 +56,13 @@ set warp_channel 14.04
 set band_channel 16.2
 set reorder_channel 14.04
 
-# Memories stacked in a column stand one M4 track apart. Abutted, the wire
-# into the lowest pin of the upper memory came within 0.048 um of the lower
-# one's obstruction, which as wide metal needs 0.072 um.
-set stack_gap 0.048
+# Memories stacked in a column stand at least one M4 track apart. Abutted,
+# the wire into the lowest pin of the upper memory came within 0.048 um of
+# the lower one's obstruction, which as wide metal needs 0.072 um. The
+# column's pitch rounds up to the memory supply pitch.
+proc stack_pitch {height} {
+  return [expr {ceil(($height + 0.048) / $::memory_y_grid - 1e-6) * $::memory_y_grid}]
+}
 
 # INPUT REORDER, WEST
 # Two columns of two banks against the west edge, pins facing east.
@@ -64,7 +70,7 @@ lassign [master_size fakeram_256x128] reorder_w reorder_h
 set reorder [instances_of fakeram_256x128]
 set column_pitch [whole_sites [expr {$reorder_w + $reorder_channel}]]
 foreach name $reorder index {0 1 2 3} {
-  put $name [expr {($index / 2) * $column_pitch}] [expr {($index % 2) * ($reorder_h + $stack_gap)}] MY
+  put $name [expr {($index / 2) * $column_pitch}] [expr {($index % 2) * [stack_pitch $reorder_h]}] MY
 }
 set lanes_west [whole_sites [expr {$column_pitch + $reorder_w}]]
 
@@ -86,16 +92,17 @@ lassign [master_size fakeram7_256x34] row_w row_h
 set rows [instances_of fakeram7_256x34]
 set middle [expr {floor(($lanes_west + $lanes_east) / 2 / 0.054) * 0.054}]
 foreach name [lrange $rows 0 3] level {0 1 2 3} {
-  put $name [expr {$middle - $row_w}] [expr {$level * ($row_h + $stack_gap)}] R0
+  put $name [expr {$middle - $row_w}] [expr {$level * [stack_pitch $row_h]}] R0
 }
 foreach name [lrange $rows 4 7] level {0 1 2 3} {
-  put $name $middle [expr {$level * ($row_h + $stack_gap)}] MY
+  put $name $middle [expr {$level * [stack_pitch $row_h]}] MY
 }
 
 # MONITOR
 # In lane 1 beside the row filter, 60 um up from the south edge. Its VDD pin
-# goes under a VDD strap on M9, whose centres lie 5.16 um from the core edge
-# every 6.72 um (pdn.tcl); the VSS pin then falls under a VSS strap. Its halo
+# goes under a VDD strap on M9, whose centres lie 4.36 um from the core edge
+# every 6.72 um (pdn.tcl, VSS at 1.0 um and VDD half a pitch on); the VSS pin
+# then falls under a VSS strap. At 5.16 both pins sat 0.8 um off centre. Its halo
 # is a hard placement blockage, which also keeps taps and rows out.
 set monitor_halo 5.0
 set monitor [lindex [instances_of aging_monitor] 0]
@@ -104,8 +111,8 @@ set lane1_west [whole_sites [expr {$middle + $row_w}]]
 set centred [expr {($lane1_west + $lanes_east - $monitor_w) / 2}]
 set vdd_box [lindex [[lindex [[[[ord::get_db] findMaster aging_monitor] findMTerm VDD] getMPins] 0] getGeometry] 0]
 set vdd_pin_centre [expr {([$vdd_box xMin] + [$vdd_box xMax]) / 2.0 / $dbu}]
-set monitor_x [expr {5.16 - $vdd_pin_centre + 6.72 * round(($centred + $vdd_pin_centre - 5.16) / 6.72)}]
-put $monitor $monitor_x 60.0 R0
+set monitor_x [expr {4.36 - $vdd_pin_centre + 6.72 * round(($centred + $vdd_pin_centre - 4.36) / 6.72)}]
+put $monitor $monitor_x 60.0 R0 0.048
 set box [[$block findInst $monitor] getBBox]
 set margin [expr {round($monitor_halo * $dbu)}]
 odb::dbBlockage_create $block \
@@ -117,7 +124,7 @@ odb::dbBlockage_create $block \
 # bank's write data to both.
 lassign [master_size fakeram7_256x256] band_w band_h
 set band [instances_of fakeram7_256x256]
-set band_y [expr {$core_h - $band_h}]
+set band_y [expr {floor(($core_h - $band_h) / $::memory_y_grid + 1e-6) * $::memory_y_grid}]
 set band_pitch [whole_sites [expr {2 * $band_w + $band_channel}]]
 foreach bank {0 1 2 3} {
   set x [expr {$bank * $band_pitch}]

@@ -19,20 +19,47 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 0.035 um and the deck found M8.S.1 and V8.S.1-2 along every rail.
 define_pdn_grid -name mesh -voltage_domains CORE -pins M9
 add_pdn_stripe -grid mesh -layer M9 -width 1.6 -pitch 6.72 -offset 1.0
-add_pdn_stripe -grid mesh -layer M8 -width 0.08 -pitch 0.54 -spacing 0.19 -offset 0.135
+#
+# M8 also runs over the memories, and a memory's via stacks, one on each of
+# its supply bars under each M9 strap, must pass the M8 straps. Every memory
+# has its bars 0.096 um high every 0.384 um, VSS and VDD in turn, from its
+# lower edge, and macros.tcl puts every memory's lower edge on a multiple of
+# 0.384 um from the core edge. A strap centred at 0.187 to 0.293 um past a
+# bar's lower edge keeps 0.04 um of M8 spacing to the stacks on the bars
+# either side (0.011 um of enclosure on M8 included). So M8 takes only those
+# rail midpoints, 0.135 + 0.27 k, that fall there: the pattern repeats every
+# 17.28 um (64 rail pitches, 45 bar pitches) and keeps 18 of the 64, VDD and
+# VSS in turn. With a strap at every midpoint, most memories kept three via
+# stacks a net and dropped 50 mV (r12).
+set m8_period 17.28
+set m8_net VDD
+for {set k 0} {$k < 64} {incr k} {
+  set centre [expr {0.135 + 0.27 * $k}]
+  set into_bar [expr {fmod($centre + 1e-6, 0.384) - 1e-6}]
+  if {$into_bar >= 0.187 - 1e-6 && $into_bar <= 0.293 + 1e-6} {
+    add_pdn_stripe -grid mesh -layer M8 -width 0.08 -pitch $m8_period -offset $centre -nets $m8_net
+    set m8_net [expr {$m8_net eq "VDD" ? "VSS" : "VDD"}]
+  }
+}
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
-# Over the macros the supply pins do not follow the rail pitch, so M8 stays
-# off them and leaves their via stacks a clear path. Temporary M8
-# obstructions keep the straps out and go once the mesh is built.
+# Kept off the memories, M8 left the M9 straps over a memory column, and
+# over the channels between memories, fed only from their ends: the whole
+# sign-off run on r10 read 36% of drop there. M8 stays off the monitor,
+# whose supply pins do not follow the memories' pitch: a temporary M8
+# obstruction keeps the straps out and goes once the mesh is built. Its pins
+# lie at its north edge, under 0.4 um from the first M8 straps beyond it.
 set block [ord::get_db_block]
 set m8 [[[ord::get_db] getTech] findLayer M8]
 set keep_out {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] eq "aging_monitor"} {
     set box [$inst getBBox]
     lappend keep_out [odb::dbObstruction_create $block $m8 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+if {[llength $keep_out] != 1} {
+  error "pdn.tcl: expected one aging_monitor instance, found [llength $keep_out]"
 }
 pdngen
 foreach obstruction $keep_out {

@@ -54,6 +54,7 @@ def read_lef(paths):
                 "class": kind.group(1) if kind else "",
                 "obs": [],
                 "pins": {},
+                "supply_pins": set(),
             }
             obs = re.search(r"^\s*OBS(.*?)^\s*END\s*$", body, re.S | re.M)
             if obs:
@@ -66,6 +67,8 @@ def read_lef(paths):
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.S | re.M):
                 rects = [tuple(float(v) for v in r.split()) for r in re.findall(r"RECT\s+([-\d.\s]+);", pin.group(2))]
                 macro["pins"][pin.group(1)] = rects
+                if re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", pin.group(2), re.M):
+                    macro["supply_pins"].add(pin.group(1))
             macros[name] = macro
     return macros
 
@@ -224,9 +227,10 @@ def check_monitor(report, core, design, macros):
     # Nets of the monitor may reach its pins through the pin row; everything
     # else on M1 to M5 must stay off the body.
     lef = macros[MONITOR_MASTER]
-    # The body ends below the pin row: its pins' lowest edge, less 0.1 um of
-    # pin access.
-    pin_bottoms = [r[1] for rects in lef["pins"].values() for r in rects]
+    # The body ends below the signal pin row: those pins' lowest edge, less
+    # 0.1 um of pin access. The supply pins reach further down and are left
+    # out.
+    pin_bottoms = [r[1] for pin, rects in lef["pins"].items() if pin not in lef["supply_pins"] for r in rects]
     body_top = min(pin_bottoms) - 0.1 if pin_bottoms else lef["size"][1]
     body = (box[0], box[1], box[2], box[1] + body_top)
     own_nets = {net for net, connections in design["nets"].items() if any(inst == name for inst, _ in connections)}

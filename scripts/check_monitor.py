@@ -42,10 +42,14 @@ def read_lef(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"^\s*CLASS\s+([A-Z]+)", body, re.M)
             pins = {}
+            supplies = set()
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
                 pins[pin.group(1)] = [tuple(float(v) for v in r.split()) for r in re.findall(r"RECT\s+([-\d.\s]+);", pin.group(2))]
-            # The body is what lies below the pin row, less the pin access.
-            bottoms = [rect[1] for rects in pins.values() for rect in rects]
+                if re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", pin.group(2), re.M):
+                    supplies.add(pin.group(1))
+            # The body is what lies below the signal pin row, less the pin
+            # access. Supply pins reach further down and are left out.
+            bottoms = [rect[1] for name, rects in pins.items() if name not in supplies for rect in rects]
             body_top = min(bottoms) - PIN_TOLERANCE if bottoms else None
             macros[block.group(1)] = {
                 "size": (float(size.group(1)), float(size.group(2))) if size else None,

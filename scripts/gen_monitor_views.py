@@ -20,14 +20,24 @@ M5_X_OFFSET = 0.012
 PIN_PITCH_TRACKS = 14
 SIGNAL_PIN_LENGTH = 2 * M5_PITCH
 SUPPLY_PIN_LENGTH = 20 * M5_PITCH
+# Each supply pin is seven bars, each one M4 track high and three tracks
+# apart, from the pin row down: the stacks' M8 pads (0.08 um) then keep the
+# 0.04 um of M8 spacing and their V8 cuts 0.104 um, over the 0.057 um rule. The via stack on each bar up to the M9 strap has a
+# single V5 cut (the kit's via rule allows no more on a narrow M6), so seven
+# bars give seven cuts in parallel. One bar 0.312 um high gave one V5 cut and
+# 3.3% of drop (r12); a bar 0.288 um high would take the wide V5 rule but
+# breaks the rule deck's M4 width rule (no even multiple of 24 nm).
+SUPPLY_BARS = 7
+SUPPLY_BAR_PITCH = 3 * M4_PITCH
 # Keep-out: no signal routing on M1 to M5 over the body. M1 to M3 are
-# obstructed over the whole body. On M4 only the pin shapes stay open. On M5
-# a window over each pin, from just below the pin row to the north edge,
-# leaves room for the access via and the wire that leaves northwards, and
-# nothing else. M6 is closed as well but for the supply pins' via stacks, so
-# that no wire can reach a pin window from above. The router takes an obstruction as wide metal, which needs
-# 0.072 um of spacing on M4 and M5, so every opening keeps 0.096 um (two
-# tracks) between the router's shapes on a pin and the obstruction.
+# obstructed over the whole body. On M4 only an opening round each pin stays
+# free. On M5 a window over each pin, from just below the pin to the north
+# edge, leaves room for the access via and the wire that leaves northwards,
+# and nothing else. M6 is closed as well but over the supply pins, whose via
+# stacks rise to the straps, so that no wire can reach a pin window from
+# above. The router takes an obstruction as wide metal, which needs 0.072 um
+# of spacing on M4 and M5, so every opening keeps 0.096 um (two tracks)
+# between the router's shapes on a pin and the obstruction.
 FULL_LAYERS = ["M1", "M2", "M3"]
 WIDE_CLEARANCE = 2 * M4_PITCH
 GRID = 0.004
@@ -91,53 +101,67 @@ def pin_rects():
     for position, (name, direction, use) in enumerate(bits):
         centre_x = M5_X_OFFSET + (first_track + position * PIN_PITCH_TRACKS) * M5_PITCH
         length = SUPPLY_PIN_LENGTH if use in ("POWER", "GROUND") else SIGNAL_PIN_LENGTH
-        rect = (centre_x - length / 2, centre_y - M4_WIDTH / 2, centre_x + length / 2, centre_y + M4_WIDTH / 2)
-        if rect[0] < 0 or rect[2] > WIDTH or rect[3] > HEIGHT:
-            raise ValueError(f"pin {name} leaves the body")
-        rects.append((name, direction, use, rect))
-    return rects, centre_y - M4_WIDTH / 2
+        bars = SUPPLY_BARS if use in ("POWER", "GROUND") else 1
+        shapes = []
+        for bar in range(bars):
+            y = centre_y - bar * SUPPLY_BAR_PITCH
+            rect = (centre_x - length / 2, y - M4_WIDTH / 2, centre_x + length / 2, y + M4_WIDTH / 2)
+            if rect[0] < 0 or rect[1] < 0 or rect[2] > WIDTH or rect[3] > HEIGHT:
+                raise ValueError(f"pin {name} leaves the body")
+            shapes.append(rect)
+        rects.append((name, direction, use, shapes))
+    return rects
 
 
-def gaps(spans, start, end):
-    # The parts of [start, end] that lie outside every span.
-    free = []
-    at = start
-    for left, right in sorted(spans):
-        if left > at:
-            free.append((at, left))
-        at = max(at, right)
-    if at < end:
-        free.append((at, end))
-    return free
+def outline(shapes):
+    return (min(r[0] for r in shapes), min(r[1] for r in shapes), max(r[2] for r in shapes), max(r[3] for r in shapes))
 
 
-def obstructions(rects, pin_bottom):
+def subtract(boxes, hole):
+    # The parts of each box that lie outside the hole, as boxes.
+    left, bottom, right, top = hole
+    kept = []
+    for box in boxes:
+        x0, y0, x1, y1 = box
+        if left >= x1 or right <= x0 or bottom >= y1 or top <= y0:
+            kept.append(box)
+            continue
+        if y0 < bottom:
+            kept.append((x0, y0, x1, bottom))
+        if top < y1:
+            kept.append((x0, top, x1, y1))
+        middle = (max(y0, bottom), min(y1, top))
+        if x0 < left:
+            kept.append((x0, middle[0], left, middle[1]))
+        if right < x1:
+            kept.append((right, middle[0], x1, middle[1]))
+    return kept
+
+
+def opening(shapes, below):
+    # From the given depth below a pin's lowest shape up to the north edge,
+    # two tracks wider than the pin on either side.
+    box = outline(shapes)
+    return (box[0] - WIDE_CLEARANCE, box[1] - below, box[2] + WIDE_CLEARANCE, HEIGHT)
+
+
+def obstructions(rects):
     body = (0.0, 0.0, WIDTH, HEIGHT)
     layers = [(layer, [body]) for layer in FULL_LAYERS]
-    # M4: below the pin row, and between the pins along it.
-    m4_bottom = pin_bottom - WIDE_CLEARANCE
-    m4 = [(0.0, 0.0, WIDTH, m4_bottom)]
-    pins = [(rect[0] - WIDE_CLEARANCE, rect[2] + WIDE_CLEARANCE) for _, _, _, rect in rects]
-    m4 += [(left, m4_bottom, right, HEIGHT) for left, right in gaps(pins, 0.0, WIDTH)]
-    layers.append(("M4", m4))
-    # M5: the access via on the pin's top track reaches 0.023 um below it.
-    m5_bottom = pin_bottom - WIDE_CLEARANCE - M4_PITCH
-    m5 = [(0.0, 0.0, WIDTH, m5_bottom)]
-    windows = [(rect[0] - WIDE_CLEARANCE, rect[2] + WIDE_CLEARANCE) for _, _, _, rect in rects]
-    m5 += [(left, m5_bottom, right, HEIGHT) for left, right in gaps(windows, 0.0, WIDTH)]
-    layers.append(("M5", m5))
-    # M6: everywhere but above the supply pins, whose via stacks rise to the
-    # M9 straps. Without it a wire crossing on M7 can drop through M6 into a
-    # pin's M5 window at the north edge, which the keep-out forbids.
-    supplies = [(rect[0] - WIDE_CLEARANCE, rect[2] + WIDE_CLEARANCE) for _, _, use, rect in rects if use in ("POWER", "GROUND")]
-    m6 = [(0.0, 0.0, WIDTH, m5_bottom)]
-    m6 += [(left, m5_bottom, right, HEIGHT) for left, right in gaps(supplies, 0.0, WIDTH)]
-    layers.append(("M6", m6))
+    m4, m5, m6 = [body], [body], [body]
+    for _, _, use, shapes in rects:
+        m4 = subtract(m4, opening(shapes, WIDE_CLEARANCE))
+        # The access via on the pin's lowest track reaches 0.023 um below it.
+        m5 = subtract(m5, opening(shapes, WIDE_CLEARANCE + M4_PITCH))
+        # Without M6 a wire crossing on M7 could drop into a pin's M5 window.
+        if use in ("POWER", "GROUND"):
+            m6 = subtract(m6, opening(shapes, WIDE_CLEARANCE + M4_PITCH))
+    layers += [("M4", sorted(m4)), ("M5", sorted(m5)), ("M6", sorted(m6))]
     return layers
 
 
 def write_lef(path):
-    rects, pin_bottom = pin_rects()
+    rects = pin_rects()
     lines = [
         f"# Generated by {SOURCE}; do not edit.",
         "VERSION 5.8 ;",
@@ -151,19 +175,21 @@ def write_lef(path):
         f"  SIZE {on_grid(WIDTH)} BY {on_grid(HEIGHT)} ;",
         "  SYMMETRY X Y ;",
     ]
-    for name, direction, use, rect in rects:
+    for name, direction, use, shapes in rects:
         lines += [
             f"  PIN {name}",
             f"    DIRECTION {direction} ;",
             f"    USE {use} ;",
             "    PORT",
             "      LAYER M4 ;",
-            "        RECT " + " ".join(on_grid(value) for value in rect) + " ;",
+        ]
+        lines += ["        RECT " + " ".join(on_grid(value) for value in rect) + " ;" for rect in shapes]
+        lines += [
             "    END",
             f"  END {name}",
         ]
     lines.append("  OBS")
-    for layer, boxes in obstructions(rects, pin_bottom):
+    for layer, boxes in obstructions(rects):
         lines.append(f"    LAYER {layer} ;")
         lines += ["      RECT " + " ".join(on_grid(value) for value in box) + " ;" for box in boxes]
     lines += [

@@ -44,8 +44,10 @@ landings() {
 }
 
 # SIGNOFF OPEN also exits 0: the verdict line is printed into the summary.
+# The run's figures go into runs/signoff.csv, to be committed with the
+# layout's commit.
 whole_signoff() {
-  signoff run signoff/havelock_tdr.toml -D layout=eco -j "$JOBS"
+  signoff run signoff/havelock_tdr.toml -D layout=eco -j "$JOBS" --record
 }
 
 # LAYOUT
