@@ -48,11 +48,14 @@ brought the findings S1 to S3, which we took the same way.
      - serious
      - Landings modelled as 16 µm pads at a 50 µm pitch; the monitor sits
        under a landing with its own strap pair.
-     - open: sign-off's ``ir`` check with the pad landings as sources
+     - sign-off's ``ir`` check with the pad landings as sources
        (``signoff/havelock_tdr.landings.toml``) and ``make
-       check-monitor-ir`` ran on r10 and read 5.9% at the monitor's pins
-       and 36.5% at a memory column (runs/signoff.rst); both are listed in
-       ``signoff/pending``
+       check-monitor-ir``: on r10 5.9% at the monitor's pins and 36.5% at a
+       memory column (runs/signoff.rst); after the grid changes of r13
+       (supply pins of seven bars, each with its own via stack, and M8
+       straps between the memories' supply bars) 0.62% at the monitor's
+       pins and 2.97% at worst, both passing in the whole run on r13
+       (runs/ir.rst)
    * - R5
      - A ring write completes, then core_rst_n pulses and the write is
        repeated; a ring reset alone makes a toggle edge with half-reset data.

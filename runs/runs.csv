@@ -89,3 +89,8 @@ r11,8214e4b,grt,38.5,0.0,10.1,862,,119211,77714,
 r11,8214e4b,route,,,,,0,,,no marker on signal nets or the supply grid; 24 between abutting macros
 r11,8214e4b,final,43.2,0.0,-0.2,,,119211,77714,1 hold miss of the fast corner after routing
 r11,8214e4b,final eco,43.1,0.0,11.0,,,120179,77770,968 hold buffers; 1827 nets routed again; monitor keep-out passes
+r12,1e1f630+,place,-26.6,-62.0,-6.3,,,,,M8 over every macro; monitor supply pins seven tracks high and centred under their straps
+r12,1e1f630+,final eco,16.0,0.0,11.1,,,119208,77690,sign-off IR 19.1% VDD and 13.2% VSS at the register file: 3 to 6 via stacks a memory; monitor pins 3.33%
+r13,4fa2825,place,-45.2,-46.1,-6.2,,,,,memories on the 0.384 um bar pitch; M8 only between memory supply bars; monitor pins of seven bars
+r13,4fa2825,route,,,,,0,,,no marker on signal nets or the supply grid; 10 between macros standing side by side
+r13,4fa2825,final eco,45.8,0.0,11.2,,,117859,77656,sign-off IR 2.84% VDD and 2.97% VSS; monitor pins 0.62%; sign-off drc and grid pass

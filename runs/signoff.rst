@@ -107,5 +107,44 @@ monitor keep-out            pass           pass
 port buffers                prev_valid     all
 ==========================  =============  =============
 
-No whole sign-off run has been made on r11. The routed picture in this
-folder is r11's.
+No whole sign-off run was made on r11. The grid changes of r12 and r13
+that fixed the drop are in runs/ir.rst.
+
+Whole run on r13: SIGNOFF PASS
+------------------------------
+
+``make signoff`` (``SIGNOFF_JOBS=8``) on commit 4fa2825 rebuilt the layout
+from the sources in an empty ``build/flow`` (its ECO'd DEF equals that of
+r13, byte for byte), checked the committed landings against it, and ran
+``signoff run signoff/havelock_tdr.toml -D layout=eco -j 8 --record``, which
+ended::
+
+    SIGNOFF PASS havelock_tdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures, from ``build/signoff/havelock_tdr/report.json``, went into
+``runs/signoff.csv``:
+
+==========================  ============================================================
+figure                      whole run on r13
+==========================  ============================================================
+setup slack                 +40.0 ps (func, SS); shift +3.07 ns
+hold slack                  +7.1 ps (func and shift, FF); +30.8 ps at SS
+static IR drop              2.97% (20.8 mV), at most 3%
+power at the workload       239.3 mW, 165.0 mW of it in the macros
+cells placed                117,859; cell area 18,579 um2, 68.3% with macros
+die                         382.32 x 305.64 um
+DRC                         0 violations in the 242 of 1,209 windows the deck ran on
+coverage                    99.9% of lines, 99.8% of branches
+mutants                     90% caught, 90% in control logic
+==========================  ============================================================
+
+Not applicable, with the command's reasons: ``frozen`` (the configuration
+freezes nothing), ``antenna`` (the kit has no antenna rules), ``rebuilt``
+(no [[rebuilt]] view is listed), ``levels`` (no hardened block with a GDS),
+``faults`` (no [[fault]] is listed) and ``record`` (the figures were written,
+not compared, since this run wrote them). The drc check ran the deck on a
+sample of the die's windows, as on every run, and noted 143,622 markers in
+16 rules that stock blocks break too, which it does not judge. The IR margin
+is thin: 2.97% against 3% (runs/ir.rst).
+
+The routed picture in this folder is r13's.

@@ -10,12 +10,12 @@ ASAP7 block on a 1.2 GHz core clock, with two lanes, 29 SRAM macros and an
 aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 30 fps.
 
-![Routed layout, run r11](runs/havelock_tdr_routed.png)
+![Routed layout, run r13](runs/havelock_tdr_routed.png)
 
-The block is **not signed off**. The RTL, its testbench and the flow are
-complete at full size, and the RTL is frozen. The block routes and closes
-timing in both modes, and a whole sign-off run on the routed layout failed
-on static IR drop, which is open (see below).
+The whole sign-off run on the routed layout of commit 4fa2825 (run r13)
+ended **SIGNOFF PASS**, in both modes at SS, TT and FF, and every check of
+the project's own passed on it (runs/signoff.rst). The RTL is frozen. What
+stays open is listed below.
 
 RTL freeze
 ----------
@@ -34,50 +34,51 @@ from a report, a review or a failing test.
 Targets and results
 -------------------
 
-Figures come from the ECO'd layout of r11 (commit 8214e4b, RTL 067dd9d)
-and from the whole sign-off run on r10 (commit 2a4092c, same RTL) unless a
-row names another; records are in runs/, the sign-off run in
-runs/signoff.rst.
+Figures come from the whole sign-off run on the ECO'd layout of r13
+(commit 4fa2825, RTL 067dd9d), made by `make signoff`, unless a row names
+another; records are in runs/, the sign-off run in runs/signoff.rst and the
+supply grid's runs in runs/ir.rst.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r10 run | met |
-| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r10 run | met |
-| mutants | the sign-off bar | 90% killed | sign-off `mutants`, r10 run | met |
-| RTL lines / branches covered | 90% / 90% | 99.9% / 99.8% | sign-off `coverage`, r10 run | met |
-| setup and hold after routing, both modes, SS/TT/FF | no negative slack | sign-off: setup +66.6 ps, hold +4.8 ps (r10); flow: setup +43.1 ps, hold +11.0 ps (r11) | sign-off `slack`; `make flow-report` | met |
-| placed setup slack | within 5% (-42 ps) | -70.3 ps (forward recurrence, lane 0) | r11 placement | listed in `signoff/pending` |
-| starting utilization | 66% | 66.74% at placement | `make check-floorplan`, r11 | met |
-| aspect ratio | 1:1 to 1:1.3 | 1:1.254 | `make check-floorplan`, r11 | met |
-| SLVT share | at most 28% of cells | 2.5% | `make check-slvt`, r10 and r11 | met |
-| scan | 16 chains, full scan, balanced | 16 chains of 1,626 to 1,627 flops, shift passes | `make check-scan`, r11 | met |
-| monitor 40 µm from edges, 5 µm halo, beside the row filter | | 60 µm, no cell within 5 µm, row filter at 5 µm | `make check-monitor`, r11 | met |
-| monitor keep-out on M1 to M5 | no signal shape but pin access | none | `make check-monitor`, r11 | met |
-| monitor interface timing, both modes | no negative slack | +32.9 ps least (hold, FF) | `make check-monitor-timing`, r10 | met |
-| router markers on signal nets | none | 0 | `make flow-report`, r11 | met |
-| sign-off DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, power, gate-level simulation, equivalence | pass | pass | whole sign-off run, r10 | met |
-| static IR drop per rail | 3% | 36.5% at a memory column; cells away from the macros under 2% | sign-off `ir`, r10 | **open** |
-| IR drop at the monitor's pins | 1% | 5.9% | `make check-monitor-ir`, r10 | **open** |
-| port buffers | every data port | `prev_valid` unbuffered on r10; put back on r11 | sign-off `electrical`, r10 | fixed, not rerun whole |
-| crossings | every crossing listed | entry corrected; passes alone on r11 | sign-off `crossings` | fixed, not rerun whole |
-| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL (25 passed; crossings, ir, electrical, record) | r10 | **open** |
+| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (28 passed; 6 not applicable, with the command's reasons) | r13 | met |
+| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r13 run | met |
+| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r13 run | met |
+| mutants | the sign-off bar | 90% caught (90% in control logic) | sign-off `mutants`, r13 run | met |
+| RTL lines / branches covered | 90% / 90% | 99.9% / 99.8% | sign-off `coverage`, r13 run | met |
+| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +40.0 ps (SS), hold +7.1 ps (FF) | sign-off `slack`, r13 | met |
+| placed setup slack | within 5% (-42 ps) | -45.2 ps (forward recurrence, lane 0) | r13 placement | listed in `signoff/pending` |
+| static IR drop per rail | 3% | 2.97% (20.8 mV, VSS at the column-state register file); VDD 2.84% | sign-off `ir`, r13 | met, thin margin |
+| IR drop at the monitor's pins | 1% | 0.62% (4.3 mV) | `make check-monitor-ir`, r13 | met |
+| starting utilization | 66% | 66.74% at placement | `make check-floorplan`, r13 | met |
+| aspect ratio | 1:1 to 1:1.3 | 1:1.254 | `make check-floorplan`, r13 | met |
+| SLVT share | at most 28% of cells | 1.9% | `make check-slvt`, r13 | met |
+| scan | 16 chains, full scan, balanced | 16 chains of 1,626 to 1,627 flops, shift passes | `make check-scan`, r13 | met |
+| monitor 40 µm from edges, 5 µm halo, beside the row filter | | 60 µm, no cell within 5 µm, row filter within 30 µm | `make check-monitor`, r13 | met |
+| monitor keep-out on M1 to M5 | no signal shape but pin access | none | `make check-monitor`, r13 | met |
+| monitor interface timing, both modes | no negative slack | see `build/checks/monitor_timing.log` of `make signoff` | `make check-monitor-timing`, r13 | met |
+| router markers on signal nets | none | 0 (10 between abutting macros, listed) | `make flow-report`, r13 | met |
+| power at the workload | | 239.3 mW, 165.0 mW of it in the macros | sign-off `power`, r13 | recorded |
+| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, electrical, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r13 | met |
 
 What is open
 ------------
 
 Every miss has a row in `signoff/pending`, with its figure and cause.
 
-- Static IR drop. The mesh keeps M8 off the macros, so the M9 straps over
-  memory columns and over the channels between the tall memories are fed
-  only from their ends. The monitor's supply pins are one M4 track high and
-  lie 0.8 µm off their straps. The fix (M8 over the macros, taller monitor
-  supply pins centred under the straps) is written up in runs/signoff.rst
-  and has not been run.
-- No whole sign-off run has been made on r11, so the fixes of the port
-  buffers and the crossing entry are confirmed by the flow and by a
-  crossings-only run, and `runs/signoff.csv` has no record row yet.
-- `make signoff` has not yet been run end to end. Its steps were run one by
-  one on r10 and r11.
+- Placed setup slack is -45.2 ps against the -42 ps that 5% of the period
+  allows, on the forward recurrence of lane 0. Timing closes after the
+  clock tree (+17.3 ps) and after routing (+40.0 ps at sign-off).
+- Placed hold slack is -6.2 ps against ideal clocks; hold is repaired after
+  the clock tree.
+- The router's own check counts 10 M4 spacing markers between the
+  obstructions of memories that stand side by side; none is on a wire, and
+  sign-off's routing and DRC checks pass.
+- The IR margin is thin: 2.97% against 3% at the column-state register
+  file, which draws 6.6 mW. A second M9 strap over it or wider M8 straps
+  would give margin; neither has been tried.
+- Sign-off's DRC ran on 242 of the die's 1,209 windows, as it does on every
+  run; the other windows were not checked.
 - The RTL is correct at two lanes only. It elaborates and synthesizes at one
   and three lanes, but the group counter cannot count ten groups at one lane,
   and at three lanes groups straddle tiles and strips of six columns do not
