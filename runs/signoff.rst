@@ -147,4 +147,13 @@ sample of the die's windows, as on every run, and noted 143,622 markers in
 16 rules that stock blocks break too, which it does not judge. The IR margin
 is thin: 2.97% against 3% (runs/ir.rst).
 
+The same ``make signoff`` then ran every check of the project's own on the
+ECO'd layout; ``build/checks/signoff.txt`` ended ``12 passed, 0 failed``:
+floorplan (66.74% at placement, 1:1.254), SLVT (1.88% of cells), monitor
+placement and keep-out, monitor IR (0.62% on both pins), monitor interface
+timing with the run's SS and FF parasitics (+19.7 ps least, hold out of the
+monitor at SS; no timed path in shift), scan shift through all 16 chains,
+the four-state reset simulation and the equivalence proof of the routed
+netlist against the RTL.
+
 The routed picture in this folder is r13's.

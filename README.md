@@ -56,7 +56,7 @@ supply grid's runs in runs/ir.rst.
 | scan | 16 chains, full scan, balanced | 16 chains of 1,626 to 1,627 flops, shift passes | `make check-scan`, r13 | met |
 | monitor 40 µm from edges, 5 µm halo, beside the row filter | | 60 µm, no cell within 5 µm, row filter within 30 µm | `make check-monitor`, r13 | met |
 | monitor keep-out on M1 to M5 | no signal shape but pin access | none | `make check-monitor`, r13 | met |
-| monitor interface timing, both modes | no negative slack | see `build/checks/monitor_timing.log` of `make signoff` | `make check-monitor-timing`, r13 | met |
+| monitor interface timing, both modes | no negative slack | +19.7 ps least (hold out of the monitor, SS); no timed path in shift | `make check-monitor-timing`, r13 | met |
 | router markers on signal nets | none | 0 (10 between abutting macros, listed) | `make flow-report`, r13 | met |
 | power at the workload | | 239.3 mW, 165.0 mW of it in the macros | sign-off `power`, r13 | recorded |
 | DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, electrical, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r13 | met |
