@@ -156,4 +156,9 @@ monitor at SS; no timed path in shift), scan shift through all 16 chains,
 the four-state reset simulation and the equivalence proof of the routed
 netlist against the RTL.
 
+``make views`` then wrote the hand-off views of r13 to ``build/views``:
+GDS, LEF abstract, netlist, SPEF, Liberty at SS, TT and FF (each in a
+session of its own), the SDC of both modes, the monitor's views and the
+landings. Nothing beyond their writing was checked here.
+
 The routed picture in this folder is r13's.

@@ -98,13 +98,17 @@ early run on the placed DEF, then the flow through detailed routing and the
 ECO with a check of routed slack and router markers against
 `signoff/pending`, the scan shift simulation through every chain, and the
 proof of the routed netlist against the RTL, and ends with a line
-`N passed, N failed`.
+`N passed, N failed`. From a clean clone of commit 4b222d0, with an empty
+HOME, it ended `10 passed, 0 failed` in about 27 minutes.
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
-committed supply landings against it, runs the whole sign-off command and
-every check of the project's own, and writes one line a step to
+committed supply landings against it, runs the whole sign-off command
+(with `--record`, so that its figures go to `runs/signoff.csv`, to be
+committed) and every check of the project's own, and writes one line a step to
 `build/checks/signoff.txt`; the sign-off report goes to
-`build/signoff/havelock_tdr`. `make views` writes the hand-off views (GDS,
+`build/signoff/havelock_tdr`. `SIGNOFF_JOBS` (default 4) sets the sign-off
+command's jobs; at 8 the whole `make signoff` of r13 took about 115 minutes,
+69 of them in the sign-off command. `make views` writes the hand-off views (GDS,
 LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of both modes, the
 monitor's views and the landings) to `build/views`.
 
