@@ -95,3 +95,15 @@ in sign-off's model). More
 margin would need a second M9 strap over it or fewer, wider M8 straps; that
 has not been tried. The drc check ran the deck on 242 of the die's 1,209
 windows, as it does on every run; the others were not checked.
+
+Checks changed with the grid
+----------------------------
+
+``scripts/check_monitor.py`` and ``scripts/check_floorplan.py`` now take
+the monitor's body to end below its signal pins, since the supply pins
+reach further down. On r13's ECO'd DEF with one M4 wire added across the
+monitor's body, ``check_monitor.py`` failed as it should::
+
+    FAIL keep-out: 1 signal nets on M1 to M5 over the monitor: _000001_ (M4)
+
+and passed on the DEF as routed.

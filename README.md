@@ -79,6 +79,12 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   would give margin; neither has been tried.
 - Sign-off's DRC ran on 242 of the die's 1,209 windows, as it does on every
   run; the other windows were not checked.
+- `scripts/check_floorplan.py` is written for the placed DEF. Given a
+  routed DEF it misreads: utilization counts the fill and decap cells
+  (91%), and its monitor keep-out item reports 87,006 wires over the body
+  where `scripts/check_monitor.py` finds none on the same DEF (r13). The
+  routed keep-out is judged by `check_monitor.py` alone; the routed-DEF
+  reading of `check_floorplan.py` has not been mended.
 - The RTL is correct at two lanes only. It elaborates and synthesizes at one
   and three lanes, but the group counter cannot count ten groups at one lane,
   and at three lanes groups straddle tiles and strips of six columns do not
