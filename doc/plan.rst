@@ -443,7 +443,11 @@ Floorplan
 The macros cover 58,700 µm² (warp 27,100, band 22,300, reorder 5,600, row
 buffers 3,000, column state 280, monitor 320). The outline is set from the first
 synthesis at 66% starting utilization and an aspect ratio between 1:1 and
-1:1.3, and frozen at RTL freeze. The placement follows the data flow:
+1:1.3, and frozen at RTL freeze. At freeze the synthesized netlist with scan,
+taps and port buffers placed gave a core of 378 x 301.32 µm at 66%, so the die
+is 382.32 x 305.64 µm (116,853 µm², aspect 1:1.254). The specification holds
+the die area to at most 117,000 µm² from then on, so every later change of the
+floorplan must fit inside this outline. The placement follows the data flow:
 
 - West: the four reorder banks in two columns against the west edge, pins
   facing east into the lanes, next to the ``match_`` and ``flow_`` pins.

@@ -93,3 +93,10 @@ load_ff = 5
 figure = "tile_cycles_times_lanes"
 value = "bench_cycles_per_tile * bench_lanes"
 max = 5440
+
+# Outline at RTL freeze: 66% starting utilization of the frozen RTL with
+# scan, taps and port buffers placed gives a core of 378 x 301.32 um and a
+# die of 382.32 x 305.64 um (116,853 um2), aspect 1:1.254.
+[[goal]]
+figure = "die_area_um2"
+max = 117000
