@@ -10,7 +10,9 @@ interface notes, and the design in the specification.
 
 Every figure below comes from run r13 (commit 4fa2825, RTL 067dd9d), the
 layout that passed the whole sign-off run, unless its row names another run.
-The tables that hold layout figures are refreshed from the release layout.
+The layout rebuilt from commit 7ae477c has the same routed DEF as r13, byte
+for byte. The tables that hold layout figures are refreshed from the release
+layout.
 
 Ports
 -----
