@@ -240,6 +240,37 @@ def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
 
+# KEEP-OUT
+def keepout_crossings(design, name, lef, outline, orient, vias, widths):
+    body_top = lef["body_top"] if lef["body_top"] is not None else lef["size"][1]
+    body = place_rect((0.0, 0.0, lef["size"][0], body_top), outline, lef["size"], orient)
+    pins = {}
+    for pin, net in design["pin_nets"].get(name, {}).items():
+        pins[net] = [grow(place_rect(r, outline, lef["size"], orient), PIN_TOLERANCE) for r in lef["pins"].get(pin, [])]
+    crossing = {}
+    for net, layer, start, end in design["wiring"]:
+        if layer not in KEEPOUT_LAYERS:
+            continue
+        half = widths.get(layer, 0.0) / 2
+        shape = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                 max(start[0], end[0]) + half, max(start[1], end[1]) + half)
+        if not overlaps(shape, outline):
+            continue
+        # A wire of the monitor's own net may leave a pin, so only its
+        # part over the outline must stay on the pin.
+        inside = (max(shape[0], outline[0]), max(shape[1], outline[1]), min(shape[2], outline[2]), min(shape[3], outline[3]))
+        on_pin = any(r[0] <= inside[0] and r[1] <= inside[1] and inside[2] <= r[2] and inside[3] <= r[3] for r in pins.get(net, []))
+        if overlaps(shape, body) or not on_pin:
+            crossing.setdefault(net, set()).add(layer)
+    for net, via, (x, y) in design["vias"]:
+        if not KEEPOUT_LAYERS.intersection(vias[via]) or not (outline[0] < x < outline[2] and outline[1] < y < outline[3]):
+            continue
+        on_pin = any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in pins.get(net, []))
+        if not on_pin:
+            crossing.setdefault(net, set()).add(via)
+    return crossing
+
+
 # CHECKS
 class Report:
     def __init__(self):
@@ -309,32 +340,7 @@ def main():
     if not design["routed"]:
         print(f"NOTE routing: {args.def_file} holds no signal wiring yet, so only the placement is checked")
     else:
-        body_top = lef["body_top"] if lef["body_top"] is not None else lef["size"][1]
-        body = place_rect((0.0, 0.0, lef["size"][0], body_top), outline, lef["size"], monitor["orient"])
-        pins = {}
-        for pin, net in design["pin_nets"].get(MONITOR, {}).items():
-            pins[net] = [grow(place_rect(r, outline, lef["size"], monitor["orient"]), PIN_TOLERANCE) for r in lef["pins"].get(pin, [])]
-        crossing = {}
-        for net, layer, start, end in design["wiring"]:
-            if layer not in KEEPOUT_LAYERS:
-                continue
-            half = widths.get(layer, 0.0) / 2
-            shape = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-                     max(start[0], end[0]) + half, max(start[1], end[1]) + half)
-            if not overlaps(shape, outline):
-                continue
-            # A wire of the monitor's own net may leave a pin, so only its
-            # part over the outline must stay on the pin.
-            inside = (max(shape[0], outline[0]), max(shape[1], outline[1]), min(shape[2], outline[2]), min(shape[3], outline[3]))
-            on_pin = any(r[0] <= inside[0] and r[1] <= inside[1] and inside[2] <= r[2] and inside[3] <= r[3] for r in pins.get(net, []))
-            if overlaps(shape, body) or not on_pin:
-                crossing.setdefault(net, set()).add(layer)
-        for net, via, (x, y) in design["vias"]:
-            if not KEEPOUT_LAYERS.intersection(vias[via]) or not (outline[0] < x < outline[2] and outline[1] < y < outline[3]):
-                continue
-            on_pin = any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in pins.get(net, []))
-            if not on_pin:
-                crossing.setdefault(net, set()).add(via)
+        crossing = keepout_crossings(design, MONITOR, lef, outline, monitor["orient"], vias, widths)
         shapes = [f"{net} ({', '.join(sorted(kinds))})" for net, kinds in sorted(crossing.items())]
         report.check(not crossing, "keep-out",
                      f"{len(crossing)} signal nets on M1 to M5 over the monitor: {'; '.join(shapes[:8])}" if crossing
