@@ -5,13 +5,16 @@ import re
 import sys
 from collections import defaultdict
 
+from check_monitor import Unreadable, keepout_crossings
+from check_monitor import read_def as read_wiring
+from check_monitor import read_lef as read_layers
+
 UTILIZATION = 0.66
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_RANGE = (1.0, 1.3)
 MONITOR_MASTER = "aging_monitor"
 MONITOR_EDGE_DISTANCE = 40.0
 MONITOR_HALO = 5.0
-MONITOR_KEEPOUT_LAYERS = {"M1", "M2", "M3", "M4", "M5"}
 CHAINS = 16
 CHAIN_BALANCE = 0.02
 TOP_SIGNAL_LAYER = 7
@@ -49,27 +52,10 @@ def read_lef(paths):
             name, body = block.group(1), block.group(2)
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"^\s*CLASS\s+([A-Z ]+?)\s*;", body, re.M)
-            macro = {
+            macros[name] = {
                 "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
                 "class": kind.group(1) if kind else "",
-                "obs": [],
-                "pins": {},
-                "supply_pins": set(),
             }
-            obs = re.search(r"^\s*OBS(.*?)^\s*END\s*$", body, re.S | re.M)
-            if obs:
-                layer = None
-                for token in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+([-\d.\s]+);", obs.group(1)):
-                    if token.group(1):
-                        layer = token.group(1)
-                    else:
-                        macro["obs"].append((layer, tuple(float(v) for v in token.group(2).split())))
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.S | re.M):
-                rects = [tuple(float(v) for v in r.split()) for r in re.findall(r"RECT\s+([-\d.\s]+);", pin.group(2))]
-                macro["pins"][pin.group(1)] = rects
-                if re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", pin.group(2), re.M):
-                    macro["supply_pins"].add(pin.group(1))
-            macros[name] = macro
     return macros
 
 
@@ -125,24 +111,11 @@ def read_def(path):
                 blockages.append(tuple(float(v) / units for v in rect.groups()))
 
     nets = {}
-    wiring = []
     for statement in statements(parts.get("NETS", "")):
         name = statement.split()[1]
-        routed = statement.find("+ ROUTED")
-        head = statement if routed < 0 else statement[:routed]
+        head = re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b", statement, maxsplit=1)[0]
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-        if routed >= 0:
-            for segment in re.split(r"\bNEW\b|\+\s*ROUTED", statement[routed:]):
-                layer = re.match(r"\s*(M\d+)", segment)
-                if not layer:
-                    continue
-                points, last = [], (0.0, 0.0)
-                for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", segment):
-                    last = (last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units)
-                    points.append(last)
-                if points:
-                    wiring.append((name, layer.group(1), points))
-    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "nets": nets, "wiring": wiring}
+    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "nets": nets}
 
 
 # GEOMETRY
@@ -179,7 +152,10 @@ def check_outline(report, settings, design, macros):
     aspect = max(width, height) / min(width, height)
     report.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], "aspect", f"core {width:.3f} x {height:.3f} um, 1:{aspect:.3f}")
 
+    # Fill and decap cells, both of class CORE SPACER, come in after routing
+    # and are left out, so that a routed DEF gives the starting figure.
     area = 0.0
+    spacers = 0.0
     for component in design["components"].values():
         if component["source"] == "TIMING":
             continue
@@ -187,10 +163,14 @@ def check_outline(report, settings, design, macros):
         if master is None:
             report.check(False, "utilization", f"no LEF for {component['master']}")
             return core
-        area += master["size"][0] * master["size"][1]
+        if master["class"] == "CORE SPACER":
+            spacers += master["size"][0] * master["size"][1]
+        else:
+            area += master["size"][0] * master["size"][1]
     utilization = area / (width * height)
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-                 f"{100 * utilization:.2f}% (cells, taps and macros {area:.0f} um2 over core {width * height:.0f} um2)")
+                 f"{100 * utilization:.2f}% (cells, taps and macros {area:.0f} um2 over core {width * height:.0f} um2"
+                 + (f", {spacers:.0f} um2 of fill and decap left out)" if spacers else ")"))
     return core
 
 
@@ -206,7 +186,7 @@ def check_macros(report, design, macros):
                  f"{count} macros, all R0 or MY" if not wrong else "; ".join(wrong[:10]))
 
 
-def check_monitor(report, core, design, macros):
+def check_monitor(report, core, design, macros, wiring, layers):
     found = [(name, c) for name, c in design["components"].items() if c["master"] == MONITOR_MASTER]
     if len(found) != 1 or not found[0][1]["placed"]:
         report.check(False, "monitor", f"{len(found)} placed instances of {MONITOR_MASTER}")
@@ -224,29 +204,17 @@ def check_monitor(report, core, design, macros):
     report.check(any(covers(b, halo) for b in design["blockages"]), "monitor blockage",
                  "a hard placement blockage covers the halo" if any(covers(b, halo) for b in design["blockages"]) else "no hard placement blockage covers the halo")
 
-    # Nets of the monitor may reach its pins through the pin row; everything
-    # else on M1 to M5 must stay off the body.
-    lef = macros[MONITOR_MASTER]
-    # The body ends below the signal pin row: those pins' lowest edge, less
-    # 0.1 um of pin access. The supply pins reach further down and are left
-    # out.
-    pin_bottoms = [r[1] for pin, rects in lef["pins"].items() if pin not in lef["supply_pins"] for r in rects]
-    body_top = min(pin_bottoms) - 0.1 if pin_bottoms else lef["size"][1]
-    body = (box[0], box[1], box[2], box[1] + body_top)
-    own_nets = {net for net, connections in design["nets"].items() if any(inst == name for inst, _ in connections)}
-    crossing = []
-    for net, layer, points in design["wiring"]:
-        if layer not in MONITOR_KEEPOUT_LAYERS:
-            continue
-        xs = [p[0] for p in points]
-        ys = [p[1] for p in points]
-        segment = (min(xs) - 0.01, min(ys) - 0.01, max(xs) + 0.01, max(ys) + 0.01)
-        if overlaps(segment, body) or (net not in own_nets and overlaps(segment, box)):
-            crossing.append(f"{net} on {layer}")
-    routed = bool(design["wiring"])
-    report.check(not crossing, "monitor keep-out",
-                 (f"{len(crossing)} wires on M1 to M5 over the body, such as {', '.join(crossing[:5])}" if crossing
-                  else "no signal wiring on M1 to M5 over the body" if routed else "not routed yet, nothing over the body"))
+    if wiring is None:
+        report.check(False, "monitor keep-out", "not judged, the wiring could not be read")
+    elif not wiring["routed"]:
+        report.check(True, "monitor keep-out", "not routed yet, nothing over the body")
+    else:
+        crossing = keepout_crossings(wiring, name, layers["macros"][MONITOR_MASTER], box, monitor["orient"],
+                                     layers["vias"], layers["widths"])
+        shapes = [f"{net} ({', '.join(sorted(kinds))})" for net, kinds in sorted(crossing.items())]
+        report.check(not crossing, "monitor keep-out",
+                     f"{len(crossing)} signal nets on M1 to M5 over the monitor: {'; '.join(shapes[:8])}" if crossing
+                     else "no signal wire or via on M1 to M5 over the monitor but those on its pins")
 
 
 def pin_side(location, die):
@@ -269,11 +237,16 @@ def check_pins(report, design):
                  f"{len(design['pins'])} pins on their sides" if not wrong else "; ".join(wrong[:10]))
 
 
-def check_layers(report, settings, design):
+def check_layers(report, settings, design, wiring, layers):
     top = settings.get("MAX_ROUTING_LAYER", "")
     report.check(re.fullmatch(r"M\d+", top) is not None and int(top[1:]) <= TOP_SIGNAL_LAYER,
                  "routing layers setting", f"MAX_ROUTING_LAYER = {top or 'unset'}")
-    high = {layer for _, layer, _ in design["wiring"] if int(layer[1:]) > TOP_SIGNAL_LAYER}
+    if wiring is None:
+        report.check(False, "signal layers", "not judged, the wiring could not be read")
+        return
+    metals = [layer for _, layer, _, _ in wiring["wiring"]]
+    metals += [metal for _, via, _ in wiring["vias"] for metal in layers["vias"][via]]
+    high = {layer for layer in metals if re.fullmatch(r"M\d+", layer) and int(layer[1:]) > TOP_SIGNAL_LAYER}
     high |= {pin["layer"] for pin in design["pins"].values() if pin["layer"] and int(pin["layer"][1:]) > TOP_SIGNAL_LAYER}
     report.check(not high, "signal layers", "signals and pins on M7 or below" if not high else f"signals on {sorted(high)}")
 
@@ -355,12 +328,21 @@ def main():
     macros = read_lef(lefs)
     design = read_def(args.def_file)
 
+    # Wires and vias are read as the monitor check reads them, so that both
+    # judge the keep-out alike.
     report = Report()
+    try:
+        layers = dict(zip(("macros", "vias", "widths"), read_layers(lefs)))
+        wiring = read_wiring(args.def_file, layers["vias"])
+    except (OSError, Unreadable, ValueError, IndexError) as error:
+        report.check(False, "wiring", f"cannot read the routing of {args.def_file} ({error})")
+        layers, wiring = None, None
+
     core = check_outline(report, settings, design, macros)
     check_macros(report, design, macros)
-    check_monitor(report, core, design, macros)
+    check_monitor(report, core, design, macros, wiring, layers)
     check_pins(report, design)
-    check_layers(report, settings, design)
+    check_layers(report, settings, design, wiring, layers)
     check_chains(report, design)
     print(f"FLOORPLAN {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     return 1 if report.failures else 0
