@@ -99,6 +99,16 @@ views: flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk
 
+# The same check on the routed layout, and on a routed case with plants in it.
+CHECK_ROUTED_DEF ?= $(ECO_RESULTS)/6_final.def
+
+.PHONY: check-floorplan-routed test-check-floorplan
+check-floorplan-routed: $(CHECK_ROUTED_DEF)
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk
+
+test-check-floorplan:
+	python3 scripts/test_check_floorplan.py
+
 early: $(RESULTS)/3_place.def
 	signoff run signoff/havelock_tdr.toml --early $<
 

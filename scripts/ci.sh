@@ -26,6 +26,7 @@ step() {
 
 # FUNCTION
 step model python3 model/test_model.py
+step floorplan_case make test-check-floorplan
 step signoff_rtl make signoff-rtl
 
 # IMPLEMENTATION
@@ -37,6 +38,7 @@ ECO=build/flow/results/asap7/havelock_tdr/eco
 step route make eco
 step routed python3 scripts/check_routed.py --figures build/flow/reports/asap7/havelock_tdr/eco/6_final_figures.rpt \
   --drc build/flow/reports/asap7/havelock_tdr/eco/6_0_eco_drc.rpt
+step floorplan_routed make check-floorplan-routed
 step scan make check-scan CHECK_DEF=$ECO/6_final.def
 step equiv make equiv NETLIST=$PWD/$ECO/6_final.v
 

@@ -1,0 +1,3 @@
+export CORE_AREA = 2.16 2.16 58.32 47.84
+export DIE_AREA = 0 0 60.48 50.0
+export MAX_ROUTING_LAYER = M7
