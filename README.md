@@ -79,12 +79,18 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   would give margin; neither has been tried.
 - Sign-off's DRC ran on 242 of the die's 1,209 windows, as it does on every
   run; the other windows were not checked.
-- `scripts/check_floorplan.py` is written for the placed DEF. Given a
-  routed DEF it misreads: utilization counts the fill and decap cells
-  (91%), and its monitor keep-out item reports 87,006 wires over the body
-  where `scripts/check_monitor.py` finds none on the same DEF (r13). The
-  routed keep-out is judged by `check_monitor.py` alone; the routed-DEF
-  reading of `check_floorplan.py` has not been mended.
+- The routed-DEF misreading of `scripts/check_floorplan.py` is fixed. It
+  counted fill and decap into utilization (91.01%) and took each wire's
+  relative patch for a point near the origin, so that 87,006 wires seemed to
+  cross the monitor. It now leaves cells of class CORE SPACER out of
+  utilization and judges the keep-out with the code of
+  `scripts/check_monitor.py`. `make check-floorplan-routed` passes every
+  item on the routed DEF of r13 and on that of its rebuild, with 66.71%
+  against 66.74% at placement and no wire over the monitor. The 0.03%
+  are netlist cells that timing repair removed (498) or resized after
+  placement. The check fails on a copy of the rebuilt DEF with one M3 wire
+  planted across the monitor, and `make test-check-floorplan` holds it to
+  eight plants in a routed case.
 - The RTL is correct at two lanes only. It elaborates and synthesizes at one
   and three lanes, but the group counter cannot count ten groups at one lane,
   and at three lanes groups straddle tiles and strips of six columns do not
@@ -97,15 +103,17 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the model checks, the sign-off command on the sources (lock, design,
-bench, coverage and mutants), the flow through placement with the floorplan
-check, a slack check against `signoff/pending` and the sign-off command's
-early run on the placed DEF, then the flow through detailed routing and the
-ECO with a check of routed slack and router markers against
-`signoff/pending`, the scan shift simulation through every chain, and the
+It runs the model checks, the floorplan check on its routed case, the
+sign-off command on the sources (lock, design, bench, coverage and mutants),
+the flow through placement with the floorplan check, a slack check against
+`signoff/pending` and the sign-off command's early run on the placed DEF,
+then the flow through detailed routing and the ECO with a check of routed
+slack and router markers against `signoff/pending`, the floorplan check on
+the routed DEF, the scan shift simulation through every chain, and the
 proof of the routed netlist against the RTL, and ends with a line
 `N passed, N failed`. From a clean clone of commit 4b222d0, with an empty
-HOME, it ended `10 passed, 0 failed` in about 27 minutes.
+HOME, it ended `10 passed, 0 failed` in about 27 minutes. The two floorplan
+steps came after that run and have so far been run only on their own.
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
 committed supply landings against it, runs the whole sign-off command
