@@ -56,6 +56,13 @@ set warp_channel 14.04
 set band_channel 16.2
 set reorder_channel 14.04
 
+# Memories side by side stand at least 0.072 um apart, rounded up to whole
+# sites. Their M4 obstructions cover the whole macro, and the router takes
+# them as wide metal, whose spacing to any M4 shape is 0.072 um in the
+# technology's spacing table. At 0.028 to 0.068 um apart (warp, band and row
+# buffer neighbours) the router's check marked every such pair.
+set side_gap 0.072
+
 # Memories stacked in a column stand at least one M4 track apart. Abutted,
 # the wire into the lowest pin of the upper memory came within 0.048 um of
 # the lower one's obstruction, which as wide metal needs 0.072 um. The
@@ -78,7 +85,7 @@ set lanes_west [whole_sites [expr {$column_pitch + $reorder_w}]]
 # Mirrored pairs face a shared channel. Lane 0 takes the two western pairs.
 lassign [master_size fakeram7_2048x39] warp_w warp_h
 set warp [instances_of fakeram7_2048x39]
-set pair_w [whole_sites [expr {2 * $warp_w + $warp_channel}]]
+set pair_w [whole_sites [expr {2 * $warp_w + $warp_channel + $side_gap}]]
 set lanes_east [expr {floor(($core_w - 4 * $pair_w) / 0.054) * 0.054}]
 foreach {west east} $warp pair {0 1 2 3} {
   set x [expr {$lanes_east + $pair * $pair_w}]
@@ -92,7 +99,7 @@ lassign [master_size fakeram7_256x34] row_w row_h
 set rows [instances_of fakeram7_256x34]
 set middle [expr {floor(($lanes_west + $lanes_east) / 2 / 0.054) * 0.054}]
 foreach name [lrange $rows 0 3] level {0 1 2 3} {
-  put $name [expr {$middle - $row_w}] [expr {$level * [stack_pitch $row_h]}] R0
+  put $name [expr {$middle - [whole_sites [expr {$row_w + $side_gap}]]}] [expr {$level * [stack_pitch $row_h]}] R0
 }
 foreach name [lrange $rows 4 7] level {0 1 2 3} {
   put $name $middle [expr {$level * [stack_pitch $row_h]}] MY
@@ -125,7 +132,7 @@ odb::dbBlockage_create $block \
 lassign [master_size fakeram7_256x256] band_w band_h
 set band [instances_of fakeram7_256x256]
 set band_y [expr {floor(($core_h - $band_h) / $::memory_y_grid + 1e-6) * $::memory_y_grid}]
-set band_pitch [whole_sites [expr {2 * $band_w + $band_channel}]]
+set band_pitch [whole_sites [expr {2 * $band_w + $band_channel + $side_gap}]]
 foreach bank {0 1 2 3} {
   set x [expr {$bank * $band_pitch}]
   put [lindex $band $bank] $x $band_y MY
