@@ -198,6 +198,11 @@ PREFIX_CASES = {
     "long": (Settings(width=224, stripes=1, tiles=65, decay=224, threshold=48), smooth_scene, 19, 5),
 }
 
+# The runs at one and three lanes use these cases. Their down pass rounds at
+# other rows, so each lane count has its own expected output.
+LANE_CASES = ("workload", "resets", "long")
+OTHER_LANES = (1, 3)
+
 MONITOR_LAMBDAS = [
     120, -75, 310, -1200, -3222, 2560, -1, 1, 32767, -32768, 700, -450, 999, 64, -64, 4000,
 ]
@@ -338,6 +343,7 @@ def main(names):
             print(f"{name:12s} {len(reads)} reads, {size // 1024} KiB")
             continue
         settings, match, flow, previous = frame_case(name)
+        match_all, flow_all, previous_all = match, flow, previous
         stats = Stats()
         out, tile_last = model.refine_frame(settings, match, flow, previous, stats=stats)
         frames = 1
@@ -346,6 +352,11 @@ def main(names):
             match, flow, previous, out, tile_last = prefix(settings, kept, match, flow, previous, out, tile_last)
             frames = 0
         size = write_case(name, match, flow, previous, out, tile_last, frame_registers(settings), [], frames)
+        if name in LANE_CASES:
+            for lanes in OTHER_LANES:
+                lane_out, _ = model.refine_frame(settings, match_all, flow_all, previous_all, lanes=lanes)
+                lane_out = lane_out[:len(out)]
+                write_hex(CASES_DIR / name / f"out_lanes{lanes}.hex", [(tag << 76) | data for tag, data in lane_out], OUT_DIGITS)
         clamps = ", ".join(f"{edge} {count}" for edge, count in sorted(stats.clamps.items()))
         print(f"{name:12s} {len(out)} out beats, {size // 1024} KiB, rejected {stats.rejected}, clamps: {clamps or 'none'}")
 

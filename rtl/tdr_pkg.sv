@@ -2,7 +2,10 @@
 package tdr_pkg;
 
   // SIZE
-  localparam int LANES = 2;
+`ifndef TDR_LANES
+`define TDR_LANES 2
+`endif
+  localparam int LANES = `TDR_LANES;
   localparam int GROUP_ROWS = 2 * LANES;
   localparam int TILE_ROWS = 20;
   localparam int TILE_COLS = 256;

@@ -22,7 +22,16 @@ plusargs_of() {
   esac
 }
 
-runs=${*:-$ALL_RUNS}
+# Other lane counts build apart and run only the cases that have their output.
+lanes=${LANES:-2}
+case "$lanes" in
+  2) out=build/bench; prefix=""; define=""; default_runs=$ALL_RUNS ;;
+  1 | 3) out=build/bench_lanes$lanes; prefix="lanes${lanes}_"; define="-DTDR_LANES=$lanes"
+    default_runs="workload core_reset ring" ;;
+  *) echo "LANES must be 1, 2 or 3"; exit 1 ;;
+esac
+
+runs=${*:-$default_runs}
 for run in $runs; do
   if ! plusargs_of "$run" > /dev/null; then
     echo "unknown run $run (known: $ALL_RUNS)"
@@ -31,7 +40,6 @@ for run in $runs; do
 done
 
 # BUILD
-out=build/bench
 jobs=${JOBS:-2}
 if [ "$jobs" -gt 4 ]; then
   jobs=4
@@ -47,7 +55,7 @@ done
 sources="$sources $(ls sim/*.sv) $(ls tb/*.sv)"
 echo "building the testbench in $out"
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j "$jobs" \
-    --Mdir "$out" --top-module tdr_tb -o tdr_tb $sources > "$out/build.log" 2>&1; then
+    --Mdir "$out" --top-module tdr_tb -o tdr_tb $define $sources > "$out/build.log" 2>&1; then
   grep -A4 '%Error' "$out/build.log" | head -40
   echo "build failed, see $out/build.log"
   exit 1
@@ -67,7 +75,7 @@ for run in $runs; do
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   seconds=$(echo "$end - $start" | bc)
-  printf '%-12s %-12s %6.2f s\n' "$run" "$last" "$seconds"
+  printf '%-18s %-12s %6.2f s\n' "$prefix$run" "$last" "$seconds"
   if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     failed=1
   fi

@@ -275,7 +275,8 @@ module tdr_tb;
     u_match.load("match", {folder, "match.hex"}, match_count);
     u_flow.load("flow", {folder, "flow.hex"}, flow_count);
     u_prev.load("prev", {folder, "prev.hex"}, prev_count);
-    u_out.load({folder, "out.hex"}, out_count);
+    // The down pass rounds at group boundaries, so the output follows the lane count.
+    u_out.load({folder, (LANES == 2) ? "out.hex" : $sformatf("out_lanes%0d.hex", LANES)}, out_count);
 
     for (int i = 0; i < MAX_TILES; i++)
       tiles[i] = {1'b1, 32'h0};
