@@ -16,6 +16,7 @@
     "rtl/tdr_recurrence.sv",
     "rtl/tdr_stream_in.sv",
     "rtl/tdr_frame_ctl.sv",
+    "rtl/tdr_reorder_store.sv",
     "rtl/tdr_reorder.sv",
     "rtl/tdr_seq_a.sv",
     "rtl/tdr_front.sv",

@@ -33,7 +33,7 @@ module tdr_band_writer
     logic [BANKS-1:0][BANK_ROWS-1:0][2:0] source;
   } plan_t;
 
-  function automatic plan_t plan_of(input logic [2:0] group);
+  function automatic plan_t plan_of(input logic [GROUP_INDEX_BITS-1:0] group);
     plan_t plan;
     int first_row;
     int row;
@@ -181,7 +181,7 @@ module tdr_band_writer
       tile_done <= 1'b0;
       tile_meta <= '0;
     end else begin
-      done_next <= merge_valid && (merge_slot == 8'd239) && (meta[merge_seq].group == 3'(GROUPS - 1));
+      done_next <= merge_valid && (merge_slot == 8'd239) && (meta[merge_seq].group == GROUP_INDEX_BITS'(GROUPS - 1));
       tile_done <= done_next;
       if (merge_valid && (merge_slot == 8'd239)) begin
         tile_meta <= meta[merge_seq];

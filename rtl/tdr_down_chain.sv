@@ -56,7 +56,7 @@ module tdr_down_chain
   // column state it receives is not used.
   logic top_row;
 
-  assign top_row = (meta[col_seq].group == 3'd0);
+  assign top_row = (meta[col_seq].group == '0);
 
   // UNITS
   logic [GROUP_ROWS-1:0] unit_valid;

@@ -63,6 +63,8 @@ module tdr_front
   logic flow_write_bank;
   logic [ADDR_BITS-1:0] flow_write_addr;
   logic [95:0] flow_write_data;
+  logic match_hold;
+  logic flow_hold;
 
   // Match opens a frame with its sof beat, and flow then waits for its own sof.
   tdr_stream_in #(
@@ -72,7 +74,7 @@ module tdr_front
     .rst          (rst),
     .stripes      (settings.stripes),
     .tiles        (settings.tiles),
-    .open         (start),
+    .open         (start & ~match_hold),
     .clear        (frame_done),
     .valid        (match_valid),
     .sof          (match_sof),
@@ -95,7 +97,7 @@ module tdr_front
     .rst          (rst),
     .stripes      (settings.stripes),
     .tiles        (settings.tiles),
-    .open         (start & frame_active),
+    .open         (start & frame_active & ~flow_hold),
     .clear        (~frame_active),
     .valid        (flow_valid),
     .sof          (flow_sof),
@@ -160,6 +162,8 @@ module tdr_front
     .flow_write_bank  (flow_write_bank),
     .flow_write_addr  (flow_write_addr),
     .flow_write_data  (flow_write_data),
+    .match_hold       (match_hold),
+    .flow_hold        (flow_hold),
     .read             (read),
     .read_bank        (read_bank),
     .read_addr        (read_addr),

@@ -6,19 +6,19 @@ module tdr_out_packer
   input  logic rst,
   input  logic row_valid,                    // strip row to send, timed to the last lane's pixel
   input  logic parity,
-  input  logic [LANES-1:0][PIXEL_BITS-1:0] lane_pixel,
+  input  logic [UP_LANES-1:0][PIXEL_BITS-1:0] lane_pixel,
   output logic beat_push,
   output logic [4*PIXEL_BITS-1:0] beat_data
 );
 
   // Lane l runs 2l cycles after lane 0, so it is delayed by 2(L-1-l) to line up with the last.
-  logic [LANES-1:0][PIXEL_BITS-1:0] aligned;
-  logic [LANES-1:0][PIXEL_BITS-1:0] held;
+  logic [UP_LANES-1:0][PIXEL_BITS-1:0] aligned;
+  logic [UP_LANES-1:0][PIXEL_BITS-1:0] held;
   logic [4*PIXEL_BITS-1:0] assembled;
 
   // LANE ALIGNMENT
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_align
-    localparam int DELAY = 2 * (LANES - 1 - lane);
+  for (genvar lane = 0; lane < UP_LANES; lane++) begin : g_align
+    localparam int DELAY = 2 * (UP_LANES - 1 - lane);
 
     if (DELAY == 0) begin : g_direct
       assign aligned[lane] = lane_pixel[lane];
@@ -39,11 +39,10 @@ module tdr_out_packer
   end
 
   // BEAT ASSEMBLY
-  // Pixel p of a beat is column p of the strip, from lane p/2 at parity p mod 2. The beat is
-  // exact at two lanes only. One lane leaves pixels 2 and 3 at zero, and a third lane is left out.
+  // Pixel p of a beat is column p of the strip, from lane p/2 at parity p mod 2.
   always_comb begin
     assembled = '0;
-    for (int lane = 0; lane < LANES && lane < 2; lane++) begin
+    for (int lane = 0; lane < UP_LANES; lane++) begin
       assembled[(2*lane)*PIXEL_BITS +: PIXEL_BITS] = held[lane];
       assembled[(2*lane+1)*PIXEL_BITS +: PIXEL_BITS] = aligned[lane];
     end

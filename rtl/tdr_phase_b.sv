@@ -21,13 +21,13 @@ module tdr_phase_b
   output logic frame_done
 );
 
-  localparam int STRIP_COLS = 2 * LANES;
+  localparam int STRIP_COLS = 2 * UP_LANES;
   localparam int STRIP_BEATS = KEPT_ROWS;
   localparam int QUEUE_BEATS = 2 * STRIP_BEATS;
   localparam int CAPTURE_STAGE = 4;          // band read issued at stage 0 returns here
   localparam int PIXEL_STAGE = 25;           // lane pixel out, 21 cycles after capture
-  localparam int LINE_STAGES = 2 * (LANES - 1) + CAPTURE_STAGE + 1;
-  localparam int RELEASE_STAGES = 2 * LANES;
+  localparam int LINE_STAGES = 2 * (UP_LANES - 1) + CAPTURE_STAGE + 1;
+  localparam int RELEASE_STAGES = 2 * UP_LANES;
 
   typedef struct packed {
     logic half;
@@ -248,7 +248,7 @@ module tdr_phase_b
   end
 
   // BAND READS
-  logic [LANES-1:0] lane_read;
+  logic [UP_LANES-1:0] lane_read;
   logic read_any;
   logic read_half;
   logic [1:0] read_bank;
@@ -258,7 +258,7 @@ module tdr_phase_b
     read_half = 1'b0;
     read_bank = '0;
     read_addr = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < UP_LANES; lane++) begin
       lane_read[lane] = line[2*lane].valid && line[2*lane].slot == 3'd4;
       if (lane_read[lane]) begin
         read_half = read_half | line[2*lane].half;
@@ -291,9 +291,9 @@ module tdr_phase_b
   end
 
   // LANES
-  logic [LANES-1:0][PIXEL_BITS-1:0] lane_pixel;
+  logic [UP_LANES-1:0][PIXEL_BITS-1:0] lane_pixel;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < UP_LANES; lane++) begin : g_lane
     localparam int STAGE = 2 * lane + CAPTURE_STAGE;
 
     tdr_up_lane u_lane (
@@ -318,8 +318,8 @@ module tdr_phase_b
       out_valid_line <= '0;
       out_parity_line <= '0;
     end else begin
-      out_valid_line <= {out_valid_line[PIXEL_STAGE-2:0], line[2*(LANES-1)].valid && line[2*(LANES-1)].out};
-      out_parity_line <= {out_parity_line[PIXEL_STAGE-2:0], line[2*(LANES-1)].parity};
+      out_valid_line <= {out_valid_line[PIXEL_STAGE-2:0], line[2*(UP_LANES-1)].valid && line[2*(UP_LANES-1)].out};
+      out_parity_line <= {out_parity_line[PIXEL_STAGE-2:0], line[2*(UP_LANES-1)].parity};
     end
   end
 

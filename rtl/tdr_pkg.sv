@@ -13,8 +13,12 @@ package tdr_pkg;
   localparam int KEPT_ROWS = 16;
   localparam int MARGIN_COLS = 16;
   localparam int GROUPS = (TILE_ROWS + GROUP_ROWS - 1) / GROUP_ROWS;
+  localparam int GROUP_INDEX_BITS = (GROUPS > 8) ? 4 : 3;
   localparam int BEATS_PER_ROW = TILE_COLS / 4;
   localparam int GROUP_BEATS = GROUP_ROWS * BEATS_PER_ROW;
+  // Phase B runs two up lanes on strips of 4 columns at every lane count,
+  // so that a strip row is one output beat.
+  localparam int UP_LANES = 2;
 
   // PIXEL FIELDS
   localparam int DISP_BITS = 12;
@@ -63,7 +67,7 @@ package tdr_pkg;
     logic signed [12:0] r0;       // frame row of the group's first row
     logic [4:0] stripe;
     logic [7:0] tile;
-    logic [2:0] group;            // group index within its tile
+    logic [GROUP_INDEX_BITS-1:0] group;  // group index within its tile
     logic half;                   // band-buffer half of its tile
     logic last_tile;              // last tile of the frame
     logic [5:0] win_base;         // window slot of line r0 - 16

@@ -16,6 +16,8 @@ module tdr_reorder
   input  logic flow_write_bank,
   input  logic [ADDR_BITS-1:0] flow_write_addr,
   input  logic [4*GUIDE_BITS-1:0] flow_write_data,
+  output logic match_hold,
+  output logic flow_hold,
   input  logic read,
   input  logic read_bank,
   input  logic [ADDR_BITS-1:0] read_addr,
@@ -24,8 +26,11 @@ module tdr_reorder
   output logic [LANES-1:0][GUIDE_BITS-1:0] guide_px
 );
 
-  // A bank of more than 256 beats (three lanes) spans several macros.
   localparam int MACROS = (GROUP_BEATS + 255) / 256;
+
+  // At two lanes each bank is one macro. Other lane counts pack both banks
+  // of a stream into LANES macros (tdr_reorder_store).
+  localparam int SPLIT_BANKS = (LANES == 2) ? 2 : 0;
 
   logic [9:0] match_waddr;
   logic [9:0] flow_waddr;
@@ -39,7 +44,7 @@ module tdr_reorder
   logic [1:0][MACROS-1:0][127:0] match_rdata;
   logic [1:0][MACROS-1:0][127:0] flow_rdata;
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
+  for (genvar b = 0; b < SPLIT_BANKS; b++) begin : g_bank
     for (genvar m = 0; m < MACROS; m++) begin : g_macro
       logic read_here;
       logic match_here;
@@ -102,8 +107,46 @@ module tdr_reorder
   logic [4*PIXEL_BITS-1:0] match_word;
   logic [4*GUIDE_BITS-1:0] flow_word;
 
-  assign match_word = match_rdata[tag_bank[1]][int'(tag_macro[1]) % MACROS][4*PIXEL_BITS-1:0];
-  assign flow_word = flow_rdata[tag_bank[1]][int'(tag_macro[1]) % MACROS][4*GUIDE_BITS-1:0];
+  if (LANES == 2) begin : g_split
+    assign match_word = match_rdata[tag_bank[1]][int'(tag_macro[1]) % MACROS][4*PIXEL_BITS-1:0];
+    assign flow_word = flow_rdata[tag_bank[1]][int'(tag_macro[1]) % MACROS][4*GUIDE_BITS-1:0];
+    assign match_hold = 1'b0;
+    assign flow_hold = 1'b0;
+  end else begin : g_packed
+    tdr_reorder_store #(
+      .WIDTH (4*PIXEL_BITS)
+    ) u_match (
+      .clk         (clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .write       (match_write),
+      .write_bank  (match_write_bank),
+      .write_addr  (match_write_addr),
+      .write_data  (match_write_data),
+      .hold        (match_hold),
+      .read        (read),
+      .read_bank   (read_bank),
+      .read_addr   (read_addr),
+      .read_word   (match_word)
+    );
+
+    tdr_reorder_store #(
+      .WIDTH (4*GUIDE_BITS)
+    ) u_flow (
+      .clk         (clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .write       (flow_write),
+      .write_bank  (flow_write_bank),
+      .write_addr  (flow_write_addr),
+      .write_data  (flow_write_data),
+      .hold        (flow_hold),
+      .read        (read),
+      .read_bank   (read_bank),
+      .read_addr   (read_addr),
+      .read_word   (flow_word)
+    );
+  end
 
   // BEAT REGISTERS
   logic [GROUP_ROWS-1:0][3:0][PIXEL_BITS-1:0] match_beat;

@@ -239,7 +239,7 @@ module tdr_seq_a
       meta[next_seq].r0 <= next_r0;
       meta[next_seq].stripe <= next_stripe;
       meta[next_seq].tile <= next_tile;
-      meta[next_seq].group <= 3'(next_group);
+      meta[next_seq].group <= GROUP_INDEX_BITS'(next_group);
       meta[next_seq].half <= next_half;
       meta[next_seq].last_tile <= next_last_tile & next_last_stripe;
       meta[next_seq].win_base <= next_win_base;
