@@ -198,9 +198,10 @@ PREFIX_CASES = {
     "long": (Settings(width=224, stripes=1, tiles=65, decay=224, threshold=48), smooth_scene, 19, 5),
 }
 
-# The runs at one and three lanes use these cases. Their down pass rounds at
-# other rows, so each lane count has its own expected output.
-LANE_CASES = ("workload", "resets", "long")
+# The runs at one and three lanes use these cases and monitor, which has no
+# output. The down pass rounds at other rows, so each lane count has its own
+# expected output.
+LANE_CASES = ("workload", "stalls", "resets", "long")
 OTHER_LANES = (1, 3)
 
 MONITOR_LAMBDAS = [
@@ -340,6 +341,8 @@ def main(names):
             registers, reads, raws, corrections = monitor_case()
             size = write_case(name, [], [], [], [], [], registers, reads, 0)
             write_stage(name, *monitor_abort_case(raws, corrections))
+            for lanes in OTHER_LANES:
+                write_hex(CASES_DIR / name / f"out_lanes{lanes}.hex", [], OUT_DIGITS)
             print(f"{name:12s} {len(reads)} reads, {size // 1024} KiB")
             continue
         settings, match, flow, previous = frame_case(name)

@@ -27,7 +27,7 @@ lanes=${LANES:-2}
 case "$lanes" in
   2) out=build/bench; prefix=""; define=""; default_runs=$ALL_RUNS ;;
   1 | 3) out=build/bench_lanes$lanes; prefix="lanes${lanes}_"; define="-DTDR_LANES=$lanes"
-    default_runs="workload core_reset ring" ;;
+    default_runs="workload stalls stalls2 core_reset ring_reset ring monitor" ;;
   *) echo "LANES must be 1, 2 or 3"; exit 1 ;;
 esac
 
