@@ -157,6 +157,7 @@ clean-flow:
 # The last netlist of the flow against the RTL. NETLIST names another one,
 # such as the eco variant's.
 include tools/equiv.mk
+include tools/lanes.mk
 
 # SIMULATION
 include tools/sim.mk

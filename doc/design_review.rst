@@ -82,8 +82,9 @@ brought the findings S1 to S3, which we took the same way.
      - serious
      - Rows 0 and 1 are never written; a half goes back to phase A only when
        phase B has finished with it.
-     - open: the bench runs at two lanes only; three lanes elaborate and
-       synthesize but have no functional run
+     - bench runs ``lanes3_workload``, ``lanes3_stalls`` and
+       ``lanes3_core_reset`` (``LANES=3 tb/run.sh``); the last group of a
+       tile at three lanes holds rows 18 and 19 only and straddles nothing
    * - R8
      - Lanes 0 and 1 read rows 0 and 2 of one reorder bank in one cycle.
      - minor

@@ -31,28 +31,40 @@ and are processed like any other pixel. Tiles go down a stripe, then the next
 stripe starts at its top. The tile sequence number k counts tiles from 0 at
 the frame start across stripes.
 
-We use these sizes throughout:
+The lane count L is 1, 2 or 3 and is chosen when the RTL is built. The block
+is built at two lanes. We use these sizes throughout:
 
-=====================  ===========================================
-quantity               value at LANES = 2
-=====================  ===========================================
-lanes L                2
-group                  2L = 4 tile rows, 256 columns
-groups a tile          5 (tile rows 4g to 4g+3)
-group time             512 cycles (two rows a lane, interleaved)
-tile time, phase A     5 group times = 2,560 cycles
-column pass, phase B   56 strips of 4 columns x 18 rows = 2,016 cycles
-=====================  ===========================================
+=====================  ===============  ===============  =================
+quantity               L = 1            L = 2            L = 3
+=====================  ===============  ===============  =================
+group                  2 tile rows      4 tile rows      6 tile rows
+groups a tile          10               5                4 (6, 6, 6, 2)
+group time             512 cycles       512 cycles       512 cycles
+tile time, phase A     5,120 cycles     2,560 cycles     2,048 cycles
+column pass, phase B   2,016 cycles     2,016 cycles     2,016 cycles
+requirement, 5,440/L   5,440 cycles     2,720 cycles     1,813 cycles
+=====================  ===============  ===============  =================
+
+A group is 2L tile rows of 256 columns, and group g of a tile holds tile rows
+2Lg onwards. In a group time each lane works on two rows, interleaved. Phase B
+always works on 56 strips of 4 kept columns x 18 rows, so that each row of a
+strip is one output beat.
 
 Six streams at 30 fps need 437,400 tiles a second, so a tile may take at most
-2,743 cycles at 1.2 GHz. The requirement is 5,440/L cycles (2,720 at two
-lanes), sustained, and phase A's 2,560 cycles leave 160 for group changes.
+2,743 cycles at 1.2 GHz. The requirement is 5,440/L cycles, sustained. At one
+and two lanes phase A leaves 320 and 160 cycles for group changes. At three
+lanes it does not meet 1,813 cycles, because every group time is 512 cycles
+whatever its rows, and the tile needs 2,048.
 
-The RTL parameters elaborate at LANES = 1, 2 and 3, but the design is correct
-only at two lanes. At one lane the 3-bit group index cannot count the 10
-groups of a tile. At three lanes the 6-row groups do not divide the tile's 20
-rows, so the last group of a tile runs past it, and a strip of 6 columns does
-not make 4-pixel beats.
+At three lanes the groups do not divide the tile's 20 rows, so the last group
+of a tile holds tile rows 18 and 19 only. Its group time is a full one, in
+which lanes 1 and 2 work on rows past the tile. The match and flow inputs
+write only the two real rows, the band write takes only tile rows 18 and 19,
+and what the down pass leaves in the column state is not used, because group
+0 of the next tile gives it weight 0.
+
+The column state rounds the down pass at the first row of every group
+(Arithmetic, Passes), so the refined output depends on the lane count.
 
 Streams
 -------
@@ -235,9 +247,9 @@ Memories
 Every SRAM is behind a wrapper. Its read data is registered before any logic,
 because the macros' view gives 218 ps clock-to-output (240 ps with the 10%
 derate, an estimate from a typical-only model). A macro has one port and takes
-one access a cycle. Where two requests could meet on one (reorder banks, row
-buffers, band-buffer merge) the RTL asserts that they never do, and the warp
-window banks arbitrate. Read data is valid only in the cycle after a read, and
+one access a cycle. Where two requests could meet on one (reorder banks at two
+lanes, row buffers, band-buffer merge) the RTL asserts that they never do, and
+the warp window banks and the reorder banks at one and three lanes arbitrate. Read data is valid only in the cycle after a read, and
 a write returns nothing.
 
 ==================  =====  ==================  ===============================
@@ -245,7 +257,7 @@ memory              count  macro               organisation
 ==================  =====  ==================  ===============================
 input reorder       2L     fakeram_256x128     match and flow, two banks each;
                                                a word is one beat; a bank holds
-                                               one group (256 beats)
+                                               one group (128L beats)
 warp window         4L     fakeram7_2048x39    per lane 4 banks; a word is two
                                                adjacent pixels; bank = word
                                                column mod 4; address =
@@ -259,6 +271,13 @@ column state        1      fakeregfile_128x64  224 entries of {luma, C13, N13}
                                                packed in 119 words
 ==================  =====  ==================  ===============================
 
+Input reorder
+    At two lanes each bank is one macro. At one and three lanes the two banks
+    of a stream lie end to end in its L macros, bank 1 from word 128L, so a
+    write can meet a phase A read of the same macro. The read goes first and
+    the write waits in a queue of four beats. The stream's ready falls while
+    two beats or more wait, because two more can be on their way.
+
 Warp window
     48 line slots of 320 columns. Line n of the frame's previous-frame stream
     (n = s·H + row, counted in 16 bits from the frame start) goes into slot
@@ -266,10 +285,11 @@ Warp window
     (bits 37:19). Every lane's copy is written with the same lines. A group
     at row r0 of stripe s needs lines s·H + max(0, r0-16) to
     s·H + min(H-1, r0+2L+15). It addresses them from its window slot base
-    win_base = (s·H + r0 - 16) mod 48. At two lanes win_base starts at 30 for
-    the first group of a frame and grows by 2L each group except at the first
-    group of a tile, because the first group of tile t+1 has the rows of the
-    last group of tile t, and H = 16T keeps the same rule across stripes.
+    win_base = (s·H + r0 - 16) mod 48. win_base starts at 30 for the first
+    group of a frame and grows by 2L each group. At the first group of a tile
+    it grows by 16 - 2L(G-1) for G groups a tile instead, because the tile
+    starts 16 rows below the one before. That step is 0 at two lanes and -2
+    at one and three lanes, and H = 16T keeps the same rule across stripes.
     The loader counts the lines written in full into every copy
     (win_lines_loaded, cleared at the frame start), and a group starts only
     when all its lines are counted. The loader writes ahead of use, taking
@@ -337,17 +357,17 @@ Phase B: up pass, divide and output
 
 Phase B queues up to two tiles whose halves phase A has completed. It takes
 the next one when idle and raises that half's busy flag, which keeps the
-half's clock running, before its first read. It works on strips of 2L kept
-columns (4 at two lanes) from left to right. Lane l takes the columns 2l and
-2l+1 of the strip, interleaved, from tile row 19 up to row 2, so each up
-recurrence has two cycles. A lane reads a band word when it enters a bank and
-keeps it for that bank's rows. Each lane has a pipelined restoring divider (one
-quotient bit a stage).
+half's clock running, before its first read. It works on strips of 4 kept
+columns from left to right with two up lanes, whatever the lane count of phase
+A. Up lane l takes the columns 2l and 2l+1 of the strip, interleaved, from
+tile row 19 up to row 2, so each up recurrence has two cycles. An up lane
+reads a band word when it enters a bank and keeps it for that bank's rows.
+Each up lane has a pipelined restoring divider (one quotient bit a stage).
 
 A strip m whose first frame column 224s + 4m is W or more is skipped, and the
 first skipped strip ends the tile. A tile with no strip to send still ends, so
-the frame end still comes after the last tile. The half is released 2L cycles
-after the tile's last strip, when the last lane's last read has returned.
+the frame end still comes after the last tile. The half is released 4 cycles
+after the tile's last strip, when the last up lane's last read has returned.
 
 Rows 17 to 2 go to the output packer, which forms one beat from the 4 columns
 of a row and tags it with row 16t + R - 2 for tile row R. The output queue

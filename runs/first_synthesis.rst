@@ -24,8 +24,9 @@ We keep LANES at 2. Six streams at 30 fps need a tile every 2,743 cycles at
 cells that sign-off fits on this machine in one level. Two lanes are 14,700
 cells over the estimate of 80,000 before the SRAM hold buffers, which are not
 counted yet (R12); the limits' ceiling of 160,000 cells (R14) is far off.
-At one lane the group index of the row phase cannot count its ten groups, so
-that size elaborates and synthesizes but does not run (see the specification).
+At one lane the group index of the row phase could not count its ten groups,
+so that size elaborated and synthesized but did not run. The RTL has since
+been made correct at one and three lanes (runs/lanes.rst).
 
 The first floorplan took its core from the LANES 2 area at 66%: 378 x
 301.32 µm (1:1.25), 65.98% utilized by cells, taps and macros.

@@ -85,10 +85,10 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   where `scripts/check_monitor.py` finds none on the same DEF (r13). The
   routed keep-out is judged by `check_monitor.py` alone; the routed-DEF
   reading of `check_floorplan.py` has not been mended.
-- The RTL is correct at two lanes only. It elaborates and synthesizes at one
-  and three lanes, but the group counter cannot count ten groups at one lane,
-  and at three lanes groups straddle tiles and strips of six columns do not
-  form 4-pixel beats.
+- The block is built at two lanes. At one and three lanes the RTL passes the
+  bench runs that have their cases' output (`LANES=N tb/run.sh`), but three
+  lanes take 2,066 cycles a tile, above the 1,813 required, because phase A
+  runs four group times a tile (`runs/lanes.rst`, `tb/pending`).
 
 Using it
 --------
