@@ -249,8 +249,9 @@ because the macros' view gives 218 ps clock-to-output (240 ps with the 10%
 derate, an estimate from a typical-only model). A macro has one port and takes
 one access a cycle. Where two requests could meet on one (reorder banks at two
 lanes, row buffers, band-buffer merge) the RTL asserts that they never do, and
-the warp window banks and the reorder banks at one and three lanes arbitrate. Read data is valid only in the cycle after a read, and
-a write returns nothing.
+the warp window banks and the reorder banks at one and three lanes arbitrate.
+Read data is valid only in the cycle after a read, and a write returns
+nothing.
 
 ==================  =====  ==================  ===============================
 memory              count  macro               organisation
