@@ -59,7 +59,7 @@ before and after, at 2,560 cycles a tile.
 
 Three lanes miss their throughput by 253 cycles a tile. The tile's four
 groups take 512 cycles each, the last one for two rows, so phase A alone
-needs 2,048 cycles. This stands in ``tb/pending``.
+needs 2,048 cycles. This stands in ``signoff/pending``.
 
 Synthesis
 ---------
