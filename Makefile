@@ -16,7 +16,7 @@ place: $(RESULTS)/3_place.def
 $(RESULTS)/1_synth.odb: $(RTL) constraints/func.sdc tools/synth.tcl $(MONITOR_VIEWS)
 	$(SYNTHESIZE)
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 	$(FLOW) do-floorplan
 
 $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_outputs.tcl
@@ -155,7 +155,14 @@ build/havelock_tdr_routed.png: $(RESULTS)/6_final.gds flow/picture.tcl
 	DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$@ MONITOR_LEF=views/aging_monitor.lef QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl
 
-.PHONY: picture picture-routed
+# The global route's overflow over the macros, from the report of its last
+# iteration.
+MEMORY_LEFS := $(foreach name,fakeram7_2048x39 fakeram7_256x256 fakeram_256x128 fakeram7_256x34 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+.PHONY: picture picture-routed congestion-map
+congestion-map:
+	python3 scripts/congestion_map.py --def $(RESULTS)/3_place.def --congestion $(REPORTS)/congestion.rpt \
+		$(addprefix --lef ,$(MEMORY_LEFS) views/aging_monitor.lef) --png build/congestion.png
+
 picture: build/havelock_tdr_placed.png
 picture-routed: build/havelock_tdr_routed.png
 
