@@ -139,8 +139,28 @@ foreach bank {0 1 2 3} {
   put [lindex $band [expr {$bank + 4}]] [expr {$x + $band_w + $band_channel}] $band_y R0
 }
 
+# BAND FOOT
+# The band words run along the foot of the band row: each bank's write data
+# from the band writer and both halves' read data to phase B, 768 wires a
+# channel. Over a memory they have M6 alone, so a strip of rows under the
+# band row is kept clear of memories and, by a soft blockage, of cells from
+# global placement, leaving its M2 to M4 to them. r13's global route
+# overflowed by 1,027 tracks there, 357 of them over the register file, which
+# then touched the band row. A strip of 10.8 um left 115 tracks over at the
+# foot of the third channel (r15), and the strip's rows carry about 46 free
+# tracks a micron, so it is 16.2 um. A blockage that capped the density
+# instead of a soft one failed the placement check on the taps beneath it.
+set band_foot 16.2
+create_blockage -region [list [expr {[$core xMin] / double($dbu)}] \
+  [expr {[$core yMin] / double($dbu) + $band_y - $band_foot}] \
+  [expr {[$core xMax] / double($dbu)}] \
+  [expr {[$core yMin] / double($dbu) + $band_y}]] -soft
+
 # COLUMN STATE
-# Under the band row, above lane 0, next to the down chain.
+# Below the band foot, above lane 0, next to the down chain.
 lassign [master_size fakeregfile_128x64] state_w state_h
 set state [lindex [instances_of fakeregfile_128x64] 0]
-put $state [expr {$lanes_west + $reorder_channel}] [expr {$band_y - $state_h}] R0
+put $state [expr {$lanes_west + $reorder_channel}] [expr {$band_y - $band_foot - $state_h}] R0
+
+# ROW FILTER REGIONS
+source [file join [file dirname [info script]] regions.tcl]
