@@ -82,8 +82,12 @@ add_pdn_connect -grid rails -layers {M1 M2}
 add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # The memories' and the monitor's supply pins are M4 bars, joined to the M9
-# straps that cross them.
+# straps that cross them. Each stack takes as many cuts as the crossing
+# holds. With two a layer, as on the rails, the register file dropped 9 mV
+# between the cells beside it and its own pins (r13). V5 keeps one cut on a
+# bar, since the kit's V5 rule for an M6 pad of any width but 0.288 um allows
+# no more.
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE
-add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114
 define_pdn_grid -name monitor -macro -cells {aging_monitor} -voltage_domains CORE
 add_pdn_connect -grid monitor -layers {M4 M9} -cut_pitch 0.114
