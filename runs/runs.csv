@@ -94,3 +94,21 @@ r12,1e1f630+,final eco,16.0,0.0,11.1,,,119208,77690,sign-off IR 19.1% VDD and 13
 r13,4fa2825,place,-45.2,-46.1,-6.2,,,,,memories on the 0.384 um bar pitch; M8 only between memory supply bars; monitor pins of seven bars
 r13,4fa2825,route,,,,,0,,,no marker on signal nets or the supply grid; 10 between macros standing side by side
 r13,4fa2825,final eco,45.8,0.0,11.2,,,117859,77656,sign-off IR 2.84% VDD and 2.97% VSS; monitor pins 0.62%; sign-off drc and grid pass
+r14,4401cab,place,-139.0,-1154.3,-6.5,,,,,memories side by side 0.072 um apart; forward recurrence of lane 0 -139.0 (r13's floorplan gave -45.2 in the warp lane 1 column clamp)
+r14,4401cab,grt,,,,878,,,,overflow against the adjusted capacity at the foot of the band row; all edges have free tracks
+r14,4401cab,route,,,,,0,,,no router marker at all
+r14,4401cab,final eco,27.5,0.0,12.2,,,117205,,594 hold buffers in the ECO
+r15,+,place,0.0,0.0,-6.0,,,,,row filters in regions beside their buffers; register file under a 10.8 um band foot kept free by a soft blockage; every path met
+r15,+,grt,,,,115,,,,overflow 115 tracks at the third band channel's foot: read data into phase B's band word register
+r15,+,route,,,,,0,,,
+r15,+,final eco,41.6,0.0,9.5,,,116346,,692 hold buffers in the ECO
+r16,+,place,-90.8,-487.0,-6.2,,,,,memory via stacks without the two-column cap; the ring bridge's read select -90.8 and the frame control's drop counter -42.3 with the row filters at +62 and +51; stopped in global route
+r17,+,place,-165.1,-2231.9,-6.3,,,,,trial: band read select held under the band foot and control held in the first warp channel; the monitor controller's lambda writes -165.1 and the read select -100.9; not kept
+r17,+,grt,,,,1447,,,,the held band read select packed 2048 read wires into 22 x 22 um: tightest area inside it; stopped
+r18,+,place,-84.8,-2978.0,-5.6,,,,,trial: control with the monitor controller held beside the monitor; lane 1's fusion -84.8 and row filter -49.5 squeezed out of that room; stopped; not kept
+r19,c2f2794,place,-35.2,-232.6,-6.1,,,,,band foot 16.2 um; row filter regions; memory stacks of every cut; phase B's output queue head tag -35.2; row filters +35.6 and +38.1
+r19,c2f2794,grt,,,,60,,,,60 tracks at phase B's band read select under the third channel; all edges have free tracks
+r19,c2f2794,route,,,,,0,,,no router marker
+r19,c2f2794,final eco,58.2,0.0,11.7,,,117097,,606 hold buffers in the ECO
+r20,c2f2794+,place,-180.8,-27934.4,-6.3,,,,,trial: band read select held in a strip 165.6 x 10.8 um under the band foot; its select spread over the strip; not kept
+r20,c2f2794+,grt,,,,37,,,,stopped
