@@ -118,7 +118,7 @@ check-slack: $(RESULTS)/3_place.def
 
 .PHONY: check-routed
 check-routed: $(RESULTS)/6_final.gds
-	python3 scripts/check_routed.py --figures $(REPORTS)/6_final_figures.rpt --drc $(REPORTS)/5_route_drc.rpt
+	python3 scripts/check_routed.py --figures $(REPORTS)/6_final_figures.rpt --drc $(REPORTS)/5_route_drc.rpt --grt-logs $(LOGS)
 
 # One line a stage: timing at both corners and modes, overflow, routing
 # violations, cells, utilization and run time.

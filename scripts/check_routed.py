@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flow_report import read_figures, route_violations  # noqa: E402
+from flow_report import overflow, read_figures, route_violations  # noqa: E402
 from check_slack import read_pending  # noqa: E402
 
 
@@ -27,11 +27,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--figures", required=True, type=Path, help="the final step's figures report")
     parser.add_argument("--drc", required=True, type=Path, help="the detailed router's violation report")
+    parser.add_argument("--grt-logs", type=Path, help="the folder of the global route's log, whose overflow is judged")
     parser.add_argument("--stage", default="routed")
     parser.add_argument("--pending", default="signoff/pending")
     options = parser.parse_args()
 
-    for path in (options.figures, options.drc):
+    paths = [options.figures, options.drc]
+    if options.grt_logs:
+        paths.append(options.grt_logs / "5_1_grt.log")
+    for path in paths:
         if not path.exists():
             print(f"FAIL {options.stage}: {path} is missing")
             return 1
@@ -55,6 +59,14 @@ def main():
     failed += judge(f"{options.stage}_grid_drc", violations["supply"] + violations["macro"],
                     violations["supply"] + violations["macro"] > 0, pending,
                     f"{violations['supply']} router markers on the supply grid, {violations['macro']} at macros")
+    if options.grt_logs:
+        spill, free = overflow(options.grt_logs)
+        if spill is None:
+            print(f"FAIL grt_overflow: {options.grt_logs / '5_1_grt.log'} has no final congestion report")
+            return 1
+        where = "all edges with free tracks" if free else "some edges with no free track"
+        failed += judge("grt_overflow", spill, spill > 0, pending,
+                        f"{spill} tracks over the global route's adjusted capacity, {where}")
     return 1 if failed else 0
 
 

@@ -37,7 +37,7 @@ step early make early
 ECO=build/flow/results/asap7/havelock_tdr/eco
 step route make eco
 step routed python3 scripts/check_routed.py --figures build/flow/reports/asap7/havelock_tdr/eco/6_final_figures.rpt \
-  --drc build/flow/reports/asap7/havelock_tdr/eco/6_0_eco_drc.rpt
+  --drc build/flow/reports/asap7/havelock_tdr/eco/6_0_eco_drc.rpt --grt-logs build/flow/logs/asap7/havelock_tdr/base
 step floorplan_routed make check-floorplan-routed
 step scan make check-scan CHECK_DEF=$ECO/6_final.def
 step equiv make equiv NETLIST=$PWD/$ECO/6_final.v

@@ -63,6 +63,9 @@ def overflow(logs):
     for match in re.finditer(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks;(.*)", text):
         last = match
     if last is None:
+        # No edge over: the router says so only by its final report.
+        if "GRT-0096" not in text:
+            return None, None
         return 0, True
     return int(last[2]), "all have free tracks" in last[3]
 

@@ -52,7 +52,8 @@ whole_signoff() {
 
 # LAYOUT
 step flow make eco
-step routed python3 scripts/check_routed.py --figures "$ECO_REPORTS/6_final_figures.rpt" --drc "$ECO_REPORTS/6_0_eco_drc.rpt"
+step routed python3 scripts/check_routed.py --figures "$ECO_REPORTS/6_final_figures.rpt" --drc "$ECO_REPORTS/6_0_eco_drc.rpt" \
+  --grt-logs "$WORK/logs/asap7/havelock_tdr/base"
 step landings landings
 
 # SIGN-OFF
