@@ -52,9 +52,21 @@ strip is one output beat.
 
 Six streams at 30 fps need 437,400 tiles a second, so a tile may take at most
 2,743 cycles at 1.2 GHz. The requirement is 5,440/L cycles, sustained. At one
-and two lanes phase A leaves 320 and 160 cycles for group changes. At three
-lanes it does not meet 1,813 cycles, because every group time is 512 cycles
-whatever its rows, and the tile needs 2,048.
+and two lanes phase A leaves 320 and 160 cycles for group changes. Three lanes
+do not meet 1,813 cycles, for two reasons:
+
+- Phase A runs four group times a tile, 2,048 cycles. A lane takes a column
+  of a row every two cycles, because the recurrence has two cycles, so the
+  two rows of the last group take 512 cycles whether one lane or two work on
+  them. Three lanes need 1,707 cycles for a tile's 20 rows of 256 columns,
+  and only groups that run on across the tiles of a stripe come near that.
+- Phase B takes 2,016 cycles a tile with two up lanes. A tile's second group
+  time waits until phase B has released the half of the tile two before, so
+  the tile period is at least phase B's time and the hand-over.
+
+Groups across tiles would move the column state's rounding to other rows of a
+tile, and a faster phase B needs four up lanes on two strips at once, with the
+output kept in strip order. Neither is part of the design.
 
 At three lanes the groups do not divide the tile's 20 rows, so the last group
 of a tile holds tile rows 18 and 19 only. Its group time is a full one, in
