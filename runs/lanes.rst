@@ -57,9 +57,77 @@ had 4,775 beats wrong, and both three-lane frame runs gave beats of the wrong
 columns and tags from strip column 4 on. The twelve two-lane runs passed
 before and after, at 2,560 cycles a tile.
 
-Three lanes miss their throughput by 253 cycles a tile. The tile's four
-groups take 512 cycles each, the last one for two rows, so phase A alone
-needs 2,048 cycles. This stands in ``signoff/pending``.
+Three lanes miss their throughput by 253 cycles a tile. This stands in
+``signoff/pending``, and the next section gives its causes.
+
+Three-lane throughput
+---------------------
+
+We traced where the three-lane tile time goes and judged three changes that
+were put forward to meet 1,813 cycles. Neither was built, and the RTL is that
+of 4d5be9f.
+
+A copy of the bench at three lanes printed the cycles at which the phase A
+sequencer starts a group time, the filter signals a finished tile, and phase
+B loads and ends a tile. It ran lanes3_workload (two stripes of six tiles,
+W = 400) and passed with the same 2,066 cycles a tile. The copy is not kept,
+because the bench must not reach into the design.
+
+==================================  ================  ================
+quantity                            stripe 0          stripe 1
+==================================  ================  ================
+strips a tile                       56                44
+phase B, tile load to tile end      2,018 cycles      1,586 cycles
+tile period, group 0 to group 0     2,048 and 2,050   2,048 to 2,129
+phase A waits for a band half       2 cycles, every   none
+                                    second tile
+phase A waits for window lines      none after the    81 cycles, at the
+                                    first tile        last group of
+                                                      tiles 2 and 3
+==================================  ================  ================
+
+The periods are those after the frame's first tile. In stripe 0 a tile is
+finished 25 cycles into the next tile's second group time, phase B loads it
+a cycle later and ends it after 2,018 cycles. The second group time of the
+tile two later needs that half and starts 6 cycles after the end, so phase B
+and the hand-over hold the period at 2,049 cycles on average, against 2,048
+for phase A alone. In stripe 1 phase B is shorter and phase A
+sets the pace, apart from the two waits for the window lines of a last
+group. The figure of 2,066 cycles is the mean of nine tile intervals and
+holds both waits.
+
+The changes judged:
+
+- The two rows of the last group on two lanes, one row each, in 256 cycles.
+  This cannot work. The forward and backward recurrences take two cycles, so
+  a lane takes a column of its row every two cycles, and a row of 256
+  columns takes 512 cycles on any lane. The slot that the missing second row
+  leaves free can only hold another row.
+- Groups of six rows that run on across the tiles of a stripe, so that tile
+  rows 18 and 19 share a group time with rows 0 to 3 of the next tile. Phase
+  A would take 1,707 cycles a tile wherever the stripe's 20T rows divide by
+  six, as they do in lanes3_workload. The group table would then need each
+  row's tile, half and frame row, the warp could no longer take row i of a
+  group at r0 + i, the down unit that holds tile row 0 would take weight 0,
+  one group time would write both halves, and the tile's end and the band
+  check would follow rows instead of groups, all at three lanes alone so
+  that the two-lane netlist stays the same. The down pass would round at
+  other rows. A one-off script, not kept, that moved the model's rounding to
+  the rows where 20t + R is a multiple of six in each stripe changed 876 of
+  the 38,400 output pixels of the workload case against ``out_lanes3.hex``,
+  each by one level of disparity or confidence at most, and 4,235 of the
+  232,960 of case long (65 tiles down one stripe) by as much. The three-lane
+  output already differs from the two-lane one in 790 and 3,900 pixels of
+  these cases, also by one level at most.
+- A third up lane in phase B. A strip is four columns, one output beat a
+  row, and an up lane takes two columns, so three up lanes do not divide a
+  strip. Four up lanes on two strips at once would take 1,008 cycles a tile,
+  with the second strip's 16 beats held in the output queue, which has room
+  for two strips, until the first strip has left. This gains nothing unless
+  phase A is shortened too.
+
+Both of the last two are needed to reach 1,813 cycles, and together they are
+larger than the work that was done here, so the row stays open.
 
 Synthesis
 ---------
