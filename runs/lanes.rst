@@ -64,7 +64,7 @@ Three-lane throughput
 ---------------------
 
 We traced where the three-lane tile time goes and judged three changes that
-were put forward to meet 1,813 cycles. Neither was built, and the RTL is that
+were put forward to meet 1,813 cycles. None was built, and the RTL is that
 of 4d5be9f.
 
 A copy of the bench at three lanes printed the cycles at which the phase A
@@ -87,14 +87,13 @@ phase A waits for window lines      none after the    81 cycles, at the
 ==================================  ================  ================
 
 The periods are those after the frame's first tile. In stripe 0 a tile is
-finished 25 cycles into the next tile's second group time, phase B loads it
-a cycle later and ends it after 2,018 cycles. The second group time of the
+finished 25 cycles into the next tile's second group time. Phase B loads it a
+cycle later and ends it 2,018 cycles after that. The second group time of the
 tile two later needs that half and starts 6 cycles after the end, so phase B
 and the hand-over hold the period at 2,049 cycles on average, against 2,048
-for phase A alone. In stripe 1 phase B is shorter and phase A
-sets the pace, apart from the two waits for the window lines of a last
-group. The figure of 2,066 cycles is the mean of nine tile intervals and
-holds both waits.
+for phase A alone. In stripe 1 phase B is shorter and phase A sets the pace,
+apart from the two waits for the window lines of a last group. The figure of
+2,066 cycles is the mean of nine tile intervals and holds both waits.
 
 The changes judged:
 
@@ -121,10 +120,11 @@ The changes judged:
   these cases, also by one level at most.
 - A third up lane in phase B. A strip is four columns, one output beat a
   row, and an up lane takes two columns, so three up lanes do not divide a
-  strip. Four up lanes on two strips at once would take 1,008 cycles a tile,
-  with the second strip's 16 beats held in the output queue, which has room
-  for two strips, until the first strip has left. This gains nothing unless
-  phase A is shortened too.
+  strip. Four up lanes on two strips at once would take 1,008 cycles a tile.
+  The second strip's 16 beats would wait in the output queue until the first
+  strip has left, so the queue would need 64 places, twice the present 32,
+  for one pair of strips to start while the last pair drains. This gains
+  nothing unless phase A is shortened too.
 
 Both of the last two are needed to reach 1,813 cycles, and together they are
 larger than the work that was done here, so the row stays open.
