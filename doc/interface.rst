@@ -424,8 +424,10 @@ Window loader against warp reads
     counts as loaded once its last word is written in every copy, and a group
     starts only when all its lines are loaded. The loader takes line n only
     while n is below the first line of the current group plus 48. That line
-    is updated at slot 128 of each group time, after the last warp read of
-    the group before, so the loader never overwrites a line still needed.
+    is updated at slot 128 of each group time, or at slot 32 at three lanes,
+    where a group needs 38 of the 48 lines. The group before made its last
+    warp read 2L + 8 cycles after its last slot, so the loader never
+    overwrites a line still needed.
 
 Band-buffer read-modify-write
     Phase A merges into a bank of the tile's half only when an earlier group

@@ -32,7 +32,10 @@ module tdr_seq_a
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int GROUP_STEP = GROUP_ROWS;
   localparam int TILE_STEP = 16 - GROUP_ROWS * (GROUPS - 1);
-  localparam int KEEP_SLOT = 128;
+  // At three lanes a group needs 38 of the 48 window lines, so the keep line
+  // moves at slot 32 to give the loader time. The group before made its last
+  // window read 2L + 8 cycles after its last slot.
+  localparam int KEEP_SLOT = (LANES == 3) ? 32 : 128;
   localparam int HOLD_CYCLES = LEAD + 66;
 
   // NEXT GROUP
