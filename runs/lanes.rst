@@ -49,7 +49,8 @@ lanes3_monitor      not run           pass
 
 The runs of the stalls, resets and monitor cases were added after the fix,
 with their cases' output at one and three lanes, and were not run on the RTL
-before it.
+before it. At e6b252e all fourteen runs and the twelve two-lane runs pass
+again, and lanes3_workload gives 2,048 cycles a tile.
 
 Before the fix, lanes1_workload stopped on the assertion "tile_done for a half
 that is not free" after beats whose pixels 2 and 3 were 0, lanes1_core_reset
@@ -57,15 +58,16 @@ had 4,775 beats wrong, and both three-lane frame runs gave beats of the wrong
 columns and tags from strip column 4 on. The twelve two-lane runs passed
 before and after, at 2,560 cycles a tile.
 
-Three lanes miss their throughput by 253 cycles a tile. This stands in
+Three lanes missed their throughput by 253 cycles a tile at 4d5be9f, and by
+235 since e6b252e moved the window keep line. This stands in
 ``signoff/pending``, and the next section gives its causes.
 
 Three-lane throughput
 ---------------------
 
-We traced where the three-lane tile time goes and judged three changes that
-were put forward to meet 1,813 cycles. None was built, and the RTL is that
-of 4d5be9f.
+We traced where the three-lane tile time goes at 4d5be9f, removed its
+waits for window lines, and judged three changes that were put forward to
+meet 1,813 cycles. None of the three was built.
 
 A copy of the bench at three lanes printed the cycles at which the phase A
 sequencer starts a group time, the filter signals a finished tile, and phase
@@ -95,7 +97,35 @@ for phase A alone. In stripe 1 phase B is shorter and phase A sets the pace,
 apart from the two waits for the window lines of a last group. The figure of
 2,066 cycles is the mean of nine tile intervals and holds both waits.
 
-The changes judged:
+Window keep line
+~~~~~~~~~~~~~~~~
+
+The window loader takes line n only while n is below the keep line plus 48,
+and the keep line moved at slot 128 of each group time. A three-lane group
+needs 38 of the 48 lines, so the loader has at most 10 lines of lead. Each
+group moves the need up by six lines, 480 beats, and once the loader has
+reached its bound it can take a new line only after slot 128, which leaves
+384 cycles of the group time, fewer when warp reads hold the banks. The
+trace shows the loader's lead falling from 10 lines at the start of stripe 1
+to none at its tile 2.
+
+Commit e6b252e moves the keep line at slot 32 at three lanes. The group
+before made its last window read 2L + 8 cycles, 14 at three lanes, after its
+last slot, and the earliest write that the new keep line lets through comes
+about 37 cycles after that slot. One and two lanes keep slot 128, so the
+two-lane netlist stays the frozen one. The bench does not see this hazard.
+A keep slot of 2 also passed lanes3_workload, stalls, stalls2 and core_reset,
+because a line is written from its left end and a group's last reads are at
+its right end, so the margin rests on the count above.
+
+With the change lanes3_workload gives 2,048 cycles a tile. The same trace
+shows no wait for window lines after the frame's first tile, periods of
+2,048 and 2,050 in stripe 0 and 2,048 throughout stripe 1. Phase A's four
+group times now set the figure, and phase B's hand-over still adds 2 cycles
+at every second tile of stripe 0.
+
+Changes judged
+~~~~~~~~~~~~~~
 
 - The two rows of the last group on two lanes, one row each, in 256 cycles.
   This cannot work. The forward and backward recurrences take two cycles, so
@@ -127,7 +157,7 @@ The changes judged:
   nothing unless phase A is shortened too.
 
 Both of the last two are needed to reach 1,813 cycles, and together they are
-larger than the work that was done here, so the row stays open.
+larger than the work that was done here, so the row stays open at 2,048.
 
 Synthesis
 ---------
@@ -148,3 +178,7 @@ estimate of the layout against the 833 ps clock. The macro counts follow the
 plan at each size: 4L warp memories, 4L row buffers, 2L reorder macros, 8
 band buffers and one register file. Only the two-lane size has been placed
 and routed.
+
+At e6b252e the three-lane size gives 125,486 cells, 34,462 registers,
+95,248.9 µm² and +44 ps, and ``make synth-lanes2 lanes-same`` again gave
+668,530 equal lines.

@@ -93,7 +93,7 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   eight plants in a routed case.
 - The block is built at two lanes. At one and three lanes the RTL passes the
   bench runs that have their cases' output (`LANES=N tb/run.sh`), but three
-  lanes take 2,066 cycles a tile, above the 1,813 required. Phase A runs four
+  lanes take 2,048 cycles a tile, above the 1,813 required. Phase A runs four
   group times a tile and phase B takes 2,018 cycles with two up lanes, so
   both would have to change (`runs/lanes.rst`, `signoff/pending`).
 
