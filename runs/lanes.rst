@@ -115,8 +115,8 @@ last slot, and the earliest write that the new keep line lets through comes
 about 37 cycles after that slot. One and two lanes keep slot 128, so the
 two-lane netlist stays the frozen one. The bench does not see this hazard.
 A keep slot of 2 also passed lanes3_workload, stalls, stalls2 and core_reset,
-because a line is written from its left end and a group's last reads are at
-its right end, so the margin rests on the count above.
+because a line is written from its left end and a group's last reads lie
+towards its right end, so the margin rests on the count above.
 
 With the change lanes3_workload gives 2,048 cycles a tile. The same trace
 shows no wait for window lines after the frame's first tile, periods of
