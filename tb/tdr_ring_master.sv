@@ -35,6 +35,8 @@ module tdr_ring_master #(
   int in_flight;
   longint start_tick [SLOTS];
   bit aborted [SLOTS];
+  bit for_node [SLOTS];
+  int accepted;                     // accesses to this node answered 0x01
 
   initial begin
     ring_in = 8'h00;
@@ -47,6 +49,7 @@ module tdr_ring_master #(
     posted = 0;
     started = 0;
     in_flight = -1;
+    accepted = 0;
     for (int i = 0; i < int'(HISTORY); i++) begin
       sent[i] = 8'h00;
       replaced[i] = 1'b0;
@@ -55,6 +58,7 @@ module tdr_ring_master #(
     for (int i = 0; i < SLOTS; i++) begin
       start_tick[i] = -1;
       aborted[i] = 1'b0;
+      for_node[i] = 1'b0;
     end
   end
 
@@ -141,6 +145,7 @@ module tdr_ring_master #(
     symbols[9] = 8'h00;
     id = posted;
     aborted[id % SLOTS] = 1'b0;
+    for_node[id % SLOTS] = mine;
     start_tick[id % SLOTS] = -1;
     posted++;
     for (int i = 0; i < FRAME; i++) begin
@@ -166,6 +171,8 @@ module tdr_ring_master #(
     for (int i = 0; i < 4; i++)
       value[8*i +: 8] = returned[int'((first + 5 + longint'(i) + RETURN_DELAY) % HISTORY)];
     status = returned[int'((first + 9 + RETURN_DELAY) % HISTORY)];
+    if (for_node[id % SLOTS] && !cut && status === STATUS_OK)
+      accepted++;
   endtask
 
   task automatic access(input bit is_write, input logic [5:0] node, input logic [7:0] address,

@@ -21,6 +21,8 @@ module tdr_tb;
   // Rising edges of ring_clk that the ring slave stays in reset after
   // ring_rst_n rises (its two-stage synchronizer and the register after it).
   localparam int RING_RELEASE_EDGES = 3;
+  localparam logic [31:0] TEMP_PROBE = 32'h0000_5A3C;
+  localparam logic [31:0] FILTER_PROBE = 32'h0ABC_00F1;
 
   // CLOCKS
   real period_ns;
@@ -629,6 +631,73 @@ module tdr_tb;
     while (u_ring.frame_start(id) < 0 || u_ring.tick <= u_ring.frame_start(id) + longint'(symbol));
   endtask
 
+  // The request toggle starts at 0 from power-on, when both sides are reset,
+  // and every access answered 0x01 flips it. A read of ID goes first when
+  // the write alone would leave the other value.
+  task automatic last_write(input bit toggle, input logic [7:0] address, input logic [31:0] value);
+    if (1'(u_ring.accepted + 1) != toggle)
+      u_ring.expect_read(ADDR_ID, ID_VALUE, "before the reset");
+    u_ring.write(address, value);
+    if (1'(u_ring.accepted) != toggle)
+      fail($sformatf("request toggle is %0d before the reset, expected %0d", 1'(u_ring.accepted), toggle));
+  endtask
+
+  // Posts an access so that its S0 leaves at the next falling ring edge and
+  // returns its answer.
+  task automatic first_access(input bit is_write, input logic [7:0] address, input logic [31:0] value,
+                              input string after, output logic [31:0] read_value,
+                              output logic [7:0] status);
+    longint release_tick;
+    int id;
+    bit cut;
+    release_tick = u_ring.tick;
+    u_ring.post(is_write, RING_NODE, address, value, id);
+    u_ring.collect(id, read_value, status, cut);
+    if (cut || u_ring.frame_start(id) != release_tick)
+      fail($sformatf("the %s after the %s did not start in the first ring cycle",
+                     is_write ? "write" : "read", after));
+  endtask
+
+  // Core reset alone in mid-frame, right after a write, at the given request
+  // toggle. The first access goes out in the first ring cycle after
+  // core_rst_n rises: a read must fail and a write must act. The write
+  // before the reset must not be performed again.
+  task automatic core_reset_after_write(input bit toggle, input bit write_first);
+    int target;
+    logic [31:0] value;
+    logic [7:0] status;
+    start_traffic();
+    target = out_count / 8 + int'(random_below(out_count / 4 + 1));
+    wait (u_out.index >= target);
+    last_write(toggle, ADDR_MON_TEMP, TEMP_PROBE);
+
+    // Six idle symbols by the release, so that the next frame starts at once
+    repeat (4) @(posedge ring_clk);
+    #(random_delay(0.05, 0.75));
+    if (u_out.index >= out_count)
+      fail("the frame ended before the core reset");
+    $display("core reset alone at request toggle %0d after %0d of %0d output beats", toggle,
+             u_out.index, out_count);
+    core_reset_begin();
+    repeat (5 + random_below(5)) @(posedge core_clk);
+    #(random_delay(0.05, 0.75));
+    core_rst_n = 1'b1;
+
+    if (write_first) begin
+      first_access(1'b1, ADDR_FILTER, FILTER_PROBE, "core reset", value, status);
+      if (status !== STATUS_OK)
+        fail($sformatf("write in the first ring cycle after the core reset gave status %h", status));
+      check_reset_values(FILTER_PROBE);
+      u_ring.write(ADDR_FILTER, FILTER_RESET);
+    end else begin
+      first_access(1'b0, ADDR_ID, 32'h0, "core reset", value, status);
+      if (status[STATUS_ERROR_BIT] !== 1'b1 || status[7:2] !== 6'b0 || value !== 32'h0)
+        fail($sformatf("read in the first ring cycle after the core reset gave status %h data %h, expected an error and 0",
+                       status, value));
+      check_reset_values(FILTER_RESET);
+    end
+  endtask
+
   task automatic test_core_reset();
     int target;
     int id;
@@ -638,7 +707,11 @@ module tdr_tb;
     logic [31:0] filter_value;
     bit cut;
     configure_stalls(1'b0);
-    cycle_limit = 60000 + 3 * 8000 * tile_count;
+    cycle_limit = 60000 + 5 * 8000 * tile_count;
+
+    // Core reset alone after a write, at both request toggle values
+    core_reset_after_write(1'b1, 1'b0);
+    core_reset_after_write(1'b0, 1'b1);
 
     // Reset in mid-frame with a read outstanding. The frame of case long has
     // 65 tiles, so that the last tile number needs bit 6, and the case holds
@@ -699,6 +772,80 @@ module tdr_tb;
     check_status(1);
   endtask
 
+  // Pulses ring_rst_n for 7 to 10 ring cycles and returns when the next
+  // falling edge sends the first symbol that the slave looks at again.
+  task automatic ring_reset_pulse();
+    ring_rst_n = 1'b0;
+    u_ring.stop_checking();
+    u_ring.abort();
+    repeat (7 + random_below(4)) @(posedge ring_clk);
+    #(random_delay(0.1, 2.2));
+    ring_rst_n = 1'b1;
+    repeat (RING_RELEASE_EDGES) @(posedge ring_clk);
+    u_ring.start_checking();
+  endtask
+
+  // Ring reset alone in mid-frame, right after a write, at the given request
+  // toggle. The first access goes out in the first ring cycle after the
+  // reset ends and must work: a read returns the value of the last write
+  // and a write acts.
+  task automatic ring_reset_after_write(input bit toggle, input bit write_first);
+    logic [31:0] value;
+    logic [7:0] status;
+    logic [31:0] filter_value;
+    last_write(toggle, ADDR_MON_TEMP, TEMP_PROBE ^ 32'(toggle));
+    @(posedge ring_clk);
+    #(random_delay(0.1, 2.2));
+    if (u_out.index >= out_count)
+      fail("the frame ended before the ring reset");
+    $display("ring reset alone at request toggle %0d after %0d of %0d output beats", toggle,
+             u_out.index, out_count);
+    ring_reset_pulse();
+
+    filter_value = regs_value(ADDR_FILTER, FILTER_RESET);
+    if (write_first) begin
+      first_access(1'b1, ADDR_FILTER, FILTER_PROBE, "ring reset", value, status);
+      if (status !== STATUS_OK)
+        fail($sformatf("write in the first ring cycle after the ring reset gave status %h", status));
+      u_ring.expect_read(ADDR_FILTER, FILTER_PROBE, "written right after the ring reset");
+      u_ring.write(ADDR_FILTER, filter_value);
+    end else begin
+      first_access(1'b0, ADDR_MON_TEMP, 32'h0, "ring reset", value, status);
+      if (status !== STATUS_OK || value !== (TEMP_PROBE ^ 32'(toggle)))
+        fail($sformatf("read in the first ring cycle after the ring reset gave status %h data %h, expected %h",
+                       status, value, TEMP_PROBE ^ 32'(toggle)));
+    end
+    u_ring.expect_read(ADDR_MON_TEMP, TEMP_PROBE ^ 32'(toggle), "after the ring reset");
+    u_ring.expect_read(ADDR_FILTER, filter_value, "after the ring reset");
+    u_ring.expect_read(ADDR_GEOMETRY, regs_value(ADDR_GEOMETRY, GEOMETRY_RESET), "after the ring reset");
+  endtask
+
+  // A write, a core reset alone that undoes it, then a ring reset alone. A
+  // ring reset that made a toggle edge would have the core perform the
+  // held write again, and FILTER would lose its reset value.
+  task automatic ring_reset_after_core_reset(input bit toggle);
+    logic [31:0] value;
+    logic [7:0] status;
+    last_write(toggle, ADDR_FILTER, FILTER_PROBE);
+    repeat (2) @(posedge ring_clk);
+    #(random_delay(0.05, 0.75));
+    $display("core reset and then ring reset alone at request toggle %0d", toggle);
+    core_reset_begin();
+    repeat (5 + random_below(5)) @(posedge core_clk);
+    #(random_delay(0.05, 0.75));
+    core_rst_n = 1'b1;
+
+    // The ring side sees the core released 36 ns after the pin rises.
+    repeat (9) @(posedge ring_clk);
+    #(random_delay(0.1, 2.2));
+    ring_reset_pulse();
+    first_access(1'b0, ADDR_FILTER, 32'h0, "ring reset", value, status);
+    if (status !== STATUS_OK || value !== FILTER_RESET)
+      fail($sformatf("FILTER read after a core reset and a ring reset gave status %h data %h, expected %h",
+                     status, value, FILTER_RESET));
+    u_ring.expect_read(ADDR_MON_TEMP, MON_TEMP_RESET, "after a core reset and a ring reset");
+  endtask
+
   task automatic test_ring_reset();
     int target;
     int id;
@@ -706,25 +853,27 @@ module tdr_tb;
     logic [7:0] status;
     configure_stalls(1'b0);
     cycle_limit = 40000 + 8000 * tile_count;
+
+    // Before any traffic, a core reset before the ring reset
+    ring_reset_after_core_reset(1'b1);
+    ring_reset_after_core_reset(1'b0);
+
+    // Ring reset alone after a write, at both request toggle values
     start_traffic();
-    target = out_count / 4 + int'(random_below(out_count / 4 + 1));
-    wait (u_out.index >= target);
+    wait (u_out.index >= out_count / 8);
+    ring_reset_after_write(1'b1, 1'b0);
+    ring_reset_after_write(1'b0, 1'b1);
 
     // Reset with a read outstanding
+    target = out_count / 4 + int'(random_below(out_count / 4 + 1));
+    wait (u_out.index >= target);
     u_ring.post(1'b0, RING_NODE, ADDR_GEOMETRY, 32'h0, id);
     wait_symbol_sampled(id, 2);
     #(random_delay(0.1, 2.2));
     $display("ring reset after %0d of %0d output beats", u_out.index, out_count);
-    ring_rst_n = 1'b0;
-    u_ring.stop_checking();
-    u_ring.abort();
-    repeat (7 + random_below(4)) @(posedge ring_clk);
-    #(random_delay(0.1, 2.2));
-    ring_rst_n = 1'b1;
+    ring_reset_pulse();
 
     // First frame once the synchronizer has let go
-    repeat (RING_RELEASE_EDGES) @(posedge ring_clk);
-    u_ring.start_checking();
     u_ring.access(1'b0, RING_NODE, ADDR_FILTER, 32'h0, value, status);
     if (status !== STATUS_OK || value !== regs_value(ADDR_FILTER, FILTER_RESET))
       fail($sformatf("read in the first ring cycle after the ring reset gave status %h data %h",
