@@ -64,7 +64,9 @@ brought the findings S1 to S3, which we took the same way.
        (cleared only while both sides are in reset); each side acts on an
        edge only while neither side is held; the slave drops an outstanding
        request and answers with an error.
-     - bench runs ``core_reset`` and ``ring_reset``
+     - bench runs ``core_reset`` and ``ring_reset``: each reset alone in
+       mid-frame, with the streams on offer in the first core cycle after a
+       core reset and a ring access in the first ring cycle after each reset
    * - R6
      - ``match_ready`` launched high just before core_rst_n falls lets one
        more transfer complete at the next edge, and the beat is lost.
@@ -143,7 +145,11 @@ brought the findings S1 to S3, which we took the same way.
      - The last-seen toggles follow their synchronizers in every cycle and an
        edge is acted on only while neither side is held; the toggles and held
        words are cleared only while both sides are in reset.
-     - bench run ``core_reset`` (last access a write, both toggle values)
+     - bench run ``core_reset``, passes 1 and 2: a core reset alone in
+       mid-frame right after a write, at toggle 1 and at toggle 0, and the
+       first access in the first ring cycle after it; bench run
+       ``ring_reset``: a ring reset alone right after a write at both toggle
+       values, in mid-frame and after a core reset that undid the write
    * - S3
      - A core reset near a frame end leaves match one frame ahead of flow, and
        every later frame pairs the wrong flow.

@@ -399,6 +399,16 @@ First access after a core reset
     after the release therefore fails, and a write sent then succeeds,
     because it is issued 9 ring cycles into its frame.
 
+The bench run ``core_reset`` checks a core reset alone in mid-frame, with
+the streams on offer through the reset and in the first core cycle after it,
+and a read and then a write sent in the first ring cycle after
+``core_rst_n`` rises, each after a write at one of the two toggle values.
+The bench run ``ring_reset`` checks a ring reset alone in mid-frame, with a
+request outstanding and right after a write at each toggle value, and an
+access in the first ring cycle after the reset ends. It also follows a core
+reset with a ring reset at each toggle value, and FILTER must then read its
+reset value (Testbench, sections core_reset and ring_reset).
+
 Requests that meet
 ------------------
 
