@@ -1,0 +1,128 @@
+Mutant runs
+===========
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic from
+the RTL as synthesis reads it, and runs every bench run on each until one
+fails. The draw depends only on the text of each expression, so the RTL of
+commit 7ae477c and the bench changes after it give the same 50 mutants. Two
+more were drawn and replaced, because sign-off proved that they change no
+output.
+
+The first run was made from the worktree on commit 7ae477c with::
+
+    signoff run signoff/havelock_tdr.toml --only mutants --out /var/cache/havelock_tdr/wt_tests/mutants0
+
+It caught 27 of the 30 (90%) and 18 of the 20 in control logic (90%), with
+the bars at 26 and 14. The five survivors were undecided by sign-off's own
+proof, which stops after about a minute on a design of this size.
+
+Survivors
+---------
+
+===  ======  ===============================================  ==========
+no.  draw    change                                           verdict
+===  ======  ===============================================  ==========
+8    all     ``tdr_band_buffers.sv:47``, bit 1 of ``a_ce[1]``  equivalent
+             inverted in ``a_active[1]``
+10   all     ``tdr_band_writer.sv:116``, bit 12 of row 1 of    equivalent
+             bank 3 stuck at 1 before the fresh rows are put
+             in
+24   all     ``tdr_warp_lane.sv:197``, the enable of           equivalent
+             ``match_pipe[2]`` of lane 1 stuck at 1, so that
+             the register also shifts in reset
+96   control ``tdr_seq_a.sv:169``, ``next_valid`` stuck at 1   equivalent
+             in ``fwd_ready``
+99   control ``tdr_band_buffers.sv:48``, ``b_half == 0``       equivalent
+             stuck at 1 in ``b_active[0]``
+===  ======  ===============================================  ==========
+
+None of the five can change an output at two lanes, the only lane count
+that is built, so no bench check can catch them. The reasons follow.
+
+Mutant 8
+    ``a_active[1]`` becomes high whenever ``a_ce[1]`` is not 0b0010, idle
+    cycles included, so half 1's clock runs more often. Extra edges with no
+    enable only make the memory's read data unknown, and every read word is
+    taken in the cycle after it is read, before such an edge can reach it.
+    The clock is lost only at the second of two consecutive cycles with
+    ``a_ce[1]`` = 0b0010. That pattern is the merge read of group 2 (bank 1
+    alone), and merge reads come one column every second cycle, because
+    lane 0 delivers rows 0 and 1 of a column in consecutive cycles and only
+    row 0 starts a column. Between two such reads there is either no access
+    or the group's write to banks 1 and 2, and both keep the clock running.
+Mutant 10
+    The bit is in tile row 16 (bank 3, row 1), outside the rows that group 3
+    writes (12 to 15). Group 3 still writes bank 3 whole, with row 16 at 0
+    and now with bit 12 set. Group 4 then writes rows 16 to 19 of the same
+    columns as fresh rows, merging only row 15 from the bank, and phase B
+    reads the half only after the tile's last group. The wrong bit is
+    therefore always overwritten before it is read.
+Mutant 24
+    In reset, ``match_pipe[2]`` takes ``match_pipe[1]`` instead of 0. The
+    core reset reaches the lanes through the synchronizer and two registers,
+    and the synchronizer holds its output low for at least two core edges
+    however short the pin's pulse is. At the first edge in reset
+    ``match_pipe[1]`` becomes 0, and at the second ``match_pipe[2]`` takes
+    that 0. When reset ends both registers are 0, as without the mutant.
+Mutant 96
+    ``fwd_ready`` also needs both banks of the next group full. The stream
+    inputs count the same stripes, tiles and groups as the sequencer, so a
+    bank is full only with a group that the sequencer has not started yet,
+    and ``next_valid`` is then 1. After the last group starts, ``settle``
+    keeps ``fwd_ready`` low for four cycles, while the released bank of the
+    group before is cleared at the first edge. Both inputs clear their banks
+    when the frame ends, and a new frame's first beat sets ``next_valid``
+    again through ``frame_start``.
+Mutant 99
+    Half 0's clock also runs while phase B reads half 1. The read select of
+    each memory is unchanged, so these extra edges carry no enable, and as
+    for mutant 8 they only make read data unknown after the cycle in which
+    a read word is taken (two cycles after a phase A read, three after a
+    phase B read).
+
+Checks added
+------------
+
+The runs ``core_reset`` and ``ring_reset`` gained passes that reset one side
+alone right after a write at each request toggle value (Testbench,
+core_reset and ring_reset). Each new check was first seen to fail on a fault
+planted in a scratch copy of the RTL or of the bench, built and run with
+``tb/run.sh core_reset ring_reset``:
+
+=====================================================  ==========  ===========================================
+planted fault                                          run failed  first message
+=====================================================  ==========  ===========================================
+core side clears its last-seen request toggle to 0 in  core_reset  MON_TEMP reads 0x5A3C after the core reset
+reset and acts on an edge while the ring side still                (the write at toggle 1 ran again)
+sees the core held (the fault of review case S2)       ring_reset  FILTER reads 0x0ABC00F1 after a core reset
+                                                                   and a ring reset, at toggle 1
+the same, with the toggle cleared to 1                 core_reset  MON_TEMP reads 0x5A3C, at toggle 0
+                                                       ring_reset  the same FILTER message, at toggle 0
+a ring reset alone clears the request toggle, and the  ring_reset  FILTER reads 0x0ABC00F1 after a core reset
+core acts on an edge while the ring is in reset                    and a ring reset
+the slave ignores the symbol sampled at the first      ring_reset  read in the first ring cycle after the
+edge after a ring reset                                            ring reset gives status 0x00
+the slave and the core ignore the core hold            core_reset  read in the first ring cycle after the
+                                                                   core reset gives status 0x01 and the ID
+the bench expects FILTER at its reset value after the  core_reset  FILTER reads 0x0ABC00F1 after the core
+write sent in the first ring cycle, and the wrong                  reset
+MON_TEMP value after the ring reset                    ring_reset  read in the first ring cycle after the
+                                                                   ring reset gives the other value
+=====================================================  ==========  ===========================================
+
+The first fault passes the bench of commit 7ae477c, whose core_reset run
+resets the core after a write only at toggle 0. With only a toggle
+cleared, on either side, and the hold rule kept, both runs pass, because the
+core acts on a toggle edge only while neither side is held.
+
+Rerun
+-----
+
+The check was run again on commit e49ba38, with the new passes, by::
+
+    signoff run signoff/havelock_tdr.toml --only mutants --out /var/cache/havelock_tdr/wt_tests/mutants
+
+It drew the same 50 mutants and gave the same verdicts: 27 of 30 caught
+(90%), 18 of 20 in control logic (90%), and the same five survivors, which
+are equivalent as shown above. The figure can rise only with another draw or
+a change of the RTL, because no bench can catch an equivalent mutant.
