@@ -19,25 +19,26 @@ proof, which stops after about a minute on a design of this size.
 Survivors
 ---------
 
-===  ======  ===============================================  ==========
-no.  draw    change                                           verdict
-===  ======  ===============================================  ==========
-8    all     ``tdr_band_buffers.sv:47``, bit 1 of ``a_ce[1]``  equivalent
-             inverted in ``a_active[1]``
-10   all     ``tdr_band_writer.sv:116``, bit 12 of row 1 of    equivalent
-             bank 3 stuck at 1 before the fresh rows are put
-             in
-24   all     ``tdr_warp_lane.sv:197``, the enable of           equivalent
-             ``match_pipe[2]`` of lane 1 stuck at 1, so that
-             the register also shifts in reset
-96   control ``tdr_seq_a.sv:169``, ``next_valid`` stuck at 1   equivalent
-             in ``fwd_ready``
-99   control ``tdr_band_buffers.sv:48``, ``b_half == 0``       equivalent
-             stuck at 1 in ``b_active[0]``
-===  ======  ===============================================  ==========
+====  ========  ========================================================  ==========
+no.   draw      change                                                    verdict
+====  ========  ========================================================  ==========
+8     all       ``tdr_band_buffers.sv:47``, bit 1 of ``a_ce[1]``          equivalent
+                inverted in ``a_active[1]``
+10    all       ``tdr_band_writer.sv:116``, bit 12 of row 1 of bank 3     equivalent
+                stuck at 1 before the fresh rows are put in
+24    all       ``tdr_warp_lane.sv:197``, the enable of                   equivalent
+                ``match_pipe[2]`` of lane 1 stuck at 1, so that the
+                register also shifts in reset
+96    control   ``tdr_seq_a.sv:169``, ``next_valid`` stuck at 1 in        equivalent
+                ``fwd_ready``
+99    control   ``tdr_band_buffers.sv:48``, ``b_half == 0`` stuck at 1    equivalent
+                in ``b_active[0]``
+====  ========  ========================================================  ==========
 
-None of the five can change an output at two lanes, the only lane count
-that is built, so no bench check can catch them. The reasons follow.
+None of the five can change an output at two lanes, the lane count of the
+RTL that sign-off reads, so no bench check can catch them. At one or three
+lanes the rows of a group change, and the reasons given for mutants 8 and 10
+would have to be made again. The reasons follow.
 
 Mutant 8
     ``a_active[1]`` becomes high whenever ``a_ce[1]`` is not 0b0010, idle
