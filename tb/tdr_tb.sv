@@ -17,6 +17,7 @@ module tdr_tb;
   localparam real RING_PHASE = 1.37;
   localparam longint IDLE_LIMIT = 20000;
   localparam int DROP_BEATS = 65540;
+  localparam int DROP_SLACK = 5;    // core cycles between the issue edge and the read, either way
   localparam int TAIL_BEATS = 8;
   // Rising edges of ring_clk that the ring slave stays in reset after
   // ring_rst_n rises (its two-stage synchronizer and the register after it).
@@ -912,6 +913,7 @@ module tdr_tb;
     int ids [8];
     longint starts [8];
     bit cut;
+    int dropped_at_issue;
 
     rw[0] = '{ADDR_CONTROL, 32'h0000_0003, 32'h0};
     rw[1] = '{ADDR_GEOMETRY, 32'h0FFF_FF1F, GEOMETRY_RESET};
@@ -1015,9 +1017,47 @@ module tdr_tb;
                        i, starts[i] - starts[i - 1]));
     end
 
-    // Dropped match beats past the 16-bit count
+    // A read that follows a write's S9 with no idle symbol is issued 3 ring
+    // cycles after the write, while the write is still outstanding, and must
+    // be refused. One idle symbol later it must be taken.
+    for (int idles = 0; idles < 2; idles++) begin
+      value = idles == 0 ? 32'h0123_0045 : 32'h0155_0033;
+      u_ring.set_gap(idles);
+      u_ring.post(1'b1, RING_NODE, ADDR_FILTER, value, ids[0]);
+      u_ring.post(1'b0, RING_NODE, ADDR_FILTER, 32'h0, ids[1]);
+      u_ring.collect(ids[0], returned, status, cut);
+      if (status !== STATUS_OK)
+        fail($sformatf("write followed by a read after %0d idles gave status %h", idles, status));
+      u_ring.collect(ids[1], returned, status, cut);
+      if (u_ring.frame_start(ids[1]) - u_ring.frame_start(ids[0]) != 10 + idles)
+        fail($sformatf("read after a write started %0d ring cycles after it, not %0d",
+                       u_ring.frame_start(ids[1]) - u_ring.frame_start(ids[0]), 10 + idles));
+      if (idles == 0 && (status[STATUS_ERROR_BIT] !== 1'b1 || status[7:2] !== 6'b0 || returned !== 32'h0))
+        fail($sformatf("read with the write before it outstanding gave status %h data %h, expected an error and 0",
+                       status, returned));
+      if (idles == 1 && (status !== STATUS_OK || returned !== value))
+        fail($sformatf("read one idle after a write gave status %h data %h, expected %h", status, returned, value));
+      u_ring.set_gap(6);
+      u_ring.expect_read(ADDR_FILTER, value, "after a write followed by a read");
+    end
+    u_ring.write(ADDR_FILTER, FILTER_RESET);
+
+    // Dropped match beats past the 16-bit count. A read of DROPPED while a
+    // beat is dropped in every cycle must return the count of the core cycle
+    // that performs it, a few cycles after the issue edge, and not a later
+    // one.
     u_ring.write(ADDR_CONTROL, 32'h0000_0001);
     u_match.add_junk(DROP_BEATS);
+    wait (u_match.junk_transfers >= 1000);
+    u_ring.post(1'b0, RING_NODE, ADDR_DROPPED, 32'h0, ids[0]);
+    wait_symbol_sampled(ids[0], 2);
+    dropped_at_issue = u_match.junk_transfers;
+    u_ring.collect(ids[0], returned, status, cut);
+    $display("DROPPED read %0d with %0d beats dropped at the issue edge", returned, dropped_at_issue);
+    if (status !== STATUS_OK || returned[31:16] !== 16'h0 ||
+        int'(returned[15:0]) < dropped_at_issue - DROP_SLACK || int'(returned[15:0]) > dropped_at_issue + DROP_SLACK)
+      fail($sformatf("DROPPED read during drops gave status %h data %h, with %0d beats dropped at the issue edge",
+                     status, returned, dropped_at_issue));
     wait (u_match.junk == 0);
     u_ring.expect_read(ADDR_DROPPED, 32'h0000_FFFF, $sformatf("after %0d dropped beats", DROP_BEATS));
     u_ring.write(ADDR_CONTROL, 32'h0);
