@@ -116,14 +116,91 @@ resets the core after a write only at toggle 0. With only a toggle
 cleared, on either side, and the hold rule kept, both runs pass, because the
 core acts on a toggle edge only while neither side is held.
 
+Another draw
+------------
+
+To look for weak checks beyond the drawn 50, we also ran the check with
+``--seed 2`` on commit bdc3b14, out to
+``/var/cache/havelock_tdr/wt_tests/mutants_seed2``. It caught 26 of 30
+(87%) and 18 of 20 in control logic (90%), and set aside two mutants by
+sign-off's memory rule. Six survived:
+
+====  ========  ========================================================  ==========
+no.   draw      change                                                    verdict
+====  ========  ========================================================  ==========
+3     all       ``tdr_ring_slave.sv:52``, ``ack_seen`` inverted, so that  killed
+                the slave takes the acknowledge in the cycle after the
+                issue
+13    all       ``tdr_prev_input.sv:91``, bit 14 of ``line_next`` stuck   long
+                at 0                                                      counter
+26    all       ``tdr_divider.sv:70``, the enable of stage 3's            equivalent
+                ``remainder`` of lane 1 stuck at 1
+30    all       ``tdr_reset_sync.sv:12``, ``stage1`` of the core reset    equivalent
+                synchronizer stuck at 1
+101   control   ``tdr_ring_bridge.sv:83``, the enable of ``reply_rdata``  killed
+                stuck at 1, so that it follows the register after the
+                access
+103   control   ``tdr_ring_bridge.sv:83``, the enable of ``reply_error``  equivalent
+                stuck at 1
+====  ========  ========================================================  ==========
+
+Mutant 3
+    With the core clock at 833 ps the reply is back in the bridge within one
+    ring cycle, so the early capture still takes the right data. It does end
+    the outstanding request two ring cycles early. The ring run now sends a
+    read right after a write's S9 with no idle symbol. That read is issued
+    3 ring cycles after the write, still outstanding, and must be refused.
+Mutant 101
+    The held reply then follows the register until the acknowledge reaches
+    the ring side, about 15 core cycles later. The ring run now reads
+    DROPPED while a beat is dropped in every core cycle, and the value must
+    be the count at the issue edge within 5. The mutant gives 15 more.
+Mutant 103
+    ``reply_error`` depends only on the held address, which changes only
+    when a request is issued, so following it in every cycle gives the
+    value of the access itself.
+Mutant 26
+    As for mutant 24, the stage shifts in reset instead of clearing. The
+    stage before it and its divisor are 0 after the first edge in reset, so
+    the next edge loads 0, and the core reset lasts at least two edges.
+Mutant 30
+    The core reset is released one edge earlier. Every unit resets within
+    one edge, and after a core reset all readies stay low until software
+    sets START, at least 36 ns later, so no output can tell the difference.
+    The second stage guards against a metastable release, which no
+    simulation shows.
+Mutant 13
+    Bit 14 of the previous-frame line count is reached only after 16,384
+    window lines, that is 1,024 tiles in one frame, about 2.6 million core
+    cycles. No run of the bench can be that long.
+
+Both new checks were first seen to fail on the mutant planted by hand in a
+scratch copy of the RTL, with ``tb/run.sh ring``: the read after the write
+gave status 0x01 and data 0x01230045, and DROPPED read 0x408 (1,032) with
+1,017 beats dropped at the issue edge.
+
 Rerun
 -----
 
-The check was run again on commit e49ba38, with the new passes, by::
+The check was run again on commit e49ba38, with the new reset passes, by::
 
     signoff run signoff/havelock_tdr.toml --only mutants --out /var/cache/havelock_tdr/wt_tests/mutants
 
 It drew the same 50 mutants and gave the same verdicts: 27 of 30 caught
 (90%), 18 of 20 in control logic (90%), and the same five survivors, which
-are equivalent as shown above. The figure can rise only with another draw or
-a change of the RTL, because no bench can catch an equivalent mutant.
+are equivalent as shown above.
+
+At the end both draws were run on commit 0f4c11c, which adds the two ring
+checks, with ``-j 2`` and out to ``mutants_final`` and
+``mutants_seed2_final`` under the same folder:
+
+=========  ======================  ======================  =========================
+draw       all modules             control logic           survivors
+=========  ======================  ======================  =========================
+default    27 of 30 (90%)          18 of 20 (90%)          8, 10, 24, 96, 99
+seed 2     27 of 30 (90%)          19 of 20 (95%)          13, 26, 30, 103
+=========  ======================  ======================  =========================
+
+The ring run now catches mutants 3 and 101 of the second draw. The default
+figure can rise only with a change of the RTL, because no bench can catch
+an equivalent mutant.
