@@ -62,37 +62,87 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl
 # HAND-OFF VIEWS
 # The views of the ECO'd layout for chip integration, in build/views: GDS,
 # LEF abstract, netlist, parasitics, a timing model for each corner, the
-# constraints of each mode, the monitor's views and the supply landings. Each
-# view is written in a session of its own (flow/handoff.tcl says why).
+# constraints of each mode, the monitor's views and the supply landings.
+# Each timing model and the abstract are written in a session of their own
+# (flow/handoff.tcl says why). The parasitics and constraints come from
+# OpenROAD on the DEF, timed as sign-off times it (flow/handoff_timing.tcl).
+# check-views then holds every view to the layout and to sign-off.
 HANDOFF_DIR := build/views
-HANDOFF = HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef \
+HANDOFF_WORK := build/views_work
+HANDOFF = HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_DIR)/havelock_tdr.spef \
 	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl
 HANDOFF_LIBS_ss = $$($(call FLOW_SETTING,SLOW_LIB_FILES))
 HANDOFF_LIBS_tt = $$($(call FLOW_SETTING,TC_NLDM_LIB_FILES)) $$($(call FLOW_SETTING,MEMORY_LIBS)) $(CURDIR)/views/aging_monitor_tt.lib
 HANDOFF_LIBS_ff = $$($(call FLOW_SETTING,FAST_LIB_FILES))
+HANDOFF_TIMING = HANDOFF_DEF=$(ECO_RESULTS)/6_final.def HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_DIR)/havelock_tdr.spef \
+	HANDOFF_LEFS="$$($(call FLOW_SETTING,TECH_LEF)) $$($(call FLOW_SETTING,SC_LEF)) $$($(call FLOW_SETTING,ADDITIONAL_LEFS))" \
+	timeout 3600 openroad -no_init -threads 2 -exit $(CURDIR)/flow/handoff_timing.tcl
+UNHOLD = python3 scripts/unhold_clock_gates.py --folder $(HANDOFF_WORK)/liberty
 
-.PHONY: views
-views: flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+.PHONY: views views-write
+views: views-write
+	$(MAKE) --no-print-directory check-views
+
+views-write: flow/handoff.tcl flow/handoff_timing.tcl constraints/func.sdc constraints/shift.sdc
 	@test -f $(ECO_RESULTS)/6_final.odb || { echo "FAIL views: no $(ECO_RESULTS)/6_final.odb; make eco first"; exit 1; }
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/func_model.sdc
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_STEP=extract HANDOFF_RC=$$($(call FLOW_SETTING,PLATFORM_DIR))/setRC.tcl \
+		HANDOFF_RULES=$$($(call FLOW_SETTING,RCX_RULES)) $(HANDOFF_TIMING) > $(HANDOFF_WORK)/extract.log 2>&1 \
+		|| { tail -5 $(HANDOFF_WORK)/extract.log; echo "FAIL views: no parasitics"; exit 1; }
+	export HANDOFF_LIBS_SS="$$($(UNHOLD)/ss $(HANDOFF_LIBS_ss))" HANDOFF_LIBS_TT="$$($(UNHOLD)/tt $(HANDOFF_LIBS_tt))" \
+		HANDOFF_LIBS_FF="$$($(UNHOLD)/ff $(HANDOFF_LIBS_ff))"; \
+	jobs=""; \
+	for mode in func shift; do \
+		HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc $(HANDOFF_TIMING) \
+			> $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 & \
+		jobs="$$jobs $$!"; \
+	done; \
+	status=0; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for mode in func shift; do \
+		grep -q "^NOTE handoff: wrote" $(HANDOFF_WORK)/sdc_$$mode.log \
+			|| { tail -5 $(HANDOFF_WORK)/sdc_$$mode.log; echo "FAIL views: no $$mode constraints"; status=1; }; \
+	done; \
+	exit $$status
+	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
 	HANDOFF_VIEW=model HANDOFF_CORNER=ss HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" \
-		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_ss $(HANDOFF)
+		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_ss $(HANDOFF)
 	HANDOFF_VIEW=model HANDOFF_CORNER=tt HANDOFF_LIBS="$(HANDOFF_LIBS_tt)" \
-		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_tt $(HANDOFF)
+		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_tt $(HANDOFF)
 	HANDOFF_VIEW=model HANDOFF_CORNER=ff HANDOFF_LIBS="$(HANDOFF_LIBS_ff)" \
-		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_ff $(HANDOFF)
+		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_ff $(HANDOFF)
 	HANDOFF_VIEW=abstract RUN_LOG_NAME_STEM=7_handoff_abstract $(HANDOFF)
-	HANDOFF_VIEW=sdc HANDOFF_MODE=func HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" \
-		HANDOFF_SDC=$(CURDIR)/constraints/func.sdc RUN_LOG_NAME_STEM=7_handoff_func $(HANDOFF)
-	HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" \
-		HANDOFF_SDC=$(CURDIR)/constraints/shift.sdc RUN_LOG_NAME_STEM=7_handoff_shift $(HANDOFF)
-	rm $(HANDOFF_DIR)/func_model.sdc
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/havelock_tdr.gds
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/havelock_tdr.spef
 	cp views/aging_monitor.lef views/aging_monitor_*.lib views/landings.csv $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# The committed abstract and timing models, renewed from build/views at
+# release; sign-off's rebuilt check holds them to the views just built.
+RELEASED_VIEWS := havelock_tdr.lef havelock_tdr_ss.lib havelock_tdr_tt.lib havelock_tdr_ff.lib
+
+.PHONY: release-views
+release-views:
+	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) views/
+
+# VIEW CHECKS
+# Each view against the layout, OpenSTA and the timing of a sign-off run on
+# the same layout (VIEWS_SIGNOFF, the report folder of a run with at least
+# the slack check). Every check runs even after another has failed.
+VIEWS_SIGNOFF ?= build/signoff_slack
+
+.PHONY: check-views
+check-views:
+	@status=0; \
+	python3 scripts/check_view_lef.py --lef $(HANDOFF_DIR)/havelock_tdr.lef --def $(ECO_RESULTS)/6_final.def || status=1; \
+	python3 scripts/check_view_liberty.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) || status=1; \
+	python3 scripts/check_view_sdc.py --views $(HANDOFF_DIR) --libs "$(HANDOFF_LIBS_ss)" --work $(HANDOFF_WORK) || status=1; \
+	python3 scripts/check_view_gds.py --gds $(HANDOFF_DIR)/havelock_tdr.gds --def $(ECO_RESULTS)/6_final.def || status=1; \
+	python3 scripts/check_view_timing.py --views $(HANDOFF_DIR) --def $(ECO_RESULTS)/6_final.def \
+		--signoff $(VIEWS_SIGNOFF) --work $(HANDOFF_WORK)/timing --jobs 4 \
+		--libs-ss "$(HANDOFF_LIBS_ss)" --libs-tt "$(HANDOFF_LIBS_tt)" --libs-ff "$(HANDOFF_LIBS_ff)" || status=1; \
+	exit $$status
 
 # CHECKS
 .PHONY: check-floorplan early

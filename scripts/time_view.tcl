@@ -1,0 +1,72 @@
+# Times one corner in OpenSTA from files alone and prints one line a figure:
+#   WORST max|min SLACK_PS
+#   PORT NAME setup|hold SLACK_PS
+# TIMING_LIBS lists the Liberty files, TIMING_VERILOG and TIMING_TOP the
+# netlist, TIMING_SPEF its parasitics (none for a model), TIMING_SDC the
+# constraints and TIMING_PORTS the ports whose own paths are reported.
+proc fail {text} {
+  puts "FAIL time view: $text"
+  exit 1
+}
+
+# DESIGN
+foreach lib $::env(TIMING_LIBS) {
+  if {[catch {read_liberty $lib} message]} {
+    fail "cannot read $lib: $message"
+  }
+}
+if {[catch {read_verilog $::env(TIMING_VERILOG)} message]} {
+  fail "cannot read $::env(TIMING_VERILOG): $message"
+}
+if {![link_design $::env(TIMING_TOP)]} {
+  fail "cannot link $::env(TIMING_TOP)"
+}
+
+# CONSTRAINTS AND PARASITICS
+# The SPEF is read before and after the constraints, as the sign-off
+# session does, because a later set_load does not reach nets whose reduced
+# model an SDC has already asked for.
+set spef [expr {[info exists ::env(TIMING_SPEF)] ? $::env(TIMING_SPEF) : ""}]
+if {$spef ne ""} {
+  read_spef $spef
+}
+if {[catch {read_sdc $::env(TIMING_SDC)} message]} {
+  fail "cannot read $::env(TIMING_SDC): $message"
+}
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+if {$spef ne ""} {
+  read_spef $spef
+  report_parasitic_annotation
+}
+
+# FIGURES
+proc ps {seconds} {
+  format %.4f [sta::time_sta_ui $seconds]
+}
+
+puts "WORST max [ps [sta::worst_slack_cmd max]]"
+puts "WORST min [ps [sta::worst_slack_cmd min]]"
+
+foreach name [expr {[info exists ::env(TIMING_PORTS)] ? $::env(TIMING_PORTS) : {}}] {
+  set port [get_ports $name]
+  if {[llength $port] != 1} {
+    fail "port $name not found"
+  }
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  foreach {check delay} {setup max hold min} {
+    set worst ""
+    foreach end [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -sort_by_slack] {
+      if {[$end is_unconstrained]} continue
+      set slack [$end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts "PORT $name $check [expr {$worst eq "" ? "none" : [ps $worst]}]"
+  }
+}
