@@ -78,7 +78,7 @@ HANDOFF_TIMING = HANDOFF_DEF=$(ECO_RESULTS)/6_final.def HANDOFF_DIR=$(CURDIR)/$(
 	HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_DIR)/havelock_tdr.spef \
 	HANDOFF_LEFS="$$($(call FLOW_SETTING,TECH_LEF)) $$($(call FLOW_SETTING,SC_LEF)) $$($(call FLOW_SETTING,ADDITIONAL_LEFS))" \
 	timeout 3600 openroad -no_init -threads 2 -exit $(CURDIR)/flow/handoff_timing.tcl
-UNHOLD = python3 scripts/unhold_clock_gates.py --folder $(HANDOFF_WORK)/liberty
+UNHOLD = python3 scripts/unhold_clock_gates.py --folder $(CURDIR)/$(HANDOFF_WORK)/liberty
 
 .PHONY: views views-write
 views: views-write
@@ -91,8 +91,11 @@ views-write: flow/handoff.tcl flow/handoff_timing.tcl constraints/func.sdc const
 	HANDOFF_STEP=extract HANDOFF_RC=$$($(call FLOW_SETTING,PLATFORM_DIR))/setRC.tcl \
 		HANDOFF_RULES=$$($(call FLOW_SETTING,RCX_RULES)) $(HANDOFF_TIMING) > $(HANDOFF_WORK)/extract.log 2>&1 \
 		|| { tail -5 $(HANDOFF_WORK)/extract.log; echo "FAIL views: no parasitics"; exit 1; }
-	export HANDOFF_LIBS_SS="$$($(UNHOLD)/ss $(HANDOFF_LIBS_ss))" HANDOFF_LIBS_TT="$$($(UNHOLD)/tt $(HANDOFF_LIBS_tt))" \
-		HANDOFF_LIBS_FF="$$($(UNHOLD)/ff $(HANDOFF_LIBS_ff))"; \
+	$(UNHOLD)/ss $(HANDOFF_LIBS_ss) > $(HANDOFF_WORK)/libs_ss.txt
+	$(UNHOLD)/tt $(HANDOFF_LIBS_tt) > $(HANDOFF_WORK)/libs_tt.txt
+	$(UNHOLD)/ff $(HANDOFF_LIBS_ff) > $(HANDOFF_WORK)/libs_ff.txt
+	export HANDOFF_LIBS_SS="$$(cat $(HANDOFF_WORK)/libs_ss.txt)" HANDOFF_LIBS_TT="$$(cat $(HANDOFF_WORK)/libs_tt.txt)" \
+		HANDOFF_LIBS_FF="$$(cat $(HANDOFF_WORK)/libs_ff.txt)"; \
 	jobs=""; \
 	for mode in func shift; do \
 		HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc $(HANDOFF_TIMING) \
@@ -107,12 +110,10 @@ views-write: flow/handoff.tcl flow/handoff_timing.tcl constraints/func.sdc const
 	done; \
 	exit $$status
 	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
-	HANDOFF_VIEW=model HANDOFF_CORNER=ss HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" \
-		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_ss $(HANDOFF)
-	HANDOFF_VIEW=model HANDOFF_CORNER=tt HANDOFF_LIBS="$(HANDOFF_LIBS_tt)" \
-		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_tt $(HANDOFF)
-	HANDOFF_VIEW=model HANDOFF_CORNER=ff HANDOFF_LIBS="$(HANDOFF_LIBS_ff)" \
-		HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_ff $(HANDOFF)
+	for corner in ss tt ff; do \
+		HANDOFF_VIEW=model HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$(cat $(HANDOFF_WORK)/libs_$$corner.txt)" \
+			HANDOFF_SDC=$(CURDIR)/$(HANDOFF_WORK)/func_model.sdc RUN_LOG_NAME_STEM=7_handoff_$$corner $(HANDOFF) || exit 1; \
+	done
 	HANDOFF_VIEW=abstract RUN_LOG_NAME_STEM=7_handoff_abstract $(HANDOFF)
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF_DIR)/havelock_tdr.gds
 	cp views/aging_monitor.lef views/aging_monitor_*.lib views/landings.csv $(HANDOFF_DIR)/

@@ -80,7 +80,7 @@ def port_sdc(sdc, clock_of_port, keep_objects):
     for line in sdc.splitlines():
         if PORT_DELAY.match(line):
             continue
-        if not keep_objects and re.search(r"get_(cells|pins|nets|lib_cells)\b", line):
+        if not keep_objects and (re.search(r"get_(cells|pins|nets|lib_cells)\b", line) or line.startswith("current_design")):
             continue
         lines.append(line)
     if not keep_objects:
@@ -97,7 +97,7 @@ def port_sdc(sdc, clock_of_port, keep_objects):
 
 
 def port_direction(port):
-    return "output" if re.match(r"(match_ready|flow_ready|prev_ready|out_|ring_out|scan_out)", port) else "input"
+    return "output" if re.match(r"(match_ready|flow_ready|prev_ready|out_valid|out_data|out_tag|ring_out|scan_out)", port) else "input"
 
 
 def wrapper(netlist, folder, top):
