@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Rebuilds the layout from the sources to the GDS, ECO included, then runs
-# the whole sign-off and the project's own checks on the ECO'd layout. One
-# line a step goes to build/checks/signoff.txt; each step's log lies beside it.
-# Every step runs even after a failure, so that one pass shows every miss.
+# Rebuilds the layout from the sources to the GDS, ECO included, writes and
+# checks the hand-off views, then runs the whole sign-off and the project's
+# own checks on the ECO'd layout. One line a step goes to
+# build/checks/signoff.txt; each step's log lies beside it. Every step runs
+# even after a failure, so that one pass shows every miss.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 CHECKS=build/checks
@@ -15,6 +16,7 @@ PLACED=$WORK/results/asap7/havelock_tdr/base/3_place.def
 ROUTED=$WORK/results/asap7/havelock_tdr/eco/6_final.def
 ECO_REPORTS=$WORK/reports/asap7/havelock_tdr/eco
 SIGNOFF_OUT=build/signoff/havelock_tdr
+SLACK_OUT=build/signoff_slack
 JOBS=${SIGNOFF_JOBS:-4}
 
 passed=0
@@ -54,6 +56,16 @@ whole_signoff() {
 step flow make eco
 step routed python3 scripts/check_routed.py --figures "$ECO_REPORTS/6_final_figures.rpt" --drc "$ECO_REPORTS/6_0_eco_drc.rpt"
 step landings landings
+
+# HAND-OFF VIEWS
+# The views' timing checks compare with sign-off's slack on this layout, and
+# the whole run's rebuilt check needs the views, so the slack check runs
+# first on its own.
+slack_only() {
+  signoff run signoff/havelock_tdr.toml -D layout=eco -j "$JOBS" --only slack --out "$SLACK_OUT"
+}
+step slack slack_only
+step views make views VIEWS_SIGNOFF="$SLACK_OUT"
 
 # SIGN-OFF
 step signoff whole_signoff

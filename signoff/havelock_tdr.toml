@@ -49,6 +49,25 @@ lef = "views/aging_monitor.lef"
 lib = { slow = "views/aging_monitor_ss.lib", typical = "views/aging_monitor_tt.lib", fast = "views/aging_monitor_ff.lib" }
 model = ["sim/aging_monitor.sv"]
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal what make views writes
+# from the layout under judgement; make release-views renews them.
+[[rebuilt]]
+committed = "views/havelock_tdr.lef"
+built = "build/views/havelock_tdr.lef"
+
+[[rebuilt]]
+committed = "views/havelock_tdr_ss.lib"
+built = "build/views/havelock_tdr_ss.lib"
+
+[[rebuilt]]
+committed = "views/havelock_tdr_tt.lib"
+built = "build/views/havelock_tdr_tt.lib"
+
+[[rebuilt]]
+committed = "views/havelock_tdr_ff.lib"
+built = "build/views/havelock_tdr_ff.lib"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
