@@ -61,7 +61,9 @@ foreach name [expr {[info exists ::env(TIMING_PORTS)] ? $::env(TIMING_PORTS) : {
   foreach {check delay} {setup max hold min} {
     set worst ""
     foreach end [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -sort_by_slack] {
-      if {[$end is_unconstrained]} continue
+      # A set_max_delay from an asynchronous input is no clocked path of
+      # the port, and a model holds none.
+      if {[$end is_unconstrained] || [$end is_path_delay]} continue
       set slack [$end slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
