@@ -73,21 +73,113 @@ grid adds to it.
 Hand-off views
 --------------
 
-``make views`` writes the views of the ECO'd layout to ``build/views``:
+The views are written from the ECO'd layout into ``build/views``. Each is
+checked against the layout and against sign-off's timing of the same layout
+before chip integration receives it.
 
-- ``havelock_tdr.gds``, the merged layout; the memories and the monitor are
-  left as their abstracts and come from their own owners.
-- ``havelock_tdr.lef``, an abstract with the VDD and VSS pins on M9, every
-  layer that the block uses obstructed over the block, and
-  ``havelock_tdr.v``, the netlist with the scan chains.
-- ``havelock_tdr.spef``, the parasitics of the routed block.
-- ``havelock_tdr_ss.lib``, ``_tt.lib`` and ``_ff.lib``, a timing model for
-  each corner in the functional mode, each written with only that corner's
-  Liberty loaded, so that the fast model keeps the fast clock-to-output and
-  hold figures.
-- ``havelock_tdr_func.sdc`` and ``havelock_tdr_shift.sdc``, the constraints of
-  each mode with the port budgets written out as numbers.
-- the monitor's LEF and Liberty views and ``landings.csv``.
+=========================== ===================================================
+file                        content
+=========================== ===================================================
+``havelock_tdr.gds``        the merged layout, with the memories and the
+                            monitor as empty cells
+``havelock_tdr.lef``        the abstract: signal pins on the die edge, VDD and
+                            VSS pins on the M9 straps, M1 to M9 obstructed over
+                            the whole block
+``havelock_tdr.v``          the netlist with the scan chains, fillers, decaps
+                            and taps
+``havelock_tdr.spef``       the parasitics, extracted in OpenROAD from the final
+                            DEF with the platform's via resistance
+``havelock_tdr_ss.lib``     a timing model for each corner in the functional
+``_tt.lib``, ``_ff.lib``    mode, each written with only that corner's Liberty
+                            loaded
+``havelock_tdr_func.sdc``   the constraints of each mode, read on the layout and
+``_shift.sdc``              written out with every port budget resolved
+``aging_monitor*``          the monitor's LEF and Liberty views
+``landings.csv``            the supply landings (see Supply)
+=========================== ===================================================
 
-The views are built, not committed: they follow from the committed sources
-through the flow.
+The memories and the monitor are black boxes. The kit gives the memories an
+abstract and a Liberty view but no layout, and the monitor has only the views
+that we wrote from its data sheet. The chip must merge their layouts from
+their owners.
+
+The SPEF and the SDC come from OpenROAD on the final DEF, as sign-off times
+the block. The flow's own SPEF leaves out the via resistance, and its SDC
+took the reference register of every port budget at the slow corner alone.
+With those, the hand-off files read the setup slack of ``prev_valid`` 2.6 ps
+away from sign-off at SS. The SDC now counts each port budget from the
+register nearest the mean clock arrival at SS, TT and FF together, and names
+the memories' and the monitor's library cells without their library, so
+that it reads with any one corner loaded.
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+The timing checks compare with a sign-off run on the same layout, so the
+slack check of sign-off runs first::
+
+    signoff run signoff/havelock_tdr.toml --only slack -D layout=eco --out build/signoff_slack
+    make views
+
+``make views`` writes the views and then runs ``make check-views``;
+``VIEWS_SIGNOFF`` names another report folder. ``make signoff`` runs both
+steps ahead of the whole sign-off run, whose ``rebuilt`` check needs the
+views. Each check prints a PASS or FAIL line, and every check runs even
+after another has failed.
+
+================ ==============================================================
+check            what must hold
+================ ==============================================================
+LEF              Every port of the DEF is a pin of the same name, direction,
+                 use, layer and side, with the same shapes. The macro is the
+                 size of the die. M1 to M7 and every layer of the supply grid
+                 are obstructed over the whole block.
+Liberty          At SS, TT and FF every port is a pin of the model. Each clock
+                 has pulse-width and clock-tree arcs, each input a setup and a
+                 hold arc to a clock (the resets setup only, as their hold is
+                 false), and each output a clock-to-output arc. ``scan_en`` and
+                 ``test_mode`` have none, as case analysis holds them in the
+                 functional mode. OpenSTA reads each file with no message.
+SDC              Each mode's file holds no path, environment variable or
+                 command that reads another file, and reads in OpenSTA on the
+                 hand-off netlist with no message.
+GDS              Every master of the DEF but the black boxes is a cell with
+                 shapes, placed as often as in the DEF.
+timing           The netlist, SPEF and SDC alone give sign-off's worst setup and
+                 hold slack of each mode at SS and FF within 1 ps, with
+                 sign-off's derates and on-chip variation. The setup, hold and
+                 clock-to-output of 16 ports across the west, east and ring
+                 interfaces agree between each corner's model and sign-off's
+                 parasitics on the flat netlist, within 1% or 1 ps.
+================ ==============================================================
+
+The timing sessions take the kit's sequential Liberty with the clock gates'
+enable conditions removed, in a copy under ``build/views_work``. OpenSTA
+otherwise passes no clock through a gate whose enable is held, and sign-off
+times the registers behind such gates.
+
+On r13 every check passes but the models' port figures (runs/views.rst).
+The netlist, SPEF and SDC give sign-off's worst slack of both modes at SS
+and FF within 0.2 ps. The models of ``ring_in`` are up to 2.1 ps
+pessimistic in setup and up to 1.8 ps optimistic in hold at every corner,
+and ``out_ready``'s hold is 4.7 ps pessimistic at SS. The chip should
+therefore keep 2 ps of hold margin at ``ring_in``, or time the block flat
+with the netlist and SPEF. The miss stands in ``signoff/pending``.
+
+What is not checked:
+
+- the shift mode's timing model, which is not written;
+- the models' tables away from the SDC's driver (``BUFx2``) and 5 fF load,
+  and ports other than the 16 compared;
+- the GDS's shapes beyond the masters and their count (sign-off's DRC and LVS
+  judge the layout itself);
+- the netlist against the layout (sign-off's equivalence and LVS cover it).
+
+Release
+~~~~~~~
+
+The block's LEF and its three timing models are committed in ``views/``, so
+that sign-off's ``rebuilt`` check holds them to what ``make views`` rebuilds
+(Liberty figures within 1% or 0.5 ps). At release the integrator renews
+them from the final layout with ``make release-views``, after ``make views``
+has passed.

@@ -1,0 +1,108 @@
+Hand-off views of r13
+=====================
+
+The views were written by ``make views`` from the ECO'd layout of r13,
+rebuilt from commit 7ae477c, and checked against the sign-off command's slack
+check on the same layout (``signoff run signoff/havelock_tdr.toml --only
+slack -D layout=eco --out build/signoff_slack``, whose report names the same
+``6_final.def``). The whole sign-off command was not run here.
+
+Results
+-------
+
+================ ====== ===========================================================
+check            result figures
+================ ====== ===========================================================
+LEF              pass   382.32 x 305.64 um as the die; 411 signal and 2 supply
+                        pins equal the DEF's ports; M1 to M9 obstructed over the
+                        whole block
+Liberty          pass   411 ports and 844 arcs at each of SS, TT and FF; every
+                        port timed but ``scan_en`` and ``test_mode``; OpenSTA
+                        reads each file with no message
+SDC              pass   1,426 lines (func) and 1,250 (shift), no path; both
+                        read on the netlist with no message
+GDS              pass   259 masters and 310,945 instances drawn and placed as in
+                        the DEF; 29 memories and the monitor are black boxes
+timing, worst    pass   see the table below
+timing, models   fail   13 of 96 port figures outside 1% or 1 ps, listed below
+rebuilt          pass   4 of 4 committed views equal the ones just built
+================ ====== ===========================================================
+
+Worst slack from the hand-off netlist, SPEF and SDC alone, against the
+sign-off run:
+
+====== ====== ========= =========== =============
+mode   corner check     hand-off    sign-off
+====== ====== ========= =========== =============
+func   SS     setup     +40.08 ps   +40.02 ps
+func   SS     hold      +30.76 ps   +30.76 ps
+func   FF     setup     +204.13 ps  +204.29 ps
+func   FF     hold      +7.06 ps    +7.06 ps
+shift  SS     setup     +3068.01 ps +3068.01 ps
+shift  SS     hold      +30.76 ps   +30.76 ps
+shift  FF     setup     +3542.89 ps +3542.89 ps
+shift  FF     hold      +7.06 ps    +7.06 ps
+====== ====== ========= =========== =============
+
+The models were compared on 16 ports of the west, east and ring interfaces.
+The largest gaps were 5.5 ps at SS, 4.5 at TT and 3.4 at FF, on the ready
+outputs' clock-to-output, which stays within 1% of its 360 to 620 ps. These
+miss the bar:
+
+============= ======= ============== ============== =====================
+port          figure  SS             TT             FF
+============= ======= ============== ============== =====================
+``ring_in``   setup   +2.1 ps        +2.1 ps        +2.0 ps
+``ring_in``   hold    -1.7 ps        -1.8 ps        -1.6 ps
+``out_ready`` hold    +4.7 ps        within 1%      within 1%
+============= ======= ============== ============== =====================
+
+A positive gap is a model more pessimistic than sign-off. The ring inputs'
+hold is up to 1.8 ps optimistic in the model, so the chip should keep 2 ps
+of hold margin at ``ring_in`` or time the block flat. The parasitics and
+constraints are not the cause, since they reproduce sign-off's worst slack;
+the models' arcs are, and they stand in ``signoff/pending``.
+
+Changes that the checks brought
+-------------------------------
+
+- The flow's SPEF leaves the via resistance out, and the SDC view took the
+  reference register of each port budget from a session at SS with no
+  parasitics. With those, the hand-off files read func setup at SS as
+  +42.61 ps against sign-off's +40.02. The SPEF is now extracted in
+  OpenROAD with the platform's via resistance, and equals sign-off's
+  extraction but for its date line.
+- The reference register is now the one nearest the mean arrival at SS, TT
+  and FF together, so one SDC serves all corners (within 0.2 ps above).
+- Written with three corners loaded, the SDC named the monitor's library of
+  each corner, and the SDC check failed on four unmatched library cells in
+  each mode. The derates on the memories and the monitor now name the cell
+  under any library.
+- The timing models are written with the same Liberty copies as the
+  constraints, the clock gates' enable conditions removed, as sign-off times
+  them. The compared figures did not move with it.
+- The timing check first read a reset's max-delay path to ``ring_out`` as a
+  127 ps model gap at SS. It now compares clocked paths only.
+
+Bad inputs
+----------
+
+Each check was seen to fail once:
+
+- LEF: ``tests/cases/views/`` holds a small DEF and a LEF that passes, and
+  four that fail: a pin on the wrong side (shape and side reported), a pin
+  of the wrong direction, M3 obstructed over half the block (one opening of
+  40 um2) and no M8 obstruction.
+- Liberty: ``tests/cases/views/liberty_dropped_arc`` has an FF model whose
+  input ``din`` lacks its hold arc; SS and TT pass and FF fails.
+- SDC: ``tests/cases/views/sdc_faults`` has a func SDC that sources the
+  sign-off helper (reported twice, as a read of another file and as a path)
+  and a shift SDC with an unknown port (OpenSTA's warning 366).
+- GDS: in a scratch copy of the GDS the cell of ``INVx2_ASAP7_75t_R`` was
+  emptied; the check failed on its 2,173 instances.
+- timing: the model gaps above. With the flow's own SPEF in a scratch copy
+  of the views, the worst-slack part failed as well (figures in the next
+  section).
+- rebuilt: one setup value of ``build/views/havelock_tdr_ff.lib`` was moved
+  from -72.75 to -75.03 ps; ``signoff run ... --only rebuilt`` failed on
+  that entry, and passed again once the file was restored.

@@ -116,7 +116,12 @@ committed) and every check of the project's own, and writes one line a step to
 command's jobs; at 8 the whole `make signoff` of r13 took about 115 minutes,
 69 of them in the sign-off command. `make views` writes the hand-off views (GDS,
 LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of both modes, the
-monitor's views and the landings) to `build/views`.
+monitor's views and the landings) to `build/views` and checks each against
+the layout and against a sign-off slack run on it (doc/integration.rst);
+`make signoff` runs that slack check and `make views` ahead of the whole
+sign-off run. `make release-views` renews the committed LEF and timing
+models in `views/`, which sign-off's `rebuilt` check holds to the views
+just built.
 
 Other targets: `make synth floorplan place` (each stage restarts only when its
 inputs change; results under `build/flow`), `make cts route finish` and
@@ -145,7 +150,7 @@ Contents
 | constraints/ | SDC by mode: `func.sdc`, `shift.sdc` |
 | flow/ | the flow's settings and hook scripts by stage |
 | tools/ | everything that names the team's tools |
-| views/ | the aging monitor's LEF and Liberty, with their generator in scripts/ |
+| views/ | the aging monitor's LEF and Liberty, with their generator in scripts/, and the block's LEF and timing models written by `make views` |
 | scripts/ | own checks and generators |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface notes, integration notes, design review, monitor note |
