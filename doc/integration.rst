@@ -82,9 +82,9 @@ file                        content
 =========================== ===================================================
 ``havelock_tdr.gds``        the merged layout, with the memories and the
                             monitor as empty cells
-``havelock_tdr.lef``        the abstract: signal pins on the die edge, VDD and
-                            VSS pins on the M9 straps, M1 to M9 obstructed over
-                            the whole block
+``havelock_tdr.lef``        the abstract, with signal pins on the die edge, VDD
+                            and VSS pins on the M9 straps, and M1 to M9
+                            obstructed over the whole block
 ``havelock_tdr.v``          the netlist with the scan chains, fillers, decaps
                             and taps
 ``havelock_tdr.spef``       the parasitics, extracted in OpenROAD from the final
@@ -104,10 +104,10 @@ that we wrote from its data sheet. The chip must merge their layouts from
 their owners.
 
 The SPEF and the SDC come from OpenROAD on the final DEF, as sign-off times
-the block. The flow's own SPEF leaves out the via resistance, and its SDC
-took the reference register of every port budget at the slow corner alone.
-With those, the hand-off files read the setup slack of ``prev_valid`` 2.6 ps
-away from sign-off at SS. The SDC now counts each port budget from the
+the block. The flow's own SPEF leaves out the via resistance, and an SDC
+written at the slow corner alone counts the port budgets from another
+register than sign-off does. With both, the hand-off files read the setup
+slack of ``prev_valid`` 2.6 ps away from sign-off at SS. The SDC now counts each port budget from the
 register nearest the mean clock arrival at SS, TT and FF together, and names
 the memories' and the monitor's library cells without their library, so
 that it reads with any one corner loaded.
@@ -121,7 +121,7 @@ slack check of sign-off runs first::
     signoff run signoff/havelock_tdr.toml --only slack -D layout=eco --out build/signoff_slack
     make views
 
-``make views`` writes the views and then runs ``make check-views``;
+``make views`` writes the views and then runs ``make check-views``.
 ``VIEWS_SIGNOFF`` names another report folder. ``make signoff`` runs both
 steps ahead of the whole sign-off run, whose ``rebuilt`` check needs the
 views. Each check prints a PASS or FAIL line, and every check runs even
@@ -168,11 +168,11 @@ with the netlist and SPEF. The miss stands in ``signoff/pending``.
 
 What is not checked:
 
-- the shift mode's timing model, which is not written;
+- the shift mode's timing model, which is not written,
 - the models' tables away from the SDC's driver (``BUFx2``) and 5 fF load,
-  and ports other than the 16 compared;
+  and ports other than the 16 compared,
 - the GDS's shapes beyond the masters and their count (sign-off's DRC and LVS
-  judge the layout itself);
+  judge the layout itself),
 - the netlist against the layout (sign-off's equivalence and LVS cover it).
 
 Release

@@ -13,16 +13,16 @@ Results
 ================ ====== ===========================================================
 check            result figures
 ================ ====== ===========================================================
-LEF              pass   382.32 x 305.64 um as the die; 411 signal and 2 supply
-                        pins equal the DEF's ports; M1 to M9 obstructed over the
-                        whole block
-Liberty          pass   411 ports and 844 arcs at each of SS, TT and FF; every
-                        port timed but ``scan_en`` and ``test_mode``; OpenSTA
-                        reads each file with no message
-SDC              pass   1,426 lines (func) and 1,250 (shift), no path; both
+LEF              pass   382.32 x 305.64 um as the die, 411 signal and 2 supply
+                        pins equal to the DEF's ports, M1 to M9 obstructed over
+                        the whole block
+Liberty          pass   411 ports and 844 arcs at each of SS, TT and FF, every
+                        port timed but ``scan_en`` and ``test_mode``, read by
+                        OpenSTA with no message
+SDC              pass   1,426 lines (func) and 1,250 (shift), no path, both
                         read on the netlist with no message
 GDS              pass   259 masters and 310,945 instances drawn and placed as in
-                        the DEF; 29 memories and the monitor are black boxes
+                        the DEF, with 29 memories and the monitor as black boxes
 timing, worst    pass   see the table below
 timing, models   fail   13 of 96 port figures outside 1% or 1 ps, listed below
 rebuilt          pass   4 of 4 committed views equal the ones just built
@@ -60,8 +60,8 @@ port          figure  SS             TT             FF
 A positive gap is a model more pessimistic than sign-off. The ring inputs'
 hold is up to 1.8 ps optimistic in the model, so the chip should keep 2 ps
 of hold margin at ``ring_in`` or time the block flat. The parasitics and
-constraints are not the cause, since they reproduce sign-off's worst slack;
-the models' arcs are, and they stand in ``signoff/pending``.
+constraints are not the cause, since they reproduce sign-off's worst slack.
+The models' arcs are, and they stand in ``signoff/pending``.
 
 Changes that the checks brought
 -------------------------------
@@ -94,15 +94,15 @@ Each check was seen to fail once:
   of the wrong direction, M3 obstructed over half the block (one opening of
   40 um2) and no M8 obstruction.
 - Liberty: ``tests/cases/views/liberty_dropped_arc`` has an FF model whose
-  input ``din`` lacks its hold arc; SS and TT pass and FF fails.
+  input ``din`` lacks its hold arc. SS and TT pass and FF fails.
 - SDC: ``tests/cases/views/sdc_faults`` has a func SDC that sources the
   sign-off helper (reported twice, as a read of another file and as a path)
   and a shift SDC with an unknown port (OpenSTA's warning 366).
 - GDS: in a scratch copy of the GDS the cell of ``INVx2_ASAP7_75t_R`` was
-  emptied; the check failed on its 2,173 instances.
+  emptied, and the check failed on its 2,173 instances.
 - timing: the model gaps above. With the flow's own SPEF in a scratch copy
   of the views, the worst-slack part failed as well (figures in the next
   section).
 - rebuilt: one setup value of ``build/views/havelock_tdr_ff.lib`` was moved
-  from -72.75 to -75.03 ps; ``signoff run ... --only rebuilt`` failed on
+  from -72.75 to -75.03 ps. ``signoff run ... --only rebuilt`` failed on
   that entry, and passed again once the file was restored.
