@@ -1,11 +1,6 @@
-# HAND-OFF PARASITICS AND CONSTRAINTS
-# Runs in OpenROAD on the final DEF, as the sign-off timing does, and writes
-# either the parasitics (HANDOFF_STEP extract) or one mode's constraints
-# (HANDOFF_STEP sdc, HANDOFF_MODE). The flow's own SPEF leaves the via
-# resistance out and read setup 2 ps worse than sign-off on r13.
-# Other inputs: HANDOFF_DEF, HANDOFF_LEFS, HANDOFF_RC (the platform's
-# resistance settings), HANDOFF_RULES (extraction rules), HANDOFF_SPEF,
-# HANDOFF_SDC, HANDOFF_LIBS_SS, _TT and _FF, and HANDOFF_DIR.
+# Parasitics (HANDOFF_STEP extract) or one mode's constraints (sdc) from the
+# final DEF in OpenROAD, as sign-off times the block. The flow's own SPEF
+# leaves the via resistance out and read setup 2 ps worse than sign-off on r13.
 set step $::env(HANDOFF_STEP)
 set out $::env(HANDOFF_DIR)
 set corners {ss tt ff}

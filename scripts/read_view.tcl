@@ -1,6 +1,4 @@
-# Reads hand-off views in OpenSTA so that the caller can hold every message
-# against them. READ_LIBS lists the Liberty files; READ_VERILOG, READ_TOP and
-# READ_SDC are optional.
+# The markers let the caller tell the kit's messages from those of the views.
 foreach lib $::env(READ_LIBS) {
   read_liberty $lib
 }

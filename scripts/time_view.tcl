@@ -1,9 +1,5 @@
-# Times one corner in OpenSTA from files alone and prints one line a figure:
-#   WORST max|min SLACK_PS
-#   PORT NAME setup|hold SLACK_PS
-# TIMING_LIBS lists the Liberty files, TIMING_VERILOG and TIMING_TOP the
-# netlist, TIMING_SPEF its parasitics (none for a model), TIMING_SDC the
-# constraints and TIMING_PORTS the ports whose own paths are reported.
+# One corner timed from files alone, for check_view_timing.py, which sets
+# the TIMING_ variables and reads the WORST and PORT lines.
 proc fail {text} {
   puts "FAIL time view: $text"
   exit 1
