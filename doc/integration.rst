@@ -106,8 +106,8 @@ their owners.
 The SPEF and the SDC come from OpenROAD on the final DEF, as sign-off times
 the block. The flow's own SPEF leaves out the via resistance, and an SDC
 written at the slow corner alone counts the port budgets from another
-register than sign-off does. With both, the hand-off files read the setup
-slack of ``prev_valid`` 2.6 ps away from sign-off at SS. The SDC now counts each port budget from the
+register than sign-off does. With the flow's SPEF, the hand-off files read
+hold at FF 4.1 ps better than sign-off and setup at SS 2.6 ps worse. The SDC now counts each port budget from the
 register nearest the mean clock arrival at SS, TT and FF together, and names
 the memories' and the monitor's library cells without their library, so
 that it reads with any one corner loaded.

@@ -101,8 +101,10 @@ Each check was seen to fail once:
 - GDS: in a scratch copy of the GDS the cell of ``INVx2_ASAP7_75t_R`` was
   emptied, and the check failed on its 2,173 instances.
 - timing: the model gaps above. With the flow's own SPEF in a scratch copy
-  of the views, the worst-slack part failed as well (figures in the next
-  section).
+  of the views, the worst-slack part failed in six of eight figures. Func
+  setup read +37.47 ps at SS against +40.02 and +206.68 at FF against
+  +204.29, func and shift hold at FF +11.16 ps against +7.06, and shift setup
+  at SS +3045.33 against +3068.01.
 - rebuilt: one setup value of ``build/views/havelock_tdr_ff.lib`` was moved
   from -72.75 to -75.03 ps. ``signoff run ... --only rebuilt`` failed on
   that entry, and passed again once the file was restored.
