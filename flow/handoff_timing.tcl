@@ -1,6 +1,7 @@
 # Parasitics (HANDOFF_STEP extract) or one mode's constraints (sdc) from the
 # final DEF in OpenROAD, as sign-off times the block. The flow's own SPEF
-# leaves the via resistance out and read setup 2 ps worse than sign-off on r13.
+# leaves the via resistance out, and on r13 read setup at SS 2.6 ps worse and
+# hold at FF 4.1 ps better than sign-off.
 set step $::env(HANDOFF_STEP)
 set out $::env(HANDOFF_DIR)
 set corners {ss tt ff}

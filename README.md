@@ -60,6 +60,9 @@ supply grid's runs in runs/ir.rst.
 | router markers on signal nets | none | 0 (10 between abutting macros, listed) | `make flow-report`, r13 | met |
 | power at the workload | | 239.3 mW, 165.0 mW of it in the macros | sign-off `power`, r13 | recorded |
 | DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, electrical, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r13 | met |
+| hand-off views: LEF, Liberty, SDC and GDS checks | pass | pass | `make check-views`, r13 (runs/views.rst) | met |
+| hand-off netlist, SPEF and SDC against sign-off's worst slack, both modes, SS and FF | within 1 ps | within 0.16 ps | `make check-views`, r13 | met |
+| timing models against sign-off on 16 ports, SS/TT/FF | within 1% or 1 ps | 13 of 96 figures miss, up to 4.7 ps (`ring_in`, `out_ready` hold) | `make check-views`, r13 | listed in `signoff/pending` |
 
 What is open
 ------------
@@ -85,6 +88,12 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   where `scripts/check_monitor.py` finds none on the same DEF (r13). The
   routed keep-out is judged by `check_monitor.py` alone; the routed-DEF
   reading of `check_floorplan.py` has not been mended.
+- The timing models of `ring_in` are up to 2.1 ps pessimistic in setup and
+  1.8 ps optimistic in hold at every corner, and `out_ready`'s hold is 4.7
+  ps pessimistic at SS, against sign-off's flat timing (runs/views.rst). The
+  netlist, SPEF and SDC reproduce sign-off within 0.16 ps, so the gap lies
+  in the models' arcs; the chip should keep 2 ps of hold margin at
+  `ring_in` or time the block flat.
 - The RTL is correct at two lanes only. It elaborates and synthesizes at one
   and three lanes, but the group counter cannot count ten groups at one lane,
   and at three lanes groups straddle tiles and strips of six columns do not
