@@ -92,7 +92,7 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   1.8 ps optimistic in hold at every corner, and `out_ready`'s hold is 4.7
   ps pessimistic at SS, against sign-off's flat timing (runs/views.rst). The
   netlist, SPEF and SDC reproduce sign-off within 0.16 ps, so the gap lies
-  in the models' arcs; the chip should keep 2 ps of hold margin at
+  in the models' arcs. The chip should keep 2 ps of hold margin at
   `ring_in` or time the block flat.
 - The RTL is correct at two lanes only. It elaborates and synthesizes at one
   and three lanes, but the group counter cannot count ten groups at one lane,
