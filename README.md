@@ -60,6 +60,9 @@ supply grid's runs in runs/ir.rst.
 | router markers on signal nets | none | 0 (10 between abutting macros, listed) | `make flow-report`, r13 | met |
 | power at the workload | | 239.3 mW, 165.0 mW of it in the macros | sign-off `power`, r13 | recorded |
 | DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, electrical, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r13 | met |
+| hand-off views: LEF, Liberty, SDC and GDS checks | pass | pass | `make check-views`, r13 (runs/views.rst) | met |
+| hand-off netlist, SPEF and SDC against sign-off's worst slack, both modes, SS and FF | within 1 ps | within 0.16 ps | `make check-views`, r13 | met |
+| timing models against sign-off on 16 ports, SS/TT/FF | within 1% or 1 ps | 13 of 96 figures miss, up to 4.7 ps (`ring_in`, `out_ready` hold) | `make check-views`, r13 | listed in `signoff/pending` |
 
 What is open
 ------------
@@ -96,6 +99,12 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   lanes take 2,048 cycles a tile, above the 1,813 required. Phase A runs four
   group times a tile and phase B takes 2,018 cycles with two up lanes, so
   both would have to change (`runs/lanes.rst`, `signoff/pending`).
+- The timing models of `ring_in` are up to 2.1 ps pessimistic in setup and
+  1.8 ps optimistic in hold at every corner, and `out_ready`'s hold is 4.7
+  ps pessimistic at SS, against sign-off's flat timing (runs/views.rst). The
+  netlist, SPEF and SDC reproduce sign-off within 0.16 ps, so the gap lies
+  in the models' arcs. The chip should keep 2 ps of hold margin at
+  `ring_in` or time the block flat.
 
 Using it
 --------
@@ -125,7 +134,12 @@ committed) and every check of the project's own, and writes one line a step to
 command's jobs; at 8 the whole `make signoff` of r13 took about 115 minutes,
 69 of them in the sign-off command. `make views` writes the hand-off views (GDS,
 LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of both modes, the
-monitor's views and the landings) to `build/views`.
+monitor's views and the landings) to `build/views` and checks each against
+the layout and against a sign-off slack run on it (doc/integration.rst);
+`make signoff` runs that slack check and `make views` ahead of the whole
+sign-off run. `make release-views` renews the committed LEF and timing
+models in `views/`, which sign-off's `rebuilt` check holds to the views
+just built.
 
 Other targets: `make synth floorplan place` (each stage restarts only when its
 inputs change; results under `build/flow`), `make cts route finish` and
@@ -154,7 +168,7 @@ Contents
 | constraints/ | SDC by mode: `func.sdc`, `shift.sdc` |
 | flow/ | the flow's settings and hook scripts by stage |
 | tools/ | everything that names the team's tools |
-| views/ | the aging monitor's LEF and Liberty, with their generator in scripts/ |
+| views/ | the aging monitor's LEF and Liberty, with their generator in scripts/, and the block's LEF and timing models written by `make views` |
 | scripts/ | own checks and generators |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface notes, integration notes, design review, monitor note |
