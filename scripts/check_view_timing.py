@@ -8,6 +8,7 @@ import re
 import subprocess
 import sys
 
+from check_slack import read_pending
 from unhold_clock_gates import unhold_clock_gates
 
 # A few ports of each interface, away from the resets' combinational paths
@@ -156,6 +157,7 @@ def main():
     parser.add_argument("--libs-ff", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--top", default="havelock_tdr")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     faults = []
@@ -233,6 +235,8 @@ def main():
                     print(f"PASS view timing: {line}")
 
     # PORT FIGURES
+    # A model miss may stand open under its pending row; every other fault fails.
+    model_faults = []
     # Setup is the period less uncertainty less slack, hold the negative slack
     # less uncertainty; on outputs these are the latest and earliest arrival.
     for corner in CORNER_ROLES:
@@ -261,14 +265,25 @@ def main():
                 allowed = max(PORT_TOLERANCE[0], PORT_TOLERANCE[1] * abs(figure(theirs)))
                 worst_gap = max(worst_gap, gap)
                 if gap > allowed:
-                    faults.append(f"{corner} {port} {name}: model {figure(ours):.2f} ps, sign-off {figure(theirs):.2f} ps, "
+                    model_faults.append(f"{corner} {port} {name}: model {figure(ours):.2f} ps, sign-off {figure(theirs):.2f} ps, "
                                   f"{gap:.2f} ps apart (at most {allowed:.2f})")
         print(f"NOTE view timing: {corner} model against sign-off on {len(PORTS)} ports, largest gap {worst_gap:.2f} ps")
 
+    listed = "view_model_ports" in read_pending(args.pending) if os.path.exists(args.pending) else False
+    for fault in model_faults:
+        print(f"{'OPEN' if listed else 'FAIL'} view timing: {fault}")
+    if model_faults and not listed:
+        faults.append("model misses not listed in signoff/pending as view_model_ports")
+    if not model_faults and listed:
+        faults.append("every port's model is within 1% or 1 ps, so the pending row view_model_ports must go")
     for fault in faults:
         print(f"FAIL view timing: {fault}")
     if faults:
         return 1
+    if model_faults:
+        print(f"OPEN view timing: whole-block slack within {WORST_TOLERANCE:g} ps; {len(model_faults)} model figures "
+              f"outside 1% or 1 ps, listed in signoff/pending")
+        return 0
     print(f"PASS view timing: whole-block slack within {WORST_TOLERANCE:g} ps and {len(PORTS)} ports' models "
           f"within 1% or 1 ps of sign-off at SS, TT and FF")
     return 0

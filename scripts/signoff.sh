@@ -16,7 +16,6 @@ PLACED=$WORK/results/asap7/havelock_tdr/base/3_place.def
 ROUTED=$WORK/results/asap7/havelock_tdr/eco/6_final.def
 ECO_REPORTS=$WORK/reports/asap7/havelock_tdr/eco
 SIGNOFF_OUT=build/signoff/havelock_tdr
-SLACK_OUT=build/signoff_slack
 JOBS=${SIGNOFF_JOBS:-4}
 
 passed=0
@@ -46,10 +45,10 @@ landings() {
 }
 
 # SIGNOFF OPEN also exits 0: the verdict line is printed into the summary.
-# The run's figures go into runs/signoff.csv, to be committed with the
-# layout's commit.
+# The record check holds the run's figures to the committed runs/signoff.csv;
+# a change that moves them renews that file first (signoff run --record).
 whole_signoff() {
-  signoff run signoff/havelock_tdr.toml -D layout=eco -j "$JOBS" --record
+  signoff run signoff/havelock_tdr.toml -D layout=eco -j "$JOBS"
 }
 
 # LAYOUT
@@ -59,20 +58,17 @@ step routed python3 scripts/check_routed.py --figures "$ECO_REPORTS/6_final_figu
 step landings landings
 
 # HAND-OFF VIEWS
-# The views' timing checks compare with sign-off's slack on this layout, and
-# the whole run's rebuilt check needs the views, so the slack check runs
-# first on its own.
-slack_only() {
-  signoff run signoff/havelock_tdr.toml -D layout=eco -j "$JOBS" --only slack --out "$SLACK_OUT"
-}
-step slack slack_only
-step views make views VIEWS_SIGNOFF="$SLACK_OUT"
+# The whole run's rebuilt check needs the views, so they are written first.
+# Their checks compare with the whole run's own slack on this layout, so they
+# run after it.
+step views make views-write
 
 # SIGN-OFF
 step signoff whole_signoff
 grep -E '^SIGNOFF ' "$CHECKS/signoff.log" | tail -1 | sed 's/^/verdict          /' | tee -a "$SUMMARY"
 
 # OWN CHECKS
+step check_views make check-views VIEWS_SIGNOFF="$SIGNOFF_OUT"
 step floorplan python3 scripts/check_floorplan.py --def "$PLACED" --config flow/config.mk
 step slvt python3 scripts/check_slvt.py "$ROUTED"
 step monitor python3 scripts/check_monitor.py --def "$ROUTED" --config flow/config.mk
