@@ -66,6 +66,41 @@ foreach obstruction $keep_out {
   odb::dbObstruction_destroy $obstruction
 }
 
+# M8 BETWEEN THE MEMORIES
+# Off the memories and the monitor, M8 also takes the other 46 of every 64
+# rail midpoints. Between the pads' straps the current runs sideways on M8
+# alone, and with 18 thin straps in 17.28 um the lane area between the row
+# buffer stacks dropped 11 to 15 mV before reaching its memories (r13, r19).
+# Temporary obstructions keep these straps 0.2 um clear of every block.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name mesh -existing
+define_pdn_grid -name spread -voltage_domains CORE
+set m8_net VDD
+for {set k 0} {$k < 64} {incr k} {
+  set centre [expr {0.135 + 0.27 * $k}]
+  set into_bar [expr {fmod($centre + 1e-6, 0.384) - 1e-6}]
+  if {$into_bar < 0.187 - 1e-6 || $into_bar > 0.293 + 1e-6} {
+    add_pdn_stripe -grid spread -layer M8 -width 0.08 -pitch $m8_period -offset $centre -nets $m8_net
+    set m8_net [expr {$m8_net eq "VDD" ? "VSS" : "VDD"}]
+  }
+}
+add_pdn_connect -grid spread -layers {M8 M9} -cut_pitch 0.114
+set clear [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_out [odb::dbObstruction_create $block $m8 \
+      [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+      [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+  }
+}
+pdngen
+foreach obstruction $keep_out {
+  odb::dbObstruction_destroy $obstruction
+}
+
 # RAILS AND MACROS
 # Every via stack keeps its cuts 0.114 um apart, which clears the cut spacing
 # of V6 to V8 in the rule deck; the flow's own arrays pack V6 and V7 closer.
@@ -82,12 +117,10 @@ add_pdn_connect -grid rails -layers {M1 M2}
 add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # The memories' and the monitor's supply pins are M4 bars, joined to the M9
-# straps that cross them. Each stack takes as many cuts as the crossing
-# holds. With two a layer, as on the rails, the register file dropped 9 mV
-# between the cells beside it and its own pins (r13). V5 keeps one cut on a
-# bar, since the kit's V5 rule for an M6 pad of any width but 0.288 um allows
-# no more.
+# straps that cross them. The stacks keep two cuts a layer: with as many as
+# a crossing holds, every stack under a strap that straddles a memory's edge
+# was dropped, and lane 1's row buffers lost half of theirs (r19).
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 define_pdn_grid -name monitor -macro -cells {aging_monitor} -voltage_domains CORE
 add_pdn_connect -grid monitor -layers {M4 M9} -cut_pitch 0.114
