@@ -112,4 +112,7 @@ r19,c2f2794,route,,,,,0,,,no router marker
 r19,c2f2794,final eco,58.2,0.0,11.7,,,117097,,606 hold buffers in the ECO
 r20,c2f2794+,place,-180.8,-27934.4,-6.3,,,,,trial: band read select held in a strip 165.6 x 10.8 um under the band foot; its select spread over the strip; not kept
 r20,c2f2794+,grt,,,,37,,,,stopped
-r21,+,place,-135.3,-5249.1,-7.7,,,,,memory stacks back to two cuts a layer; M8 also on the other 46 of every 64 rail midpoints off the memories; the match input's group counter -135.3 and the frame control's settings -111.9
+r21,c287371,place,-135.3,-5249.1,-7.7,,,,,memory stacks back to two cuts a layer; M8 also on the other 46 of every 64 rail midpoints off the memories; the match input's group counter -135.3 and the frame control's settings -111.9
+r21,c287371,grt,,,,164,,,,164 tracks at phase B's band read select and the third and fourth pairs' pin edges; all edges have free tracks
+r21,c287371,route,,,,,0,,,no router marker
+r21,c287371,final eco,35.1,0.0,11.4,,,118118,,636 hold buffers in the ECO

@@ -7,12 +7,12 @@ havelock_tdr,core_area_um2,113695
 havelock_tdr,die_area_um2,116852
 havelock_tdr,excepted_endpoints,1700
 havelock_tdr,exceptions,18
-havelock_tdr,hold_slack_ns,0.007056
+havelock_tdr,hold_slack_ns,0.005531
 havelock_tdr,max_delays_ns,7.499
 havelock_tdr,period_ns,0.833
 havelock_tdr,power_mw,239.294
-havelock_tdr,setup_slack_ns,0.040024
+havelock_tdr,setup_slack_ns,0.049878
 havelock_tdr,synth_cells,96611
 havelock_tdr,tile_cycles_times_lanes,5120
 havelock_tdr,timed_endpoints,110771
-havelock_tdr,wire_length_um,1.01789e+06
+havelock_tdr,wire_length_um,1.10403e+06

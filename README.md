@@ -126,20 +126,21 @@ HOME, it ended `10 passed, 0 failed` in about 27 minutes. The two floorplan
 steps came after that run and have so far been run only on their own.
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
-committed supply landings against it, runs the whole sign-off command
-(with `--record`, so that its figures go to `runs/signoff.csv`, to be
-committed) and every check of the project's own, and writes one line a step to
+committed supply landings against it, writes the hand-off views
+(`make views-write`), runs the whole sign-off command, and then every check
+of the project's own, the checks of the views (`make check-views`, against
+the whole run's own slack) among them. It writes one line a step to
 `build/checks/signoff.txt`; the sign-off report goes to
-`build/signoff/havelock_tdr`. `SIGNOFF_JOBS` (default 4) sets the sign-off
-command's jobs; at 8 the whole `make signoff` of r13 took about 115 minutes,
-69 of them in the sign-off command. `make views` writes the hand-off views (GDS,
-LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of both modes, the
-monitor's views and the landings) to `build/views` and checks each against
-the layout and against a sign-off slack run on it (doc/integration.rst);
-`make signoff` runs that slack check and `make views` ahead of the whole
-sign-off run. `make release-views` renews the committed LEF and timing
-models in `views/`, which sign-off's `rebuilt` check holds to the views
-just built.
+`build/signoff/havelock_tdr`. The whole run's `record` check holds its
+figures to the committed `runs/signoff.csv`, so a change that moves them
+renews that file first with `signoff run ... --only CHECKS --record`.
+`SIGNOFF_JOBS` (default 4) sets the sign-off command's jobs. `make views`
+writes the hand-off views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and
+FF, SDC of both modes, the monitor's views and the landings) to
+`build/views` and checks each against the layout and against a sign-off run
+on it (`VIEWS_SIGNOFF`, doc/integration.rst). `make release-views` renews
+the committed LEF and timing models in `views/`, which sign-off's `rebuilt`
+check holds to the views just built.
 
 Other targets: `make synth floorplan place` (each stage restarts only when its
 inputs change; results under `build/flow`), `make cts route finish` and
