@@ -42,7 +42,8 @@ brought the findings S1 to S3, which we took the same way.
      - routing runs r10 and r11 (every net routed, no router marker at the
        monitor) and ``make check-monitor`` on their ECO'd layouts, which
        pass once the LEF also closes M6 and leaves two tracks round each pin
-       (runs/signoff.rst)
+       (runs/signoff.rst); on r21, the released layout, no router marker at
+       all and ``make check-monitor`` passes in ``make signoff``
    * - R4
      - Monitor midway between two landings reads 1.2 to 2.5% drop against 1%.
      - serious
@@ -54,8 +55,9 @@ brought the findings S1 to S3, which we took the same way.
        memory column (runs/signoff.rst); after the grid changes of r13
        (supply pins of seven bars, each with its own via stack, and M8
        straps between the memories' supply bars) 0.62% at the monitor's
-       pins and 2.97% at worst, both passing in the whole run on r13
-       (runs/ir.rst)
+       pins and 2.97% at worst (runs/ir.rst); on r21, with M8 on every rail
+       midpoint off the memories, 0.62% at the monitor's pins, 1.85% on VDD
+       and 2.65% on VSS (runs/closure.rst)
    * - R5
      - A ring write completes, then core_rst_n pulses and the write is
        repeated; a ring reset alone makes a toggle edge with half-reset data.

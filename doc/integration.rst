@@ -2,17 +2,16 @@ Integration notes
 =================
 
 havelock-tdr is one flat ASAP7 block of 382.32 x 305.64 µm. It holds 29
-memories and the aging monitor, both as black boxes, and on run r13
-117,859 placed cells. Four valid/ready streams and the registers run on ``core_clk``, the
-register ring runs on ``ring_clk``, and 16 scan chains cover every register
-but the reset synchronizers. The ports and registers are described in the
-interface notes, and the design in the specification.
+memories and the aging monitor, both as black boxes, and on run r21 118,118
+placed cells. Four valid/ready streams and the registers run on
+``core_clk``, the register ring runs on ``ring_clk``, and 16 scan chains
+cover every register but the reset synchronizers. The ports and registers
+are described in the interface notes, and the design in the specification.
 
-Every figure below comes from run r13 (commit 4fa2825, RTL 067dd9d), the
-layout that passed the whole sign-off run, unless its row names another run.
-The layout rebuilt from commit 7ae477c has the same routed DEF as r13, byte
-for byte. The tables that hold layout figures are refreshed from the release
-layout.
+Every figure below comes from run r21 (commit 8f5569e), the released
+layout, rebuilt and signed off by ``make signoff``, unless its row names
+another run. The landings of r21 are those of r13, and its pins lie within
+0.5 µm of r13's.
 
 Ports
 -----
@@ -34,15 +33,15 @@ east   ``prev_valid``, ``prev_ready``,              M4     y 169.740 to 227.196 
 east   ``out_valid``, ``out_ready``,                M4     y 229.164 to 285.900  0.74
        ``out_data[75:0]``
 east   ``out_tag[21:0]``                            M4     y 286.668 to 302.124  0.74
-north  ``ring_clk``, ``ring_rst_n``,                M5     x 287.676 to 295.692  0.47
+north  ``ring_clk``, ``ring_rst_n``,                M5     x 287.820 to 295.836  0.47
        ``ring_in[7:0]``, ``ring_out[7:0]``
-south  ``scan_in[0]``, ``scan_out[0]`` and so on    M5     x 51.660 to 97.836    3.08
+south  ``scan_in[0]``, ``scan_out[0]`` and so on    M5     x 51.660 to 97.644    3.07
        to ``scan_in[7]``, ``scan_out[7]``
-south  ``core_clk``                                 M5     x 100.908
-south  ``core_rst_n``                               M5     x 103.980
-south  ``scan_en``                                  M5     x 107.052
-south  ``test_mode``                                M5     x 110.124
-south  ``scan_in[8]``, ``scan_out[8]`` and so on    M5     x 113.196 to 159.372  3.08
+south  ``core_clk``                                 M5     x 100.716
+south  ``core_rst_n``                               M5     x 103.740
+south  ``scan_en``                                  M5     x 106.812
+south  ``test_mode``                                M5     x 109.884
+south  ``scan_in[8]``, ``scan_out[8]`` and so on    M5     x 112.956 to 158.940  3.07
        to ``scan_in[15]``, ``scan_out[15]``
 =====  ===========================================  =====  ====================  ==========
 
@@ -226,24 +225,23 @@ whose landings differ must have the analysis run again with its own.
 
 The limit of 3% of the 0.7 V supply covers the whole static drop from the
 pad to the cell. The chip's grid up to the landings adds to the block's own
-drop, and the block's own drop uses almost all of the limit.
+drop.
 
 =========================  ================  ================  ==============
 figure                     VDD               VSS               run
 =========================  ================  ================  ==============
 limit                      3% (21.0 mV)      3% (21.0 mV)
-block's own drop           2.84% (19.9 mV)   2.97% (20.8 mV)   r13, sign-off
-left to the chip's grid    0.16% (1.1 mV)    0.03% (0.2 mV)    r13
-monitor pins, limit 1%     0.62% (4.34 mV)   0.62% (4.34 mV)   r13
-left at the monitor        0.38% (2.66 mV)   0.38% (2.66 mV)   r13
+block's own drop           1.85% (12.9 mV)   2.65% (18.6 mV)   r21, sign-off
+left to the chip's grid    1.15% (8.1 mV)    0.35% (2.4 mV)    r21
+monitor pins, limit 1%     0.62% (4.34 mV)   0.62% (4.34 mV)   r21
+left at the monitor        0.38% (2.66 mV)   0.38% (2.66 mV)   r21
 =========================  ================  ================  ==============
 
 The worst VDD node is a row-filter memory of lane 0 and the worst VSS node
-the column-state register file. Because 0.2 mV on VSS is less than any chip
-grid can be expected to hold, the budget between block and chip has to be
-agreed before chip use. A second M9 strap over the register file or wider M8
-straps would lower the block's drop, and neither has been tried. The figures
-are refreshed at release.
+the flow reorder memory on the west edge, whose nearest VSS pads lie 30 µm
+east. The chip's grid has 2.4 mV on VSS, so the budget between block and
+chip has to be agreed before chip use; a VSS landing nearer the west edge
+would give the block more.
 
 Views
 -----

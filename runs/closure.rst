@@ -45,18 +45,18 @@ Over a memory these wires have M6 alone, and the column-state register file
 stood right under the band row, so the bus to the first channel crossed it
 on M6 too: 357 of the 1,027 tracks lay over it.
 
-======  =====================================================  ==========
-run     change                                                 overflow
-======  =====================================================  ==========
-r13     none                                                   1,027
-r15     10.8 um strip under the band row kept free of cells    115
+======  ======================================================  ==========
+run     change                                                  overflow
+======  ======================================================  ==========
+r13     none                                                    1,027
+r15     10.8 um strip under the band row kept free of cells     115
         (soft blockage), register file moved below it
-r17     band read select held in a box of 22 x 22 um           1,447
-r19     strip of 16.2 um                                       60
-r20     band read select held in a strip of 165.6 x 10.8 um   37
+r17     band read select held in a box of 22 x 22 um            1,447
+r19     strip of 16.2 um                                        60
+r20     band read select held in a strip of 165.6 x 10.8 um     37
         under the band foot
-r21     r19 with the supply grid of this record                164
-======  =====================================================  ==========
+r21     r19 with the supply grid of this record                 164
+======  ======================================================  ==========
 
 The strip is a soft placement blockage, so its rows stay and global
 placement leaves them free for the buses' M2 and M4. A blockage that capped
@@ -117,18 +117,18 @@ Sign-off on r21::
     PASS  ir           2 of 2 items passed, 1895 s
     figures: power_mw=240.09
 
-====================================  ==========  ==========  ==========
-figure                                r13         r19         r21
-====================================  ==========  ==========  ==========
-VDD worst                             2.84%       3.05%       1.85%
-                                      19.9 mV     21.3 mV     12.9 mV
-VSS worst                             2.97%       2.95%       2.65%
-                                      20.8 mV     20.7 mV     18.6 mV
-register file, VDD / VSS              13.7 / 20.8 6.4 / 18.6  10.3 / 13.7
-lane 0 row buffer 1, VDD              19.9 mV     20.9 mV     12.9 mV
-reorder bank 0 flow, VSS              20.7 mV     20.7 mV     18.6 mV
-monitor pins, VDD and VSS             0.62%       not run     0.62%
-====================================  ==========  ==========  ==========
+====================================  ============  ============  ============
+figure                                r13           r19           r21
+====================================  ============  ============  ============
+VDD worst                             2.84%         3.05%         1.85%
+                                      19.9 mV       21.3 mV       12.9 mV
+VSS worst                             2.97%         2.95%         2.65%
+                                      20.8 mV       20.7 mV       18.6 mV
+register file, VDD / VSS (mV)         13.7 / 20.8   6.4 / 18.6    10.3 / 13.7
+lane 0 row buffer 1, VDD              19.9 mV       20.9 mV       12.9 mV
+reorder bank 0 flow, VSS              20.7 mV       20.7 mV       18.6 mV
+monitor pins, VDD and VSS             0.62%         0.62%         0.62%
+====================================  ============  ============  ============
 
 Both rails are now within 2.7%, VSS by 0.3 mV. The worst VSS node is now the
 flow reorder bank at the west edge (18.6 mV, with the cells beside it at

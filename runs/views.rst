@@ -1,5 +1,65 @@
-Hand-off views of r13
-=====================
+Hand-off views
+==============
+
+The released views are those of r21 (commit 8f5569e), written by
+``make views-write`` and committed with ``make release-views``. The whole
+``make signoff`` run on that commit writes them again before the sign-off
+command, whose ``rebuilt`` check holds the committed LEF and models to them,
+and checks them afterwards against that run's own slack (``check-views``).
+
+r21
+---
+
+A first ``make check-views`` on the r21 build, against the slack check that
+renewed the record (``signoff run ... --only slack,routing,record --record``),
+gave:
+
+================ ====== ===========================================================
+check            result figures
+================ ====== ===========================================================
+LEF              pass   382.32 x 305.64 um as the die, 411 signal and 2 supply
+                        pins equal to the DEF's ports, M1 to M9 obstructed
+Liberty          pass   411 ports and 844 arcs at each of SS, TT and FF, read
+                        by OpenSTA with no message
+SDC              pass   1,426 lines (func) and 1,250 (shift), no path
+GDS              pass   260 masters and 310,004 instances as in the DEF
+timing, worst    pass   within 0.31 ps of sign-off in both modes at SS and FF
+timing, models   open   11 of 96 port figures outside 1% or 1 ps
+================ ====== ===========================================================
+
+====== ====== ========= =========== =============
+mode   corner check     hand-off    sign-off
+====== ====== ========= =========== =============
+func   SS     setup     +49.93 ps   +49.88 ps
+func   SS     hold      +32.71 ps   +32.71 ps
+func   FF     setup     +212.48 ps  +212.62 ps
+func   FF     hold      +5.84 ps    +5.53 ps
+shift  SS     setup     +3003.04 ps +3003.04 ps
+shift  FF     setup     +3523.44 ps +3523.43 ps
+====== ====== ========= =========== =============
+
+The model misses of r21 are all on the safe side: the models give the ring
+and ``out_valid`` outputs an earliest arrival 6 to 8.5 ps earlier than the
+flat layout, ``out_ready`` a hold requirement 4 to 6 ps larger, and the
+latest ``match_ready`` and ``out_valid`` outputs 3.7 ps later at FF. The
+``ring_in`` hold, 1.8 ps optimistic on r13, is now within 1% or 1 ps.
+
+================ ================ ========= ========= =========
+port             figure           SS        TT        FF
+================ ================ ========= ========= =========
+``out_ready``    hold             +6.1 ps   +3.9 ps   within
+``ring_out[0]``  earliest output  -8.5 ps   -6.6 ps   -7.2 ps
+``ring_out[7]``  earliest output  -8.4 ps   -7.8 ps   -7.4 ps
+``out_valid``    earliest output  within    within    -6.3 ps
+``out_valid``    latest output    within    within    +3.7 ps
+``match_ready``  latest output    within    within    +3.7 ps
+================ ================ ========= ========= =========
+
+A positive gap is a later arrival or a larger requirement in the model, a
+negative one an earlier arrival.
+
+r13
+---
 
 The views were written by ``make views`` from the ECO'd layout of r13,
 rebuilt from commit 7ae477c, and checked against the sign-off command's slack
@@ -8,7 +68,7 @@ slack -D layout=eco --out build/signoff_slack``, whose report names the same
 ``6_final.def``). The whole sign-off command was not run here.
 
 Results
--------
+~~~~~~~
 
 ================ ====== ===========================================================
 check            result figures
@@ -64,7 +124,7 @@ constraints are not the cause, since they reproduce sign-off's worst slack.
 The models' arcs are, and they stand in ``signoff/pending``.
 
 Changes that the checks brought
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The flow's SPEF leaves the via resistance out, and the SDC view took the
   reference register of each port budget from a session at SS with no
@@ -85,7 +145,7 @@ Changes that the checks brought
   127 ps model gap at SS. It now compares clocked paths only.
 
 Bad inputs
-----------
+~~~~~~~~~~
 
 Each check was seen to fail once:
 
