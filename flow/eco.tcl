@@ -40,6 +40,22 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# PORT BUFFERS
+# The repair after the clock tree may take a port's buffer for an inner one
+# and remove it: on r21 the input prev_valid met a NAND2 with no buffer
+# between, and sign-off's port_buffers item failed. Every missing port buffer
+# is put back here, as after global placement, and every port buffer is kept
+# through the repair below.
+source [file join [file dirname [info script]] port_buffers.tcl]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [port_buffer_is_buffer [lindex $iterms 0]]} {
+    set_dont_touch [get_cells [[[lindex $iterms 0] getInst] getName]]
+  }
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental

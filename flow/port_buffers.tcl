@@ -11,12 +11,13 @@ set port_buffer_cell BUFx3_ASAP7_75t_SL
 proc port_buffer_is_buffer {iterm} {
   set master [[$iterm getInst] getMaster]
   set cell [$master getName]
-  return [expr {[string match "BUF*" $cell] || [string match "INV*" $cell]}]
+  return [expr {[string match "BUF*" $cell] || [string match "INV*" $cell] || [string match "HB*" $cell]}]
 }
 
 # The port's buffer is the net's only cell pin, and a buffer or an inverter:
 # placement's own repair puts inverter pairs in place of port buffers, and
-# either kind parts the port from the logic.
+# either kind parts the port from the logic. After the clock tree a hold
+# delay cell may stand next to the port, and parts it as well.
 proc port_buffer_missing {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
