@@ -116,3 +116,4 @@ r21,c287371,place,-135.3,-5249.1,-7.7,,,,,memory stacks back to two cuts a layer
 r21,c287371,grt,,,,164,,,,164 tracks at phase B's band read select and the third and fourth pairs' pin edges; all edges have free tracks
 r21,c287371,route,,,,,0,,,no router marker
 r21,c287371,final eco,35.1,0.0,11.4,,,118118,,636 hold buffers in the ECO
+r21e,+,final eco,28.4,0.0,11.4,,,118125,,r21's routed layout with the port buffer of prev_valid put back by the ECO (the repair after the tree had removed it); 1 buffer added
