@@ -195,6 +195,27 @@ Placed hold stays at -6 ps in every run: the memories' inputs need 50 ps of
 hold, and against ideal clocks at placement nothing repairs it. It is
 repaired after the clock tree, and the row stays listed with that cause.
 
+Port buffer of prev_valid (r21e)
+--------------------------------
+
+The whole ``make signoff`` on commit 8f5569e (r21) failed one item::
+
+    FAIL  electrical   12 of 13 items passed, 789 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: prev_valid
+    SIGNOFF FAIL havelock_tdr (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+
+Every other check passed, ``record`` (19 of 19 figures within 2% of
+runs/signoff.csv), ``rebuilt``, ``drc`` and ``goals`` among them. The
+placed database still had the port's buffer, which ``flow/port_buffers.tcl``
+puts back after global placement; the timing repair after the clock tree
+had removed it. The ECO now puts back any port buffer that is missing, with
+the same script, and keeps every port buffer through its own repair. A hold
+delay cell next to a port counts as the port's buffer: counted otherwise,
+the first try put 247 buffers on ports that had one. On r21's routed
+database the ECO added the one buffer, and its setup went from +35.1 to
++28.4 ps with hold unchanged at +11.4 ps (r21e). Placement and routing
+before the ECO are r21's.
+
 Hold margin
 -----------
 
@@ -209,6 +230,7 @@ r14    +12.2 ps                    594
 r15    +9.5 ps                     692
 r19    +11.7 ps                    606
 r21    +11.4 ps                    636
+r21e   +11.4 ps                    642
 =====  ==========================  ============
 
 Before and after
