@@ -2,15 +2,15 @@ Integration notes
 =================
 
 havelock-tdr is one flat ASAP7 block of 382.32 x 305.64 µm. It holds 29
-memories and the aging monitor, both as black boxes, and on run r21 118,118
+memories and the aging monitor, both as black boxes, and on run r21e 118,125
 placed cells. Four valid/ready streams and the registers run on
 ``core_clk``, the register ring runs on ``ring_clk``, and 16 scan chains
 cover every register but the reset synchronizers. The ports and registers
 are described in the interface notes, and the design in the specification.
 
-Every figure below comes from run r21 (commit 8f5569e), the released
+Every figure below comes from run r21e (commit fd38798), the released
 layout, rebuilt and signed off by ``make signoff``, unless its row names
-another run. The landings of r21 are those of r13, and its pins lie within
+another run. r21e is r21 with one port buffer put back by the ECO. The landings of r21 are those of r13, and its pins lie within
 0.5 µm of r13's.
 
 Ports
@@ -156,12 +156,12 @@ same in both modes.
 =========  ==========  ==========  ==========  ==========================
 clock      SS (ps)     TT (ps)     FF (ps)     run
 =========  ==========  ==========  ==========  ==========================
-core_clk   354.3       265.6       214.8       whole sign-off run, r13
-ring_clk   240.1       179.0       144.3       whole sign-off run, r13
+core_clk   394.1       290.4       231.9       whole sign-off run, r21e
+ring_clk   280.6       216.6       178.8       whole sign-off run, r21e
 =========  ==========  ==========  ==========  ==========================
 
-The registers on core_clk port paths arrive within 19.6 ps (SS), 18.0 ps (TT)
-and 20.6 ps (FF) of the mean, against a limit of 41.7 ps (5% of the period).
+The registers on core_clk port paths arrive within 21.3 ps (SS), 20.0 ps (TT)
+and 18.5 ps (FF) of the mean, against a limit of 41.7 ps (5% of the period).
 
 Resets
 ------
@@ -231,10 +231,10 @@ drop.
 figure                     VDD               VSS               run
 =========================  ================  ================  ==============
 limit                      3% (21.0 mV)      3% (21.0 mV)
-block's own drop           1.85% (12.9 mV)   2.65% (18.6 mV)   r21, sign-off
-left to the chip's grid    1.15% (8.1 mV)    0.35% (2.4 mV)    r21
-monitor pins, limit 1%     0.62% (4.34 mV)   0.62% (4.34 mV)   r21
-left at the monitor        0.38% (2.66 mV)   0.38% (2.66 mV)   r21
+block's own drop           1.85% (12.9 mV)   2.65% (18.6 mV)   r21e, sign-off
+left to the chip's grid    1.15% (8.1 mV)    0.35% (2.4 mV)    r21e
+monitor pins, limit 1%     0.62% (4.34 mV)   0.62% (4.34 mV)   r21e
+left at the monitor        0.38% (2.66 mV)   0.38% (2.66 mV)   r21e
 =========================  ================  ================  ==============
 
 The worst VDD node is a row-filter memory of lane 0 and the worst VSS node
@@ -331,13 +331,15 @@ enable conditions removed, in a copy under ``build/views_work``. OpenSTA
 otherwise passes no clock through a gate whose enable is held, and sign-off
 times the registers behind such gates.
 
-On r13 every check passes but the models' port figures (runs/views.rst).
-The netlist, SPEF and SDC give sign-off's worst slack of both modes at SS
-and FF within 0.2 ps. The models of ``ring_in`` are up to 2.1 ps
-pessimistic in setup and up to 1.8 ps optimistic in hold at every corner,
-and ``out_ready``'s hold is 4.7 ps pessimistic at SS. The chip should
-therefore keep 2 ps of hold margin at ``ring_in``, or time the block flat
-with the netlist and SPEF. The miss stands in ``signoff/pending``.
+On r21e every check passes but the models' port figures, which stand open
+(runs/views.rst). The netlist, SPEF and SDC give sign-off's worst slack of
+both modes at SS and FF within 0.31 ps. Eleven of the 96 compared model
+figures lie outside 1% or 1 ps, by up to 8.5 ps, all on the safe side: the
+models give the ring and ``out_valid`` outputs an earlier earliest arrival,
+``out_ready`` a larger hold requirement and two ready and valid outputs a
+later latest arrival at FF. The miss stands in ``signoff/pending``. On r13
+the models of ``ring_in`` had been up to 1.8 ps optimistic in hold; on r21e
+they are within 1% or 1 ps.
 
 What is not checked:
 
@@ -365,30 +367,30 @@ Some parts of the sign-off rest on samples, on typical-only models or on
 black boxes. The estimates that rest on them carry the same limits.
 
 ==================================  ==========================================  ================================
-item                                what was and was not checked (r13)          figures that rest on it
+item                                what was and was not checked (r21e)         figures that rest on it
 ==================================  ==========================================  ================================
 DRC windows                         The deck ran on 242 of the die's 1,209      0 DRC violations
                                     windows, as on every run. The other 967
-                                    were not checked. 143,622 markers in 16
+                                    were not checked. 150,519 markers in
                                     rules that stock blocks break too were
                                     not judged.
-memory timing                       The memories have typical Liberty only,     setup +40.0 ps at SS and hold
-                                    timed at SS and FF with 10% derate. Their   +7.1 ps at FF, the SS and FF
+memory timing                       The memories have typical Liberty only,     setup +43.2 ps at SS and hold
+                                    timed at SS and FF with 10% derate. Their   +5.2 ps at FF, the SS and FF
                                     own slow and fast timing is unknown.        timing models of the views
-memory power                        Typical views only.                         239.3 mW at the workload, 165.0
+memory power                        Typical views only.                         240.1 mW at the workload, 165.0
                                                                                 mW of it in the macros, and the
                                                                                 IR drop above
 black-box memories and monitor      No layout inside. DRC and LVS took them     DRC and LVS passes at the
-                                    as their LEF pins, so neither their         macros, where the router's own
-                                    insides nor the shapes across their edges   check counts 10 M4 spacing
-                                    were checked.                               markers between memories side
-                                                                                by side
+                                    as their LEF pins, so neither their         macros; the router's own check
+                                    insides nor the shapes across their edges   counts no marker there
+                                    were checked.
 LVS                                 The kit has no LVS deck. The GDS metal      LVS pass
                                     was traced to the cells' pins and no
                                     device was extracted.
 antenna                             The kit has no antenna rules.
 supply                              Static drop only. Dynamic drop and          IR figures above
                                     current density were not analysed.
-views                               Written, not compared against the block's   every chip-level figure that
-                                    own timing or routed at chip level.         uses them
+views                               Checked against the layout and sign-off     every chip-level figure that
+                                    (Views above), but not routed at chip       uses them
+                                    level.
 ==================================  ==========================================  ================================
