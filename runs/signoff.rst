@@ -162,3 +162,53 @@ session of its own), the SDC of both modes, the monitor's views and the
 landings. Nothing beyond their writing was checked here.
 
 The routed picture in this folder is r13's.
+
+Whole run on r21e: SIGNOFF PASS (release 1.0)
+----------------------------------------------
+
+The layout of record changed after r13 (runs/closure.rst): memories side by
+side 0.072 um apart, a strip under the band row kept free of cells, the row
+filters held in regions, and M8 on every rail midpoint off the memories. A
+first ``make signoff`` (``SIGNOFF_JOBS=8``) on commit 8f5569e (r21) failed
+``electrical`` on one port buffer that the repair after the clock tree had
+removed; every other check passed, ``record`` included. The ECO now puts
+such a buffer back (r21e).
+
+``make signoff`` then ran from a clean clone of commit 898efbf, which was
+brought to fd38798 while its flow ran. The two commits differ only in the
+committed timing models of ``views/``, which the flow does not read and the
+``rebuilt`` check compares afterwards. Its ECO'd DEF equals that of r21e,
+byte for byte. The sign-off command compared its figures with
+runs/signoff.csv, which the slack and routing checks of r21 had renewed
+(``--only slack,routing,record --record``): the wire length had moved 8.5%,
+setup and hold within the record's bound. It ended::
+
+    SIGNOFF PASS havelock_tdr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+==========================  ============================================================
+figure                      whole run on r21e
+==========================  ============================================================
+setup slack                 +43.2 ps (func, SS); shift +3.00 ns
+hold slack                  +5.2 ps (func and shift, FF); +32.7 ps at SS
+static IR drop              VDD 1.85% (12.9 mV), VSS 2.65% (18.6 mV), at most 3%
+power at the workload       240.1 mW, 165.0 mW of it in the macros
+cells placed                118,125; cell area 18,612 um2, 68.3% with macros
+die                         382.32 x 305.64 um, 116,852 um2 (goal at most 117,000)
+port register skew          21.3 ps (SS), 20.0 ps (TT), 18.5 ps (FF), at most 41.7 ps
+DRC                         0 violations in the 242 of 1,209 windows the deck ran on
+coverage                    99.9% of lines, 99.8% of branches
+mutants                     90% caught, 90% in control logic
+record                      19 of 19 figures within 2% of runs/signoff.csv
+rebuilt                     the committed LEF and three models equal the rebuilt ones
+==========================  ============================================================
+
+Not applicable, with the command's reasons: ``frozen`` (the configuration
+freezes nothing), ``antenna`` (the kit has no antenna rules), ``levels``
+(no hardened block with a GDS) and ``faults`` (no [[fault]] is listed). The
+drc check noted 150,519 markers in rules that stock blocks break too, which
+it does not judge.
+
+OWN_CHECKS_PARAGRAPH
+
+The routed picture in this folder is r21's, whose layout before the ECO is
+r21e's.
