@@ -208,7 +208,16 @@ freezes nothing), ``antenna`` (the kit has no antenna rules), ``levels``
 drc check noted 150,519 markers in rules that stock blocks break too, which
 it does not judge.
 
-OWN_CHECKS_PARAGRAPH
+The same ``make signoff`` wrote the hand-off views before the sign-off
+command and ran every check of the project's own after it;
+``build/checks/signoff.txt`` ended ``14 passed, 0 failed``: the views'
+checks against the layout and against this run's slack (the model row open,
+listed), floorplan (66.74% at placement, 1:1.254), SLVT (2.66% of cells),
+monitor placement and keep-out (nearest row-filter cell 5.00 um), monitor
+IR (0.62% on both pins), monitor interface timing (+20.8 ps least, hold out
+of the monitor at SS; no timed path in shift), scan shift through all 16
+chains, the four-state reset simulation and the equivalence proof of the
+routed netlist against the RTL.
 
 The routed picture in this folder is r21's, whose layout before the ECO is
 r21e's.

@@ -10,18 +10,25 @@ ASAP7 block on a 1.2 GHz core clock, with two lanes, 29 SRAM macros and an
 aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 30 fps.
 
-![Routed layout, run r13](runs/havelock_tdr_routed.png)
+![Routed layout, run r21](runs/havelock_tdr_routed.png)
 
-The whole sign-off run on the routed layout of commit 4fa2825 (run r13)
-ended **SIGNOFF PASS**, in both modes at SS, TT and FF, and every check of
-the project's own passed on it (runs/signoff.rst). The RTL is frozen. What
-stays open is listed below.
+Release 1.0 is the routed layout of run r21e (commit fd38798, RTL frozen at
+067dd9d with later changes that leave the two-lane netlist byte-identical).
+`make signoff` from a clean checkout of that commit ended **SIGNOFF PASS**
+in both modes at SS, TT and FF, and all 14 steps of the project's own
+checks passed (runs/signoff.rst). `signoff run --release` on the same layout
+reported RELEASE_LINE (runs/release_1_0.rst), because five misses stay open
+below. The block is signed off by the whole run; the release bar, which allows
+nothing open, is not met. The failed whole run on r21, one port buffer
+short, is in runs/closure.rst.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 067dd9d. From here an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The changes made since, for the
+lane runs at one and three lanes that failed, leave the two-lane synthesized
+netlist byte-identical to the frozen one (runs/lanes.rst).
 
 | figure | value | source |
 |---|---|---|
@@ -34,77 +41,78 @@ from a report, a review or a failing test.
 Targets and results
 -------------------
 
-Figures come from the whole sign-off run on the ECO'd layout of r13
-(commit 4fa2825, RTL 067dd9d), made by `make signoff`, unless a row names
-another; records are in runs/, the sign-off run in runs/signoff.rst and the
-supply grid's runs in runs/ir.rst.
+Figures come from `make signoff` on commit fd38798 (run r21e: r21 with one
+port buffer put back by the ECO), unless a row names another source; records are in runs/, the sign-off run in
+runs/signoff.rst, the closure of the listed misses in runs/closure.rst and
+the views in runs/views.rst.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (28 passed; 6 not applicable, with the command's reasons) | r13 | met |
-| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r13 run | met |
-| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r13 run | met |
-| mutants | the sign-off bar | 90% caught (90% in control logic) | sign-off `mutants`, r13 run | met |
-| RTL lines / branches covered | 90% / 90% | 99.9% / 99.8% | sign-off `coverage`, r13 run | met |
-| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +40.0 ps (SS), hold +7.1 ps (FF) | sign-off `slack`, r13 | met |
-| placed setup slack | within 5% (-42 ps) | -45.2 ps (forward recurrence, lane 0) | r13 placement | listed in `signoff/pending` |
-| static IR drop per rail | 3% | 2.97% (20.8 mV, VSS at the column-state register file); VDD 2.84% | sign-off `ir`, r13 | met, thin margin |
-| IR drop at the monitor's pins | 1% | 0.62% (4.3 mV) | `make check-monitor-ir`, r13 | met |
-| starting utilization | 66% | 66.74% at placement | `make check-floorplan`, r13 | met |
-| aspect ratio | 1:1 to 1:1.3 | 1:1.254 | `make check-floorplan`, r13 | met |
-| SLVT share | at most 28% of cells | 1.9% | `make check-slvt`, r13 | met |
-| scan | 16 chains, full scan, balanced | 16 chains of 1,626 to 1,627 flops, shift passes | `make check-scan`, r13 | met |
-| monitor 40 µm from edges, 5 µm halo, beside the row filter | | 60 µm, no cell within 5 µm, row filter within 30 µm | `make check-monitor`, r13 | met |
-| monitor keep-out on M1 to M5 | no signal shape but pin access | none | `make check-monitor`, r13 | met |
-| monitor interface timing, both modes | no negative slack | +19.7 ps least (hold out of the monitor, SS); no timed path in shift | `make check-monitor-timing`, r13 | met |
-| router markers on signal nets | none | 0 (10 between abutting macros, listed) | `make flow-report`, r13 | met |
-| power at the workload | | 239.3 mW, 165.0 mW of it in the macros | sign-off `power`, r13 | recorded |
-| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, electrical, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r13 | met |
-| hand-off views: LEF, Liberty, SDC and GDS checks | pass | pass | `make check-views`, r13 (runs/views.rst) | met |
-| hand-off netlist, SPEF and SDC against sign-off's worst slack, both modes, SS and FF | within 1 ps | within 0.16 ps | `make check-views`, r13 | met |
-| timing models against sign-off on 16 ports, SS/TT/FF | within 1% or 1 ps | 13 of 96 figures miss, up to 4.7 ps (`ring_in`, `out_ready` hold) | `make check-views`, r13 | listed in `signoff/pending` |
+| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (30 passed; 4 not applicable, with the command's reasons; `record` compared, 19 of 19) | r21e | met |
+| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² (382.32 x 305.64 µm) | sign-off `goals`, r21e | met |
+| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r21e | met |
+| tile time at 1 and 3 lanes | 5,440 and 1,813 cycles | 5,120 and 2,048 cycles | `LANES=N tb/run.sh` (runs/lanes.rst) | 3 lanes listed in `signoff/pending` |
+| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r21e | met |
+| mutants | the sign-off bar | 90% caught (90% in control logic); survivors shown equivalent in runs/mutants.rst | sign-off `mutants`, r21e | met |
+| RTL lines / branches covered | 90% / 90% | 99.9% / 99.8% | sign-off `coverage`, r21e | met |
+| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +43.2 ps (SS), hold +5.2 ps (FF) | sign-off `slack`, r21e | met |
+| placed setup slack | no negative slack; 5% (-42 ps) at most | -135.3 ps (match input, front); row filters +52.7 and +61.6 ps | r21 placement | listed in `signoff/pending` |
+| placed hold slack | no negative slack | -7.7 ps (memory inputs' hold, ideal clocks) | r21 placement | listed in `signoff/pending` |
+| global route overflow | none | 164 tracks, every edge with free tracks (1,027 on r13) | r21 global route | listed in `signoff/pending` |
+| router markers | none | 0 (10 between memories on r13) | `scripts/check_routed.py`, r21e | met |
+| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.85% (12.9 mV), VSS 2.65% (18.6 mV) | sign-off `ir`, r21e | met |
+| IR drop at the monitor's pins | 1% | 0.62% (4.3 mV) | `make check-monitor-ir`, r21e | met |
+| starting utilization | 66% | 66.74% at placement | `make check-floorplan`, r21e | met |
+| aspect ratio | 1:1 to 1:1.3 | 1:1.254 | `make check-floorplan`, r21e | met |
+| SLVT share | at most 28% of cells | 2.66% | `make check-slvt`, r21e | met |
+| scan | 16 chains, full scan, balanced | 16 chains of 1,626 to 1,627 flops, shift passes | `make check-scan`, r21e | met |
+| monitor 40 µm from edges, 5 µm halo, beside the row filter | | 60 µm, no cell within 5 µm | `make check-monitor`, r21e | met |
+| monitor keep-out on M1 to M5 | no signal shape but pin access | none | `make check-monitor`, r21e | met |
+| monitor interface timing, both modes | no negative slack | +20.8 ps least (hold out of the monitor, SS); no timed path in shift | `make check-monitor-timing`, r21e | met |
+| power at the workload | | 240.1 mW, 165.0 mW of it in the macros | sign-off `power`, r21e | recorded |
+| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, electrical, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r21e | met |
+| hand-off views: LEF, Liberty, SDC and GDS checks | pass | pass | `make check-views` in `make signoff`, r21e | met |
+| hand-off netlist, SPEF and SDC against sign-off's worst slack, both modes, SS and FF | within 1 ps | within 0.28 ps | `make check-views`, r21e | met |
+| timing models against sign-off on 16 ports, SS/TT/FF | within 1% or 1 ps | 11 of 96 figures miss, up to 8.5 ps, all on the safe side | `make check-views`, r21e | listed in `signoff/pending` |
 
 What is open
 ------------
 
 Every miss has a row in `signoff/pending`, with its figure and cause.
 
-- Placed setup slack is -45.2 ps against the -42 ps that 5% of the period
-  allows, on the forward recurrence of lane 0. Timing closes after the
-  clock tree (+17.3 ps) and after routing (+40.0 ps at sign-off).
-- Placed hold slack is -6.2 ps against ideal clocks; hold is repaired after
-  the clock tree.
-- The router's own check counts 10 M4 spacing markers between the
-  obstructions of memories that stand side by side; none is on a wire, and
-  sign-off's routing and DRC checks pass.
-- The IR margin is thin: 2.97% against 3% at the column-state register
-  file, which draws 6.6 mW. A second M9 strap over it or wider M8 straps
-  would give margin; neither has been tried.
-- Sign-off's DRC ran on 242 of the die's 1,209 windows, as it does on every
-  run; the other windows were not checked.
-- The routed-DEF misreading of `scripts/check_floorplan.py` is fixed. It
-  counted fill and decap into utilization (91.01%) and took each wire's
-  relative patch for a point near the origin, so that 87,006 wires seemed to
-  cross the monitor. It now leaves cells of class CORE SPACER out of
-  utilization and judges the keep-out with the code of
-  `scripts/check_monitor.py`. `make check-floorplan-routed` passes every
-  item on the routed DEF of r13 and on that of its rebuild, with 66.71%
-  against 66.74% at placement and no wire over the monitor. The 0.03%
-  are netlist cells that timing repair removed (498) or resized after
-  placement. The check fails on a copy of the rebuilt DEF with one M3 wire
-  planted across the monitor, and `make test-check-floorplan` holds it to
-  eight plants in a routed case.
-- The block is built at two lanes. At one and three lanes the RTL passes the
-  bench runs that have their cases' output (`LANES=N tb/run.sh`), but three
-  lanes take 2,048 cycles a tile, above the 1,813 required. Phase A runs four
-  group times a tile and phase B takes 2,018 cycles with two up lanes, so
-  both would have to change (`runs/lanes.rst`, `signoff/pending`).
-- The timing models of `ring_in` are up to 2.1 ps pessimistic in setup and
-  1.8 ps optimistic in hold at every corner, and `out_ready`'s hold is 4.7
-  ps pessimistic at SS, against sign-off's flat timing (runs/views.rst). The
-  netlist, SPEF and SDC reproduce sign-off within 0.16 ps, so the gap lies
-  in the models' arcs. The chip should keep 2 ps of hold margin at
-  `ring_in` or time the block flat.
+- Placed setup slack is -135.3 ps on the match input's group counter.
+  Each row filter is now held in a region beside its own buffers, and their
+  worst slack stays between +35 and +62 ps in every run, but other units
+  move by up to 170 ps between placements that differ in little: r19, with
+  the same netlist and floorplan and the supply grid of r13, met the 5%
+  bound at -35.2 ps. Two regions for the control logic made things worse.
+  After the clock tree and the ECO the layout meets setup by +35 ps in the
+  flow and +49.9 ps at sign-off (runs/closure.rst).
+- Placed hold slack is -7.7 ps: the memories' inputs need 50 ps of hold,
+  and against ideal clocks nothing repairs it before the clock tree.
+- The global route ends 164 tracks over its adjusted capacity at phase B's
+  band read select, which gathers all eight band memories' read data into
+  one register, and along the band pairs' pin edges. A strip under the band
+  row kept free of cells took it from 1,027 tracks to 60 on r19; the figure
+  moves with placement, and the detailed route has no marker. The cause is
+  in the RTL's single 8:1 select.
+- Three lanes take 2,048 cycles a tile against 1,813 (runs/lanes.rst).
+  At one and three lanes the RTL passes every lane run of `tb/run.sh`,
+  but sign-off's bench holds twelve runs at two lanes, so those runs are not
+  in sign-off. The bench does not judge the lane runs' cycles per tile.
+- The timing models differ from sign-off's flat timing on 11 of 96 port
+  figures of r21, by up to 8.5 ps, each on the safe side (runs/views.rst).
+- VSS meets the 2.7% asked for with 0.3 mV to spare, at the flow reorder
+  bank on the west edge, whose nearest VSS pads lie 30 µm away.
+- The ECO keeps 6 ps of hold margin, and sign-off reads hold 5.9 ps worse
+  than the flow's extraction on r21 (4 ps on earlier runs).
+- Sign-off's DRC ran on 242 of the die's 1,209 windows, as it does on
+  every run; the other windows were not checked.
+- Mutants: sign-off catches 90%, and each survivor of its draw is shown in
+  runs/mutants.rst to be unable to change an output.
+- The routed-DEF misreading of `scripts/check_floorplan.py` is fixed: fill
+  and decap are left out of utilization and the keep-out is judged with the
+  code of `scripts/check_monitor.py` (`make check-floorplan-routed`, in CI).
 
 Using it
 --------
@@ -121,9 +129,9 @@ then the flow through detailed routing and the ECO with a check of routed
 slack and router markers against `signoff/pending`, the floorplan check on
 the routed DEF, the scan shift simulation through every chain, and the
 proof of the routed netlist against the RTL, and ends with a line
-`N passed, N failed`. From a clean clone of commit 4b222d0, with an empty
-HOME, it ended `10 passed, 0 failed` in about 27 minutes. The two floorplan
-steps came after that run and have so far been run only on their own.
+`N passed, N failed`. It also runs the overflow check of the global route
+against `signoff/pending`. From a clean clone of commit c287371, with an
+empty HOME, it ended `12 passed, 0 failed` in about 27 minutes.
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
 committed supply landings against it, writes the hand-off views
