@@ -117,3 +117,5 @@ r21,c287371,grt,,,,164,,,,164 tracks at phase B's band read select and the third
 r21,c287371,route,,,,,0,,,no router marker
 r21,c287371,final eco,35.1,0.0,11.4,,,118118,,636 hold buffers in the ECO
 r21e,+,final eco,28.4,0.0,11.4,,,118125,,r21's routed layout with the port buffer of prev_valid put back by the ECO (the repair after the tree had removed it); 1 buffer added
+r21e,fd38798,sign-off,43.2,0.0,5.2,,0,118125,,make signoff from a clean clone: SIGNOFF PASS (30 passed); own checks 14 of 14; IR 1.85% VDD and 2.65% VSS; DRC 0 in 242 of 1209 windows
+r21,8f5569e,sign-off,,,,,0,118118,,make signoff: SIGNOFF FAIL on electrical/port_buffers (prev_valid had no buffer); 29 passed
