@@ -295,10 +295,11 @@ slack check of sign-off runs first::
     make views
 
 ``make views`` writes the views and then runs ``make check-views``.
-``VIEWS_SIGNOFF`` names another report folder. ``make signoff`` runs both
-steps ahead of the whole sign-off run, whose ``rebuilt`` check needs the
-views. Each check prints a PASS or FAIL line, and every check runs even
-after another has failed.
+``VIEWS_SIGNOFF`` names another report folder. ``make signoff`` writes the
+views (``make views-write``) ahead of the whole sign-off run, whose
+``rebuilt`` check needs them, and runs ``make check-views`` after it against
+that run's own report. Each check prints a PASS, OPEN or FAIL line, and every
+check runs even after another has failed.
 
 ================ ==============================================================
 check            what must hold
