@@ -17,8 +17,10 @@ Release 1.0 is the routed layout of run r21e (commit fd38798, RTL frozen at
 `make signoff` from a clean checkout of that commit ended **SIGNOFF PASS**
 in both modes at SS, TT and FF, and all 14 steps of the project's own
 checks passed (runs/signoff.rst). `signoff run --release` on the same layout
-reported RELEASE_LINE (runs/release_1_0.rst), because five misses stay open
-below. The block is signed off by the whole run; the release bar, which allows
+was stopped by its 75-minute time-out before its mutants and DRC checks
+ended, with every finished check passing and no verdict printed
+(runs/release_1_0.rst). Its bar allows nothing open, and five misses stay
+open below. The block is signed off by the whole run; the release bar, which allows
 nothing open, is not met. The failed whole run on r21, one port buffer
 short, is in runs/closure.rst.
 
@@ -108,6 +110,8 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   than the flow's extraction on r21 (4 ps on earlier runs).
 - Sign-off's DRC ran on 242 of the die's 1,209 windows, as it does on
   every run; the other windows were not checked.
+- `signoff run --release` did not finish: its time-out stopped it after 28
+  checks, all passing, before mutants and DRC (runs/release_1_0.rst).
 - Mutants: sign-off catches 90%, and each survivor of its draw is shown in
   runs/mutants.rst to be unable to change an output.
 - The routed-DEF misreading of `scripts/check_floorplan.py` is fixed: fill
@@ -130,8 +134,8 @@ slack and router markers against `signoff/pending`, the floorplan check on
 the routed DEF, the scan shift simulation through every chain, and the
 proof of the routed netlist against the RTL, and ends with a line
 `N passed, N failed`. It also runs the overflow check of the global route
-against `signoff/pending`. From a clean clone of commit c287371, with an
-empty HOME, it ended `12 passed, 0 failed` in about 27 minutes.
+against `signoff/pending`. From a clean clone of commit f77ab1e, with an
+empty HOME, it ended `12 passed, 0 failed` in about 30 minutes.
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
 committed supply landings against it, writes the hand-off views
