@@ -323,6 +323,18 @@ Band buffers
     a bank by a read-modify-write only when an earlier group of the tile
     wrote that bank, and writes its other bank plainly.
 
+    Phase B's reads pass along the band row through one select stage for
+    each bank, from bank 0 in the west to bank 3 in the east, next to the
+    output packer. A stage sits at the shared channel of its bank's two
+    halves. It registers either the word of its own bank, from the half that
+    was read, or the word of the stage before. The read's address and half
+    reach bank b b cycles after phase B issues them, so a word read from
+    bank b enters stage b just as a word read earlier from a bank to its west
+    passes. A word leaves stage 3 six cycles after the read, whichever bank
+    it came from (three before the chain was built), and no channel carries
+    more than one word of phase B's read data. Phase A's read-modify-write data leaves
+    each bank's halves through its own 2:1 select.
+
 Column state
     Entries in the down pass's column order (kept column 223 first), entry i
     at bits 34i to 34i+33 of the bit string formed by words 0 to 118, word w
@@ -379,8 +391,15 @@ Each up lane has a pipelined restoring divider (one quotient bit a stage).
 
 A strip m whose first frame column 224s + 4m is W or more is skipped, and the
 first skipped strip ends the tile. A tile with no strip to send still ends, so
-the frame end still comes after the last tile. The half is released 4 cycles
-after the tile's last strip, when the last up lane's last read has returned.
+the frame end still comes after the last tile. The half is released 7 cycles
+after the tile's last strip, when the last up lane's last read has reached
+bank 3 and its word is in the bank's read register. Phase A may write the half
+from the next cycle, and the RTL asserts that a phase B read never meets a
+phase A access of the same bank. Each lane takes its band word 7 cycles after
+it issues the read, 3 cycles later than a single select did. This lengthens
+the step line, the packer's delay and the release by 3 cycles. The tile time
+stays at 2,560 cycles at two lanes, because the strips still follow each
+other without a gap, and only the end of each frame moves.
 
 Rows 17 to 2 go to the output packer, which forms one beat from the 4 columns
 of a row and tags it with row 16t + R - 2 for tile row R. The output queue
@@ -492,6 +511,8 @@ floorplan must fit inside this outline. The placement follows the data flow:
 - North: the eight band buffers in mirrored pairs, the column state memory
   below them near the down chain, the up pass, divide and output packer at the
   east end next to the ``out_`` pins, and the ring slave at the north edge.
+  Each pair's read select stage is held in a region in the channel between
+  its two halves, at their pins.
 
 Macros are placed by script from queries on their masters, on the
 manufacturing grid, with R0 or MY only. Channels are sized from their pin

@@ -1,33 +1,62 @@
 // Band buffers: two halves of four banks, written by phase A and read by phase B.
-module tdr_band_buffers (
+module tdr_band_buffers
+  import tdr_pkg::*;
+(
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
   input  logic a_half,
-  input  logic [1:0][3:0] a_ce,         // per half
+  input  logic [1:0][BAND_BANKS-1:0] a_ce,        // per half
   input  logic a_we,
   input  logic [7:0] a_addr,
-  input  logic [3:0][255:0] a_wdata,
-  output logic [3:0][255:0] a_rdata,    // banks of a_half, two cycles after the read
+  input  logic [BAND_BANKS-1:0][255:0] a_wdata,
+  output logic [BAND_BANKS-1:0][255:0] a_rdata,   // banks of a_half, two cycles after the read
   input  logic b_ce,
   input  logic b_half,
   input  logic [1:0] b_bank,
   input  logic [7:0] b_addr,
-  output logic [255:0] b_rdata,         // three cycles after the read
+  output logic [255:0] b_rdata,                   // BAND_READ_LATENCY cycles after the read
   input  logic [1:0] b_half_busy
 );
 
-  logic [1:0][3:0][255:0] rdata;
+  typedef struct packed {
+    logic ce;
+    logic half;
+    logic [1:0] bank;
+    logic [7:0] addr;
+  } band_read_t;
+
+  logic [1:0][BAND_BANKS-1:0][255:0] rdata;
+  band_read_t [BAND_BANKS-1:0] read_at;          // phase B's read as it reaches each bank
+  logic [BAND_BANKS-1:0][255:0] chain;           // read word leaving each bank's stage
+  logic [1:0][BAND_BANKS-1:0] b_sel;
   logic [1:0] a_active;
   logic [1:0] a_active_1;
   logic [1:0] b_active;
   logic [1:0] b_active_1;
   logic a_half_1;
   logic a_half_2;
-  logic b_half_1;
-  logic b_half_2;
-  logic [1:0] b_bank_1;
-  logic [1:0] b_bank_2;
+
+  // READ CONTROL CHAIN
+  // Bank b sees phase B's read b cycles late, so that its word joins the
+  // select chain just as the words of the banks before it pass by.
+  assign read_at[0] = '{ce: b_ce, half: b_half, bank: b_bank, addr: b_addr};
+
+  for (genvar bank = 1; bank < BAND_BANKS; bank++) begin : g_read_delay
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_at[bank] <= '0;
+      end else begin
+        read_at[bank] <= read_at[bank-1];
+      end
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_read_sel
+    for (genvar bank = 0; bank < BAND_BANKS; bank++) begin : g_bank
+      assign b_sel[half][bank] = read_at[bank].ce && read_at[bank].half == 1'(half) && read_at[bank].bank == 2'(bank);
+    end
+  end
 
   // CLOCK GATES
   // A half's clock also runs in the cycle after each access, for its read register.
@@ -41,68 +70,106 @@ module tdr_band_buffers (
     end
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
+  for (genvar half = 0; half < 2; half++) begin : g_half
     logic gclk;
 
-    assign a_active[h] = a_ce[h] != '0;
-    assign b_active[h] = b_ce && (b_half == 1'(h));
+    assign a_active[half] = a_ce[half] != '0;
+    assign b_active[half] = b_sel[half] != '0;
 
     tdr_clock_gate u_gate (
       .clk     (clk),
-      .enable  (a_active[h] | a_active_1[h] | b_active[h] | b_active_1[h] | b_half_busy[h]),
+      .enable  (a_active[half] | a_active_1[half] | b_active[half] | b_active_1[half] | b_half_busy[half]),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
 
     // Phase A owns a bank whenever it drives it; phase B never reads a half that is being written.
-    for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar bank = 0; bank < BAND_BANKS; bank++) begin : g_bank
       logic a_sel;
-      logic b_sel;
 
-      assign a_sel = a_ce[h][b];
-      assign b_sel = b_ce && (b_half == 1'(h)) && (b_bank == 2'(b));
+      assign a_sel = a_ce[half][bank];
 
       tdr_sram_256x256 u_sram (
         .clk     (gclk),
         .scan_en (scan_en),
-        .ce      (a_sel | b_sel),
+        .ce      (a_sel | b_sel[half][bank]),
         .we      (a_sel & a_we),
-        .addr    (a_sel ? a_addr : b_addr),
-        .wdata   (a_wdata[b]),
-        .rdata   (rdata[h][b])
+        .addr    (a_sel ? a_addr : read_at[bank].addr),
+        .wdata   (a_wdata[bank]),
+        .rdata   (rdata[half][bank])
       );
+
+      always_ff @(posedge clk) begin
+        if (!rst) begin
+          assert (!(a_sel && b_sel[half][bank])) else $error("phase B read meets a phase A access in half %0d bank %0d", half, bank);
+        end
+      end
     end
   end
 
-  // READ DATA
+  // PHASE A READ DATA
   always_ff @(posedge clk) begin
     if (rst) begin
       a_half_1 <= 1'b0;
       a_half_2 <= 1'b0;
-      b_half_1 <= 1'b0;
-      b_half_2 <= 1'b0;
-      b_bank_1 <= '0;
-      b_bank_2 <= '0;
     end else begin
       a_half_1 <= a_half;
       a_half_2 <= a_half_1;
-      b_half_1 <= b_half;
-      b_half_2 <= b_half_1;
-      b_bank_1 <= b_bank;
-      b_bank_2 <= b_bank_1;
     end
   end
 
   assign a_rdata = rdata[a_half_2];
 
-  // Phase B's word comes from any of the eight macros along the north edge,
-  // so it is registered once more after the select, before the lanes.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      b_rdata <= '0;
-    end else begin
-      b_rdata <= rdata[b_half_2][b_bank_2];
+  // PHASE B READ SELECT
+  // Each bank's stage sits at the pins of its two halves and passes on either
+  // their word or the word of the stage before, so no point gathers more than
+  // one pair and one word crosses each channel. A stage's clock runs only
+  // while a read passes it.
+  for (genvar bank = 0; bank < BAND_BANKS; bank++) begin : g_select
+    logic valid_1;
+    logic valid_2;
+    logic hit_1;
+    logic hit_2;
+    logic half_1;
+    logic half_2;
+    logic stage_gclk;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_1 <= 1'b0;
+        valid_2 <= 1'b0;
+        hit_1 <= 1'b0;
+        hit_2 <= 1'b0;
+        half_1 <= 1'b0;
+        half_2 <= 1'b0;
+      end else begin
+        valid_1 <= read_at[bank].ce;
+        valid_2 <= valid_1;
+        hit_1 <= b_sel[0][bank] | b_sel[1][bank];
+        hit_2 <= hit_1;
+        half_1 <= read_at[bank].half;
+        half_2 <= half_1;
+      end
+    end
+
+    tdr_clock_gate u_stage_gate (
+      .clk     (clk),
+      .enable  (bank == 0 ? hit_2 : valid_2),
+      .scan_en (scan_en),
+      .gclk    (stage_gclk)
+    );
+
+    if (bank == 0) begin : g_first
+      always_ff @(posedge stage_gclk) begin
+        chain[bank] <= rdata[half_2][bank];
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_gclk) begin
+        chain[bank] <= hit_2 ? rdata[half_2][bank] : chain[bank-1];
+      end
     end
   end
+
+  assign b_rdata = chain[BAND_BANKS-1];
 
 endmodule

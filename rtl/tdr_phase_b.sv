@@ -24,10 +24,10 @@ module tdr_phase_b
   localparam int STRIP_COLS = 2 * UP_LANES;
   localparam int STRIP_BEATS = KEPT_ROWS;
   localparam int QUEUE_BEATS = 2 * STRIP_BEATS;
-  localparam int CAPTURE_STAGE = 4;          // band read issued at stage 0 returns here
-  localparam int PIXEL_STAGE = 25;           // lane pixel out, 21 cycles after capture
+  localparam int CAPTURE_STAGE = BAND_READ_LATENCY + 1;  // band read issued at stage 0 returns here
+  localparam int PIXEL_STAGE = CAPTURE_STAGE + 21;        // lane pixel out
   localparam int LINE_STAGES = 2 * (UP_LANES - 1) + CAPTURE_STAGE + 1;
-  localparam int RELEASE_STAGES = 2 * UP_LANES;
+  localparam int RELEASE_STAGES = 2 * UP_LANES + BAND_BANKS - 1;
 
   typedef struct packed {
     logic half;
@@ -196,7 +196,8 @@ module tdr_phase_b
 
   // HALVES
   // A half is released a few cycles after the tile's last strip, once the last lane's last
-  // read has returned, because its clock gate follows half_busy.
+  // read has reached the last bank and returned, because its clock gate follows half_busy
+  // and phase A may write the half from the next cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       release_valid <= '0;
@@ -225,7 +226,7 @@ module tdr_phase_b
 
   // STEP LINE
   // Stage 0 is the sequencer. Lane l issues its reads at stage 2l and takes the band word at
-  // stage 2l + 4, so the lanes' reads never meet on the band port.
+  // stage 2l + CAPTURE_STAGE, so the lanes' reads never meet on the band port.
   step_t step_now;
   step_t [LINE_STAGES-1:1] line_delayed;
   step_t [LINE_STAGES-1:0] line;

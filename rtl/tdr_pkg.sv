@@ -19,6 +19,10 @@ package tdr_pkg;
   // Phase B runs two up lanes on strips of 4 columns at every lane count,
   // so that a strip row is one output beat.
   localparam int UP_LANES = 2;
+  // Band read select: one registered stage at each bank's pair of halves,
+  // chained from bank 0 towards phase B.
+  localparam int BAND_BANKS = 4;
+  localparam int BAND_READ_LATENCY = BAND_BANKS + 2;
 
   // PIXEL FIELDS
   localparam int DISP_BITS = 12;
