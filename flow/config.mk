@@ -79,6 +79,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
 
 # ECO
-# On extracted wires a smaller hold margin serves: sign-off read hold 4 ps
-# worse than the flow's own extraction.
+# On extracted wires, with the cuts' resistance in, the flow's hold equals
+# sign-off's, so a smaller margin serves.
 export ECO_HOLD_SLACK_MARGIN = 6

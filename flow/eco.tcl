@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 if {[env_var_exists_and_non_empty ECO_SPEF]} {
   read_spef $::env(ECO_SPEF)
 } else {
+  set_cut_resistance
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_0_eco_input.spef
   read_spef $::env(RESULTS_DIR)/6_0_eco_input.spef

@@ -8,3 +8,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # MODES
 load_modes
+
+# EXTRACTION
+set_cut_resistance

@@ -110,3 +110,74 @@ foreach lane {0 1} side {west east} {
   puts [format "row filter %d: %d cells, %.0f um2, region %.2f um wide on the %s of its buffers, %.0f um2 blocked" \
     $lane [dict size $members] $area $width $side $blocked]
 }
+
+# Each band bank's read select stage is held in the channel between its two
+# halves, beside their read-data pins, together with the halves' read
+# registers, so that only the chained word leaves the pair. The region spans
+# only the read-data pins: a region keeps other cells out, and the hold
+# buffers of the write data above need the rest of the channel (r22).
+proc pin_span {master prefix} {
+  set low ""
+  set high ""
+  foreach mterm [$master getMTerms] {
+    if {[string first $prefix [$mterm getName]] != 0} continue
+    set box [$mterm getBBox]
+    if {$low eq "" || [$box yMin] < $low} {
+      set low [$box yMin]
+    }
+    if {$high eq "" || [$box yMax] > $high} {
+      set high [$box yMax]
+    }
+  }
+  return [list $low $high]
+}
+
+foreach bank {0 1 2 3} {
+  set halves {}
+  set members [dict create]
+  set inputs {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "u_filter.u_band_buffers." $name] != 0} continue
+    set bank_part [string first "g_bank\\\[$bank\\\].u_sram." $name]
+    if {[[$inst getMaster] isBlock]} {
+      if {$bank_part >= 0} {
+        lappend halves $inst
+      }
+    } elseif {$bank_part >= 0 && [string first ".u_sram.rdata" $name] >= 0} {
+      dict set members $name $inst
+    } elseif {[regexp {^u_filter\.u_band_buffers\.chain\\\[(\d+)\\\]} $name -> bit] && $bit / 256 == $bank} {
+      dict set members $name $inst
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend inputs $iterm
+        }
+      }
+    }
+  }
+  if {[llength $halves] != 2 || [llength $inputs] == 0} {
+    error "band select $bank: [llength $halves] halves and [llength $inputs] stage registers found"
+  }
+  set members [dict merge $members [fan_in_cone $inputs]]
+
+  set area 0.0
+  dict for {name inst} $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set halves [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $halves]
+  set west [[lindex $halves 0] getBBox]
+  set east [[lindex $halves 1] getBBox]
+  lassign [pin_span [[lindex $halves 0] getMaster] rd_out] low high
+  set box [list [$west xMax] [expr {[$west yMin] + $low}] [$east xMin] [expr {[$west yMin] + $high}]]
+  set box_area [expr {double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1]) / $dbu / $dbu}]
+
+  set region [odb::dbRegion_create $block band_select_$bank]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region band_select_$bank]
+  dict for {name inst} $members {
+    $group addInst $inst
+  }
+  puts [format "band select %d: %d cells, %.0f um2 in a region of %.0f um2" \
+    $bank [dict size $members] $area $box_area]
+}

@@ -34,6 +34,25 @@ proc free_delay_cells {} {
   unset_dont_use [get_lib_cells */HB*]
 }
 
+# CUT RESISTANCE
+# Extraction takes a cut's resistance from the technology, which the LEF
+# leaves at zero, so the platform's values in ohms a cut go in first. Without
+# them the flow read FF hold up to 5.9 ps better than sign-off (r21).
+proc set_cut_resistance {} {
+  set tech [[ord::get_db] getTech]
+  set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set cuts 0
+  foreach {line via kohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $rc]] {
+    [$tech findLayer $via] setResistance [expr {$kohms * 1000.0}]
+    incr cuts
+  }
+  close $rc
+  if {$cuts == 0} {
+    error "no cut resistance in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+  puts "cut resistance set on $cuts cut layers"
+}
+
 proc scene_names {} {
   return [lmap scene [get_scenes *] {get_name $scene}]
 }
