@@ -69,6 +69,9 @@ export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # and sign-off read setup up to 7 ps worse than the flow's extraction.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# The placement steps drop SETUP_SLACK_MARGIN, so the setup repair after
+# detailed placement takes it under a name of its own.
+export PLACE_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

@@ -1,11 +1,43 @@
+# CONSTRAINTS
+# The flow's own constraints date from before the stitch, so the project's
+# are read again for the lockup latch's bound.
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+tee -file $::env(REPORTS_DIR)/3_place_unrepaired.rpt -quiet {report_wns -max -digits 1}
+tee -file $::env(REPORTS_DIR)/3_place_unrepaired.rpt -quiet -append {report_tns -max -digits 1}
+
+# SETUP REPAIR
+# Nothing else repairs setup before the clock tree, and the placed figure
+# was then that of the synthesized netlist on placed wires, which swung by
+# 170 ps between layouts that differ in little. Setup is repaired here on
+# ideal clocks with the constraints' uncertainty and derates and the flow's
+# margin. Hold waits for the tree.
+source [file join [file dirname [info script]] port_buffers.tcl]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [port_buffer_is_buffer [lindex $iterms 0]]} {
+    lappend port_buffers [[[lindex $iterms 0] getInst] getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+unset_dont_touch [get_cells $port_buffers]
+
+# Hold cells of the repair can still part a port from its buffer.
+source [file join [file dirname [info script]] port_buffers.tcl]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # The placed DEF is what the floorplan check and the early sign-off read.
 write_def $::env(RESULTS_DIR)/3_place.def
 
 # TIMING AT PLACEMENT
-# The flow's own constraints date from before the stitch, so the project's
-# are read again for the lockup latch's bound.
-read_sdc $::env(FLOW_SDC_FILE)
-set report $::env(REPORTS_DIR)/3_place_timing.rpt
 tee -file $report -quiet {report_wns -max -digits 1}
 tee -file $report -quiet -append {report_tns -max -digits 1}
 tee -file $report -quiet -append {report_wns -min -digits 1}
