@@ -2,6 +2,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# CONSTRAINTS OFF
+# The swap deletes every flop and makes it again under its name, and an
+# exception bound to a deleted flop stays behind as a stale copy, which the
+# stage's constraint writer then drops or writes twice. The first set_mode
+# deletes the constraints that the stage loaded, and they are read again
+# once the scan flops stand.
+set_mode func
+
 # Every DFFHQN becomes the SDFH of the same drive and threshold, keeping its
 # name and nets, with SE on scan_en and SI left open for the stitch. The
 # instance is made anew because the two masters differ in pins. The reset
@@ -41,7 +49,5 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 703 "Scan flops: $swapped"
 
-# Exceptions named the old flops, which are gone; reading the constraints
-# again binds them to the scan flops of the same names, and adds those that
-# name scan inputs.
+# CONSTRAINTS ON
 read_sdc $::env(FLOW_SDC_FILE)
