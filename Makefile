@@ -19,8 +19,9 @@ $(RESULTS)/1_synth.odb: $(RTL) constraints/func.sdc tools/synth.tcl $(MONITOR_VI
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 	$(FLOW) do-floorplan
 
-$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_outputs.tcl
+$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_constraints.tcl flow/place_outputs.tcl
 	$(FLOW) do-place
+	cp $(RESULTS)/3_5_place_dp.sdc $(RESULTS)/3_place.sdc
 
 # Global routing stands alone, so that a change can be judged there before
 # the detailed route.

@@ -42,6 +42,9 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_constraints.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_constraints.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_constraints.tcl
 # Timing-driven placement may drop a port's buffer; this puts it back.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PLACE_DENSITY = 0.60

@@ -1,7 +1,5 @@
 # CONSTRAINTS
-# The flow's own constraints date from before the stitch, so the project's
-# are read again for the lockup latch's bound.
-read_sdc $::env(FLOW_SDC_FILE)
+source [file join [file dirname [info script]] place_constraints.tcl]
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_place_timing.rpt
 tee -file $::env(REPORTS_DIR)/3_place_unrepaired.rpt -quiet {report_wns -max -digits 1}
@@ -35,7 +33,10 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # The placed DEF is what the floorplan check and the early sign-off read.
+# The constraints, with the lockup latch's bound, replace the floorplan's
+# as the stage's own.
 write_def $::env(RESULTS_DIR)/3_place.def
+write_sdc -no_timestamp $::env(RESULTS_DIR)/3_5_place_dp.sdc
 
 # TIMING AT PLACEMENT
 tee -file $report -quiet {report_wns -max -digits 1}
