@@ -52,6 +52,11 @@ def main():
             continue
         scene = min(values, key=values.get)
         slack = values[scene]
+        # Hold is repaired after the tree, so no pending row excuses a miss here.
+        if check == "hold" and slack < 0:
+            print(f"FAIL {options.stage}_hold_slack: {slack:.1f} ps worst ({scene}); hold must not be negative")
+            failed += 1
+            continue
         failed += judge(f"{options.stage}_{check}_slack", slack, slack < 0, pending,
                         f"{slack:.1f} ps worst ({scene})")
     failed += judge(f"{options.stage}_signal_drc", violations["signal"], violations["signal"] > 0, pending,
