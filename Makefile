@@ -164,9 +164,35 @@ test-check-floorplan:
 early: $(RESULTS)/3_place.def
 	signoff run signoff/havelock_tdr.toml --early $<
 
-.PHONY: check-slack
+.PHONY: check-slack check-slack-cts test-check-slack
 check-slack: $(RESULTS)/3_place.def
 	python3 scripts/check_slack.py --report $(REPORTS)/3_place_timing.rpt --stage placed
+
+check-slack-cts: $(RESULTS)/4_cts.odb
+	python3 scripts/check_slack.py --report $(REPORTS)/4_cts_figures.rpt --stage cts
+
+# A hold miss after the tree fails even when signoff/pending lists it.
+SLACK_CASE := tests/cases/slack
+test-check-slack:
+	python3 scripts/check_slack.py --report $(SLACK_CASE)/placed_timing.rpt --stage placed --pending $(SLACK_CASE)/pending
+	@out=$$(python3 scripts/check_slack.py --report $(SLACK_CASE)/cts_figures.rpt --stage cts --pending $(SLACK_CASE)/pending); \
+	status=$$?; echo "$$out"; \
+	[ $$status -eq 1 ] && echo "$$out" | grep -q '^FAIL cts_hold_slack: -3.2 ps' \
+		|| { echo "FAIL test-check-slack: the hold miss of the case was not caught"; exit 1; }
+
+# Every exception of the constraint sources in each stage's written
+# constraints, those of the lockup latch from placement on. The case lacks
+# the latch's two.
+.PHONY: check-sdc-exceptions test-check-sdc-exceptions
+SDC_SOURCES := --sdc constraints/func.sdc --sdc constraints/shift.sdc
+check-sdc-exceptions: $(RESULTS)/3_place.def
+	python3 scripts/check_sdc_exceptions.py $(SDC_SOURCES) --results $(RESULTS)
+
+test-check-sdc-exceptions:
+	@out=$$(python3 scripts/check_sdc_exceptions.py $(SDC_SOURCES) --results tests/cases/exceptions); \
+	status=$$?; echo "$$out"; \
+	[ $$status -eq 1 ] && [ $$(echo "$$out" | grep -c '^FAIL 3_place.sdc: missing .*lockup_inputs') -eq 2 ] \
+		|| { echo "FAIL test-check-sdc-exceptions: the missing lockup exceptions were not caught"; exit 1; }
 
 .PHONY: check-routed
 check-routed: $(RESULTS)/6_final.gds

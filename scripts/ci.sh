@@ -27,15 +27,19 @@ step() {
 # FUNCTION
 step model python3 model/test_model.py
 step floorplan_case make test-check-floorplan
+step slack_case make test-check-slack
+step sdc_case make test-check-sdc-exceptions
 step signoff_rtl make signoff-rtl
 
 # IMPLEMENTATION
 step place make place
 step floorplan make check-floorplan
 step slack make check-slack
+step exceptions make check-sdc-exceptions
 step early make early
 ECO=build/flow/results/asap7/havelock_tdr/eco
 step route make eco
+step slack_cts make check-slack-cts
 step routed python3 scripts/check_routed.py --figures build/flow/reports/asap7/havelock_tdr/eco/6_final_figures.rpt \
   --drc build/flow/reports/asap7/havelock_tdr/eco/6_0_eco_drc.rpt --grt-logs build/flow/logs/asap7/havelock_tdr/base
 step floorplan_routed make check-floorplan-routed

@@ -53,6 +53,7 @@ whole_signoff() {
 
 # LAYOUT
 step flow make eco
+step slack_cts make check-slack-cts
 step routed python3 scripts/check_routed.py --figures "$ECO_REPORTS/6_final_figures.rpt" --drc "$ECO_REPORTS/6_0_eco_drc.rpt" \
   --grt-logs "$WORK/logs/asap7/havelock_tdr/base"
 step landings landings
