@@ -1,17 +1,17 @@
 # CONSTRAINTS
 source [file join [file dirname [info script]] place_constraints.tcl]
 estimate_parasitics -placement
-set report $::env(REPORTS_DIR)/3_place_timing.rpt
 tee -file $::env(REPORTS_DIR)/3_place_unrepaired.rpt -quiet {report_wns -max -digits 1}
 tee -file $::env(REPORTS_DIR)/3_place_unrepaired.rpt -quiet -append {report_tns -max -digits 1}
 
 # SETUP REPAIR
-# Nothing else repairs setup before the clock tree, and the placed figure
-# was then that of the synthesized netlist on placed wires, which swung by
-# 170 ps between layouts that differ in little. Setup is repaired here on
-# ideal clocks with the constraints' uncertainty and derates and the flow's
-# margin. Hold waits for the tree.
+# Nothing else repairs setup before the clock tree, so without this step the
+# placed figure is that of the synthesized netlist on placed wires. The
+# repair runs against the ideal clocks with the constraints' uncertainty and
+# derates and the flow's margin. Hold waits for the tree.
 source [file join [file dirname [info script]] port_buffers.tcl]
+
+# Port buffers held through the repair
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -39,6 +39,7 @@ write_def $::env(RESULTS_DIR)/3_place.def
 write_sdc -no_timestamp $::env(RESULTS_DIR)/3_5_place_dp.sdc
 
 # TIMING AT PLACEMENT
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
 tee -file $report -quiet {report_wns -max -digits 1}
 tee -file $report -quiet -append {report_tns -max -digits 1}
 tee -file $report -quiet -append {report_wns -min -digits 1}
