@@ -521,6 +521,14 @@ add) has two cycles. The divider does one quotient bit a stage. Every port has
 a register next to its pin, so the port budgets (375 ps west, 415 ps east)
 leave 393 to 433 ps inside the block. SLVT is held to 28% of cells.
 
+Setup is repaired once after detailed placement, against the ideal clocks
+with the uncertainty, the derates and the flow's 10 ps margin, and again
+after the clock tree. Hold before the tree is timed against ideal clocks,
+where the memories' 50 ps input hold cannot be met, so the flow repairs hold
+only after the tree. The placed check therefore reports hold and fails on
+setup alone, and the checks after the tree's repair and after routing fail
+on any negative hold.
+
 Verification
 ------------
 

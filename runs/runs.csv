@@ -119,3 +119,10 @@ r21,c287371,final eco,35.1,0.0,11.4,,,118118,,636 hold buffers in the ECO
 r21e,+,final eco,28.4,0.0,11.4,,,118125,,r21's routed layout with the port buffer of prev_valid put back by the ECO (the repair after the tree had removed it); 1 buffer added
 r21e,fd38798,sign-off,43.2,0.0,5.2,,0,118125,,make signoff from a clean clone: SIGNOFF PASS (30 passed); own checks 14 of 14; IR 1.85% VDD and 2.65% VSS; DRC 0 in 242 of 1209 windows
 r21,8f5569e,sign-off,,,,,0,118118,,make signoff: SIGNOFF FAIL on electrical/port_buffers (prev_valid had no buffer); 29 passed
+r22,04bc7d8,place,28.0,0.0,-8.1,,,,,setup repair after detailed placement on ideal clocks (-135.3 before it); warp previous-frame tile counter +28.0; 51 hold buffers from the repair
+r23,e897721,place,30.5,0.0,-8.3,,,,,lockup latch's bound in every placement step and scan swap without stale exceptions; -24.8 before the repair; phase B's up recurrence in lane 0 +30.5
+r23,e897721,cts,18.7,0.0,10.0,,,111012,76726,
+r23,e897721,grt,18.1,0.0,10.2,50,,114471,76956,50 tracks over the adjusted capacity; all edges have free tracks
+r23,e897721,route,,,,,0,,,no router marker
+r23,e897721,final,11.0,0.0,0.7,,,114471,76956,
+r23,e897721,final eco,10.9,0.0,7.0,,,115419,77012,948 hold buffers in the ECO; setup 24 ps under r21's after the ECO
