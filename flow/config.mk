@@ -42,6 +42,9 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_constraints.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_constraints.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_constraints.tcl
 # Timing-driven placement may drop a port's buffer; this puts it back.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PLACE_DENSITY = 0.60
@@ -69,6 +72,9 @@ export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # and sign-off read setup up to 7 ps worse than the flow's extraction.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# The placement steps drop SETUP_SLACK_MARGIN, so the setup repair after
+# detailed placement takes it under a name of its own.
+export PLACE_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
