@@ -454,7 +454,7 @@ A band half between phase A and phase B
     tile's last band write, and phase B queues the tile (up to two). When
     phase B is idle it takes the next queued tile and raises the half's busy
     flag, which keeps the half's clock running, before its first read. It
-    releases the half 2L cycles after the tile's last strip, once the last
+    releases the half 4 cycles after the tile's last strip, once the last
     lane's last read has returned. A group time whose backward part is group
     0 of a tile starts only when that tile's half has been released, so phase
     A never writes a half that phase B still reads.

@@ -105,6 +105,24 @@ module tdr_band_buffers
         end
       end
     end
+
+    // Phase A keeps off a half while phase B holds it or a read of it is still on its way
+    // along the banks, and phase B reads only a half that it holds.
+    logic b_pending;
+
+    always_comb begin
+      b_pending = 1'b0;
+      for (int bank = 0; bank < BAND_BANKS; bank++) begin
+        b_pending = b_pending | (read_at[bank].ce && read_at[bank].half == 1'(half));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (a_ce[half] == '0 || !(b_half_busy[half] || b_pending)) else $error("phase A accesses half %0d while phase B holds it", half);
+        assert (b_sel[half] == '0 || b_half_busy[half]) else $error("phase B reads half %0d without holding it", half);
+      end
+    end
   end
 
   // PHASE A READ DATA
@@ -126,25 +144,20 @@ module tdr_band_buffers
   // one pair and one word crosses each channel. A stage's clock runs only
   // while a read passes it.
   for (genvar bank = 0; bank < BAND_BANKS; bank++) begin : g_select
-    logic valid_1;
-    logic valid_2;
     logic hit_1;
     logic hit_2;
     logic half_1;
     logic half_2;
+    logic load;
     logic stage_gclk;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        valid_1 <= 1'b0;
-        valid_2 <= 1'b0;
         hit_1 <= 1'b0;
         hit_2 <= 1'b0;
         half_1 <= 1'b0;
         half_2 <= 1'b0;
       end else begin
-        valid_1 <= read_at[bank].ce;
-        valid_2 <= valid_1;
         hit_1 <= b_sel[0][bank] | b_sel[1][bank];
         hit_2 <= hit_1;
         half_1 <= read_at[bank].half;
@@ -154,16 +167,33 @@ module tdr_band_buffers
 
     tdr_clock_gate u_stage_gate (
       .clk     (clk),
-      .enable  (bank == 0 ? hit_2 : valid_2),
+      .enable  (load),
       .scan_en (scan_en),
       .gclk    (stage_gclk)
     );
 
     if (bank == 0) begin : g_first
+      assign load = hit_2;
+
       always_ff @(posedge stage_gclk) begin
         chain[bank] <= rdata[half_2][bank];
       end
     end else begin : g_next
+      logic valid_1;
+      logic valid_2;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          valid_1 <= 1'b0;
+          valid_2 <= 1'b0;
+        end else begin
+          valid_1 <= read_at[bank].ce;
+          valid_2 <= valid_1;
+        end
+      end
+
+      assign load = valid_2;
+
       always_ff @(posedge stage_gclk) begin
         chain[bank] <= hit_2 ? rdata[half_2][bank] : chain[bank-1];
       end

@@ -74,7 +74,7 @@ module tdr_out_queue
     end else begin
       if (beat_push) begin
         beats[write_pointer] <= beat_data;
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
       if (read) read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       beat_count <= beat_count + (POINTER_BITS+1)'(beat_push) - (POINTER_BITS+1)'(read);

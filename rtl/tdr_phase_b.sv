@@ -23,11 +23,11 @@ module tdr_phase_b
 
   localparam int STRIP_COLS = 2 * UP_LANES;
   localparam int STRIP_BEATS = KEPT_ROWS;
-  localparam int QUEUE_BEATS = 2 * STRIP_BEATS;
+  localparam int QUEUE_BEATS = 2 * STRIP_BEATS + 4; // two strips, and the band read chain's 3 cycles
   localparam int CAPTURE_STAGE = BAND_READ_LATENCY + 1;  // band read issued at stage 0 returns here
   localparam int PIXEL_STAGE = CAPTURE_STAGE + 21;        // lane pixel out
   localparam int LINE_STAGES = 2 * (UP_LANES - 1) + CAPTURE_STAGE + 1;
-  localparam int RELEASE_STAGES = 2 * UP_LANES + BAND_BANKS - 1;
+  localparam int RELEASE_STAGES = 2 * UP_LANES;
 
   typedef struct packed {
     logic half;
@@ -196,8 +196,8 @@ module tdr_phase_b
 
   // HALVES
   // A half is released a few cycles after the tile's last strip, once the last lane's last
-  // read has reached the last bank and returned, because its clock gate follows half_busy
-  // and phase A may write the half from the next cycle.
+  // read has returned, because its clock gate follows half_busy. A strip's last reads are of
+  // bank 0, which the band read chain does not delay.
   always_ff @(posedge clk) begin
     if (rst) begin
       release_valid <= '0;
