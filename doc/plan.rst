@@ -331,8 +331,8 @@ Band buffers
     reach bank b b cycles after phase B issues them, so a word read from
     bank b enters stage b just as a word read earlier from a bank to its west
     passes. A word leaves stage 3 six cycles after the read, whichever bank
-    it came from (three before the chain was built), and no channel carries
-    more than one word of phase B's read data. Phase A's read-modify-write data leaves
+    it came from, and no channel carries more than one word of phase B's
+    read data. Phase A's read-modify-write data leaves
     each bank's halves through its own 2:1 select.
 
 Column state
@@ -391,21 +391,20 @@ Each up lane has a pipelined restoring divider (one quotient bit a stage).
 
 A strip m whose first frame column 224s + 4m is W or more is skipped, and the
 first skipped strip ends the tile. A tile with no strip to send still ends, so
-the frame end still comes after the last tile. The half is released 7 cycles
-after the tile's last strip, when the last up lane's last read has reached
-bank 3 and its word is in the bank's read register. Phase A may write the half
-from the next cycle, and the RTL asserts that a phase B read never meets a
-phase A access of the same bank. Each lane takes its band word 7 cycles after
-it issues the read, 3 cycles later than a single select did. This lengthens
-the step line, the packer's delay and the release by 3 cycles. The tile time
-stays at 2,560 cycles at two lanes, because the strips still follow each
-other without a gap, and only the end of each frame moves.
+the frame end still comes after the last tile. The half is released 4 cycles
+after the tile's last strip, when the last up lane's last read has returned.
+A strip's last reads are of bank 0, which the band read chain does not delay.
+The RTL asserts that phase A never accesses a half while phase B holds it or
+a read of it is still on its way along the banks. Each lane takes its band
+word 7 cycles after it issues the read.
 
 Rows 17 to 2 go to the output packer, which forms one beat from the 4 columns
 of a row and tags it with row 16t + R - 2 for tile row R. The output queue
-holds 32 beats (two strips), counted until each beat has left the port, and a
-strip starts only when 16 places are free, so the up pass never stalls inside
-a strip.
+holds 36 beats, counted until each beat has left the port, and a strip starts
+only when 16 places are free, so the up pass never stalls inside a strip. With
+two strips' 32 beats a strip would wait a cycle for its places at every second
+strip, because the band read chain makes a place come back one cycle later
+than two strip times after its strip started.
 
 Register ring and monitor controller
 ------------------------------------
