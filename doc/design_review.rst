@@ -160,3 +160,68 @@ brought the findings S1 to S3, which we took the same way.
      - After a core reset every ready stays low until software sets START,
        having restarted all sources at one frame's first beat.
      - bench run ``core_reset`` (reset at a frame boundary)
+
+Band read chain
+---------------
+
+The distributed band read select (Band buffers in the plan) was reviewed the
+same way before it went into the layout: a reviewer with no part in it, given
+the requirements, the plan and the change, worked the last read of a half
+against its release, the hand-over between tiles, a stall of the output
+queue, a reset in the middle of a strip, scan shift and the builds at one and
+three lanes through the RTL. The hand-over, the reset and the lane builds
+showed no fault. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The output queue's 32 credits cover two strips, and each credit comes
+       back a cycle after its beat leaves the port. The chain's 3 cycles made
+       that loop one cycle longer than two strip times, so every second
+       strip waited a cycle: 288 cycles of waiting over 600 strips with
+       ``out_ready`` always high, and 2,055 cycles a tile at three lanes
+       against 2,048.
+     - minor
+     - The queue holds 36 beats, and its write pointer wraps at its depth.
+     - bench run ``workload``; ``LANES=3`` run ``lanes3_workload``
+       (``FIGURE cycles_per_tile`` back at 2,048)
+   * - B2
+     - The change's first commit held no stage in the channels, and the
+       channels' budget took no stage register or select into account.
+     - serious
+     - Regions in the floorplan hold each stage at its pair, and the global
+       route is judged with them (runs/band_select.rst).
+     - CI flow through detailed routing, ``grt_overflow`` in the routed check
+   * - B3
+     - The half's release was moved 3 cycles later for a last read of bank
+       3, but a strip's last reads are always of bank 0, which the chain
+       does not delay. The 3 cycles only delayed phase A.
+     - minor
+     - Release 4 cycles after the last strip, as before; the plan gives the
+       reason.
+     - the assertions of B4 in every bench run
+   * - B4
+     - The first assertion fired only when a phase A access and a phase B
+       read met in one cycle. With phase A's wait for the half forced off
+       (run ``stalls``), phase A touched a busy half 48 cycles before it
+       fired.
+     - minor
+     - Two assertions per half: phase A accesses no half that phase B holds
+       or still reads along the chain, and phase B reads only a half that it
+       holds.
+     - every bench run; with phase A's wait forced off, run ``stalls``
+       fails on the new assertion at 7,747 ns, phase A's first access of
+       the busy half
+   * - B5
+     - Texts still described the single 8:1 select and a release of 2L
+       cycles, and bank 0's stage had valid registers without a load.
+     - minor
+     - Texts renewed; bank 0's stage has no valid registers.
+     - none (text)
