@@ -39,7 +39,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_pre.tcl flow/grt_post.tcl
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_pre.tcl flow/final_post.tcl
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_pre.tcl flow/final_post.tcl flow/final_budgets.tcl
 	$(FLOW) do-finish
 	$(FLOW) do-gds
 
@@ -53,7 +53,7 @@ ECO_LOGS := $(WORK)/logs/asap7/havelock_tdr/eco
 ECO_SPEF ?=
 
 .PHONY: eco
-eco: $(RESULTS)/6_final.gds flow/eco.tcl
+eco: $(RESULTS)/6_final.gds flow/eco.tcl flow/final_budgets.tcl
 	mkdir -p $(ECO_RESULTS)
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF='$(ECO_SPEF)' \
 		$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] final_budgets.tcl]
 set started [clock seconds]
 
 # DESIGN
@@ -17,10 +18,12 @@ set block [ord::get_db_block]
 if {[env_var_exists_and_non_empty ECO_SPEF]} {
   read_spef $::env(ECO_SPEF)
 } else {
+  set_via_resistance
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_0_eco_input.spef
   read_spef $::env(RESULTS_DIR)/6_0_eco_input.spef
 }
+budgets_by_corner
 report_stage 6_0_eco_input
 
 # Each net's pins, to find afterwards the nets whose wiring no longer fits.

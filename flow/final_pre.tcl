@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] final_budgets.tcl]
 
 # SUPPLY LAYERS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
@@ -8,3 +9,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # MODES
 load_modes
+
+# EXTRACTION
+set_via_resistance
