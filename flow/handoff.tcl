@@ -27,6 +27,61 @@ proc restamp {file open close} {
   close $handle
 }
 
+# The writer's arcs came out up to 1.2 ps on the unsafe side of the flat
+# layout's timing at some ports (runs/views.rst): setup and hold at inputs
+# too small, the earliest outputs too late. Every setup and hold table of a
+# model is raised, and every early clock-to-output table lowered, by this
+# guard in ps, so that no model is optimistic.
+set guard 1.5
+
+proc guard_model {file guard} {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set depth 0
+  set timing_depth -1
+  set rows 0
+  set kept {}
+  foreach line $lines {
+    if {$timing_depth < 0 && [regexp {^\s*timing\(\) \{} $line]} {
+      set timing_depth $depth
+      set kind ""
+      set early 0
+      set table ""
+    }
+    if {$timing_depth >= 0} {
+      regexp {timing_type : (\w+)} $line -> kind
+      if {[regexp {^\s*sdf_cond :} $line]} {
+        set early 1
+      }
+      regexp {^\s*(\w+)\(template_\d+\) \{} $line -> table
+      set step 0
+      if {[regexp {^(setup|hold)_} $kind] && $table in {rise_constraint fall_constraint}} {
+        set step $guard
+      } elseif {[regexp {_edge$} $kind] && $early && $table in {cell_rise cell_fall}} {
+        set step [expr {-$guard}]
+      }
+      if {$step != 0 && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+        set moved [lmap number [split $numbers ,] {format %.2f [expr {$number + $step}]}]
+        set line "$head[join $moved ,]$tail"
+        incr rows
+      }
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$timing_depth >= 0 && $depth <= $timing_depth} {
+      set timing_depth -1
+    }
+    lappend kept $line
+  }
+  if {$rows == 0} {
+    error "no setup, hold or clock-to-output table in $file"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  return $rows
+}
+
 set view $::env(HANDOFF_VIEW)
 set out $::env(HANDOFF_DIR)
 file mkdir $out
@@ -42,6 +97,8 @@ switch $view {
     read_sdc $::env(HANDOFF_SDC)
     read_spef $::env(HANDOFF_SPEF)
     write_timing_model -library_name havelock_tdr_$corner $out/havelock_tdr_$corner.lib
+    set rows [guard_model $out/havelock_tdr_$corner.lib $guard]
+    puts "NOTE handoff: $rows table rows moved by the guard of $guard ps"
     restamp $out/havelock_tdr_$corner.lib "/*" "*/"
     puts "NOTE handoff: wrote $out/havelock_tdr_$corner.lib"
   }

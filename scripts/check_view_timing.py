@@ -19,7 +19,7 @@ PORTS = [
     "ring_in[0]", "ring_in[7]", "ring_out[0]", "ring_out[7]",
 ]
 WORST_TOLERANCE = 1.0  # ps
-PORT_TOLERANCE = (1.0, 0.01)  # ps, or a share of the figure
+PESSIMISM_BOUND = 12.0  # ps, the chip's budget allowance in doc/integration.rst
 CORNER_ROLES = {"SS": "ss", "TT": "tt", "FF": "ff"}
 PORT_DELAY = re.compile(r"^\s*set_(input|output)_delay\b")
 OWN_TIMEOUT = 1800
@@ -235,14 +235,16 @@ def main():
                     print(f"PASS view timing: {line}")
 
     # PORT FIGURES
-    # A model miss may stand open under its pending row; every other fault fails.
+    # A model may be pessimistic up to the bound and never optimistic. A miss
+    # may stand open under its pending row; every other fault fails.
     model_faults = []
     # Setup is the period less uncertainty less slack, hold the negative slack
     # less uncertainty; on outputs these are the latest and earliest arrival.
+    # Either way a model slack above the flat one is optimistic.
     for corner in CORNER_ROLES:
         flat = results[f"flat_{corner}"]
         model = results[f"model_{corner}"]
-        worst_gap = 0.0
+        largest = 0.0
         for port in PORTS:
             clock = clock_of_port[port]
             for check in ("setup", "hold"):
@@ -261,13 +263,14 @@ def main():
                         figure = lambda slack: slack + uncertainty.get((clock, "hold"), 0.0)
                 else:
                     name = check
-                gap = abs(figure(ours) - figure(theirs))
-                allowed = max(PORT_TOLERANCE[0], PORT_TOLERANCE[1] * abs(figure(theirs)))
-                worst_gap = max(worst_gap, gap)
-                if gap > allowed:
-                    model_faults.append(f"{corner} {port} {name}: model {figure(ours):.2f} ps, sign-off {figure(theirs):.2f} ps, "
-                                  f"{gap:.2f} ps apart (at most {allowed:.2f})")
-        print(f"NOTE view timing: {corner} model against sign-off on {len(PORTS)} ports, largest gap {worst_gap:.2f} ps")
+                pessimism = theirs - ours
+                largest = max(largest, pessimism)
+                line = f"{corner} {port} {name}: model {figure(ours):.2f} ps, flat {figure(theirs):.2f} ps"
+                if pessimism < 0.0:
+                    model_faults.append(f"{line}, {-pessimism:.2f} ps optimistic")
+                elif pessimism > PESSIMISM_BOUND:
+                    model_faults.append(f"{line}, {pessimism:.2f} ps pessimistic (at most {PESSIMISM_BOUND:g})")
+        print(f"NOTE view timing: {corner} model against sign-off on {len(PORTS)} ports, at most {largest:.2f} ps pessimistic")
 
     listed = "view_model_ports" in read_pending(args.pending) if os.path.exists(args.pending) else False
     for fault in model_faults:
@@ -275,17 +278,17 @@ def main():
     if model_faults and not listed:
         faults.append("model misses not listed in signoff/pending as view_model_ports")
     if not model_faults and listed:
-        faults.append("every port's model is within 1% or 1 ps, so the pending row view_model_ports must go")
+        faults.append(f"no port's model is optimistic or over {PESSIMISM_BOUND:g} ps pessimistic, so the pending row view_model_ports must go")
     for fault in faults:
         print(f"FAIL view timing: {fault}")
     if faults:
         return 1
     if model_faults:
         print(f"OPEN view timing: whole-block slack within {WORST_TOLERANCE:g} ps; {len(model_faults)} model figures "
-              f"outside 1% or 1 ps, listed in signoff/pending")
+              f"optimistic or over {PESSIMISM_BOUND:g} ps pessimistic, listed in signoff/pending")
         return 0
-    print(f"PASS view timing: whole-block slack within {WORST_TOLERANCE:g} ps and {len(PORTS)} ports' models "
-          f"within 1% or 1 ps of sign-off at SS, TT and FF")
+    print(f"PASS view timing: whole-block slack within {WORST_TOLERANCE:g} ps, and {len(PORTS)} ports' models "
+          f"never optimistic and at most {PESSIMISM_BOUND:g} ps pessimistic against sign-off at SS, TT and FF")
     return 0
 
 
