@@ -7,6 +7,75 @@ The released views are those of r21 (commit 8f5569e), written by
 command, whose ``rebuilt`` check holds the committed LEF and models to them,
 and checks them afterwards against that run's own slack (``check-views``).
 
+r21e rebuilt, model pessimism
+-----------------------------
+
+We rebuilt r21e in ``/var/cache/havelock_tdr/build_views`` with the ECO of
+commit 10f7367 (runs/hold_agreement.rst), wrote the views with
+``make views-write`` and compared them with the sign-off command's
+``parasitics`` and ``slack`` checks on the same layout (``signoff_eco3``).
+The models missed the old 1% or 1 ps band on 11 of 96 port figures, by up to
+8.5 ps, as on r21e. Each miss was on the safe side, but 35 figures lay
+between 0.01 and 1.16 ps on the unsafe side, inside the band: the hold of
+``match_data[0]`` at TT, for example, was 1.16 ps too small in the model.
+
+We looked for a cause in the writer's inputs first. Each model was already
+written in a session of its own, from constraints without
+``set_driving_cell``. Models written with the driver kept, without the
+output load, without the resets' input delays, and with the SPEF read both
+before and after the constraints were each byte-identical to the first, so
+none of these inputs moves the writer. The gaps lie in its arcs:
+
+- ``ring_out``: the earliest arrival is 7 to 8.5 ps early in the model. The
+  flat path runs from the ring reset synchronizer's second stage through the
+  idling gate, and at SS the model's early arc gives 720.9 ps where the flat
+  path takes 729.8 ps before derating.
+- ``match_ready``, ``flow_ready``, ``out_valid``: outputs gated by the core
+  reset synchronizer, whose latest arrival is 3.6 to 5.5 ps late in the
+  model, and ``out_valid``'s earliest up to 6.3 ps early.
+- ``out_ready``: the hold requirement is up to 6.1 ps large. Its table
+  changes by 9 ps between the 40 and 80 ps clock-slew rows, and a BUFx2
+  gives ``core_clk`` about 50 ps.
+
+``flow/handoff.tcl`` now raises every setup and hold table of a model and
+lowers every early clock-to-output table by 1.5 ps. The view check fails on
+any optimistic figure and on any figure more than 12 ps pessimistic, the
+bound that doc/integration.rst gives the chip.
+
+``make check-views VIEWS_SIGNOFF=build/flow_views/signoff_eco3`` then
+passed::
+
+    PASS view timing: hold func FF: hand-off files +10.81 ps, sign-off +10.81 ps
+    NOTE view timing: SS model against sign-off on 16 ports, at most 9.91 ps pessimistic
+    NOTE view timing: TT model against sign-off on 16 ports, at most 9.22 ps pessimistic
+    NOTE view timing: FF model against sign-off on 16 ports, at most 8.83 ps pessimistic
+    PASS view timing: whole-block slack within 1 ps, and 16 ports' models never optimistic and at most 12 ps pessimistic against sign-off at SS, TT and FF
+
+=======================  ==================  ==================
+figure                   models before       models after
+=======================  ==================  ==================
+optimistic figures       35 of 96, up to     none
+                         1.16 ps
+most pessimistic         8.49 ps             9.91 ps
+                         (``ring_out[0]``,   (``ring_out[0]``,
+                         SS)                 SS)
+least pessimistic        (optimistic)        0.11 ps
+=======================  ==================  ==================
+
+On the unguarded models the check failed, with 35 lines such as::
+
+    FAIL view timing: SS match_data[0] hold: model 273.12 ps, flat 274.15 ps, 1.03 ps optimistic
+
+A copy of the guarded FF model with ``out_ready``'s hold tables raised by
+a further 12 ps failed on the bound::
+
+    FAIL view timing: FF out_ready hold: model 180.72 ps, flat 166.58 ps, 14.14 ps pessimistic (at most 12)
+
+The LEF, Liberty,
+SDC and GDS checks passed as before. The committed ``views/*.lib`` are still
+those of r21e without the guard, and ``rebuilt`` will fail on them until
+they are renewed (``make release-views``).
+
 r21
 ---
 
