@@ -349,27 +349,26 @@ and hold of several inputs too small and the earliest arrival of several
 outputs too late. ``flow/handoff.tcl`` therefore raises every setup and hold
 table of a model by 1.5 ps and lowers every early clock-to-output table by
 1.5 ps. No compared figure is then optimistic, and each carries at least
-0.1 ps and at most 9.9 ps of pessimism. These ports carry more than 2.5 ps
+0.1 ps and at most 9.9 ps of pessimism. These ports carry more than 3 ps
 (ps, model against sign-off's flat timing, on r21e rebuilt with the ECO of
 commit 10f7367):
 
-================  ================  =====  =====  =====  =============================================
-port              figure            SS     TT     FF     cause
-================  ================  =====  =====  =====  =============================================
-``ring_out[0]``   earliest output   9.9    8.0    8.6    early arc; the flat path runs from the ring
-                                                         reset synchronizer
-``ring_out[7]``   earliest output   9.9    9.2    8.8    as ``ring_out[0]``
-``out_valid``     earliest output   2.4    4.4    7.7    early arc of an output gated by the core
-                                                         reset synchronizer
-``out_ready``     hold              7.6    5.4    2.1    hold table; the 50 ps slew that a BUFx2
-                                                         gives ``core_clk`` lies between its 40 and
-                                                         80 ps rows
-``match_ready``   latest output     5.5    3.9    3.6    late arc of an output gated by the core
-                                                         reset synchronizer
-``out_valid``     latest output     4.5    3.8    3.7    as ``match_ready``
-``flow_ready``    latest output     4.2    3.8    3.7    as ``match_ready``
-``match_data[0]`` setup             2.6    2.5    2.4    the guard and the writer's setup table
-================  ================  =====  =====  =====  =============================================
+==================  ================  =====  =====  =====  =============================================
+port                figure            SS     TT     FF     cause
+==================  ================  =====  =====  =====  =============================================
+``ring_out[0]``     earliest output   9.9    8.0    8.6    early arc; the flat path runs from the ring
+                                                           reset synchronizer
+``ring_out[7]``     earliest output   9.9    9.2    8.8    as ``ring_out[0]``
+``out_valid``       earliest output   2.4    4.4    7.7    early arc of an output gated by the core
+                                                           reset synchronizer
+``out_ready``       hold              7.6    5.4    2.1    hold table; the 50 ps slew that a BUFx2
+                                                           gives ``core_clk`` lies between its 40 and
+                                                           80 ps rows
+``match_ready``     latest output     5.5    3.9    3.6    late arc of an output gated by the core
+                                                           reset synchronizer
+``out_valid``       latest output     4.5    3.8    3.7    as ``match_ready``
+``flow_ready``      latest output     4.2    3.8    3.7    as ``match_ready``
+==================  ================  =====  =====  =====  =============================================
 
 The chip's budget must allow 12 ps of model pessimism at every port of the
 block, the 9.9 ps above with 2 ps for the next layout. ``check-views`` fails

@@ -52,19 +52,19 @@ Results
 Worst slack in ps. The flow's figures are those of the final report
 (``6_final_figures.rpt`` of the eco variant).
 
-=====  ======  =====  ==========  ==========  ==========  ==========
-mode   corner  check  flow before sign-off    flow after  sign-off
-                      (68b859d)   before      (10f7367)   after
-=====  ======  =====  ==========  ==========  ==========  ==========
-func   SS      hold   +33.35      +32.71      +33.35      +32.71
-func   FF      hold   +11.35      +5.18       +11.35      +10.81
-shift  SS      hold   +33.35      +32.71      +33.35      +32.71
-shift  FF      hold   +11.35      +5.18       +11.35      +10.81
-func   SS      setup  +28.36      +43.15      +37.20      +43.15
-func   FF      setup  +198.64     +207.94     +210.24     +207.94
-shift  SS      setup  +2929.25    +3003.05    +2928.55    +3003.05
-shift  FF      setup  +3485.22    +3523.44    +3484.94    +3523.44
-=====  ======  =====  ==========  ==========  ==========  ==========
+=====  ======  =====  ============  ============  ============  ============
+mode   corner  check  flow,         sign-off,     flow,         sign-off,
+                      68b859d       68b859d       10f7367       10f7367
+=====  ======  =====  ============  ============  ============  ============
+func   SS      hold   +33.35        +32.71        +33.35        +32.71
+func   FF      hold   +11.35        +5.18         +11.35        +10.81
+shift  SS      hold   +33.35        +32.71        +33.35        +32.71
+shift  FF      hold   +11.35        +5.18         +11.35        +10.81
+func   SS      setup  +28.36        +43.15        +37.20        +43.15
+func   FF      setup  +198.64       +207.94       +210.24       +207.94
+shift  SS      setup  +2929.25      +3003.05      +2928.55      +3003.05
+shift  FF      setup  +3485.22      +3523.44      +3484.94      +3523.44
+=====  ======  =====  ============  ============  ============  ============
 
 Hold now agrees within 0.64 ps at both corners and in both modes, so the
 ECO's 6 ps is a margin again. The worst FF hold of both is the same memory
