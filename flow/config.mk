@@ -85,6 +85,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
 
 # ECO
-# On extracted wires, with the cuts' resistance in, the flow's hold equals
-# sign-off's, so a smaller margin serves.
+# On extracted wires, with the cuts' resistance and the port budgets counted
+# by corner as sign-off counts them, the flow's FF hold came within 0.54 ps
+# of sign-off's (runs/hold_agreement.rst), so this is a margin alone.
 export ECO_HOLD_SLACK_MARGIN = 6

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] final_budgets.tcl]
 
 # SUPPLY LAYERS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
@@ -10,4 +11,4 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 load_modes
 
 # EXTRACTION
-set_cut_resistance
+set_via_resistance
