@@ -150,11 +150,21 @@ foreach bank {0 1 2 3} {
 # foot of the third channel (r15), and the strip's rows carry about 46 free
 # tracks a micron, so it is 16.2 um. A blockage that capped the density
 # instead of a soft one failed the placement check on the taps beneath it.
+#
+# Under each band channel the foot stays open to the placer for the bank's
+# read select stage (REGIONS below), over the channel and two
+# channel widths to either side.
 set band_foot 16.2
-create_blockage -region [list [expr {[$core xMin] / double($dbu)}] \
-  [expr {[$core yMin] / double($dbu) + $band_y - $band_foot}] \
-  [expr {[$core xMax] / double($dbu)}] \
-  [expr {[$core yMin] / double($dbu) + $band_y}]] -soft
+set select_reach [expr {2 * $band_channel}]
+set foot_low [expr {[$core yMin] / double($dbu) + $band_y - $band_foot}]
+set foot_high [expr {[$core yMin] / double($dbu) + $band_y}]
+set foot_west [expr {[$core xMin] / double($dbu)}]
+foreach bank {0 1 2 3} {
+  set channel_west [expr {[$core xMin] / double($dbu) + $bank * $band_pitch + $band_w}]
+  create_blockage -region [list $foot_west $foot_low [expr {$channel_west - $select_reach}] $foot_high] -soft
+  set foot_west [expr {$channel_west + $band_channel + $select_reach}]
+}
+create_blockage -region [list $foot_west $foot_low [expr {[$core xMax] / double($dbu)}] $foot_high] -soft
 
 # COLUMN STATE
 # Below the band foot, above lane 0, next to the down chain.
@@ -162,5 +172,5 @@ lassign [master_size fakeregfile_128x64] state_w state_h
 set state [lindex [instances_of fakeregfile_128x64] 0]
 put $state [expr {$lanes_west + $reorder_channel}] [expr {$band_y - $band_foot - $state_h}] R0
 
-# ROW FILTER REGIONS
+# REGIONS
 source [file join [file dirname [info script]] regions.tcl]

@@ -111,27 +111,13 @@ foreach lane {0 1} side {west east} {
     $lane [dict size $members] $area $width $side $blocked]
 }
 
-# Each band bank's read select stage is held in the channel between its two
-# halves, beside their read-data pins, together with the halves' read
-# registers, so that only the chained word leaves the pair. The region spans
-# only the read-data pins: a region keeps other cells out, and the hold
-# buffers of the write data above need the rest of the channel (r22).
-proc pin_span {master prefix} {
-  set low ""
-  set high ""
-  foreach mterm [$master getMTerms] {
-    if {[string first $prefix [$mterm getName]] != 0} continue
-    set box [$mterm getBBox]
-    if {$low eq "" || [$box yMin] < $low} {
-      set low [$box yMin]
-    }
-    if {$high eq "" || [$box yMax] > $high} {
-      set high [$box yMax]
-    }
-  }
-  return [list $low $high]
-}
-
+# Each band bank's read select stage is held in the band foot under the
+# channel of its two halves, reaching two channel widths to either side, so
+# that the chained word runs along the foot and not over the memories, where
+# only M6 is free. The halves' read registers stay free to sit at their pins
+# in the channel. A region in the channel itself, over the read-data pins,
+# sent the chain over the memories and overflowed by 88 to 202 tracks
+# (runs/band_select.rst).
 foreach bank {0 1 2 3} {
   set halves {}
   set members [dict create]
@@ -144,8 +130,6 @@ foreach bank {0 1 2 3} {
       if {$bank_part >= 0} {
         lappend halves $inst
       }
-    } elseif {$bank_part >= 0 && [string first ".u_sram.rdata" $name] >= 0} {
-      dict set members $name $inst
     } elseif {[regexp {^u_filter\.u_band_buffers\.chain\\\[(\d+)\\\]} $name -> bit] && $bit / 256 == $bank} {
       dict set members $name $inst
       foreach iterm [$inst getITerms] {
@@ -168,8 +152,8 @@ foreach bank {0 1 2 3} {
   set halves [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $halves]
   set west [[lindex $halves 0] getBBox]
   set east [[lindex $halves 1] getBBox]
-  lassign [pin_span [[lindex $halves 0] getMaster] rd_out] low high
-  set box [list [$west xMax] [expr {[$west yMin] + $low}] [$east xMin] [expr {[$west yMin] + $high}]]
+  set reach [expr {round($select_reach * $dbu)}]
+  set box [list [expr {[$west xMax] - $reach}] [expr {[$west yMin] - round($band_foot * $dbu)}] [expr {[$east xMin] + $reach}] [$west yMin]]
   set box_area [expr {double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1]) / $dbu / $dbu}]
 
   set region [odb::dbRegion_create $block band_select_$bank]

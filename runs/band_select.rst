@@ -1,0 +1,85 @@
+Band read select
+================
+
+The congestion maps of r19 and r21 (runs/congestion_r19.png,
+runs/congestion_r21.png) put the global route's remaining overflow at phase
+B's band read select, which gathered the read data of all eight band memories,
+2,048 wires, into one 256-bit register, and along the pin edges of the third
+and fourth band pairs. That report is the reason for the RTL change of commit
+1f9758d: one registered select stage at each bank's pair of halves, chained
+from bank 0 to bank 3 towards phase B (Band buffers in the plan). A review of
+the change found a one-cycle wait at every second strip and four smaller
+points (B1 to B5 in the design review), fixed in commit 60a486f.
+
+Bench
+-----
+
+=====================================  ==========  ==========  ==========
+figure                                 before      1f9758d     60a486f
+=====================================  ==========  ==========  ==========
+two lanes, 12 runs                     pass        pass        pass
+workload, cycles in all                34,318      34,342      34,321
+cycles a tile, two lanes               2,560       2,560       2,560
+cycles a tile, one lane                5,120       5,120       5,120
+cycles a tile, three lanes             2,048       2,055       2,048
+=====================================  ==========  ==========  ==========
+
+The lane runs at one and three lanes (``LANES=N tb/run.sh``, 7 runs each)
+pass on both commits. Synthesis gives 99,312 cells at two lanes (96,611 at
+release 1.0).
+
+Placement of the stages
+-----------------------
+
+Each run below went from synthesis to global route with the same netlist
+at 4 threads, and differs only in where the floorplan holds the four select
+stages. r24 used the RTL of 1f9758d and the flow of release 1.0; r25 and its
+variants the RTL of 60a486f and the flow with the setup repair after
+placement (runs/placed_repair.rst).
+
+======  ==================================================  ================
+run     stage held                                          overflow
+======  ==================================================  ================
+r21     (single 8:1 select, release 1.0)                    164 tracks
+r24     region over the whole channel                       stopped: the
+                                                            write data's hold
+                                                            buffers were kept
+                                                            out, -205 ps
+                                                            after the tree
+r24a    region over the read-data pins, with the halves'    166
+        read registers
+r24b    the same and the foot below                         106
+r24c    region over the read-data pins, stage alone         781
+r24d    no region                                           113
+r25     region over the read-data pins, with the halves'    202
+        read registers
+r25b    the same and the foot below                         92
+r25d    no region                                           8, but -73 ps
+                                                            at global route
+                                                            and the stages
+                                                            up to 45 µm from
+                                                            their pairs
+r25e    the read-data pins and the foot, two channel        88
+        widths to each side
+r25f/g  foot alone, under the soft blockage                 placement
+                                                            stopped: no free
+                                                            row in the region
+r25h    foot opened under each channel, one channel width   10
+        to each side
+r25i    the same, half a channel width                      15
+r25l    the same, one and a half channel widths             17
+r25k    the same, two channel widths                        3
+r25m    r25k, four rows kept clear under the memories       19
+r25n    r25k, with the halves' read registers in the        166
+        region
+======  ==================================================  ================
+
+The congestion report of r24a and r25b names the stage registers' own scan
+and chain nets: the chained word left each channel over the next two
+memories, where only M6 runs horizontally, 2 to 3 tracks a gcell. With the
+stages held in the foot (r25h on), the chain runs along the foot on M2 to M7,
+and the overflow drops to a few gcells at the channels' mouths, where the
+halves' read registers in the channel reach the selects below. Between r25h,
+r25i, r25k, r25l and r25m the figure moves by up to 16 tracks with no trend
+in the reach, so we take it as placement noise at this level. r25k is the
+floorplan of the layout of record.
