@@ -83,3 +83,29 @@ halves' read registers in the channel reach the selects below. Between r25h,
 r25i, r25k, r25l and r25m the figure moves by up to 16 tracks with no trend
 in the reach, so we take it as placement noise at this level. r25k is the
 floorplan of the layout of record.
+
+Layout of record
+----------------
+
+r26 is r25k's floorplan from commit 46bfa4d, built by `make eco` at the
+flow's 8 threads, and it repeats r25k's figures to global route exactly. Its
+global route ends 3 tracks over the adjusted capacity (164 on r21), in the
+three gcells at the mouth of the first band channel and one beside the west
+reorder banks (runs/congestion_r26.png)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    M3             1976907        434404           21.97%             0 /  1 /  2
+    M5             2901889        283876            9.78%             0 /  1 /  2
+    M6             1954404        346422           17.73%             1 /  0 /  1
+    M7             1982756        221265           11.16%             0 /  0 /  0
+    Total         11687098       1779330           15.22%             1 /  2 /  5
+    violation type: Vertical congestion
+        comment: capacity:27 usage:28 congestion:1
+        bbox = (44.4600, 218.3100) - (45.0300, 218.8800) on Layer -
+
+The detailed route has no marker, and the ECO'd layout has +33.1 ps of setup
+(SS) and +9.0 ps of hold (FF) in the flow. The row ``grt_overflow`` stays in
+``signoff/pending`` with that figure. The remaining gcells carry the halves'
+read registers' outputs from the channel down to the select stage, the same
+512 wires a pair that went down to phase B's select before, so moving the
+stages again shifts rather than removes them (r25m, r25n).

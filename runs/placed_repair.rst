@@ -155,10 +155,26 @@ flow on r21, so r23 would keep about 1 ps at sign-off, which was not run.
 
 r22 and r23 place the same netlist, but their global placements differ,
 because the latch's bound changed what timing-driven placement saw. Before
-the repair they were 110 ps apart and after it 2.5 ps. Two netlists that
-differ slightly were not compared here, so the bound of 15 ps between them
-is not judged in this record, and the ``placed_setup_slack`` row went from
+the repair they were 110 ps apart and after it 2.5 ps. The ``placed_setup_slack`` row went from
 ``signoff/pending`` because both placements meet setup.
+
+Two netlists
+------------
+
+The band read chain (runs/band_select.rst) changed the netlist slightly:
+99,312 cells against 96,611, the band buffers and phase B's queue alone.
+Placed with the repair, the two netlists end 3.6 ps apart:
+
+=======  =======  ======================  ==========  ==========  ===========================================
+run      commit   netlist                 before      after       worst path
+=======  =======  ======================  ==========  ==========  ===========================================
+r23      e897721  release 1.0 RTL         -24.8 ps    +30.5 ps    phase B's up recurrence, lane 0
+r26      46bfa4d  band read chain         -17.6 ps    +26.9 ps    phase B's divider, lane 1
+r25h     60a486f  band read chain, other  (not read)  +32.0 ps    warp lane 1 fusion
+                  stage regions
+=======  =======  ======================  ==========  ==========  ===========================================
+
+r26 was placed at 8 threads, r23 and r25h at 4.
 
 Not checked: the early sign-off run on the placed DEF and the whole
 sign-off on r23, and the worst routed setup path, which the stage's path

@@ -126,3 +126,25 @@ r23,e897721,grt,18.1,0.0,10.2,50,,114471,76956,50 tracks over the adjusted capac
 r23,e897721,route,,,,,0,,,no router marker
 r23,e897721,final,11.0,0.0,0.7,,,114471,76956,
 r23,e897721,final eco,10.9,0.0,7.0,,,115419,77012,948 hold buffers in the ECO; setup 24 ps under r21's after the ECO
+r24a,1f9758d,grt,67.1,0.0,10.2,166,,118512,77950,band read chain; stages in the channel over the read-data pins with the read registers
+r24a,1f9758d,final eco,67.4,0.0,10.3,,0,119621,78014,no router marker
+r24b,1f9758d,grt,67.1,0.0,10.5,106,,,,stages over the read-data pins and the foot below
+r24c,1f9758d,grt,48.7,0.0,10.1,781,,,,stage alone over the read-data pins
+r24d,1f9758d,grt,29.3,0.0,10.1,113,,,,no region for the stages
+r25,60a486f,grt,65.2,0.0,10.2,202,,,,review fixes and setup repair at placement; stages as r24a
+r25b,60a486f,grt,64.8,0.0,10.3,92,,,,stages as r24b
+r25d,60a486f,grt,-73.3,-134.3,10.1,8,,,,no region; stages up to 45 um from their pairs
+r25e,60a486f,grt,26.3,0.0,,88,,,,read-data pins and the foot two channel widths to each side
+r25h,60a486f,grt,23.1,0.0,10.0,10,,,,foot open under each channel; region one channel width to each side
+r25h,60a486f,final eco,17.0,0.0,9.4,,0,118651,77564,no router marker
+r25i,60a486f,grt,26.6,0.0,10.3,15,,,,region half a channel width to each side
+r25l,60a486f,grt,27.5,0.0,,17,,,,region one and a half channel widths to each side
+r25k,60a486f,grt,32.0,0.0,,3,,,,region two channel widths to each side
+r25m,60a486f,grt,53.2,0.0,,19,,,,r25k with four rows clear under the memories
+r25n,60a486f,grt,17.6,0.0,,166,,,,r25k with the read registers in the region
+r26,46bfa4d,place,26.9,0.0,-7.7,,,,,layout of record; -17.6 ps before the setup repair at placement
+r26,46bfa4d,cts,15.2,0.0,10.0,,,112182,77148,
+r26,46bfa4d,grt,32.0,0.0,10.0,3,,115451,77336,3 tracks over the adjusted capacity at the first band channel's mouth and the west reorder banks
+r26,46bfa4d,route,,,,,0,,,no router marker
+r26,46bfa4d,final,33.1,0.0,6.9,,,115451,77336,
+r26,46bfa4d,final eco,33.1,0.0,9.0,,,116165,77378,
