@@ -89,3 +89,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
 # by corner as sign-off counts them, the flow's FF hold came within 0.54 ps
 # of sign-off's (runs/hold_agreement.rst), so this is a margin alone.
 export ECO_HOLD_SLACK_MARGIN = 6
+# The ECO's slew repair is for the scan enable tree, whose nets were kept
+# since placement; 5% keeps its last pins clear of the limit on extracted
+# wires without touching nets that sign-off passes by more.
+export ECO_SLEW_MARGIN = 5

@@ -62,6 +62,44 @@ foreach bterm [$block getBTerms] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# SCAN ENABLE SLEW
+# The scan enable tree is built on placed wires before the clock tree and is
+# then kept. On r26's routed wires its last nets reached 347.5 ps at SS
+# against the 320 ps limit (18 pins), so its slew is repaired here against
+# the extracted wires, with scan_en free of its case value and the tree's
+# cells free, and the tree is kept again after. The port's buffer stays.
+proc scan_enable_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    lappend cells $inst
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend cells {*}[scan_enable_cells [$pin getNet]]
+      }
+    }
+  }
+  return $cells
+}
+
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_port_buffer [[lindex [$scan_port_net getITerms] 0] getInst]
+set scan_tree [lrange [scan_enable_cells $scan_port_net] 1 end]
+foreach inst $scan_tree {
+  $inst setDoNotTouch 0
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+set scan_tree [scan_enable_cells $scan_port_net]
+foreach inst $scan_tree {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 720 "scan_en tree after the ECO's slew repair: [llength $scan_tree] cells kept"
+
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 repair_timing_helper
 
