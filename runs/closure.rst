@@ -73,8 +73,8 @@ tracks but spread its 8:1 select over 166 um, and placement then missed by
 which differs from r19 only in the supply grid, has 164 tracks in the same
 places (``congestion_r21.png``). Every edge over has free tracks, the
 detailed route of every run had no marker, and the `grt_overflow` row stays
-in signoff/pending. An RTL change would fix it at its cause (the select split
-into a stage a channel), which the frozen RTL does not allow.
+in signoff/pending. The cause lay in the RTL's single select, which was
+split into a stage a pair after release 1.0 (runs/band_select.rst).
 
 Static IR drop
 --------------
