@@ -148,3 +148,4 @@ r26,46bfa4d,grt,32.0,0.0,10.0,3,,115451,77336,3 tracks over the adjusted capacit
 r26,46bfa4d,route,,,,,0,,,no router marker
 r26,46bfa4d,final,33.1,0.0,6.9,,,115451,77336,
 r26,46bfa4d,final eco,33.1,0.0,9.0,,,116165,77378,
+r26e,b68c00f,final eco,33.1,0.0,9.0,,0,116166,77378,r26 with the ECO's scan enable slew repair: one buffer and one resize; sign-off electrical 13 of 13, worst slew 286.9 ps
