@@ -12,30 +12,31 @@ aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 
 ![Routed layout, run r21](runs/havelock_tdr_routed.png)
 
-Release 1.0 is the routed layout of run r21e (commit fd38798, RTL frozen at
-067dd9d with later changes that leave the two-lane netlist byte-identical).
-`make signoff` from a clean checkout of that commit ended **SIGNOFF PASS**
-in both modes at SS, TT and FF, and all 14 steps of the project's own
-checks passed (runs/signoff.rst). `signoff run --release` on the same layout
-was stopped by its 75-minute time-out before its mutants and DRC checks
-ended, with every finished check passing and no verdict printed
-(runs/release_1_0.rst). Its bar allows nothing open, and five misses stay
-open below. The block is signed off by the whole run; the release bar, which allows
-nothing open, is not met. The failed whole run on r21, one port buffer
-short, is in runs/closure.rst.
+Release 1.1 is the routed layout of run r26 (commit 2a9809f). It carries a
+band read select distributed along the band row, one registered stage at
+each pair of band memories, in place of release 1.0's single 8:1 select,
+which was the cause of the global route's overflow (runs/band_select.rst).
+`make signoff` from a clean checkout of that commit: see Targets and
+results, and runs/release_1_1.rst for the release run.
+
+Release 1.0, the routed layout of run r21e (commit fd38798), passed
+`make signoff` with SIGNOFF PASS and all 14 of the project's own checks
+(runs/signoff.rst, runs/release_1_0.rst). It stays buildable from that
+commit.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 067dd9d. From here an RTL change needs a reason
-from a report, a review or a failing test. The changes made since, for the
-lane runs at one and three lanes that failed, leave the two-lane synthesized
-netlist byte-identical to the frozen one (runs/lanes.rst).
+The RTL was frozen at commit 067dd9d. Since then it has changed twice with a
+reason from a report or a review: the lane runs at one and three lanes
+(commits up to e6b252e, which left the two-lane netlist byte-identical,
+runs/lanes.rst), and the band read chain (1f9758d, from the congestion maps
+of r19 and r21, and 60a486f, from its review, doc/design_review.rst). `make
+lanes-same` now holds the two-lane netlist to that of 60a486f.
 
 | figure | value | source |
 |---|---|---|
-| synthesized cells | 96,641, of them 26,028 registers | synthesis report, r10 |
-| synthesized area | 72,928 µm², of it 14,269 µm² of standard cells | synthesis report, r10 |
+| synthesized cells | 99,282 | sign-off `size`, r26 |
 | macro area | 58,659 µm² (29 memories 58,339 µm², monitor 320 µm²) | macro LEF sizes |
 | core at 66% | 378 x 301.32 µm (113,899 µm²), 1:1.254 | `flow/config.mk` |
 | die | 382.32 x 305.64 µm, 116,853 µm² | `flow/config.mk` |
@@ -43,74 +44,70 @@ netlist byte-identical to the frozen one (runs/lanes.rst).
 Targets and results
 -------------------
 
-Figures come from `make signoff` on commit fd38798 (run r21e: r21 with one
-port buffer put back by the ECO), unless a row names another source; records are in runs/, the sign-off run in
-runs/signoff.rst, the closure of the listed misses in runs/closure.rst and
-the views in runs/views.rst.
+Figures come from `make signoff` on a clean clone of commit 2a9809f (run
+r26), unless a row names another source; the run is in runs/release_1_1.rst,
+the band read chain in runs/band_select.rst and the placement repair in
+runs/placed_repair.rst. The layout of record is r26e, r26 with the ECO's scan
+enable slew repair of commit b68c00f; only sign-off's electrical check was
+run on r26e. Release 1.0's figures (r21e) are in runs/release_1_0.rst.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (30 passed; 4 not applicable, with the command's reasons; `record` compared, 19 of 19) | r21e | met |
-| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² (382.32 x 305.64 µm) | sign-off `goals`, r21e | met |
-| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r21e | met |
-| tile time at 1 and 3 lanes | 5,440 and 1,813 cycles | 5,120 and 2,048 cycles | `LANES=N tb/run.sh` (runs/lanes.rst) | 3 lanes listed in `signoff/pending` |
-| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r21e | met |
-| mutants | the sign-off bar | 90% caught (90% in control logic); survivors shown equivalent in runs/mutants.rst | sign-off `mutants`, r21e | met |
-| RTL lines / branches covered | 90% / 90% | 99.9% / 99.8% | sign-off `coverage`, r21e | met |
-| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +43.2 ps (SS), hold +5.2 ps (FF) | sign-off `slack`, r21e | met |
-| placed setup slack | no negative slack; 5% (-42 ps) at most | +30.5 ps after the setup repair at placement (-24.8 ps before it) | r23 placement, commit e897721 (runs/placed_repair.rst) | met |
-| placed hold slack | reported; hold is repaired after the tree | -8.3 ps (memory inputs' hold, ideal clocks); +10.0 ps (FF) after the tree's repair | r23 placement and clock tree | reported |
-| global route overflow | none | 164 tracks, every edge with free tracks (1,027 on r13) | r21 global route | listed in `signoff/pending` |
-| router markers | none | 0 (10 between memories on r13) | `scripts/check_routed.py`, r21e | met |
-| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.85% (12.9 mV), VSS 2.65% (18.6 mV) | sign-off `ir`, r21e | met |
-| IR drop at the monitor's pins | 1% | 0.62% (4.3 mV) | `make check-monitor-ir`, r21e | met |
-| starting utilization | 66% | 66.74% at placement | `make check-floorplan`, r21e | met |
-| aspect ratio | 1:1 to 1:1.3 | 1:1.254 | `make check-floorplan`, r21e | met |
-| SLVT share | at most 28% of cells | 2.66% | `make check-slvt`, r21e | met |
-| scan | 16 chains, full scan, balanced | 16 chains of 1,626 to 1,627 flops, shift passes | `make check-scan`, r21e | met |
-| monitor 40 µm from edges, 5 µm halo, beside the row filter | | 60 µm, no cell within 5 µm | `make check-monitor`, r21e | met |
-| monitor keep-out on M1 to M5 | no signal shape but pin access | none | `make check-monitor`, r21e | met |
-| monitor interface timing, both modes | no negative slack | +20.8 ps least (hold out of the monitor, SS); no timed path in shift | `make check-monitor-timing`, r21e | met |
-| power at the workload | | 240.1 mW, 165.0 mW of it in the macros | sign-off `power`, r21e | recorded |
-| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, electrical, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r21e | met |
-| hand-off views: LEF, Liberty, SDC and GDS checks | pass | pass | `make check-views` in `make signoff`, r21e | met |
-| hand-off netlist, SPEF and SDC against sign-off's worst slack, both modes, SS and FF | within 1 ps | within 0.28 ps | `make check-views`, r21e | met |
-| timing models against sign-off on 16 ports, SS/TT/FF | within 1% or 1 ps | 11 of 96 figures miss, up to 8.5 ps, all on the safe side | `make check-views`, r21e | listed in `signoff/pending` |
+| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on r26: 29 passed, electrical failed (18 scan-enable pins up to 347.5 ps against 320 ps at SS); `record` 19 of 19 | r26 | open |
+| electrical on the layout of record | pass | 13 of 13, worst slew 286.9 ps | sign-off `--only electrical`, r26e | met |
+| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r26 | met |
+| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r26 | met |
+| tile time at 1 and 3 lanes | 5,440 and 1,813 cycles | 5,120 and 2,048 cycles | `LANES=N tb/run.sh` (runs/band_select.rst) | 3 lanes listed in `signoff/pending` |
+| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r26 | met |
+| mutants | the sign-off bar | 90% (90% in control logic); two survivors in the band read chain untested | sign-off `mutants`, r26 | met, survivors open |
+| RTL lines / branches covered | 90% / 90% | 99.88% / 99.84% | sign-off `coverage`, r26 | met |
+| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +39.4 ps (SS), hold +8.5 ps (FF) | sign-off `slack`, r26 | met |
+| flow and sign-off hold agree | within 1 ps | FF +9.0 against +8.5 ps; SS +25.7 against +24.5 ps | final report and sign-off `slack`, r26 | FF met, SS 1.2 ps |
+| placed setup slack | no negative slack; 5% (-42 ps) at most, two netlists within 15 ps | +26.9 ps (r26) against +30.5 ps (r23, release 1.0 RTL) | runs/placed_repair.rst | met |
+| placed hold slack | reported; hold is repaired after the tree | -7.7 ps at placement, +10.0 ps after the tree's repair | r26 | reported |
+| global route overflow | none | 3 tracks (164 on r21) | r26 global route | listed in `signoff/pending` |
+| router markers | none | 0 | `scripts/check_routed.py`, r26 and r26e | met |
+| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.85% (12.9 mV), VSS 2.55% (17.8 mV) | sign-off `ir`, r26 | met |
+| IR drop at the monitor's pins | 1% | 0.62% (4.3 mV) | `check_monitor_ir.py`, r26 | met |
+| starting utilization | 66% | 66.71% at placement | `check_floorplan.py`, r26 | met |
+| SLVT share | at most 28% of cells | 2.31% | `check_slvt.py`, r26 | met |
+| scan | 16 chains, full scan, balanced | 16 chains of 1,697 to 1,698 flops, shift passes | `make check-scan`, r26 | met |
+| monitor placement and keep-out | 40 µm from edges, 5 µm halo, no signal on M1 to M5 | 60 µm, no cell within 5 µm, none | `check_monitor.py`, r26 | met |
+| monitor interface timing | no negative slack | not ended when this table was written | `make check-monitor-timing`, r26 | not checked |
+| power at the workload | | 236.5 mW | sign-off `power`, r26 | recorded |
+| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r26 | met |
+| timing models against flat timing | never optimistic, at most 12 ps pessimistic | `ring_in[0]` hold 9.0 to 10.8 ps optimistic; four figures 12.2 to 21.0 ps pessimistic | `make check-views`, r26 | listed in `signoff/pending` |
 
 What is open
 ------------
 
 Every miss has a row in `signoff/pending`, with its figure and cause.
 
-- The flow now repairs setup after detailed placement, and its placement
-  differs from r21e's. That layout has not been routed through the ECO and
-  signed off, so the release figures above still come from r21e
-  (runs/placed_repair.rst).
-- The global route ends 164 tracks over its adjusted capacity at phase B's
-  band read select, which gathers all eight band memories' read data into
-  one register, and along the band pairs' pin edges. A strip under the band
-  row kept free of cells took it from 1,027 tracks to 60 on r19; the figure
-  moves with placement, and the detailed route has no marker. The cause is
-  in the RTL's single 8:1 select.
-- Three lanes take 2,048 cycles a tile against 1,813 (runs/lanes.rst).
-  At one and three lanes the RTL passes every lane run of `tb/run.sh`,
-  but sign-off's bench holds twelve runs at two lanes, so those runs are not
-  in sign-off. The bench does not judge the lane runs' cycles per tile.
-- The timing models differ from sign-off's flat timing on 11 of 96 port
-  figures of r21, by up to 8.5 ps, each on the safe side (runs/views.rst).
-- VSS meets the 2.7% asked for with 0.3 mV to spare, at the flow reorder
-  bank on the west edge, whose nearest VSS pads lie 30 µm away.
-- The ECO keeps 6 ps of hold margin, and sign-off reads hold 5.9 ps worse
-  than the flow's extraction on r21 (4 ps on earlier runs).
-- Sign-off's DRC ran on 242 of the die's 1,209 windows, as it does on
-  every run; the other windows were not checked.
-- `signoff run --release` did not finish: its time-out stopped it after 28
-  checks, all passing, before mutants and DRC (runs/release_1_0.rst).
-- Mutants: sign-off catches 90%, and each survivor of its draw is shown in
-  runs/mutants.rst to be unable to change an output.
-- The routed-DEF misreading of `scripts/check_floorplan.py` is fixed: fill
-  and decap are left out of utilization and the keep-out is judged with the
-  code of `scripts/check_monitor.py` (`make check-floorplan-routed`, in CI).
+- The global route of r26 ends 3 tracks over its adjusted capacity (164 on
+  r21), in three gcells at the mouth of the first band channel and one
+  beside the west reorder banks. The detailed route has no marker. Fourteen
+  placements of the band select stages are compared in runs/band_select.rst;
+  once the stages sat in the band foot the figure moved between 3 and 19
+  tracks with no trend.
+- Three lanes take 2,048 cycles a tile against 1,813 (runs/lanes.rst). At
+  one and three lanes the RTL passes every lane run of `tb/run.sh`, but
+  sign-off's bench holds twelve runs at two lanes, so those runs are not in
+  sign-off.
+- The whole sign-off run has not been repeated on r26e, the layout with the
+  ECO's scan enable slew repair, so no SIGNOFF PASS stands for release 1.1.
+- The timing models of r26 are optimistic on `ring_in[0]` hold by up to
+  10.8 ps (`view_model_ports`); the cause was not found.
+- `signoff run --release` has not been run on r26 (runs/release_1_1.rst).
+  Its bar allows no pending row, and three rows stay open.
+- doc/integration.rst and doc/monitor.rst still give release 1.0's figures.
+- The flow's hold now agrees with sign-off's within 0.53 ps at FF on r26
+  (+9.0 against +8.5 ps), but at SS the flow reads hold 1.2 ps better than
+  sign-off, and setup 6.3 ps worse (runs/hold_agreement.rst).
+- Sign-off's DRC samples windows of the die; the other windows are not
+  checked.
+- Mutants: each survivor of sign-off's draw is argued in runs/mutants.rst to
+  be unable to change an output. The band read chain's RTL is new since that
+  record.
 
 Using it
 --------
@@ -130,8 +127,8 @@ slack and router markers against `signoff/pending`, the floorplan check on
 the routed DEF, the scan shift simulation through every chain, and the
 proof of the routed netlist against the RTL, and ends with a line
 `N passed, N failed`. It also runs the overflow check of the global route
-against `signoff/pending`. From a clean clone of commit f77ab1e, with an
-empty HOME, it ended `12 passed, 0 failed` in about 30 minutes.
+against `signoff/pending`. From a clean clone of commit b2e41a2, with an
+empty HOME, it ended `16 passed, 0 failed` in about 27 minutes.
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
 committed supply landings against it, writes the hand-off views
