@@ -18,10 +18,7 @@ set block [ord::get_db_block]
 if {[env_var_exists_and_non_empty ECO_SPEF]} {
   read_spef $::env(ECO_SPEF)
 } else {
-  set_via_resistance
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco_input.spef
-  read_spef $::env(RESULTS_DIR)/6_0_eco_input.spef
+  read_spef [extract_as_signoff [file rootname $::env(ECO_INPUT)].def $::env(RESULTS_DIR)/signoff_extraction]
 }
 budgets_by_corner
 report_stage 6_0_eco_input
@@ -49,6 +46,7 @@ foreach inst [$block getInsts] {
 # between, and sign-off's port_buffers item failed. Every missing port buffer
 # is put back here, as after global placement, and every port buffer is kept
 # through the repair below.
+set port_buffer_fixed 1
 source [file join [file dirname [info script]] port_buffers.tcl]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

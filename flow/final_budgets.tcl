@@ -97,3 +97,34 @@ proc set_via_resistance {} {
   }
   utl::info FLW 732 "$cuts cut layers take the platform's via resistance"
 }
+
+# SIGN-OFF'S EXTRACTION
+# The router's own extraction and sign-off's differ on the same layout: on
+# r27 one timing session read SS hold +25.72 ps with the router's SPEF and
+# +24.46 ps with sign-off's (runs/hold_agreement.rst). The flow's ECO and
+# final figures therefore read parasitics that OpenROAD extracts from the
+# layout's DEF with the platform's via resistance, as sign-off and the
+# hand-off views do (flow/handoff_timing.tcl). Returns the SPEF's path.
+set ::flow_scripts_dir [file normalize [file dirname [info script]]]
+proc extract_as_signoff {def folder} {
+  file mkdir $folder
+  set log $folder/extract.log
+  set ::env(HANDOFF_STEP) extract
+  set ::env(HANDOFF_DEF) $def
+  set ::env(HANDOFF_DIR) $folder
+  set ::env(HANDOFF_RC) $::env(PLATFORM_DIR)/setRC.tcl
+  set ::env(HANDOFF_RULES) $::env(RCX_RULES)
+  set ::env(HANDOFF_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set script [file join $::flow_scripts_dir handoff_timing.tcl]
+  if {[catch {exec timeout 3600 openroad -no_init -threads 1 -exit $script > $log 2>@1} message]} {
+    error "extraction of $def failed: $message (see $log)"
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {![regexp {NOTE handoff: wrote} $text]} {
+    error "extraction of $def wrote no SPEF (see $log)"
+  }
+  utl::info FLW 733 "parasitics of $def extracted as sign-off extracts them"
+  return $folder/havelock_tdr.spef
+}

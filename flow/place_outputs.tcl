@@ -23,7 +23,6 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch [get_cells $port_buffers]
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-unset_dont_touch [get_cells $port_buffers]
 
 # Hold cells of the repair can still part a port from its buffer.
 source [file join [file dirname [info script]] port_buffers.tcl]
