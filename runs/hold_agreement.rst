@@ -87,3 +87,40 @@ What is still open or unchecked:
   the same session. Whether the router's extraction takes the cuts'
   resistance at all was not checked.
 - The TT corner is timed by sign-off only.
+
+Release 1.1: the extraction
+---------------------------
+
+On r26, the flow's final SS hold was +25.7 ps and sign-off's +24.5 ps. That
+is 1.2 ps apart; FF agreed within 0.5 ps. r27 rebuilds the same layout. On
+r27, the netlist and the constraints of the views were timed in one session
+twice, once with each SPEF:
+
+=====================================  =============  ==============
+SPEF                                   SS hold (ps)   SS setup (ps)
+=====================================  =============  ==============
+the router's (eco ``6_final.spef``)    +25.72         +33.41
+sign-off's (``parasitics/SS.spef``)    +24.46         +39.38
+=====================================  =============  ==============
+
+The budgets, the constraints and the timer were the same, so the whole gap
+lies in the extraction. The flow's router is one build of the place-and-route
+program. Sign-off extracts with another build, through
+``extract_parasitics`` on the layout. The two write SPEFs of 156 MB and
+190 MB from the same layout, with different numbers of coupling
+capacitances.
+
+The fix:
+
+- The ECO and the final report no longer use the router's own extraction.
+  They read parasitics that ``flow/final_budgets.tcl``
+  (``extract_as_signoff``) has extracted from the layout's DEF. The
+  extraction uses sign-off's program and the platform's via resistance, as
+  the hand-off views' parasitics always have.
+- The ECO's repairs are therefore judged on sign-off's parasitics.
+- On r28 the base layout's final FF hold read +4.27 ps on these parasitics,
+  and the ECO added 1,317 cells to reach its margin. The router's own
+  extraction had shown no such need.
+
+The flow's final figures on r28 against sign-off's are given in
+runs/port_buffers.rst.

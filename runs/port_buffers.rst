@@ -1,0 +1,78 @@
+Port buffers at their pins, and the model of ring_in[0]
+=======================================================
+
+Release 1.1's view check found the timing model of ``ring_in[0]`` 9.0 to
+10.8 ps optimistic on hold at SS, TT and FF against flat timing of the same
+layout (r26). This record gives the cause and the fix.
+
+Reproduction
+------------
+
+Commit 4ee2478 was rebuilt as r27 (``make eco`` at 8 threads). It came out
+equal to r26e: 116,166 cells, final setup +33.08 ps at SS and hold +9.03 ps
+at FF. Sign-off's slack check was run on it, and then the views were written
+and checked::
+
+    signoff run signoff/havelock_tdr.toml -D layout=eco -D work=build/r27 --only slack --out build/slack_r27 -j 4
+    make views-write WORK=$PWD/build/r27
+    make check-views WORK=$PWD/build/r27 VIEWS_SIGNOFF=build/slack_r27
+
+The check gave the same nine open figures as on r26. Examples are
+``ring_in[0]`` hold at SS (model -99.42 ps, flat -89.89 ps, so 9.54 ps
+optimistic), and ``match_ready`` earliest output at SS (21.01 ps
+pessimistic).
+
+Cause
+-----
+
+The worst paths of ``ring_in[0]`` and ``ring_in[7]`` were reported by the
+check's own timing script. The paths were read on the flat netlist with
+sign-off's SS parasitics, and on the model:
+
+- Flat: the port drives 21.3 fF of wire to an inverter, ``rebuffer2842``, at
+  (214.8, 300.8). The pin is at (288.8, 305.6), 74 um away. The port's own
+  delay is 57.4 ps on the fall and 82.0 ps on the rise.
+- Model: the pin's capacitance is 21.31 fF, against 1.82 fF for
+  ``ring_in[7]``. The driver in the model session charges that capacitance as
+  one lump.
+
+The model's input delay is therefore longer than the flat one. Its hold
+requirement is smaller (optimistic) and its setup requirement larger
+(pessimistic). Both appear in the check, by 9 to 11 and 13 to 14 ps.
+
+Stage by stage, from a script that lists each port net's cells and their
+distance to the pin:
+
+- At placement (``3_place``): ``ring_in[0]`` reached an inverter
+  ``rebuffer2841`` at (287.8, 302.7), next to its pin.
+- From the clock tree on (``4_cts``): the repair after the tree had replaced
+  that inverter with ``rebuffer2842``, 74 um away. ``ring_in[1]`` fared the
+  same way, 77 um away. Its figure is not among the check's ports.
+- Across all ports at placement: 307 of 411 port nets reached a cell more
+  than 15 um from the pin, up to 96 um. Global placement pulls the buffers
+  that the flow puts on the ports towards the logic.
+- On the final layout: 342 of 409 were over 15 um, with ``ring_out[6]`` at
+  282 um.
+
+Fix
+---
+
+``flow/port_buffers.tcl`` now works as follows:
+
+- It runs after global placement, and again after the placed setup repair.
+- It moves every port buffer that lies farther than 8 um (plus one row) from
+  its pin to the nearest point of the core. Detailed placement then
+  legalises it.
+- It keeps the buffer and the port's net from every later repair, so that
+  repairs, hold cells included, buffer inside the block.
+- On the routed layout, in the ECO, it only lists the ports whose buffers
+  lie farther away.
+
+r28 is built from commit 6e2ad96. At placement, 12 of 411 ports reach a cell
+more than 15 um away. The farthest is 31.5 um, for ``scan_en``, where the
+rows next to the pin are blocked.
+
+Results
+-------
+
+See the table at the end, filled from the runs on r28.
