@@ -63,7 +63,9 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl flow/final_budgets.tcl
 # HAND-OFF VIEWS
 # The views of the ECO'd layout for chip integration, in build/views: GDS,
 # LEF abstract, netlist, parasitics, a timing model for each corner, the
-# constraints of each mode, the monitor's views and the supply landings.
+# constraints of each mode (one file for all corners, and one for each
+# corner whose port budgets count from that corner's register, as sign-off
+# counts them), the monitor's views and the supply landings.
 # Each timing model and the abstract are written in a session of their own
 # (flow/handoff.tcl says why). The parasitics and constraints come from
 # OpenROAD on the DEF, timed as sign-off times it (flow/handoff_timing.tcl).
@@ -99,15 +101,21 @@ views-write: flow/handoff.tcl flow/handoff_timing.tcl constraints/func.sdc const
 		HANDOFF_LIBS_FF="$$(cat $(HANDOFF_WORK)/libs_ff.txt)"; \
 	jobs=""; \
 	for mode in func shift; do \
-		HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc $(HANDOFF_TIMING) \
-			> $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 & \
-		jobs="$$jobs $$!"; \
+		for corner in all ss tt ff; do \
+			name=$${mode}_$$corner; corners=$$corner; out=$(CURDIR)/$(HANDOFF_DIR)/havelock_tdr_$$name.sdc; \
+			if [ $$corner = all ]; then corners="ss tt ff"; out=$(CURDIR)/$(HANDOFF_DIR)/havelock_tdr_$$mode.sdc; fi; \
+			HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_CORNERS="$$corners" \
+				HANDOFF_SDC_OUT=$$out $(HANDOFF_TIMING) > $(HANDOFF_WORK)/sdc_$$name.log 2>&1 & \
+			jobs="$$jobs $$!"; \
+		done; \
 	done; \
 	status=0; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for mode in func shift; do \
-		grep -q "^NOTE handoff: wrote" $(HANDOFF_WORK)/sdc_$$mode.log \
-			|| { tail -5 $(HANDOFF_WORK)/sdc_$$mode.log; echo "FAIL views: no $$mode constraints"; status=1; }; \
+		for corner in all ss tt ff; do \
+			grep -q "^NOTE handoff: wrote" $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log \
+				|| { tail -5 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; echo "FAIL views: no $$mode constraints ($$corner)"; status=1; }; \
+		done; \
 	done; \
 	exit $$status
 	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc

@@ -4,7 +4,12 @@
 # hold at FF 4.1 ps better than sign-off.
 set step $::env(HANDOFF_STEP)
 set out $::env(HANDOFF_DIR)
+# HANDOFF_CORNERS names the corners of an sdc step, all three unless set;
+# HANDOFF_SDC_OUT the file that it writes, the mode's view unless set.
 set corners {ss tt ff}
+if {[info exists ::env(HANDOFF_CORNERS)] && $::env(HANDOFF_CORNERS) ne ""} {
+  set corners $::env(HANDOFF_CORNERS)
+}
 
 # DESIGN
 if {$step eq "sdc"} {
@@ -42,7 +47,10 @@ switch $step {
   }
   sdc {
     # Port budgets count from the register nearest the mean clock arrival at
-    # all three corners at once, so that one file serves each of them.
+    # the corners loaded. With all three, one file serves each of them, but
+    # its register is not the one that sign-off takes at a corner: on r28
+    # that file read SS setup 1.35 ps from sign-off. With one corner loaded
+    # (HANDOFF_CORNERS), the file counts as sign-off counts at that corner.
     set mode $::env(HANDOFF_MODE)
     foreach corner $corners {
       read_spef -corner $corner $::env(HANDOFF_SPEF)
@@ -50,6 +58,9 @@ switch $step {
     set ::clock_tree_built 1
     read_sdc $::env(HANDOFF_SDC)
     set file $out/havelock_tdr_$mode.sdc
+    if {[info exists ::env(HANDOFF_SDC_OUT)] && $::env(HANDOFF_SDC_OUT) ne ""} {
+      set file $::env(HANDOFF_SDC_OUT)
+    }
     write_sdc -no_timestamp $file
     set handle [open $file]
     set text [read $handle]

@@ -6,6 +6,7 @@ import subprocess
 import sys
 
 MODES = ("func", "shift")
+CORNERS = ("ss", "tt", "ff")
 TIMEOUT = 900
 MESSAGE = re.compile(r"\s*(\[?(WARNING|ERROR)|Warning|Error|FAIL)")
 PHYSICAL_ONLY = re.compile(r"^Warning 198: .* module (DECAP|FILLER|TAPCELL)\w*_ASAP7_75t_\w+ not found\. Creating black box")
@@ -69,7 +70,8 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     netlist = os.path.join(args.views, f"{args.top}.v")
     failed = False
-    for mode in MODES:
+    # Each mode's file for all corners, and its file for each corner.
+    for mode in [name for base in MODES for name in (base, *(f"{base}_{corner}" for corner in CORNERS))]:
         sdc = os.path.join(args.views, f"{args.top}_{mode}.sdc")
         try:
             with open(sdc) as handle:

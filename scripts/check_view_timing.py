@@ -184,14 +184,15 @@ def main():
         print(f"FAIL view timing: {error}")
         return 1
 
-    # Whole-block slack from the hand-off files alone, and each port's slack
+    # Whole-block slack from the hand-off files alone, each corner with the
+    # mode's constraints of that corner, and each port's slack
     # on the flat layout with sign-off's parasitics and on the model.
     sessions = {}
     for mode in ("func", "shift"):
         for corner in ("SS", "FF"):
             sessions[f"worst_{mode}_{corner}"] = {
                 "TIMING_LIBS": " ".join(libs[corner]), "TIMING_VERILOG": netlist, "TIMING_TOP": args.top,
-                "TIMING_SPEF": spef, "TIMING_SDC": os.path.join(args.views, f"{args.top}_{mode}.sdc"),
+                "TIMING_SPEF": spef, "TIMING_SDC": os.path.join(args.views, f"{args.top}_{mode}_{corner.lower()}.sdc"),
             }
     for corner, role in CORNER_ROLES.items():
         sessions[f"flat_{corner}"] = {
