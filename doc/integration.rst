@@ -2,16 +2,17 @@ Integration notes
 =================
 
 havelock-tdr is one flat ASAP7 block of 382.32 x 305.64 µm. It holds 29
-memories and the aging monitor, both as black boxes, and on run r21e 118,125
+memories and the aging monitor, both as black boxes, and on run r28 117,760
 placed cells. Four valid/ready streams and the registers run on
 ``core_clk``, the register ring runs on ``ring_clk``, and 16 scan chains
 cover every register but the reset synchronizers. The ports and registers
 are described in the interface notes, and the design in the specification.
 
-Every figure below comes from run r21e (commit fd38798), the released
-layout, rebuilt and signed off by ``make signoff``, unless its row names
-another run. r21e is r21 with one port buffer put back by the ECO. The landings of r21 are those of r13, and its pins lie within
-0.5 µm of r13's.
+Every figure below comes from run r28 (commit 32ec252), the layout of
+release 1.1, rebuilt and signed off by ``make signoff``, unless its row names
+another run. Release 1.0's figures were those of run r21e (commit fd38798).
+The landings that r28's layout gives equal the committed ones (the
+landings step of ``make signoff``).
 
 Ports
 -----
@@ -156,12 +157,13 @@ same in both modes.
 =========  ==========  ==========  ==========  ==========================
 clock      SS (ps)     TT (ps)     FF (ps)     run
 =========  ==========  ==========  ==========  ==========================
-core_clk   394.1       290.4       231.9       whole sign-off run, r21e
-ring_clk   280.6       216.6       178.8       whole sign-off run, r21e
+core_clk   415.1       308.6       247.9       whole sign-off run, r28
+ring_clk   245.3       186.5       152.0       whole sign-off run, r28
 =========  ==========  ==========  ==========  ==========================
 
-The registers on core_clk port paths arrive within 21.3 ps (SS), 20.0 ps (TT)
-and 18.5 ps (FF) of the mean, against a limit of 41.7 ps (5% of the period).
+The registers on core_clk port paths arrive within 32.0 ps (SS), 28.4 ps (TT)
+and 26.7 ps (FF) of the mean, against a limit of 41.7 ps (5% of the period)
+(sign-off ``clocks``, r28).
 
 Resets
 ------
@@ -231,15 +233,15 @@ drop.
 figure                     VDD               VSS               run
 =========================  ================  ================  ==============
 limit                      3% (21.0 mV)      3% (21.0 mV)
-block's own drop           1.85% (12.9 mV)   2.65% (18.6 mV)   r21e, sign-off
-left to the chip's grid    1.15% (8.1 mV)    0.35% (2.4 mV)    r21e
-monitor pins, limit 1%     0.62% (4.34 mV)   0.62% (4.34 mV)   r21e
-left at the monitor        0.38% (2.66 mV)   0.38% (2.66 mV)   r21e
+block's own drop           1.85% (13.0 mV)   2.55% (17.9 mV)   r28, sign-off
+left to the chip's grid    1.15% (8.0 mV)    0.45% (3.1 mV)    r28
+monitor pins, limit 1%     0.62% (4.34 mV)   0.62% (4.34 mV)   r28
+left at the monitor        0.38% (2.66 mV)   0.38% (2.66 mV)   r28
 =========================  ================  ================  ==============
 
 The worst VDD node is a row-filter memory of lane 0 and the worst VSS node
 the flow reorder memory on the west edge, whose nearest VSS pads lie 30 µm
-east. The chip's grid has 2.4 mV on VSS, so the budget between block and
+east. The chip's grid has 3.1 mV on VSS, so the budget between block and
 chip has to be agreed before chip use; a VSS landing nearer the west edge
 would give the block more.
 
@@ -266,7 +268,12 @@ file                        content
 ``_tt.lib``, ``_ff.lib``    mode, each written with only that corner's Liberty
                             loaded and with a guard of 1.5 ps (Timing models)
 ``havelock_tdr_func.sdc``   the constraints of each mode, read on the layout and
-``_shift.sdc``              written out with every port budget resolved
+``_shift.sdc``              written out with every port budget resolved, for
+                            all three corners at once
+``havelock_tdr_func_ss.sdc`` the same for each corner alone, with the port
+and the other corners       budgets counted as sign-off counts them there;
+                            ``_func_tt``, ``_func_ff``, ``_shift_ss``,
+                            ``_shift_tt`` and ``_shift_ff`` likewise
 ``aging_monitor*``          the monitor's LEF and Liberty views
 ``landings.csv``            the supply landings (see Supply)
 =========================== ===================================================
@@ -280,10 +287,15 @@ The SPEF and the SDC come from OpenROAD on the final DEF, as sign-off times
 the block. The flow's own SPEF leaves out the via resistance, and an SDC
 written at the slow corner alone counts the port budgets from another
 register than sign-off does. With the flow's SPEF, the hand-off files read
-hold at FF 4.1 ps better than sign-off and setup at SS 2.6 ps worse. The SDC now counts each port budget from the
-register nearest the mean clock arrival at SS, TT and FF together, and names
-the memories' and the monitor's library cells without their library, so
-that it reads with any one corner loaded.
+hold at FF 4.1 ps better than sign-off and setup at SS 2.6 ps worse. Each
+mode's SDC counts each port budget from the register nearest the mean clock
+arrival at SS, TT and FF together, and names the memories' and the
+monitor's library cells without their library, so that it reads with any
+one corner loaded. That register is not the one that sign-off takes at each
+corner: on r28 the file for all corners read SS setup 1.35 ps from sign-off.
+The files for one corner each count from that corner's register, as
+sign-off does, and give sign-off's worst slack at SS and FF within 0.01 ps.
+A chip that times by corner reads the file of each corner.
 
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -314,13 +326,15 @@ Liberty          At SS, TT and FF every port is a pin of the model. Each clock
                  false), and each output a clock-to-output arc. ``scan_en`` and
                  ``test_mode`` have none, as case analysis holds them in the
                  functional mode. OpenSTA reads each file with no message.
-SDC              Each mode's file holds no path, environment variable or
-                 command that reads another file, and reads in OpenSTA on the
-                 hand-off netlist with no message.
+SDC              Each mode's files, for all corners and for each corner,
+                 hold no path, environment variable or command that reads
+                 another file, and read in OpenSTA on the hand-off netlist
+                 with no message.
 GDS              Every master of the DEF but the black boxes is a cell with
                  shapes, placed as often as in the DEF.
-timing           The netlist, SPEF and SDC alone give sign-off's worst setup and
-                 hold slack of each mode at SS and FF within 1 ps, with
+timing           The netlist, SPEF and each corner's SDC alone give sign-off's
+                 worst setup and hold slack of each mode at SS and FF within
+                 1 ps, with
                  sign-off's derates and on-chip variation. The setup, hold and
                  clock-to-output of 16 ports across the west, east and ring
                  interfaces, timed on each corner's model, are never
@@ -348,32 +362,45 @@ Those arcs came out up to 1.2 ps on the unsafe side at some ports: the setup
 and hold of several inputs too small and the earliest arrival of several
 outputs too late. ``flow/handoff.tcl`` therefore raises every setup and hold
 table of a model by 1.5 ps and lowers every early clock-to-output table by
-1.5 ps. No compared figure is then optimistic, and each carries at least
-0.1 ps and at most 9.9 ps of pessimism. These ports carry more than 3 ps
-(ps, model against sign-off's flat timing, on r21e rebuilt with the ECO of
-commit 10f7367):
+1.5 ps.
 
-==================  ================  =====  =====  =====  =============================================
-port                figure            SS     TT     FF     cause
-==================  ================  =====  =====  =====  =============================================
-``ring_out[0]``     earliest output   9.9    8.0    8.6    early arc; the flat path runs from the ring
-                                                           reset synchronizer
-``ring_out[7]``     earliest output   9.9    9.2    8.8    as ``ring_out[0]``
-``out_valid``       earliest output   2.4    4.4    7.7    early arc of an output gated by the core
-                                                           reset synchronizer
-``out_ready``       hold              7.6    5.4    2.1    hold table; the 50 ps slew that a BUFx2
-                                                           gives ``core_clk`` lies between its 40 and
-                                                           80 ps rows
-``match_ready``     latest output     5.5    3.9    3.6    late arc of an output gated by the core
-                                                           reset synchronizer
-``out_valid``       latest output     4.5    3.8    3.7    as ``match_ready``
-``flow_ready``      latest output     4.2    3.8    3.7    as ``match_ready``
-==================  ================  =====  =====  =====  =============================================
+A port whose buffer stands far from its pin drives a long wire, which the
+model lumps into the pin's capacitance. On r26 and r27 the repair after the
+clock tree had moved the buffer of ``ring_in[0]`` 74 um from its pin. Its
+model then read hold 9 to 11 ps on the unsafe side, with a pin capacitance
+of 21.3 fF. The flow now keeps every port buffer at its pin and out of the
+repairs (runs/port_buffers.rst).
+
+On r28 no compared figure is optimistic, and each carries at least 0.3 ps
+and at most 7.25 ps of pessimism. These ports carry more than 3 ps (ps,
+model against sign-off's flat timing, from ``make check-views`` on r28
+against sign-off's run ``build/rec_r28``):
+
+==================  ================  =====  =====  =====
+port                figure            SS     TT     FF
+==================  ================  =====  =====  =====
+``ring_out[0]``     latest output     7.3    5.0    3.3
+``ring_out[7]``     latest output     7.2    4.9    3.5
+``out_ready``       hold              1.3    6.0    4.3
+``match_ready``     latest output     5.5    4.4    3.4
+``out_valid``       latest output     4.2    3.8    3.2
+``flow_ready``      latest output     2.1    4.1    3.5
+==================  ================  =====  =====  =====
+
+The causes were read on r21e, for the same ports:
+
+- ``out_ready``: the hold table. The 50 ps slew that a BUFx2 gives
+  ``core_clk`` lies between its rows for 40 and 80 ps.
+- ``match_ready``, ``out_valid`` and ``flow_ready``: the late arc of an
+  output gated by the core reset synchronizer.
+
+The ring outputs' latest arrivals were not read on r28.
 
 The chip's budget must allow 12 ps of model pessimism at every port of the
-block, the 9.9 ps above with 2 ps for the next layout. ``check-views`` fails
-on any optimistic figure and on any figure beyond 12 ps. Timing the block
-flat at chip level removes the pessimism.
+block: the 7.25 ps above, with room for the next layout (r26 had 21 ps with
+the buffers away from their pins). ``check-views`` fails on any optimistic
+figure and on any figure beyond 12 ps. Timing the block flat at chip level
+removes the pessimism.
 
 What is not checked:
 
@@ -401,17 +428,17 @@ Some parts of the sign-off rest on samples, on typical-only models or on
 black boxes. The estimates that rest on them carry the same limits.
 
 ==================================  ==========================================  ================================
-item                                what was and was not checked (r21e)         figures that rest on it
+item                                what was and was not checked (r28)          figures that rest on it
 ==================================  ==========================================  ================================
 DRC windows                         The deck ran on 242 of the die's 1,209      0 DRC violations
                                     windows, as on every run. The other 967
-                                    were not checked. 150,519 markers in
+                                    were not checked. 150,849 markers in
                                     rules that stock blocks break too were
                                     not judged.
-memory timing                       The memories have typical Liberty only,     setup +43.2 ps at SS and hold
-                                    timed at SS and FF with 10% derate. Their   +5.2 ps at FF, the SS and FF
+memory timing                       The memories have typical Liberty only,     setup +44.2 ps at SS and hold
+                                    timed at SS and FF with 10% derate. Their   +9.06 ps at FF, the SS and FF
                                     own slow and fast timing is unknown.        timing models of the views
-memory power                        Typical views only.                         240.1 mW at the workload, 165.0
+memory power                        Typical views only.                         237.5 mW at the workload, 165.0
                                                                                 mW of it in the macros, and the
                                                                                 IR drop above
 black-box memories and monitor      No layout inside. DRC and LVS took them     DRC and LVS passes at the

@@ -204,3 +204,45 @@ seed 2     27 of 30 (90%)          19 of 20 (95%)          13, 26, 30, 103
 The ring run now catches mutants 3 and 101 of the second draw. The default
 figure can rise only with a change of the RTL, because no bench can catch
 an equivalent mutant.
+
+Release 1.1: the band read chain
+--------------------------------
+
+The whole run of ``make signoff`` on r28 (commit 32ec252) drew over the new
+RTL. It caught the bars and left five survivors. Survivors 9, 24 and 95 are
+the same changes as mutants 10, 24 and 96 above, under new numbers. The
+other two lie in the band read chain:
+
+Mutant 10
+    ``read_at[bank].bank == 2'(bank)`` stuck at 1 in ``b_sel``
+    (``rtl/tdr_band_buffers.sv:57``). The note does not say which bank's
+    compare was drawn. By reading:
+
+    - For bank 1, 2 or 3, a read of an earlier bank would replace the word
+      at that bank's stage with the bank's own word. Every workload run
+      reads all four banks and compares every output word, so the bench
+      would catch it.
+    - For bank 0, every read of a half also reads bank 0 of that half as it
+      passes, and stage 0 loads that word. Stage 0's word moves on only if
+      no later stage takes its own. The read's own bank, one to three
+      stages on, replaces it with the word that was asked for.
+
+    Phase A keeps off a half while phase B holds it, or while a read of it
+    is still on its way (the ownership assertions), so the extra read meets
+    no write. It changes only memory reads and stage loads that no output
+    uses.
+Mutant 111
+    ``g_select[3].g_next.valid_1`` stuck at 1
+    (``rtl/tdr_band_buffers.sv:185``). Stage 3 then loads in every cycle,
+    either its own word (when a read of bank 3 is due) or stage 2's.
+    Stage 2 loads only when a read passes it, and the queue takes the last
+    stage's word only six cycles after its read. In that cycle stage 3
+    loads the same word with or without the mutant. The extra loads change
+    the chain's output only in cycles in which nothing takes it.
+
+No test was added for either mutant. Neither can change an output, so no
+bench check can catch them. A check would have to watch the memories' read
+enables or the stage registers inside the block, and the bench does not
+reach into the design. This is an argument from reading the RTL. It was not
+proved, and sign-off's own proof did not decide either mutant within its
+time.

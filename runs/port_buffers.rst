@@ -72,7 +72,55 @@ r28 is built from commit 6e2ad96. At placement, 12 of 411 ports reach a cell
 more than 15 um away. The farthest is 31.5 um, for ``scan_en``, where the
 rows next to the pin are blocked.
 
+r28 was built from commit 6e2ad96 (``make eco`` at 8 threads), with the
+ECO and the final report reading sign-off's extraction
+(runs/hold_agreement.rst). Sign-off's placement, slack, routing, power,
+electrical and constraint checks were then run on it with ``--record``, out
+to ``build/rec_r28``, and the views were written and checked against that
+run::
+
+    make views-write WORK=$PWD/build/r28
+    make check-views WORK=$PWD/build/r28 VIEWS_SIGNOFF=build/rec_r28
+
 Results
 -------
 
-See the table at the end, filled from the runs on r28.
+===================================  ====================  ====================
+figure                               r27 (port buffers     r28 (held at their
+                                     free)                 pins)
+===================================  ====================  ====================
+ports reaching a cell over 15 um     307 of 411            12 of 411
+from the pin, at placement
+the same, on the final layout        342 of 409            95 of 409
+farthest, on the final layout        282 um (ring_out[6])  46 um (out_tag[0])
+``ring_in[0]`` pin capacitance in    21.31 fF              not read
+the SS model
+model figures optimistic             3 (ring_in[0] hold)   0
+model figures over 12 ps pessimistic 6                     0
+largest model pessimism, SS/TT/FF    21.0 / 13.6 / 12.9    7.25 / 6.00 / 4.31
+worst setup at SS, sign-off          +39.39 ps             +44.23 ps
+worst hold at FF, sign-off           +8.47 ps              +9.06 ps
+cells after the ECO                  116,166               117,760
+===================================  ====================  ====================
+
+The check of the whole-block slack then failed once on r28, by 1.35 ps at
+SS setup. The hand-off constraints, written with all three corners loaded,
+count the port budgets from another register than sign-off does at SS, and
+with the port buffers at their pins the worst SS setup path had become an
+input path (``prev_valid`` to ``u_warp.u_prev_input.port_data[71]``).
+``make views-write`` therefore also writes each mode's constraints for each
+corner with that corner alone loaded, and the check times each corner with
+its own file. On r28 all eight worst figures then equal sign-off's within
+0.01 ps, and ``make check-views`` passes.
+
+What is still open:
+
+- Port buffers drift after placement. 95 ports end more than 15 um from
+  their pins, because detailed placement moves them when the tree's and the
+  ECO's cells are legalised. Their placement status is not fixed. The check
+  compares 16 ports and passes; the other ports' models were not compared
+  with flat timing.
+- After the tree's repair, ``scan_out[15]`` misses its 833 ps bound by
+  26.4 ps at SS. Its buffer stands 17 um from the pin on the south edge, and
+  the repair may not touch it. The repair at global route meets it. It is
+  listed in ``signoff/pending`` as ``cts_setup_slack``.

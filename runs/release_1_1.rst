@@ -1,15 +1,120 @@
 Release 1.1
 ===========
 
-Release 1.1 is the layout of run r26e, commit b68c00f: the band read chain
-(runs/band_select.rst), the setup repair at placement
-(runs/placed_repair.rst), the port budgets counted by corner in the ECO and
-the final report (runs/hold_agreement.rst), and the ECO's repair of the scan
-enable tree's slew. Release 1.0 (r21e, commit fd38798) stays buildable from
-its commit.
+Release 1.1 is the layout of run r28, built from commit 32ec252. It holds:
 
-Whole run
----------
+- the band read chain (runs/band_select.rst);
+- the setup repair at placement (runs/placed_repair.rst);
+- the port budgets counted by corner (runs/hold_agreement.rst);
+- the ECO's repair of the scan enable tree's slew;
+- port buffers held at their pins (runs/port_buffers.rst);
+- the ECO and the final figures on sign-off's extraction
+  (runs/hold_agreement.rst).
+
+Release 1.0 (r21e, commit fd38798) stays buildable from its commit.
+
+Whole run on r28
+----------------
+
+``make signoff`` ran from a clean clone of commit 32ec252
+with ``SIGNOFF_JOBS=6``. The timing models committed in 5dca449, written from
+r28, were copied into that checkout before its whole run began. The flow
+rebuilt the layout from the sources. Its DEF has the same SHA-256 as r28's,
+which was built in the development checkout. ``make signoff`` then wrote the
+views, and ran the whole sign-off command and the project's own checks. The
+whole run ended::
+
+    SIGNOFF PASS havelock_tdr: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 6335 s
+
+It took 108 minutes at 6 jobs. For the first 50 of them, a CI rehearsal and
+a view build ran beside it.
+
+================================  ======================================
+figure                            r28, whole run
+================================  ======================================
+setup, both modes, SS/TT/FF       +44.2 ps (func, SS); the flow read +45.0
+hold, both modes, SS/TT/FF        +9.06 ps (FF); the flow read +9.06;
+                                  SS +24.58 against the flow's +24.57
+static IR drop, VDD / VSS         1.85% (13.0 mV) / 2.55% (17.9 mV)
+power at the workload             237.5 mW (165.0 mW in the memories)
+coverage, lines / branches        99.88% / 99.84%
+mutants, all / control            90% / 90%
+synthesized / placed cells        99,282 / 117,760
+die area                          116,852 µm²
+clock skew / port skew            53.1 ps / 32.0 ps (limit 41.7)
+DRC                               242 of 1,209 windows, 0 violations
+================================  ======================================
+
+``runs/signoff.csv`` was rerecorded on r28 before this run. The port
+buffers and the ECO on sign-off's extraction moved five figures: cell area
+(18,300 to 18,447 µm²), setup slack (+39.4 to +44.2 ps), hold slack (+8.47
+to +9.06 ps), power (236.5 to 237.5 mW) and wire length (1.022 to 1.026 m).
+The recording command was::
+
+    signoff run signoff/havelock_tdr.toml -D layout=eco -D work=build/r28 \
+        --only placement,slack,routing,power,constrained,exceptions,sdc,electrical --record --out build/rec_r28 -j 6
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` wrote one line a step (``build/checks/signoff.txt``) and
+ended ``13 passed, 2 failed``:
+
+================  ======  =====================================================
+step              result  figures
+================  ======  =====================================================
+flow              PASS    870 s; the layout rebuilt to the ECO'd GDS
+slack_cts         FAIL    -26.4 ps at SS after the tree's repair, at
+                          ``scan_out[15]``, with no pending row at 32ec252
+routed            PASS    setup +45.0 ps, hold +9.1 ps, 0 router markers
+landings          PASS    the committed landings equal the routed layout's
+views             PASS    views written (556 s)
+signoff           PASS    SIGNOFF PASS, 30 passed
+check_views       FAIL    hand-off files' SS setup +42.88 ps against sign-off's
+                          +44.23 ps; every other item passed, the models never
+                          optimistic and at most 7.25 ps pessimistic
+floorplan         PASS    66.66% at placement, 1:1.254
+slvt              PASS    4.77% of cells (limit 28%)
+monitor           PASS    60 µm from the core edge, no cell in the 5 µm halo,
+                          nothing on M1 to M5 over the body
+monitor_ir        PASS    4.34 mV (0.62%) at both pins, limit 7 mV
+monitor_timing    PASS    func SS hold out +18.1 ps, func FF hold in +22.4 ps;
+                          no path in shift
+scan              PASS    16 chains of 1,697 to 1,698 flops, 27,158 scan flops
+xprop             PASS
+equiv             PASS    the ECO'd netlist against the RTL
+================  ======  =====================================================
+
+Both failures were closed after the run, on the same build and against the
+same whole run, by commit 4c56062:
+
+- ``slack_cts``: the miss is listed as ``cts_setup_slack`` with its cause.
+  ``scripts/check_slack.py`` on the build's report then gives
+  ``OPEN cts_setup_slack: -26.4 ps (slow)`` and exits 0. The row stays open.
+- ``check_views``: the hand-off constraints of 32ec252 are written for all
+  three corners at once. They count the port budgets from one register, not
+  from the one that sign-off takes at each corner. ``make views-write`` now
+  also writes each mode's constraints for each corner alone, and
+  ``check-views`` times each corner with its own file. From the development
+  checkout, the views were written from the final build into a folder of
+  their own and checked against the whole run::
+
+      make views-write WORK=/work/final/build/flow HANDOFF_DIR=build/views_final HANDOFF_WORK=build/views_final_work
+      make check-views WORK=/work/final/build/flow HANDOFF_DIR=build/views_final \
+          HANDOFF_WORK=build/views_final_work VIEWS_SIGNOFF=/work/final/build/signoff/havelock_tdr
+
+  Every item passed. All eight worst figures equal sign-off's within
+  0.01 ps, for example SS setup +44.23 ps against +44.23 ps and FF hold
+  +9.06 ps against +9.06 ps. No model is optimistic, and the largest
+  pessimism is 7.25, 6.00 and 4.31 ps at SS, TT and FF. The LEF and the three
+  models equal the committed ones byte for byte.
+
+``make signoff`` itself was not repeated at 4c56062.
+
+Whole run on r26
+----------------
 
 ``make signoff`` ran from a clean clone of commit 2a9809f with
 ``SIGNOFF_JOBS=6``. Its flow rebuilt r26 (the base flow and the ECO as they
@@ -50,7 +155,7 @@ r26: the timing model of ``ring_in[0]`` is optimistic on hold by 9.0 to
 12 ps bound (``view_model_ports`` in ``signoff/pending``; the cause was not
 found). The monitor interface timing check had not ended when this record
 was closed. The integration and monitor notes (doc/integration.rst,
-doc/monitor.rst) still give r21e's figures.
+doc/monitor.rst) then gave r21e's figures.
 
 ``runs/signoff.csv`` was rerecorded on r26 before that run, because the band
 read chain moved the netlist and the layout: bench cycles (34,318 to
@@ -61,8 +166,8 @@ to 236.5 mW), wire length (1.104 to 1.022 m), synthesized cells (96,611 to
 ``--only size,constrained,exceptions,sdc,record --record`` on the same
 layout.
 
-The scan enable tree's slew
----------------------------
+The scan enable tree's slew (r26e)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole run failed ``electrical`` on r26::
 
@@ -81,26 +186,20 @@ and the views committed from r26e were not checked by ``make check-views``.
 Release run
 -----------
 
-``signoff run signoff/havelock_tdr.toml --release`` was not run on r26 or
-r26e. Each whole run takes about 75 minutes on this machine, and it could not
-follow the whole run and end before this record was closed. Its bar allows
-no pending row, and ``signoff/pending`` holds two, so it cannot end in a
-pass on this layout:
-
-- ``grt_overflow``: 3 tracks over the adjusted capacity (164 at 1.0).
-- ``lanes3_cycles_per_tile``: 2,048 cycles a tile at three lanes against
-  1,813.
-
-The rows ``placed_setup_slack``, ``placed_hold_slack`` and
-``view_model_ports`` of release 1.0 are gone at their causes.
+``signoff run signoff/havelock_tdr.toml --release -D layout=eco -j 6 --out
+build/release`` was started on the same build as the whole run, from the
+same checkout, once the whole run had ended. Its bar allows no pending row,
+and ``signoff/pending`` holds ``grt_overflow`` and ``lanes3_cycles_per_tile``
+(and, from 4c56062 on, ``cts_setup_slack``), so it cannot pass. Its result
+was not in when this record was written.
 
 Mutants of the band read chain
 ------------------------------
 
-Two survivors of the whole run's draw lie in the new RTL:
-``read_at[bank].bank == 2'(bank)`` stuck at 1 (rtl/tdr_band_buffers.sv:57)
-and ``g_select[3].g_next.valid_1`` stuck at 1. By reading, the first makes a
-bank read on every read of its half that passes it and the second loads
-stage 3 in every cycle. Neither changes a word that a lane captures, only
-memory reads and register loads, which the bench does not observe. No test
-for them was written; they stay open here.
+The whole run on r28 left five survivors. Two of them lie in the new RTL:
+mutant 10 (``read_at[bank].bank == 2'(bank)`` stuck at 1,
+rtl/tdr_band_buffers.sv:57) and mutant 111
+(``g_select[3].g_next.valid_1`` stuck at 1). runs/mutants.rst argues, by
+reading, that neither can change an output. The first adds bank reads and
+the second stage loads that nothing takes. No test was written, because no
+check of the outputs can catch them.

@@ -149,3 +149,9 @@ r26,46bfa4d,route,,,,,0,,,no router marker
 r26,46bfa4d,final,33.1,0.0,6.9,,,115451,77336,
 r26,46bfa4d,final eco,33.1,0.0,9.0,,,116165,77378,
 r26e,b68c00f,final eco,33.1,0.0,9.0,,0,116166,77378,r26 with the ECO's scan enable slew repair: one buffer and one resize; sign-off electrical 13 of 13, worst slew 286.9 ps
+r27,4ee2478,final eco,33.1,0.0,9.0,3,0,116166,77378,r26e rebuilt from the same sources at 8 threads; equal to r26e. check-views: ring_in[0] model hold 9.0 to 10.8 ps optimistic; its port drove 21 fF of wire to an inverter 74 um away (runs/port_buffers.rst)
+r28,6e2ad96,place,29.5,0.0,-7.8,,,,,port buffers held at their pins: 12 of 411 ports reach a cell over 15 um away (307 on r27)
+r28,6e2ad96,cts,-26.4,-26.4,10.1,,,113274,77227,one endpoint: scan_out[15] against its 833 ps bound with its buffer held at the pin (pending cts_setup_slack)
+r28,6e2ad96,grt,34.3,0.0,10.2,3,,116446,77448,five gcells one track over: three at the first band channel's mouth and one in each of the second and third channels
+r28,6e2ad96,final,45.1,0.0,4.3,,,116446,77448,figures on sign-off's extraction from here on
+r28,6e2ad96,final eco,45.0,0.0,9.1,,0,117760,77525,ECO on sign-off's extraction: 1317 cells new or resized; sign-off setup +44.2 ps and hold +9.06 ps (SS hold +24.58 against the flow's +24.57)

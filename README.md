@@ -10,14 +10,20 @@ ASAP7 block on a 1.2 GHz core clock, with two lanes, 29 SRAM macros and an
 aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 30 fps.
 
-![Routed layout, run r21](runs/havelock_tdr_routed.png)
+![Routed layout, run r28](runs/havelock_tdr_routed.png)
 
-Release 1.1 is the routed layout of run r26 (commit 2a9809f). It carries a
-band read select distributed along the band row, one registered stage at
-each pair of band memories, in place of release 1.0's single 8:1 select,
-which was the cause of the global route's overflow (runs/band_select.rst).
-`make signoff` from a clean checkout of that commit: see Targets and
-results, and runs/release_1_1.rst for the release run.
+Release 1.1 is the routed layout of run r28, built by `make signoff` from a
+clean clone of commit 32ec252. It carries three changes over release 1.0:
+
+- a band read select distributed along the band row, one registered stage
+  at each pair of band memories, in place of release 1.0's single 8:1
+  select, which caused the global route's overflow (runs/band_select.rst);
+- port buffers held at their pins, which removed the optimistic timing
+  model of `ring_in[0]` (runs/port_buffers.rst);
+- an ECO and final figures that read sign-off's own extraction, so that the
+  flow's hold equals sign-off's (runs/hold_agreement.rst).
+
+The whole run and the release run are in runs/release_1_1.rst.
 
 Release 1.0, the routed layout of run r21e (commit fd38798), passed
 `make signoff` with SIGNOFF PASS and all 14 of the project's own checks
@@ -44,70 +50,74 @@ lanes-same` now holds the two-lane netlist to that of 60a486f.
 Targets and results
 -------------------
 
-Figures come from `make signoff` on a clean clone of commit 2a9809f (run
-r26), unless a row names another source; the run is in runs/release_1_1.rst,
-the band read chain in runs/band_select.rst and the placement repair in
-runs/placed_repair.rst. The layout of record is r26e, r26 with the ECO's scan
-enable slew repair of commit b68c00f; only sign-off's electrical check was
-run on r26e. Release 1.0's figures (r21e) are in runs/release_1_0.rst.
+Figures come from `make signoff` on a clean clone of commit 32ec252 (run
+r28) unless a row names another source. The layout, its DEF identical to
+r28's, was rebuilt there from the sources, with the committed timing models
+of commit 5dca449 in place. The whole run is in runs/release_1_1.rst, the
+port buffers in runs/port_buffers.rst, the band read chain in
+runs/band_select.rst and the hold agreement in runs/hold_agreement.rst.
+Release 1.0's figures (r21e) are in runs/release_1_0.rst.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on r26: 29 passed, electrical failed (18 scan-enable pins up to 347.5 ps against 320 ps at SS); `record` 19 of 19 | r26 | open |
-| electrical on the layout of record | pass | 13 of 13, worst slew 286.9 ps | sign-off `--only electrical`, r26e | met |
-| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r26 | met |
-| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r26 | met |
+| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable (frozen, antenna, levels, faults); `record` 19 of 19 | r28 | met |
+| release bars (`signoff run --release`) | SIGNOFF PASS | see runs/release_1_1.rst | r28 | open |
+| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r28 | met |
+| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r28 | met |
 | tile time at 1 and 3 lanes | 5,440 and 1,813 cycles | 5,120 and 2,048 cycles | `LANES=N tb/run.sh` (runs/band_select.rst) | 3 lanes listed in `signoff/pending` |
-| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r26 | met |
-| mutants | the sign-off bar | 90% (90% in control logic); two survivors in the band read chain untested | sign-off `mutants`, r26 | met, survivors open |
-| RTL lines / branches covered | 90% / 90% | 99.88% / 99.84% | sign-off `coverage`, r26 | met |
-| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +39.4 ps (SS), hold +8.5 ps (FF) | sign-off `slack`, r26 | met |
-| flow and sign-off hold agree | within 1 ps | FF +9.0 against +8.5 ps; SS +25.7 against +24.5 ps | final report and sign-off `slack`, r26 | FF met, SS 1.2 ps |
-| placed setup slack | no negative slack; 5% (-42 ps) at most, two netlists within 15 ps | +26.9 ps (r26) against +30.5 ps (r23, release 1.0 RTL) | runs/placed_repair.rst | met |
-| placed hold slack | reported; hold is repaired after the tree | -7.7 ps at placement, +10.0 ps after the tree's repair | r26 | reported |
-| global route overflow | none | 3 tracks (164 on r21) | r26 global route | listed in `signoff/pending` |
-| router markers | none | 0 | `scripts/check_routed.py`, r26 and r26e | met |
-| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.85% (12.9 mV), VSS 2.55% (17.8 mV) | sign-off `ir`, r26 | met |
-| IR drop at the monitor's pins | 1% | 0.62% (4.3 mV) | `check_monitor_ir.py`, r26 | met |
-| starting utilization | 66% | 66.71% at placement | `check_floorplan.py`, r26 | met |
-| SLVT share | at most 28% of cells | 2.31% | `check_slvt.py`, r26 | met |
-| scan | 16 chains, full scan, balanced | 16 chains of 1,697 to 1,698 flops, shift passes | `make check-scan`, r26 | met |
-| monitor placement and keep-out | 40 µm from edges, 5 µm halo, no signal on M1 to M5 | 60 µm, no cell within 5 µm, none | `check_monitor.py`, r26 | met |
-| monitor interface timing | no negative slack | not ended when this table was written | `make check-monitor-timing`, r26 | not checked |
-| power at the workload | | 236.5 mW | sign-off `power`, r26 | recorded |
-| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r26 | met |
-| timing models against flat timing | never optimistic, at most 12 ps pessimistic | `ring_in[0]` hold 9.0 to 10.8 ps optimistic; four figures 12.2 to 21.0 ps pessimistic | `make check-views`, r26 | listed in `signoff/pending` |
+| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r28 | met |
+| mutants | the sign-off bar | 90% (90% in control logic); five survivors, two of them in the band read chain, argued in runs/mutants.rst | sign-off `mutants`, r28 | met |
+| RTL lines / branches covered | 90% / 90% | 99.88% / 99.84% | sign-off `coverage`, r28 | met |
+| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +44.2 ps (func, SS), hold +9.06 ps (FF) | sign-off `slack`, r28 | met |
+| flow and sign-off hold agree | within 1 ps | FF +9.06 against +9.06 ps; SS +24.57 against +24.58 ps | final report and sign-off `slack`, r28 | met |
+| placed setup slack | no negative slack; 5% (-42 ps) at most, two netlists within 15 ps | +29.5 ps (r28), +26.9 ps (r26), +30.5 ps (r23, release 1.0 RTL) | runs/placed_repair.rst, runs.csv | met |
+| setup after the tree's repair | no negative slack | -26.4 ps at one endpoint, `scan_out[15]`; +34.3 ps at global route | r28 | listed in `signoff/pending` |
+| placed hold slack | reported; hold is repaired after the tree | -7.8 ps at placement, +10.1 ps after the tree's repair | r28 | reported |
+| global route overflow | none | 3 tracks (164 on r21) | r28 global route | listed in `signoff/pending` |
+| router markers | none | 0 | `scripts/check_routed.py`, r28 | met |
+| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.85% (13.0 mV), VSS 2.55% (17.9 mV) | sign-off `ir`, r28 | met |
+| IR drop at the monitor's pins | 1% | 0.62% (4.34 mV) on both pins | `check_monitor_ir.py`, r28 | met |
+| starting utilization | 66% | 66.66% at placement | `check_floorplan.py`, r28 | met |
+| SLVT share | at most 28% of cells | 4.77% | `check_slvt.py`, r28 | met |
+| scan | 16 chains, full scan, balanced | 16 chains of 1,697 to 1,698 flops, 27,158 of 27,158 scan flops, shift passes | `make check-scan`, r28 | met |
+| monitor placement and keep-out | 40 µm from edges, 5 µm halo, no signal on M1 to M5 | 60 µm, no cell within 5 µm, none | `check_monitor.py`, r28 | met |
+| monitor interface timing | no negative slack | func SS: setup +465.7 ps, hold +18.1 ps; func FF: setup +526.6 ps, hold +22.4 ps; no path in shift | `make check-monitor-timing`, r28 | met |
+| power at the workload | | 237.5 mW (165.0 mW in the memories) | sign-off `power`, r28 | recorded |
+| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r28 | met |
+| timing models against flat timing | never optimistic, at most 12 ps pessimistic | never optimistic, at most 7.25 ps pessimistic (SS), 6.00 (TT), 4.31 (FF) | `make check-views` against the whole run, r28 | met |
+| hand-off files against sign-off | worst slack within 1 ps | within 0.01 ps in 8 of 8 figures, with each corner's SDC | `make check-views`, r28 | met |
 
 What is open
 ------------
 
 Every miss has a row in `signoff/pending`, with its figure and cause.
 
-- The global route of r26 ends 3 tracks over its adjusted capacity (164 on
-  r21), in three gcells at the mouth of the first band channel and one
-  beside the west reorder banks. The detailed route has no marker. Fourteen
-  placements of the band select stages are compared in runs/band_select.rst;
-  once the stages sat in the band foot the figure moved between 3 and 19
-  tracks with no trend.
+- The global route of r28 ends 3 tracks over its adjusted capacity (164 on
+  r21): one track in each of five gcells, three at the mouth of the first
+  band channel and one in each of the second and third channels. The
+  detailed route has no marker. Wider band channels (17.28 and 18.36 µm) on
+  r27's netlist ended 4 and 36 gcells over, so the channel width is not the
+  cause (runs/band_select.rst).
 - Three lanes take 2,048 cycles a tile against 1,813 (runs/lanes.rst). At
   one and three lanes the RTL passes every lane run of `tb/run.sh`, but
   sign-off's bench holds twelve runs at two lanes, so those runs are not in
   sign-off.
-- The whole sign-off run has not been repeated on r26e, the layout with the
-  ECO's scan enable slew repair, so no SIGNOFF PASS stands for release 1.1.
-- The timing models of r26 are optimistic on `ring_in[0]` hold by up to
-  10.8 ps (`view_model_ports`); the cause was not found.
-- `signoff run --release` has not been run on r26 (runs/release_1_1.rst).
-  Its bar allows no pending row, and three rows stay open.
-- doc/integration.rst and doc/monitor.rst still give release 1.0's figures.
-- The flow's hold now agrees with sign-off's within 0.53 ps at FF on r26
-  (+9.0 against +8.5 ps), but at SS the flow reads hold 1.2 ps better than
-  sign-off, and setup 6.3 ps worse (runs/hold_agreement.rst).
-- Sign-off's DRC samples windows of the die; the other windows are not
-  checked.
-- Mutants: each survivor of sign-off's draw is argued in runs/mutants.rst to
-  be unable to change an output. The band read chain's RTL is new since that
-  record.
+- After the clock tree's repair, `scan_out[15]` is 26.4 ps short of its
+  833 ps bound at SS, because its buffer now stands at its pin and the
+  repair may not touch it. The repair at global route meets it.
+- The release bars cannot pass while `signoff/pending` holds rows; the
+  release run's result is in runs/release_1_1.rst.
+- Port buffers still drift after placement: on the final layout 95 ports
+  reach a cell more than 15 µm from the pin, up to 46 µm. Their placement is
+  not fixed. The models of the 16 compared ports pass.
+- `make signoff` at commit 32ec252 still wrote the hand-off constraints for
+  all corners only. Its `check_views` step failed on SS setup, 1.35 ps
+  from sign-off. The views of commit 4c56062, written and checked on the
+  same build against the same whole run, pass (runs/release_1_1.rst).
+- Sign-off's DRC samples 242 of the die's 1,209 windows; the other windows
+  are not checked.
+- Mutants: the five survivors are argued in runs/mutants.rst to be unable to
+  change an output. This rests on reading the RTL, not on a proof.
 
 Using it
 --------
@@ -127,8 +137,9 @@ slack and router markers against `signoff/pending`, the floorplan check on
 the routed DEF, the scan shift simulation through every chain, and the
 proof of the routed netlist against the RTL, and ends with a line
 `N passed, N failed`. It also runs the overflow check of the global route
-against `signoff/pending`. From a clean clone of commit b2e41a2, with an
-empty HOME, it ended `16 passed, 0 failed` in about 27 minutes.
+against `signoff/pending`. From a clean clone of commit 4c56062, with an
+empty HOME, it ended `16 passed, 0 failed` in about 48 minutes, beside a
+whole sign-off run.
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
 committed supply landings against it, writes the hand-off views
@@ -141,7 +152,7 @@ figures to the committed `runs/signoff.csv`, so a change that moves them
 renews that file first with `signoff run ... --only CHECKS --record`.
 `SIGNOFF_JOBS` (default 4) sets the sign-off command's jobs. `make views`
 writes the hand-off views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and
-FF, SDC of both modes, the monitor's views and the landings) to
+FF, SDC of both modes for all corners and for each corner, the monitor's views and the landings) to
 `build/views` and checks each against the layout and against a sign-off run
 on it (`VIEWS_SIGNOFF`, doc/integration.rst). `make release-views` renews
 the committed LEF and timing models in `views/`, which sign-off's `rebuilt`
