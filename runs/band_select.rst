@@ -109,3 +109,29 @@ The detailed route has no marker, and the ECO'd layout has +33.1 ps of setup
 read registers' outputs from the channel down to the select stage, the same
 512 wires a pair that went down to phase B's select before, so moving the
 stages again shifts rather than removes them (r25m, r25n).
+
+Wider band channels (release 1.1)
+---------------------------------
+
+Three of r26's four overflowing gcells lie at the mouth of the first band
+channel. There the channel's vertical tracks carry the halves' read data
+down, and the write data up, into the foot. Two global routes tested
+whether the channel's width is the cause. Both used r27's netlist (commit
+4ee2478), at 8 threads, with only ``band_channel`` changed in
+``flow/macros.tcl``. The select stages' regions and the foot's openings
+followed the channels, and the first pair's foot blockage was left out where
+its width came to nothing. These were trial copies and were not committed:
+
+========  ==============  =========================================
+run       band channel    gcells over at global route
+========  ==============  =========================================
+r27       16.2 um         4 (3 tracks)
+trial b   17.28 um        4
+trial a   18.36 um        36
+========  ==============  =========================================
+
+The wider channel did not reduce the overflow, so the width is not the
+cause, and the channels stay at 16.2 um. On r28 (port buffers at their
+pins) the global route again ends 3 tracks over, in five gcells. Three lie
+at the first channel's mouth, and one lies inside each of the second and
+third channels (runs/congestion_r28.png).
