@@ -42,7 +42,7 @@ lanes-same` now holds the two-lane netlist to that of 60a486f.
 
 | figure | value | source |
 |---|---|---|
-| synthesized cells | 99,282 | sign-off `size`, r26 |
+| synthesized cells | 99,282 | sign-off `size`, r28 |
 | macro area | 58,659 µm² (29 memories 58,339 µm², monitor 320 µm²) | macro LEF sizes |
 | core at 66% | 378 x 301.32 µm (113,899 µm²), 1:1.254 | `flow/config.mk` |
 | die | 382.32 x 305.64 µm, 116,853 µm² | `flow/config.mk` |
