@@ -187,11 +187,20 @@ Release run
 -----------
 
 ``signoff run signoff/havelock_tdr.toml --release -D layout=eco -j 6 --out
-build/release`` was started on the same build as the whole run, from the
-same checkout, once the whole run had ended. Its bar allows no pending row,
-and ``signoff/pending`` holds ``grt_overflow`` and ``lanes3_cycles_per_tile``
-(and, from 4c56062 on, ``cts_setup_slack``), so it cannot pass. Its result
-was not in when this record was written.
+build/release`` ran on the same build as the whole run, from the same
+checkout, once the whole run had ended. It ran to its end in 95 minutes and
+failed on no line::
+
+    PASS  drc          3 of 3 items passed, 5560 s
+    PASS  mutants      2 of 2 items passed, 5576 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS havelock_tdr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check gave the same verdict and the same 19 recorded figures as the
+whole run. The release bars did not fail on ``signoff/pending``: the rows
+there (``grt_overflow``, ``lanes3_cycles_per_tile`` and, from 4c56062 on,
+``cts_setup_slack``) name the project's own checks, not items of the
+sign-off command. They stay open, and this release does not close them.
 
 Mutants of the band read chain
 ------------------------------

@@ -61,7 +61,7 @@ Release 1.0's figures (r21e) are in runs/release_1_0.rst.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable (frozen, antenna, levels, faults); `record` 19 of 19 | r28 | met |
-| release bars (`signoff run --release`) | SIGNOFF PASS | see runs/release_1_1.rst | r28 | open |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed, on the same build; run to its end | r28 | met |
 | die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r28 | met |
 | tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r28 | met |
 | tile time at 1 and 3 lanes | 5,440 and 1,813 cycles | 5,120 and 2,048 cycles | `LANES=N tb/run.sh` (runs/band_select.rst) | 3 lanes listed in `signoff/pending` |
@@ -105,8 +105,9 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
 - After the clock tree's repair, `scan_out[15]` is 26.4 ps short of its
   833 ps bound at SS, because its buffer now stands at its pin and the
   repair may not touch it. The repair at global route meets it.
-- The release bars cannot pass while `signoff/pending` holds rows; the
-  release run's result is in runs/release_1_1.rst.
+- The release run passed, but `signoff/pending` still holds three rows of
+  the project's own checks, which that run does not judge
+  (runs/release_1_1.rst).
 - Port buffers still drift after placement: on the final layout 95 ports
   reach a cell more than 15 µm from the pin, up to 46 µm. Their placement is
   not fixed. The models of the 16 compared ports pass.
