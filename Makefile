@@ -249,6 +249,15 @@ congestion-map:
 	python3 scripts/congestion_map.py --def $(RESULTS)/3_place.def --congestion $(REPORTS)/congestion.rpt \
 		$(addprefix --lef ,$(MEMORY_LEFS) views/aging_monitor.lef) --png build/congestion.png
 
+# The nets that cross each band channel's mouth, against the vertical tracks
+# that the global route may use there (runs/band_select.rst). A report of the
+# routed layout's placement; CROSSINGS_DEF names another DEF.
+CROSSINGS_DEF ?= $(RESULTS)/6_final.def
+.PHONY: channel-crossings
+channel-crossings:
+	DEF_FILE=$(CROSSINGS_DEF) MONITOR_LEF=views/aging_monitor.lef LAYER_ADJUSTMENT=0.25 \
+		ROUTING_LAYERS="M2 M3 M4 M5 M6 M7" openroad -no_init -exit flow/channel_crossings.tcl
+
 picture: build/havelock_tdr_placed.png
 picture-routed: build/havelock_tdr_routed.png
 
