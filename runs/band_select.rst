@@ -135,3 +135,83 @@ cause, and the channels stay at 16.2 um. On r28 (port buffers at their
 pins) the global route again ends 3 tracks over, in five gcells. Three lie
 at the first channel's mouth, and one lies inside each of the second and
 third channels (runs/congestion_r28.png).
+
+Words across the channels' mouths (release 1.1)
+-----------------------------------------------
+
+``make channel-crossings`` (commit f134842) counts, for each band pair, the
+signal nets that have pins in the channel and below its mouth, the line along
+the memories' lower edge, and sets them against the vertical tracks of M3, M5
+and M7 across the channel. On r28's routed placement (its DEF before the
+ECO):
+
+=======  ===========  ==========================  ========  ===============
+channel  nets across  leaving the channel (from   entering  usable vertical
+                      read registers)                       tracks
+=======  ===========  ==========================  ========  ===============
+0        616          514 (466)                   102       778 of 1,038
+1        742          514 (488)                   228       777 of 1,037
+2        661          540 (490)                   121       779 of 1,039
+3        598          546 (503)                    52       777 of 1,037
+=======  ===========  ==========================  ========  ===============
+
+Usable tracks are those left after the global route's adjustment of 25%.
+Each mouth thus runs at 77 to 95% of what the global route may use there,
+averaged over the channel's width, and any local crowding puts a gcell over.
+Over 500 of the nets are the two halves' read words. Both leave the channel,
+because phase A's read takes one half (``a_rdata``, selected by ``a_half``)
+and phase B's select stage the other (selected by the read's half), and the
+synthesized netlist folds each stage's choice between the halves into one
+gate with its choice against the word of the stage before (an OA332 or OAI22
+cell a bit), which the floorplan holds in the foot. The memories' obstruction
+covers M1 to M4 only, so a word could also cross the mouth line over a
+memory on M5 or M7, but it gets there only on M6, which has 2 to 3 tracks a
+gcell over the memories (above).
+
+Four trial placements tested what moves the figure. Each went from the
+floorplan to global route on r28's flow with one change, in a copy of the
+repository that was not committed. r28a, r28c and r28d ran at the flow's 8
+threads, r28b at 4:
+
+=====  =================================================  ===========  ==========
+run    change                                             overflow     setup
+                                                          (tracks)     after the
+                                                                       tree (ps)
+=====  =================================================  ===========  ==========
+r28    layout of record                                   3            -26.4
+r28a   each stage's control registers (``half``,          7            +16.4
+       ``hit``, ``valid`` and the stage's clock gate)
+       held in the stage's foot region with it
+r28b   r28a, and every output port's buffer made          11           +28.3
+       BUFx4f_ASAP7_75t_SL before it is fixed
+r28c   the pair's word kept by a ``keep`` attribute in    25           -9.8
+       the RTL, and its select (250 gates a pair) held
+       in the channel's lowest 16.2 um
+r28d   r28c, with the pair's select held over the whole   1,228        -11.4
+       channel
+=====  =================================================  ===========  ==========
+
+In r28 the control registers of the stages stood away from them (the
+fourth stage's in the third channel, about 80 um off), and the repair's
+buffers for the first stage's select lines, 256 loads each, stood at the
+first channel's mouth, inside its overflowing gcells. Holding the registers
+in the foot (r28a) did not reduce the overflow, which stayed at the mouths
+of the first three channels. In r28c the words leaving each channel fell
+to 269 to 306, as intended, but those entering rose to 107 to 362 (counted
+on its global route's placement); the overflow moved to the top edge of the
+select's region, 16 um up each channel, and stayed at the mouths of the
+second and third channels. With the select spread over the whole channel
+(r28d) the channel itself overflowed. None of these changes is taken, and
+r28 stays the layout of record.
+
+In every trial the overflow followed the words and did not fall below
+r28's. The wider channels above, with 7% and 13% more tracks, did not lower
+it either, so the count alone does not predict the figure: it leaves
+little room, and where the words converge on the cells below decides which
+gcells go over. We read the cause as the number of words that each mouth
+has to pass. Ending the overflow there needs fewer words through each
+mouth: for example phase A's read taken from the select chain
+instead of from a half select of its own, or the band writer's
+read-modify-write kept at the memories' pins so that only its new data
+enters the channel. Either changes the architecture and needs the plan and
+review that the band select had; neither was started.

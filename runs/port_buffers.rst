@@ -96,7 +96,7 @@ farthest, on the final layout        282 um (ring_out[6])  46 um (out_tag[0])
 ``ring_in[0]`` pin capacitance in    21.31 fF              not read
 the SS model
 model figures optimistic             3 (ring_in[0] hold)   0
-model figures over 12 ps pessimistic 6                     0
+figures over 12 ps pessimistic       6                     0
 largest model pessimism, SS/TT/FF    21.0 / 13.6 / 12.9    7.25 / 6.00 / 4.31
 worst setup at SS, sign-off          +39.39 ps             +44.23 ps
 worst hold at FF, sign-off           +8.47 ps              +9.06 ps
@@ -124,3 +124,25 @@ What is still open:
   26.4 ps at SS. Its buffer stands 17 um from the pin on the south edge, and
   the repair may not touch it. The repair at global route meets it. It is
   listed in ``signoff/pending`` as ``cts_setup_slack``.
+
+The ``scan_out[15]`` path after the tree
+-----------------------------------------
+
+The path that misses after the tree's repair on r28 (the flow's report of
+the worst paths after the tree) starts at ``u_phase_b.u_queue.beats[23][8]``, the last
+register of scan chain 15, at (366.8, 171.4) um, and ends at
+``scan_out[15]`` at (158.9, 0) um: 380 um apart. The flow stitches each
+chain in a stripe of the die by x, so chain 15 lies along the east edge,
+while the 32 scan ports sit together on the south edge between x = 51.6 and
+158.9 um. The repair built the 380 um as nine buffers and inverters, and the
+port's own buffer, a BUFx2_ASAP7_75t_R fixed by the port buffer step, took
+58 ps of the path. Two trial placements of the same netlist with other
+regions in the band foot (runs/band_select.rst, r28a and r28b) met the bound
+after the tree, by +16.4 and +28.3 ps; r28b also had every output port's
+buffer made BUFx4f_ASAP7_75t_SL. The miss is thus within the spread between
+placements of a long path whose length the pin plan sets, and the global
+route's repair met it on r28 (worst setup +34.3 ps at global route). Making it hold on
+every placement needs either the scan ports spread along the south edge
+under their chains, which changes the block's pin plan, or chains cut by
+distance to their ports rather than by stripes. Neither was done; the row
+stays.

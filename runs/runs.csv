@@ -148,10 +148,14 @@ r26,46bfa4d,grt,32.0,0.0,10.0,3,,115451,77336,3 tracks over the adjusted capacit
 r26,46bfa4d,route,,,,,0,,,no router marker
 r26,46bfa4d,final,33.1,0.0,6.9,,,115451,77336,
 r26,46bfa4d,final eco,33.1,0.0,9.0,,,116165,77378,
-r26e,b68c00f,final eco,33.1,0.0,9.0,,0,116166,77378,r26 with the ECO's scan enable slew repair: one buffer and one resize; sign-off electrical 13 of 13, worst slew 286.9 ps
+r26e,b68c00f,final eco,33.1,0.0,9.0,,0,116166,77378,r26 with the ECO's scan enable slew repair: one buffer and one resize; sign-off electrical 13 of 13; worst slew 286.9 ps
 r27,4ee2478,final eco,33.1,0.0,9.0,3,0,116166,77378,r26e rebuilt from the same sources at 8 threads; equal to r26e. check-views: ring_in[0] model hold 9.0 to 10.8 ps optimistic; its port drove 21 fF of wire to an inverter 74 um away (runs/port_buffers.rst)
 r28,6e2ad96,place,29.5,0.0,-7.8,,,,,port buffers held at their pins: 12 of 411 ports reach a cell over 15 um away (307 on r27)
 r28,6e2ad96,cts,-26.4,-26.4,10.1,,,113274,77227,one endpoint: scan_out[15] against its 833 ps bound with its buffer held at the pin (pending cts_setup_slack)
 r28,6e2ad96,grt,34.3,0.0,10.2,3,,116446,77448,five gcells one track over: three at the first band channel's mouth and one in each of the second and third channels
 r28,6e2ad96,final,45.1,0.0,4.3,,,116446,77448,figures on sign-off's extraction from here on
 r28,6e2ad96,final eco,45.0,0.0,9.1,,0,117760,77525,ECO on sign-off's extraction: 1317 cells new or resized; sign-off setup +44.2 ps and hold +9.06 ps (SS hold +24.58 against the flow's +24.57)
+r28a,3ca469c,grt,48.1,0.0,10.1,7,,115682,77852,trial not committed: each band select stage's control registers held in its foot region; after the tree +16.4 ps (runs/band_select.rst)
+r28b,3ca469c,grt,15.1,0.0,10.0,11,,116131,77453,trial not committed at 4 threads: r28a and every output port buffer BUFx4f_ASAP7_75t_SL; after the tree +28.3 ps
+r28c,3ca469c,grt,29.9,0.0,10.1,25,,120149,77693,trial not committed: the pair word kept in the RTL and its select held in the channel's lowest 16.2 um; overflow at the region's top edge and two mouths
+r28d,3ca469c,grt,9.7,0.0,-104.1,1228,,116936,77596,trial not committed: r28c with the pair select over the whole channel; the channels overflow and hold fails at global route

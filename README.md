@@ -95,16 +95,24 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
 - The global route of r28 ends 3 tracks over its adjusted capacity (164 on
   r21): one track in each of five gcells, three at the mouth of the first
   band channel and one in each of the second and third channels. The
-  detailed route has no marker. Wider band channels (17.28 and 18.36 µm) on
-  r27's netlist ended 4 and 36 gcells over, so the channel width is not the
-  cause (runs/band_select.rst).
+  detailed route has no marker. `make channel-crossings` counts 598 to 742
+  nets through each channel's mouth against 777 vertical tracks that the
+  global route may use there; over 500 are the two halves' read words, which
+  both leave the channel because phase A and phase B each read a half.
+  Four trial placements (the select stages' controls in the foot, a kept
+  pair select in the channel) and two wider channels moved the overflow but
+  never lowered it (runs/band_select.rst). Fewer words through each mouth
+  needs an architecture change, which was not started.
 - Three lanes take 2,048 cycles a tile against 1,813 (runs/lanes.rst). At
   one and three lanes the RTL passes every lane run of `tb/run.sh`, but
   sign-off's bench holds twelve runs at two lanes, so those runs are not in
   sign-off.
 - After the clock tree's repair, `scan_out[15]` is 26.4 ps short of its
-  833 ps bound at SS, because its buffer now stands at its pin and the
-  repair may not touch it. The repair at global route meets it.
+  833 ps bound at SS. The path runs 380 µm from the last register of chain
+  15, on the east edge, to the scan ports grouped on the south edge, and
+  the port's fixed buffer takes 58 ps. Two trial placements met it after the
+  tree, and the repair at global route meets it on r28
+  (runs/port_buffers.rst).
 - The release run passed, but `signoff/pending` still holds three rows of
   the project's own checks, which that run does not judge
   (runs/release_1_1.rst).
