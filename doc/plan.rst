@@ -325,15 +325,19 @@ Band buffers
 
     Phase B's reads pass along the band row through one select stage for
     each bank, from bank 0 in the west to bank 3 in the east, next to the
-    output packer. A stage sits at the shared channel of its bank's two
-    halves. It registers either the word of its own bank, from the half that
-    was read, or the word of the stage before. The read's address and half
+    output packer. A stage sits in the band foot below the shared channel
+    of its bank's two halves. It registers either the word of its own bank,
+    from the half that was read, or the word of the stage before. The read's address and half
     reach bank b b cycles after phase B issues them, so a word read from
     bank b enters stage b just as a word read earlier from a bank to its west
     passes. A word leaves stage 3 six cycles after the read, whichever bank
-    it came from, and no channel carries more than one word of phase B's
-    read data. Phase A's read-modify-write data leaves
-    each bank's halves through its own 2:1 select.
+    it came from, and the chain carries one word along the foot. Phase A's
+    read-modify-write data leaves each bank's halves through its own 2:1
+    select. Phase A and phase B read different halves, so both halves' read
+    words come down each channel to the selects below it: with the write
+    data going up, a channel's mouth carries 598 to 742 nets against 777
+    vertical tracks that the global route may use (r28,
+    runs/band_select.rst).
 
 Column state
     Entries in the down pass's column order (kept column 223 first), entry i
@@ -510,8 +514,9 @@ floorplan must fit inside this outline. The placement follows the data flow:
 - North: the eight band buffers in mirrored pairs, the column state memory
   below them near the down chain, the up pass, divide and output packer at the
   east end next to the ``out_`` pins, and the ring slave at the north edge.
-  Each pair's read select stage is held in a region in the channel between
-  its two halves, at their pins.
+  Each pair's read select stage is held in a region in the band foot below
+  the channel between its two halves, reaching two channel widths to either
+  side; the halves' read registers stand free at their pins in the channel.
 
 Macros are placed by script from queries on their masters, on the
 manufacturing grid, with R0 or MY only. Channels are sized from their pin
