@@ -143,7 +143,7 @@ Words across the channels' mouths (release 1.1)
 signal nets that have pins in the channel and below its mouth, the line along
 the memories' lower edge, and sets them against the vertical tracks of M3, M5
 and M7 across the channel. On r28's routed placement (its DEF before the
-ECO):
+ECO, ``make channel-crossings WORK=$PWD/build/r28``):
 
 =======  ===========  ==========================  ========  ===============
 channel  nets across  leaving the channel (from   entering  usable vertical

@@ -13,6 +13,55 @@ Release 1.1 is the layout of run r28, built from commit 32ec252. It holds:
 
 Release 1.0 (r21e, commit fd38798) stays buildable from its commit.
 
+Whole run at 7cbaef4
+--------------------
+
+``make signoff`` ran again from a clean clone of commit 7cbaef4 with
+``SIGNOFF_JOBS=6``, with the views of commits 5dca449 and 4c56062 committed,
+so that the whole run and every own check ran at one commit. Nothing that
+builds the layout changed after 32ec252. The flow rebuilt the layout in
+1,262 s; its ECO'd DEF has the same SHA-256 as r28's (41d65900...), and the
+views it wrote equal the committed LEF and models byte for byte. The whole
+run ended::
+
+    SIGNOFF PASS havelock_tdr: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+
+Its figures equal the r28 run's below: setup +44.23 ps (func, SS), hold
++9.06 ps (FF), IR 2.55% (VSS), power 237.5 mW, mutants 90%, 99,282
+synthesized and 117,760 placed cells. The whole run took 6,613 s at 6 jobs
+(a CI rehearsal ran beside it for its first 46 minutes), and ``make
+signoff`` 181 minutes in all. It ended ``15 passed, 0 failed``:
+
+================  ======  =====================================================
+step              result  figures
+================  ======  =====================================================
+flow              PASS    1,262 s; the layout rebuilt to the ECO'd GDS
+slack_cts         PASS    ``OPEN cts_setup_slack: -26.4 ps (slow)``, listed;
+                          hold after the tree +10.1 ps (FF)
+routed            PASS    ``OPEN grt_overflow``: 3 tracks, listed; 0 router
+                          markers
+landings          PASS
+views             PASS    783 s
+signoff           PASS    SIGNOFF PASS, 30 passed
+check_views       PASS    all eight worst figures equal sign-off's within
+                          0.01 ps with each corner's constraints; 16 ports'
+                          models never optimistic, at most 12 ps pessimistic
+floorplan         PASS
+slvt              PASS
+monitor           PASS
+monitor_ir        PASS
+monitor_timing    PASS    func SS hold out +18.1 ps, func FF hold in +22.4 ps
+scan              PASS    16 chains of 1,697 to 1,698 flops
+xprop             PASS
+equiv             PASS
+================  ======  =====================================================
+
+The ``check_views`` failure of the 32ec252 run is thus closed inside
+``make signoff`` too. The two OPEN rows are listed in ``signoff/pending``
+and are not passes; the release run below was not repeated at 7cbaef4,
+since the layout and the whole run's figures did not change.
+
 Whole run on r28
 ----------------
 
@@ -111,7 +160,7 @@ same whole run, by commit 4c56062:
   pessimism is 7.25, 6.00 and 4.31 ps at SS, TT and FF. The LEF and the three
   models equal the committed ones byte for byte.
 
-``make signoff`` itself was not repeated at 4c56062.
+``make signoff`` was not repeated at 4c56062; it was at 7cbaef4 (above).
 
 Whole run on r26
 ----------------
@@ -167,7 +216,7 @@ to 236.5 mW), wire length (1.104 to 1.022 m), synthesized cells (96,611 to
 layout.
 
 The scan enable tree's slew (r26e)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole run failed ``electrical`` on r26::
 

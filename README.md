@@ -23,7 +23,10 @@ clean clone of commit 32ec252. It carries three changes over release 1.0:
 - an ECO and final figures that read sign-off's own extraction, so that the
   flow's hold equals sign-off's (runs/hold_agreement.rst).
 
-The whole run and the release run are in runs/release_1_1.rst.
+The whole run and the release run are in runs/release_1_1.rst. `make
+signoff` was repeated from a clean clone of commit 7cbaef4: the same DEF,
+SIGNOFF PASS with the same figures, and all 15 of the project's own steps
+passing, two of them with a listed OPEN row.
 
 Release 1.0, the routed layout of run r21e (commit fd38798), passed
 `make signoff` with SIGNOFF PASS and all 14 of the project's own checks
@@ -85,7 +88,7 @@ Release 1.0's figures (r21e) are in runs/release_1_0.rst.
 | power at the workload | | 237.5 mW (165.0 mW in the memories) | sign-off `power`, r28 | recorded |
 | DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r28 | met |
 | timing models against flat timing | never optimistic, at most 12 ps pessimistic | never optimistic, at most 7.25 ps pessimistic (SS), 6.00 (TT), 4.31 (FF) | `make check-views` against the whole run, r28 | met |
-| hand-off files against sign-off | worst slack within 1 ps | within 0.01 ps in 8 of 8 figures, with each corner's SDC | `make check-views`, r28 | met |
+| hand-off files against sign-off | worst slack within 1 ps | within 0.01 ps in 8 of 8 figures, with each corner's SDC | `make check-views` in `make signoff` at 7cbaef4, r28's DEF | met |
 
 What is open
 ------------
@@ -119,14 +122,14 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
 - Port buffers still drift after placement: on the final layout 95 ports
   reach a cell more than 15 µm from the pin, up to 46 µm. Their placement is
   not fixed. The models of the 16 compared ports pass.
-- `make signoff` at commit 32ec252 still wrote the hand-off constraints for
-  all corners only. Its `check_views` step failed on SS setup, 1.35 ps
-  from sign-off. The views of commit 4c56062, written and checked on the
-  same build against the same whole run, pass (runs/release_1_1.rst).
 - Sign-off's DRC samples 242 of the die's 1,209 windows; the other windows
   are not checked.
 - Mutants: the five survivors are argued in runs/mutants.rst to be unable to
   change an output. This rests on reading the RTL, not on a proof.
+- The comment above phase B's read select in `rtl/tdr_band_buffers.sv`
+  still says that each stage sits at its halves' pins and that one word
+  crosses each channel; the floorplan holds the stages in the band foot, and
+  doc/plan.rst says so. The frozen RTL was left unchanged for a comment.
 
 Using it
 --------
@@ -146,8 +149,8 @@ slack and router markers against `signoff/pending`, the floorplan check on
 the routed DEF, the scan shift simulation through every chain, and the
 proof of the routed netlist against the RTL, and ends with a line
 `N passed, N failed`. It also runs the overflow check of the global route
-against `signoff/pending`. From a clean clone of commit 4c56062, with an
-empty HOME, it ended `16 passed, 0 failed` in about 48 minutes, beside a
+against `signoff/pending`. From a clean clone of commit d5ba1cf, with an
+empty HOME, `.ci/run` ended `16 passed, 0 failed` in 46 minutes, beside a
 whole sign-off run.
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
