@@ -326,17 +326,29 @@ Band buffers
     Phase B's reads pass along the band row through one select stage for
     each bank, from bank 0 in the west to bank 3 in the east, next to the
     output packer. A stage sits in the band foot below the shared channel
-    of its bank's two halves. It registers either the word of its own bank,
-    from the half that was read, or the word of the stage before. The read's address and half
-    reach bank b b cycles after phase B issues them, so a word read from
-    bank b enters stage b just as a word read earlier from a bank to its west
-    passes. A word leaves stage 3 six cycles after the read, whichever bank
-    it came from, and the chain carries one word along the foot. Phase A's
-    read-modify-write data leaves each bank's halves through its own 2:1
-    select. Phase A and phase B read different halves, so both halves' read
-    words come down each channel to the selects below it: with the write
-    data going up, a channel's mouth carries 598 to 742 nets against 777
-    vertical tracks that the global route may use (r28,
+    of its bank's two halves. It registers either its bank's pair word or
+    the word of the stage before. The pair word is formed in the channel, at
+    the halves' read registers, by a 2:1 select on the read's half, and is
+    kept as a net of its own, so that synthesis cannot fold the choice of
+    half into the stage below. The read's address and half reach bank b b
+    cycles after phase B issues them, so a word read from bank b enters
+    stage b just as a word read earlier from a bank to its west passes. A
+    word leaves stage 3 six cycles after the read, whichever bank it came
+    from, and the chain carries one word along the foot.
+
+    Phase A's read-modify-write closes at the pins too. The band writer
+    sends each bank its new rows in place (zero elsewhere), the rows to keep
+    from the read two cycles before, and a load strobe; each bank's write
+    data register, in the channel, takes the kept rows from the read
+    register of the half that phase A read (``a_half`` two cycles late) and
+    the others from the new word. The cycles are those of the merge in the
+    writer that it replaces: the read, the merge two cycles later, the write
+    one cycle after that. Each channel's mouth then passes one read word
+    down (the pair word), one write word up (the new rows) and the controls.
+    Before this change phase A's 2:1 select and phase B's choice of half
+    both stood below the mouth, so both halves' read words came down each
+    channel: with the write data going up, a mouth carried 598 to 742 nets
+    against 777 vertical tracks that the global route may use (r28,
     runs/band_select.rst).
 
 Column state
@@ -516,7 +528,9 @@ floorplan must fit inside this outline. The placement follows the data flow:
   east end next to the ``out_`` pins, and the ring slave at the north edge.
   Each pair's read select stage is held in a region in the band foot below
   the channel between its two halves, reaching two channel widths to either
-  side; the halves' read registers stand free at their pins in the channel.
+  side; the halves' read registers, their pair word select and the write
+  data registers with phase A's merge stand free at their pins in the
+  channel.
 
 Macros are placed by script from queries on their masters, on the
 manufacturing grid, with R0 or MY only. Channels are sized from their pin
