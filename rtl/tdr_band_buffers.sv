@@ -9,8 +9,9 @@ module tdr_band_buffers
   input  logic [1:0][BAND_BANKS-1:0] a_ce,        // per half
   input  logic a_we,
   input  logic [7:0] a_addr,
-  input  logic [BAND_BANKS-1:0][255:0] a_wdata,
-  output logic [BAND_BANKS-1:0][255:0] a_rdata,   // banks of a_half, two cycles after the read
+  input  logic [BAND_BANKS-1:0] a_load,           // bank's write data loads in this cycle
+  input  logic [BAND_BANKS-1:0][4:0] a_keep,      // rows kept from the read of two cycles before
+  input  logic [BAND_BANKS-1:0][255:0] a_fresh,   // new rows in place, zero elsewhere
   input  logic b_ce,
   input  logic b_half,
   input  logic [1:0] b_bank,
@@ -36,6 +37,7 @@ module tdr_band_buffers
   logic [1:0] b_active_1;
   logic a_half_1;
   logic a_half_2;
+  logic [BAND_BANKS-1:0][255:0] a_wdata;
 
   // READ CONTROL CHAIN
   // Bank b sees phase B's read b cycles late, so that its word joins the
@@ -125,7 +127,11 @@ module tdr_band_buffers
     end
   end
 
-  // PHASE A READ DATA
+  // PHASE A MERGE
+  // Phase A's read-modify-write closes at each bank's pins: the kept rows
+  // come from the read register of the half read two cycles before, the
+  // others from the writer's new word, so only the new word enters the
+  // bank's channel and no phase A read data leaves it.
   always_ff @(posedge clk) begin
     if (rst) begin
       a_half_1 <= 1'b0;
@@ -136,14 +142,42 @@ module tdr_band_buffers
     end
   end
 
-  assign a_rdata = rdata[a_half_2];
+  for (genvar bank = 0; bank < BAND_BANKS; bank++) begin : g_merge
+    logic [255:0] keep_bits;
+    logic wdata_rst;
+
+    for (genvar bit_i = 0; bit_i < 256; bit_i++) begin : g_bit
+      if (bit_i < 5 * BAND_PIXEL_BITS) begin : g_row
+        assign keep_bits[bit_i] = a_keep[bank][bit_i / BAND_PIXEL_BITS];
+      end else begin : g_pad
+        assign keep_bits[bit_i] = 1'b0;
+      end
+    end
+
+    // Each bank's write data resets from a local copy of rst, because a
+    // shared reset tree and the load enables met late at all of them.
+    always_ff @(posedge clk) begin
+      wdata_rst <= rst;
+    end
+
+    always_ff @(posedge clk) begin
+      if (wdata_rst) begin
+        a_wdata[bank] <= '0;
+      end else if (a_load[bank]) begin
+        a_wdata[bank] <= (keep_bits & rdata[a_half_2][bank]) | (~keep_bits & a_fresh[bank]);
+      end
+    end
+  end
 
   // PHASE B READ SELECT
-  // Each bank's stage sits at the pins of its two halves and passes on either
-  // their word or the word of the stage before, so no point gathers more than
-  // one pair and one word crosses each channel. A stage's clock runs only
-  // while a read passes it.
+  // Each bank's two halves meet in a pair word at their pins, in the channel
+  // between them; the pair word is kept, so that synthesis does not fold the
+  // choice of half into the stage below. Each bank's stage, in the band foot
+  // below the channel, registers either the pair word or the word of the
+  // stage before, so no point gathers more than one pair and one read word
+  // leaves each channel. A stage's clock runs only while a read passes it.
   for (genvar bank = 0; bank < BAND_BANKS; bank++) begin : g_select
+    (* keep *) logic [255:0] pair_word;
     logic hit_1;
     logic hit_2;
     logic half_1;
@@ -165,6 +199,8 @@ module tdr_band_buffers
       end
     end
 
+    assign pair_word = rdata[half_2][bank];
+
     tdr_clock_gate u_stage_gate (
       .clk     (clk),
       .enable  (load),
@@ -176,7 +212,7 @@ module tdr_band_buffers
       assign load = hit_2;
 
       always_ff @(posedge stage_gclk) begin
-        chain[bank] <= rdata[half_2][bank];
+        chain[bank] <= pair_word;
       end
     end else begin : g_next
       logic valid_1;
@@ -195,7 +231,7 @@ module tdr_band_buffers
       assign load = valid_2;
 
       always_ff @(posedge stage_gclk) begin
-        chain[bank] <= hit_2 ? rdata[half_2][bank] : chain[bank-1];
+        chain[bank] <= hit_2 ? pair_word : chain[bank-1];
       end
     end
   end

@@ -13,8 +13,9 @@ module tdr_band_writer
   output logic [1:0][3:0] ce,           // per half, so that each macro's select is a register
   output logic we,
   output logic [7:0] addr,
-  output logic [3:0][255:0] wdata,
-  input  logic [3:0][255:0] rdata,      // bank words of the half, two cycles after a read
+  output logic [3:0] load,              // bank b's write data loads in this cycle
+  output logic [3:0][4:0] keep,         // rows of bank b taken from its read two cycles before
+  output logic [3:0][255:0] fresh_word, // the group's new rows in place, zero elsewhere
   output logic tile_done,
   output group_meta_t tile_meta
 );
@@ -102,18 +103,20 @@ module tdr_band_writer
   end
 
   // MERGE
-  logic [BANKS-1:0][255:0] word;
-
+  // The merge itself happens at the bank's pins (tdr_band_buffers): this
+  // unit sends the new rows in place and the rows to keep, so that the read
+  // word never leaves the bank's channel.
   always_comb begin
-    word = '0;
+    fresh_word = '0;
+    keep = '0;
+    load = '0;
     for (int b = 0; b < BANKS; b++) begin
+      load[b] = merge_valid && merge_plan.write[b];
       for (int j = 0; j < BANK_ROWS; j++) begin
-        if (!merge_plan.fresh[b][j] && merge_plan.merge[b]) begin
-          word[b][BAND_PIXEL_BITS*j +: BAND_PIXEL_BITS] = rdata[b][BAND_PIXEL_BITS*j +: BAND_PIXEL_BITS];
-        end
+        keep[b][j] = !merge_plan.fresh[b][j] && merge_plan.merge[b];
         for (int k = 0; k < GROUP_ROWS; k++) begin
           if (merge_plan.fresh[b][j] && (merge_plan.source[b][j] == 3'(k))) begin
-            word[b][BAND_PIXEL_BITS*j +: BAND_PIXEL_BITS] = aligned[k];
+            fresh_word[b][BAND_PIXEL_BITS*j +: BAND_PIXEL_BITS] = aligned[k];
           end
         end
       end
@@ -141,26 +144,6 @@ module tdr_band_writer
         half <= meta[read_seq].half;
         ce[meta[read_seq].half] <= read_plan.merge;
         addr <= 8'd239 - read_slot;
-      end
-    end
-  end
-
-  // The write data registers reset from a local copy of rst, because the
-  // unit's reset tree and the banks' load enables met late at all of them.
-  logic wdata_rst;
-
-  always_ff @(posedge clk) begin
-    wdata_rst <= rst;
-  end
-
-  always_ff @(posedge clk) begin
-    if (wdata_rst) begin
-      wdata <= '0;
-    end else if (merge_valid) begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (merge_plan.write[b]) begin
-          wdata[b] <= word[b];
-        end
       end
     end
   end

@@ -119,8 +119,9 @@ module tdr_filter
   logic [1:0][3:0] a_ce;
   logic a_we;
   logic [7:0] a_addr;
-  logic [3:0][255:0] a_wdata;
-  logic [3:0][255:0] a_rdata;
+  logic [3:0] a_load;
+  logic [3:0][4:0] a_keep;
+  logic [3:0][255:0] a_fresh;
 
   tdr_band_writer u_band_writer (
     .clk       (clk),
@@ -134,8 +135,9 @@ module tdr_filter
     .ce        (a_ce),
     .we        (a_we),
     .addr      (a_addr),
-    .wdata     (a_wdata),
-    .rdata     (a_rdata),
+    .load      (a_load),
+    .keep      (a_keep),
+    .fresh_word(a_fresh),
     .tile_done (tile_done),
     .tile_meta (tile_meta)
   );
@@ -148,8 +150,9 @@ module tdr_filter
     .a_ce        (a_ce),
     .a_we        (a_we),
     .a_addr      (a_addr),
-    .a_wdata     (a_wdata),
-    .a_rdata     (a_rdata),
+    .a_load      (a_load),
+    .a_keep      (a_keep),
+    .a_fresh     (a_fresh),
     .b_ce        (b_ce),
     .b_half      (b_half),
     .b_bank      (b_bank),
