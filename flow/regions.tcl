@@ -13,7 +13,7 @@ proc is_register {inst} {
 
 # The logic in front of a set of input pins, back to the registers, memories
 # and ports that feed it.
-proc fan_in_cone {iterms} {
+proc fan_in_cone {iterms {stop ""}} {
   set cone [dict create]
   set frontier $iterms
   while {[llength $frontier] > 0} {
@@ -21,6 +21,10 @@ proc fan_in_cone {iterms} {
     foreach iterm $frontier {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {$stop ne "" && [string match $stop [$net getName]]} {
+        incr ::cone_stops
+        continue
+      }
       foreach driver [$net getITerms] {
         if {![$driver isOutputSignal]} continue
         set inst [$driver getInst]
@@ -142,7 +146,13 @@ foreach bank {0 1 2 3} {
   if {[llength $halves] != 2 || [llength $inputs] == 0} {
     error "band select $bank: [llength $halves] halves and [llength $inputs] stage registers found"
   }
-  set members [dict merge $members [fan_in_cone $inputs]]
+  # The pair word is formed at the halves' pins in the channel: the cone
+  # stops at it, and a netlist without it is an error.
+  set ::cone_stops 0
+  set members [dict merge $members [fan_in_cone $inputs *pair_word*]]
+  if {$::cone_stops == 0} {
+    error "band select $bank: no pair word found in front of the stage"
+  }
 
   set area 0.0
   dict for {name inst} $members {
