@@ -146,13 +146,26 @@ foreach bank {0 1 2 3} {
   if {[llength $halves] != 2 || [llength $inputs] == 0} {
     error "band select $bank: [llength $halves] halves and [llength $inputs] stage registers found"
   }
-  # The pair word is formed at the halves' pins in the channel: the cone
-  # stops at it, and a netlist without it is an error.
+  # The pair word is formed at the halves' pins in the channel, so the cone
+  # stops at it. A cone cell that still reads a half's read register means
+  # that some bit lost its pair word.
   set ::cone_stops 0
-  set members [dict merge $members [fan_in_cone $inputs *pair_word*]]
+  set cone [fan_in_cone $inputs *pair_word*]
+  dict for {name inst} $cone {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match "*.u_sram.rdata*" [[$driver getInst] getName]]} {
+          error "band select $bank: $name reads [[$driver getInst] getName], not a pair word"
+        }
+      }
+    }
+  }
   if {$::cone_stops == 0} {
     error "band select $bank: no pair word found in front of the stage"
   }
+  set members [dict merge $members $cone]
 
   set area 0.0
   dict for {name inst} $members {
@@ -172,6 +185,6 @@ foreach bank {0 1 2 3} {
   dict for {name inst} $members {
     $group addInst $inst
   }
-  puts [format "band select %d: %d cells, %.0f um2 in a region of %.0f um2" \
-    $bank [dict size $members] $area $box_area]
+  puts [format "band select %d: %d cells, %.0f um2 in a region of %.0f um2, %d inputs from its pair word" \
+    $bank [dict size $members] $area $box_area $::cone_stops]
 }
