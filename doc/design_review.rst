@@ -225,3 +225,49 @@ showed no fault. The findings:
      - minor
      - Texts renewed; bank 0's stage has no valid registers.
      - none (text)
+
+Merge and pair word at the band pins
+------------------------------------
+
+Phase A's merge and phase B's choice of half were moved to each bank's
+pins (Band buffers in the plan, commit 6e2b7f2). A reviewer with no part in
+the change, given the requirements, the plan and the change, worked the
+last read of a half against its release, the hand-over between tiles, a
+stall of the output queue, a reset in the middle of a strip and of a merge,
+the merge's words at one, two and three lanes, scan and the floorplan
+script. The reviewer traced every band write, phase B read and word leaving
+the chain in the old and the new RTL over the runs ``workload``, ``stalls``
+and ``core_reset`` at one, two and three lanes: the nine pairs of traces are
+identical. In the two-lane workload a bank's merge fell in the same cycle as
+its stage taking the other half 1,662 times. A harness of the old and new
+merge formulas over every group and bank found no mismatch, bits 255:250
+included. Scan was read, not simulated. The finding:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The floorplan script failed a bank only when no stage input stopped
+       at a pair word. With bit 7 of bank 1's pair word renamed, 255 inputs
+       still stopped there and the script passed, while that bit's choice
+       of half was pulled into the foot region.
+     - minor
+     - A region fails when any cell of its cone reads a half's read
+       register, and its log line gives the count of inputs from the pair
+       word (commit 9558cdf).
+     - the floorplan stage of every flow run; seen to fail on r28's
+       netlist and on r29's with that bit renamed
+
+The reviewer left three points open, which later runs settled. The mouths
+were measured on r29's placement (321 to 505 nets, runs/band_select.rst).
+The merge cycle's timing, with the writer's long wire now in front of the
+write data register, is met on the routed layout (setup +59.5 ps at SS in
+the flow). The netlist's equivalence with the RTL and scan shift are checked
+by the whole sign-off run and ``make check-scan``, whose results are in
+runs/release_1_1.rst.

@@ -215,3 +215,66 @@ instead of from a half select of its own, or the band writer's
 read-modify-write kept at the memories' pins so that only its new data
 enters the channel. Either changes the architecture and needs the plan and
 review that the band select had; neither was started.
+
+Pair word and merge at the pins (release 1.1)
+---------------------------------------------
+
+The crossings report above is the reason for the RTL change of commit
+6e2b7f2 (Band buffers in the plan). Phase B's choice of half is a kept pair
+word formed before each stage, and the band writer sends its new rows, the
+rows to keep and a load strobe, so that the write data register and the
+merge stand at each bank. Cycles are unchanged: the twelve bench runs pass
+with 34,321 workload cycles and 2,560 cycles a tile, and the lane runs pass
+with 5,120 cycles a tile at one lane and 2,048 at three. An independent
+review traced the band writes and phase B's words of the old and new RTL at
+one, two and three lanes and found them identical. Its one finding, on the
+floorplan script, is M1 in the design review (commit 9558cdf). The
+floorplan's band select regions now stop at each pair word (commit
+c7ecde0), so the pair select stands free at the halves' read registers.
+
+r29 is that RTL built at the flow's 8 threads from synthesis, with the
+floorplan, regions and settings of r28. Synthesis gives 100,459 cells
+(99,282 on r28). ``make channel-crossings`` on its routed placement:
+
+=======  ===========  ===========  ========  ===========  ========
+channel  r28 across   r29 across   leaving   entering     tracks
+=======  ===========  ===========  ========  ===========  ========
+0        616          367          251       116          778
+1        742          503          279       224          777
+2        661          415          263       152          779
+3        598          337          288       49           777
+=======  ===========  ===========  ========  ===========  ========
+
+One word leaves each channel, and no register output inside the channel
+crosses the mouth beyond 4 to 28 scan and control nets. No gcell at a mouth
+goes over. The global route after the repairs ends 7 tracks over (3 on
+r28), one track in each of seven gcells, all on M6 and M7 over macros,
+where the macros' supply connections leave 3 or 4 tracks a gcell
+(runs/congestion_r29.png)::
+
+    Horizontal  capacity:3 usage:4  (180.12, 6.27)   over warp bank 0 of lane 0, at the south edge
+    Horizontal  capacity:3 usage:4  (49.02, 85.50)   over the east reorder column, at its seam
+    Horizontal  capacity:4 usage:4  (49.02, 86.07)   (same)
+    Horizontal  capacity:3 usage:4  (49.02, 86.64)   (same)
+    Vertical    capacity:3 usage:4  (127.68, 76.38)  over the monitor's north-west corner
+    Vertical    capacity:3 usage:4  (127.68, 76.95)  (same)
+    Vertical    capacity:3 usage:4  (127.68, 77.52)  (same)
+
+We read the nets in these gcells from the route guides. At the reorder
+seam they are the west column's read registers, in the channel between the
+two columns, driving the read select east of the east column, so the west
+column's words must cross the east column. At the monitor they are nets of
+lane 1's row filter, whose region reaches over the monitor's west part, so
+its cells stand above and below the monitor and their nets cross it on M7.
+Over warp bank 0 they are nets between lane 0's previous-pixel and fusion
+registers in the warp channel and their loads west of the bank. None of the
+three lies at the band row, and r28 had none of them over. We did not try
+to remove them: each needs its own floorplan change (the reorder columns'
+words, the row filter region around the monitor), and a trial of either
+moves placement everywhere. The detailed route has no marker.
+
+On the same run the setup after the tree's repair is met (+11.3 ps at SS,
+-26.4 ps on r28), so the row ``cts_setup_slack`` goes. The routed and
+ECO'd layout has +59.5 ps of setup (SS) and +6.0 ps of hold (FF) in the
+flow. r29 is the layout of record of release 1.1 from here on; r28 stays
+buildable from commit aa7940e.

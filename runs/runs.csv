@@ -159,3 +159,8 @@ r28a,3ca469c,grt,48.1,0.0,10.1,7,,115682,77852,trial not committed: each band se
 r28b,3ca469c,grt,15.1,0.0,10.0,11,,116131,77453,trial not committed at 4 threads: r28a and every output port buffer BUFx4f_ASAP7_75t_SL; after the tree +28.3 ps
 r28c,3ca469c,grt,29.9,0.0,10.1,25,,120149,77693,trial not committed: the pair word kept in the RTL and its select held in the channel's lowest 16.2 um; overflow at the region's top edge and two mouths
 r28d,3ca469c,grt,9.7,0.0,-104.1,1228,,116936,77596,trial not committed: r28c with the pair select over the whole channel; the channels overflow and hold fails at global route
+r29,c7ecde0,place,0.0,0.0,-8.6,,,,,pair word and phase A's merge at the band pins (6e2b7f2); setup met at placement (the report gives no positive figure)
+r29,c7ecde0,cts,11.3,0.0,10.1,,,114574,77317,setup met after the tree's repair; the cts_setup_slack row goes
+r29,c7ecde0,grt,48.7,0.0,10.0,7,,118117,77533,band mouths 321 to 505 nets and none over; seven gcells one track over on M6 and M7 over macros: three at the west reorder column's seam; three at the monitor's north-west corner; one over warp bank 0 at the south edge
+r29,c7ecde0,final,59.5,0.0,-13.9,,,118117,77533,figures on sign-off's extraction before the ECO
+r29,c7ecde0,final eco,59.5,0.0,6.0,,0,120574,77677,ECO on sign-off's extraction; detailed route without marker
