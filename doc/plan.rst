@@ -344,7 +344,8 @@ Band buffers
     the others from the new word. The cycles are those of the merge in the
     writer that it replaces: the read, the merge two cycles later, the write
     one cycle after that. Each channel's mouth then passes one read word
-    down (the pair word), one write word up (the new rows) and the controls.
+    down (the pair word), one write word up (the new rows) and the controls:
+    337 to 503 nets on r29.
     Before this change phase A's 2:1 select and phase B's choice of half
     both stood below the mouth, so both halves' read words came down each
     channel: with the write data going up, a mouth carried 598 to 742 nets

@@ -1,9 +1,11 @@
 Release 1.1
 ===========
 
-Release 1.1 is the layout of run r28, built from commit 32ec252. It holds:
+Release 1.1 is the layout of run r29, built from commit 0bfd82a. It holds:
 
 - the band read chain (runs/band_select.rst);
+- the pair word and phase A's merge at the band pins, so that one read
+  word leaves each band channel (runs/band_select.rst);
 - the setup repair at placement (runs/placed_repair.rst);
 - the port budgets counted by corner (runs/hold_agreement.rst);
 - the ECO's repair of the scan enable tree's slew;
@@ -11,10 +13,34 @@ Release 1.1 is the layout of run r28, built from commit 32ec252. It holds:
 - the ECO and the final figures on sign-off's extraction
   (runs/hold_agreement.rst).
 
+Release 1.1 was first the layout of run r28 (commit 32ec252), whose runs
+follow the r29 section below; r28 stays buildable from commit aa7940e.
 Release 1.0 (r21e, commit fd38798) stays buildable from its commit.
 
-Whole run at 7cbaef4
---------------------
+Whole run on r29
+----------------
+
+``make signoff`` ran from a clean clone of commit 0bfd82a with
+``SIGNOFF_JOBS=8``. The flow rebuilt the layout in 1,392 s; its ECO'd DEF
+has the same SHA-256 as r29's development build (e53248b9...), and the views
+equal the committed LEF and models byte for byte. The whole run ended::
+
+    SIGNOFF PASS havelock_tdr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+
+``lock`` was not applicable there, because that clone has no locked limits
+beside it; ``signoff run ... --only lock`` in the development checkout
+passed (2 of 2). Figures: setup +60.76 ps (func, SS), hold +6.10 ps (FF),
+IR 2.63% (18.4 mV) on the worse rail, power 236.98 mW, mutants 93.3% (95%
+in control logic), 100,430 synthesized cells. The own steps ended ``14
+passed, 1 failed``. ``check_views`` failed on eight figures that are
+pessimistic beyond 12 ps (``ring_out[7]`` earliest output 24.29 ps at SS,
+``out_valid`` 17.99 ps at SS); none is optimistic and the eight worst
+slacks equal sign-off's within 0.01 ps. The row ``view_model_ports`` lists
+it; its cause was not read. The release run was not repeated on r29.
+
+Whole run on r28 at 7cbaef4
+---------------------------
 
 ``make signoff`` ran again from a clean clone of commit 7cbaef4 with
 ``SIGNOFF_JOBS=6``, with the views of commits 5dca449 and 4c56062 committed,

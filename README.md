@@ -10,23 +10,30 @@ ASAP7 block on a 1.2 GHz core clock, with two lanes, 29 SRAM macros and an
 aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 30 fps.
 
-![Routed layout, run r28](runs/havelock_tdr_routed.png)
+![Routed layout, run r29](runs/havelock_tdr_routed.png)
 
-Release 1.1 is the routed layout of run r28, built by `make signoff` from a
-clean clone of commit 32ec252. It carries three changes over release 1.0:
+Release 1.1 is the routed layout of run r29, built by `make signoff` from a
+clean clone of commit 0bfd82a: the same DEF as the development build, the
+committed views byte-identical, SIGNOFF PASS (29 passed; `lock` not
+applicable in that clone, which has no locked limits beside it, and passed
+on its own in the development checkout), `record` 19 of 19, and 14 of the
+15 own steps passing. `check_views` fails: the timing models are up to
+24.29 ps pessimistic against the 12 ps bound (row `view_model_ports`).
+Over release 1.0 it carries a band read select distributed along the band
+row, with the pair word and phase A's merge at the band pins so that one
+read word leaves each band channel (runs/band_select.rst), port buffers
+held at their pins (runs/port_buffers.rst), and an ECO and final figures
+that read sign-off's own extraction (runs/hold_agreement.rst). Release 1.1
+was first r28 (commit 32ec252), which stays buildable from commit aa7940e.
+The release run (`signoff run --release`) passed on r28 and was not
+repeated on r29.
 
-- a band read select distributed along the band row, one registered stage
-  at each pair of band memories, in place of release 1.0's single 8:1
-  select, which caused the global route's overflow (runs/band_select.rst);
-- port buffers held at their pins, which removed the optimistic timing
-  model of `ring_in[0]` (runs/port_buffers.rst);
-- an ECO and final figures that read sign-off's own extraction, so that the
-  flow's hold equals sign-off's (runs/hold_agreement.rst).
-
-The whole run and the release run are in runs/release_1_1.rst. `make
-signoff` was repeated from a clean clone of commit 7cbaef4: the same DEF,
-SIGNOFF PASS with the same figures, and all 15 of the project's own steps
-passing, two of them with a listed OPEN row.
+Figures of the r29 whole run: setup +60.76 ps (func, SS), hold +6.10 ps
+(FF, the flow +6.0), worst static IR drop 2.63% (18.4 mV), power 236.98 mW,
+mutants 93.3% (95% in control logic), coverage 99.88% / 99.83%, 100,430
+synthesized cells, wire length 0.983 m. A CI rehearsal (`HOME= bash .ci/run`,
+clean clone of 0bfd82a) ended `16 passed, 0 failed` in 39 minutes. The
+table below still gives r28's figures where it names r28.
 
 Release 1.0, the routed layout of run r21e (commit fd38798), passed
 `make signoff` with SIGNOFF PASS and all 14 of the project's own checks
@@ -36,12 +43,14 @@ commit.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 067dd9d. Since then it has changed twice with a
-reason from a report or a review: the lane runs at one and three lanes
-(commits up to e6b252e, which left the two-lane netlist byte-identical,
-runs/lanes.rst), and the band read chain (1f9758d, from the congestion maps
-of r19 and r21, and 60a486f, from its review, doc/design_review.rst). `make
-lanes-same` now holds the two-lane netlist to that of 60a486f.
+The RTL was frozen at commit 067dd9d. Since then it has changed three times,
+each with a reason from a report or a review: the lane runs at one and three
+lanes (commits up to e6b252e, which left the two-lane netlist byte-identical,
+runs/lanes.rst), the band read chain (1f9758d, from the congestion maps of
+r19 and r21, and 60a486f, from its review), and the pair word and phase A's
+merge at the band pins (6e2b7f2, from the channel crossings report of r28;
+its review's one finding, M1, was in the floorplan script, doc/design_review.rst).
+`make lanes-same` now holds the two-lane netlist to that of 6e2b7f2.
 
 | figure | value | source |
 |---|---|---|
@@ -95,41 +104,32 @@ What is open
 
 Every miss has a row in `signoff/pending`, with its figure and cause.
 
-- The global route of r28 ends 3 tracks over its adjusted capacity (164 on
-  r21): one track in each of five gcells, three at the mouth of the first
-  band channel and one in each of the second and third channels. The
-  detailed route has no marker. `make channel-crossings` counts 598 to 742
-  nets through each channel's mouth against 777 vertical tracks that the
-  global route may use there; over 500 are the two halves' read words, which
-  both leave the channel because phase A and phase B each read a half.
-  Four trial placements (the select stages' controls in the foot, a kept
-  pair select in the channel) and two wider channels moved the overflow but
-  never lowered it (runs/band_select.rst). Fewer words through each mouth
-  needs an architecture change, which was not started.
+- The global route of r29 ends 7 tracks over its adjusted capacity (3 on
+  r28, 164 on r21): one track in each of seven gcells, all on M6 and M7 over
+  macros, where their supply connections leave 3 or 4 tracks a gcell. Three
+  lie over the east reorder column's seam, where the west column's read
+  words cross it, three over the monitor's north-west corner, where nets of
+  lane 1's row filter cross it, and one over a warp bank at the south edge.
+  The band channels' mouths, the cause on r28, no longer overflow: with the
+  pair word and the merge at the band pins they carry 337 to 503 nets
+  against 777 usable tracks (598 to 742 on r28). Each remaining spot needs
+  its own floorplan change, which was not tried (runs/band_select.rst). The
+  detailed route has no marker.
 - Three lanes take 2,048 cycles a tile against 1,813 (runs/lanes.rst). At
   one and three lanes the RTL passes every lane run of `tb/run.sh`, but
   sign-off's bench holds twelve runs at two lanes, so those runs are not in
   sign-off.
-- After the clock tree's repair, `scan_out[15]` is 26.4 ps short of its
-  833 ps bound at SS. The path runs 380 µm from the last register of chain
-  15, on the east edge, to the scan ports grouped on the south edge, and
-  the port's fixed buffer takes 58 ps. Two trial placements met it after the
-  tree, and the repair at global route meets it on r28
-  (runs/port_buffers.rst).
 - The release run passed, but `signoff/pending` still holds three rows of
   the project's own checks, which that run does not judge
   (runs/release_1_1.rst).
-- Port buffers still drift after placement: on the final layout 95 ports
-  reach a cell more than 15 µm from the pin, up to 46 µm. Their placement is
-  not fixed. The models of the 16 compared ports pass.
+- Port buffers still drift after placement, because their placement is not
+  fixed. On r29's routed layout the ECO lists 14 ports whose buffer stands
+  more than 8 µm from the pin, the scan ports and the resets among them
+  (112 on r28). The models of the 16 compared ports pass.
 - Sign-off's DRC samples 242 of the die's 1,209 windows; the other windows
   are not checked.
 - Mutants: the five survivors are argued in runs/mutants.rst to be unable to
   change an output. This rests on reading the RTL, not on a proof.
-- The comment above phase B's read select in `rtl/tdr_band_buffers.sv`
-  still says that each stage sits at its halves' pins and that one word
-  crosses each channel; the floorplan holds the stages in the band foot, and
-  doc/plan.rst says so. The frozen RTL was left unchanged for a comment.
 
 Using it
 --------
