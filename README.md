@@ -119,9 +119,12 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   one and three lanes the RTL passes every lane run of `tb/run.sh`, but
   sign-off's bench holds twelve runs at two lanes, so those runs are not in
   sign-off.
-- The release run passed, but `signoff/pending` still holds three rows of
-  the project's own checks, which that run does not judge
-  (runs/release_1_1.rst).
+- The release run passed on r28 and was not repeated on r29.
+- The timing models of r29 are never optimistic but up to 24.29 ps
+  pessimistic (`ring_out[7]` earliest output at SS) against the 12 ps bound
+  of doc/integration.rst, on eight figures; the cause was not read
+  (row `view_model_ports`). doc/integration.rst and doc/monitor.rst still
+  give r28's figures.
 - Port buffers still drift after placement, because their placement is not
   fixed. On r29's routed layout the ECO lists 14 ports whose buffer stands
   more than 8 µm from the pin, the scan ports and the resets among them
