@@ -240,18 +240,16 @@ module tdr_monitor_ctl (
       if (rst) begin
         raw[i] <= 16'd0;
         corr[i] <= 16'd0;
-      end else if (!round_abort && 3'(i) == osc) begin
-        if (state == SETTLE && count_valid_q) begin
-          raw[i] <= count_q;
-        end
-        if (state == SATURATE) begin
-          if (wide < 19'sd0) begin
-            corr[i] <= 16'd0;
-          end else if (wide > 19'sd65535) begin
-            corr[i] <= 16'hffff;
-          end else begin
-            corr[i] <= wide[15:0];
-          end
+      end else if (!round_abort && 3'(i) == osc && state == SATURATE) begin
+        // Both results of an oscillator change in one cycle, so that an
+        // abandoned round never leaves a new count beside an old correction.
+        raw[i] <= raw_q;
+        if (wide < 19'sd0) begin
+          corr[i] <= 16'd0;
+        end else if (wide > 19'sd65535) begin
+          corr[i] <= 16'hffff;
+        end else begin
+          corr[i] <= wide[15:0];
         end
       end
     end

@@ -110,6 +110,7 @@ module tdr_warp
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [10:0] read_addr;
     logic [1:0] read_bank;
+    logic read_reuse;
     logic [WINDOW_BANKS-1:0][38:0] bank_rdata;
     logic [PIXEL_BITS-1:0] prev_px;
     logic [PIXEL_BITS-1:0] match_delayed;
@@ -126,7 +127,7 @@ module tdr_warp
         .push_marker    (push_marker),
         .queue_full     (queue_full[l][b]),
         .marker_written (marker_written[l][b]),
-        .read           (read_valid && read_bank == 2'(b)),
+        .read           (read_valid && !read_reuse && read_bank == 2'(b)),
         .read_addr      (read_addr),
         .rdata          (bank_rdata[b])
       );
@@ -157,6 +158,8 @@ module tdr_warp
       .win_base     (win_base),
       .read_addr    (read_addr),
       .read_bank    (read_bank),
+      .read_reuse   (read_reuse),
+      .read_valid   (read_valid),
       .bank_rdata   (bank_rdata),
       .prev_px      (prev_px),
       .match_out    (match_delayed),

@@ -18,6 +18,8 @@ module tdr_warp_lane
   input  logic [5:0] win_base,               // cycle 3
   output logic [10:0] read_addr,             // cycle 5
   output logic [1:0] read_bank,
+  output logic read_reuse,
+  input  logic read_valid,
   input  logic [WINDOW_BANKS-1:0][38:0] bank_rdata,  // cycle 8
   output logic [PIXEL_BITS-1:0] prev_px,     // cycle 9
   output logic [PIXEL_BITS-1:0] match_out,
@@ -57,12 +59,18 @@ module tdr_warp_lane
   // POSITION
   logic signed [9:0] column_2;               // window column before clamping
   logic [5:0] line_2;                        // row relative to r0 - 16
+  logic row_2;
+  logic row_start_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       column_2 <= '0;
       line_2 <= '0;
+      row_2 <= 1'b0;
+      row_start_2 <= 1'b0;
     end else begin
+      row_2 <= row_1;
+      row_start_2 <= col_1 == 8'd0;
       column_2 <= $signed({2'd0, col_1}) + 10'(WINDOW_LEFT - MARGIN_COLS) + $signed({{2{step_x_1[7]}}, step_x_1});
       line_2 <= 6'(2 * LANE + 16) + 6'(row_1) + step_y_1;
     end
@@ -75,6 +83,8 @@ module tdr_warp_lane
   logic signed [9:0] right_x;
   logic [8:0] column_3;
   logic [5:0] line_3;
+  logic row_3;
+  logic row_start_3;
 
   assign left_x = left_edge ? 10'(WINDOW_LEFT) : 10'sd0;
   assign right_x = $signed({1'b0, right_bound});
@@ -83,7 +93,11 @@ module tdr_warp_lane
     if (rst) begin
       column_3 <= '0;
       line_3 <= '0;
+      row_3 <= 1'b0;
+      row_start_3 <= 1'b0;
     end else begin
+      row_3 <= row_2;
+      row_start_3 <= row_start_2;
       if (column_2 > right_x || left_x > right_x) begin
         column_3 <= right_bound;
       end else if (column_2 < left_x) begin
@@ -105,6 +119,8 @@ module tdr_warp_lane
   logic [6:0] slot_sum;
   logic [5:0] slot_4;
   logic [8:0] column_4;
+  logic row_4;
+  logic row_start_4;
 
   assign slot_sum = 7'(win_base) + 7'(line_3);
 
@@ -112,9 +128,57 @@ module tdr_warp_lane
     if (rst) begin
       slot_4 <= '0;
       column_4 <= '0;
+      row_4 <= 1'b0;
+      row_start_4 <= 1'b0;
     end else begin
       slot_4 <= slot_sum >= 7'(WINDOW_LINES) ? 6'(slot_sum - 7'(WINDOW_LINES)) : slot_sum[5:0];
       column_4 <= column_3;
+      row_4 <= row_3;
+      row_start_4 <= row_start_3;
+    end
+  end
+
+  // WORD REUSE
+  // A read that repeats the row's last fetched word takes the kept copy and
+  // leaves the macro to the loader. Clamped pixels read one word again and
+  // again, and without this the loader's writes to that bank starve. A kept
+  // word stays valid through the row, because the loader never writes a
+  // line that the current group reads; each row's first column fetches anew.
+  logic [1:0] kept_valid;
+  logic [5:0] kept_slot [2];
+  logic [7:0] kept_word_column [2];
+  logic [5:0] slot_5;
+  logic [7:0] word_column_5;
+  logic row_5;
+  logic row_start_5;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_reuse <= 1'b0;
+      slot_5 <= '0;
+      word_column_5 <= '0;
+      row_5 <= 1'b0;
+      row_start_5 <= 1'b0;
+    end else begin
+      read_reuse <= !row_start_4 && kept_valid[row_4] && slot_4 == kept_slot[row_4] && column_4[8:1] == kept_word_column[row_4];
+      slot_5 <= slot_4;
+      word_column_5 <= column_4[8:1];
+      row_5 <= row_4;
+      row_start_5 <= row_start_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_valid <= '0;
+      kept_slot <= '{default: '0};
+      kept_word_column <= '{default: '0};
+    end else if (read_valid && !read_reuse) begin
+      kept_valid[row_5] <= 1'b1;
+      kept_slot[row_5] <= slot_5;
+      kept_word_column[row_5] <= word_column_5;
+    end else if (row_start_5) begin
+      kept_valid[row_5] <= 1'b0;
     end
   end
 
@@ -127,6 +191,15 @@ module tdr_warp_lane
   logic half_7;
   logic [1:0] bank_8;
   logic half_8;
+  logic fetch_6;
+  logic reuse_6;
+  logic row_6;
+  logic fetch_7;
+  logic reuse_7;
+  logic row_7;
+  logic fetch_8;
+  logic reuse_8;
+  logic row_8;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,6 +212,15 @@ module tdr_warp_lane
       half_7 <= 1'b0;
       bank_8 <= '0;
       half_8 <= 1'b0;
+      fetch_6 <= 1'b0;
+      reuse_6 <= 1'b0;
+      row_6 <= 1'b0;
+      fetch_7 <= 1'b0;
+      reuse_7 <= 1'b0;
+      row_7 <= 1'b0;
+      fetch_8 <= 1'b0;
+      reuse_8 <= 1'b0;
+      row_8 <= 1'b0;
     end else begin
       read_addr <= {slot_4, 5'd0} + {2'd0, slot_4, 3'd0} + 11'(column_4[8:3]);
       read_bank <= column_4[2:1];
@@ -149,13 +231,33 @@ module tdr_warp_lane
       half_7 <= half_6;
       bank_8 <= bank_7;
       half_8 <= half_7;
+      fetch_6 <= read_valid && !read_reuse;
+      reuse_6 <= read_reuse;
+      row_6 <= row_5;
+      fetch_7 <= fetch_6;
+      reuse_7 <= reuse_6;
+      row_7 <= row_6;
+      fetch_8 <= fetch_7;
+      reuse_8 <= reuse_7;
+      row_8 <= row_7;
     end
   end
 
   // PIXEL SELECT
+  logic [37:0] fetched_8;
+  logic [37:0] kept_word [2];
   logic [37:0] word_8;
 
-  assign word_8 = bank_rdata[bank_8][37:0];
+  assign fetched_8 = bank_rdata[bank_8][37:0];
+  assign word_8 = reuse_8 ? kept_word[row_8] : fetched_8;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_word <= '{default: '0};
+    end else if (fetch_8) begin
+      kept_word[row_8] <= fetched_8;
+    end
+  end
 
   // The first-frame flag comes from the frame control at the far end of the
   // block, so the select reads a local copy. It changes only when a frame
