@@ -278,8 +278,9 @@ For each oscillator i from 0 to 7:
 1. ``osc_sel`` is set to i one cycle before ``count_en`` rises.
 2. ``count_en`` is high for exactly 256·2^e core cycles.
 3. The controller waits for ``count_valid``. In the cycle it sees it, it
-   stores the count in MON_RAW[i] and reads MON_LAMBDA[band].
-4. Four cycles later MON_CORR[i] holds the corrected count, computed as in
+   takes the count and reads MON_LAMBDA[band]. MON_RAW[i] does not change.
+4. Four cycles later MON_RAW[i] takes the count and MON_CORR[i] the
+   corrected count at the same core edge. The correction is computed as in
    the specification (Monitor correction), which follows section 3.3 of
    "Implementation of Aging Mechanism Analysis and Prediction for XILINX
    7-Series FPGAs with a 28-nm Process" (Sensors, 2022).
@@ -299,9 +300,9 @@ monitor input     driven by
 
 All four come from registers and are forced to 0 while ``test_mode`` is 1.
 Writing ENABLE = 0 during a round abandons it: busy clears, the round count
-stays, and the oscillators not yet finished keep their previous results. The
-controller has no time-out, so a monitor that never raises ``count_valid``
-keeps the round running until ENABLE is cleared.
+stays, and every oscillator whose step 4 has not taken place keeps both its
+previous results. The controller has no time-out, so a monitor that never
+raises ``count_valid`` keeps the round running until ENABLE is cleared.
 
 Resets
 ------
@@ -427,17 +428,25 @@ Match and flow arriving at different times
 
 Window loader against warp reads
     Every lane has its own copy of the window in 4 banks of one port each. A
-    warp read takes its bank in its cycle, and the loader's write waits in
-    that bank's queue of 4 words for a cycle without a read. The loader takes
-    a previous-frame beat only when both target queues of every lane have
-    room, so every copy receives the same words in the same order. A line
-    counts as loaded once its last word is written in every copy, and a group
-    starts only when all its lines are loaded. The loader takes line n only
-    while n is below the first line of the current group plus 48. That line
-    is updated at slot 128 of each group time, or at slot 32 at three lanes,
-    where a group needs 38 of the 48 lines. The group before made its last
-    warp read 2L + 8 cycles after its last slot, so the loader never
-    overwrites a line still needed.
+    lane keeps, for each of its two rows, the word of that row's last bank
+    read. A warp read that names the same word as the last bank read of its
+    row, other than at column 0, takes the kept word and leaves the bank
+    unread. Every other warp read takes its bank in its cycle, and the
+    loader's write waits in that bank's queue of 4 words for a cycle in
+    which the bank is not read. Pixels clamped to one column with the same
+    row, such as those past the right edge of a narrow stripe, therefore
+    read the bank once a row and not once a slot. Reads that keep naming
+    different words of one bank still take every cycle of that bank, and the
+    next group then waits for its lines. The loader takes a previous-frame
+    beat only when both target queues of every lane have room, so every copy
+    receives the same words in the same order. A line counts as loaded once
+    its last word is written in every copy, and a group starts only when all
+    its lines are loaded. The loader takes line n only while n is below the
+    first line of the current group plus 48. That line is updated at slot 128
+    of each group time, or at slot 32 at three lanes, where a group needs 38
+    of the 48 lines. The group before made its last warp read 2L + 8 cycles
+    after its last slot, so the loader never overwrites a line still needed,
+    and a kept word stays equal to its bank's word while its row lasts.
 
 Band-buffer read-modify-write
     Phase A merges into a bank of the tile's half only when an earlier group
