@@ -75,8 +75,9 @@ brought the findings S1 to S3, which we took the same way.
      - serious
      - Every ``_ready`` and ``out_valid`` is gated by the reset
        synchronizer's output after its register. The gate's path crosses the
-       block, so it is bounded to reach the sources by the second edge after
-       the fall, and the integration notes give the sources that rule.
+       block within 1,666 ps of the pin, so the drop reaches the sources
+       within two core cycles of the fall, and the integration notes give
+       the sources their rule.
      - bench run ``core_reset`` (assertion on every stream port, with no
        wire delay); the bound in the functional constraints, timed at
        placement

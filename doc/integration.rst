@@ -170,16 +170,20 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock inside the block, so the chip needs no
-synchronizer of its own. A reset ends at the second rising edge of its clock
-after the pin rises. Core registers are reset from the second ``core_clk``
-edge after ``core_rst_n`` falls, so a core reset must span at least two
-``core_clk`` edges. In test mode the synchronizers are bypassed.
+synchronizer of its own. The synchronizer's output rises at the second
+rising edge of its clock after the pin rises. Core registers are reset from
+the third ``core_clk`` edge after ``core_rst_n`` falls, the fourth in units
+that copy the reset once more, and leave reset two or three cycles after the
+synchronizer. A core reset must span at least two ``core_clk`` edges. The
+ring slave takes a frame only if its S0 is sampled at the fourth
+``ring_clk`` edge after ``ring_rst_n`` rises or later. In test mode the
+synchronizers are bypassed.
 
 Every ``_ready`` and ``out_valid`` is a register ANDed with the core reset
 synchronizer's output, which falls as soon as ``core_rst_n`` does. The drop
-crosses the block from the reset pin to both stream edges, and the
-constraints bound it to reach a source's register by the second ``core_clk``
-edge after the fall. The sources must follow two rules:
+crosses the block from the reset pin to both stream edges within 1,666 ps,
+the output budget included, so it reaches a source's register within two
+``core_clk`` cycles of the fall. The sources must follow two rules:
 
 - Treat every ready as low while ``core_rst_n`` is low.
 - Count no beat at the first two ``core_clk`` edges after ``core_rst_n``

@@ -136,8 +136,8 @@ Ending a frame
 
 A frame ends when its last output beat has been taken. STATUS bit 0 falls
 and the frame count in STATUS bits 31:16 increments at the second core edge
-after that transfer, and ``match_ready`` rises again after it for the next
-frame.
+after that transfer. ``match_ready`` rises at the sixth core edge after the
+transfer, so the next frame's first match beat can be taken at the seventh.
 
 Output order
 ------------
@@ -199,16 +199,20 @@ it was issued. For the same reason the slave decodes the register map itself
 and refuses an unmapped write at S9 without sending it to the core. An
 unmapped read does go to the core, which answers it with an error.
 
-=======================================  ======  ===========================
+=======================================  ======  ================================
 case                                     status  effect
-=======================================  ======  ===========================
+=======================================  ======  ================================
 read of a mapped register                0x01    S5-S8 carry the data
 write to a mapped register               0x01    written (ignored if RO)
-unmapped address, read or write          0x03    data 0x00, write dropped
-core held in reset (see below)           0x03    data 0x00, write dropped
-earlier request still outstanding        0x03    data 0x00, write dropped
-read reply not back when S5 leaves       0x03    data 0x00
-=======================================  ======  ===========================
+unmapped address, read or write          0x03    refused
+core held in reset (see below)           0x03    refused
+earlier request still outstanding        0x03    refused
+read reply not back when S5 leaves       0x03    refused
+=======================================  ======  ================================
+
+A refused read returns data 0x00 in S5-S8. A refused write is dropped, and
+its S5-S8 come back as sent, as for every write. An unmapped write is
+refused only at S9.
 
 Registers
 ---------
@@ -256,9 +260,10 @@ MON_TEMP    7:0      T, signed, degrees C
             15:8     T0, signed, degrees C
 MON_STATUS  0        a round runs
             15:8     rounds completed, wraps
-MON_LAMBDA  15:0     lambda of band i, signed, counts per degree C
-                     with 8 fraction bits
-MON_RAW     15:0     raw count of oscillator i
+MON_LAMBDA  15:0     lambda of band i: minus the change of the raw
+                     count per degree C, signed, 8 fraction bits
+MON_RAW     15:0     raw count of oscillator i, the monitor's 16-bit
+                     count as the monitor gives it
 MON_CORR    15:0     corrected count of oscillator i
 ==========  =======  ===============================================
 
@@ -308,12 +313,14 @@ Resets
 ------
 
 Each reset pin is asserted asynchronously and released through a two-stage
-synchronizer on its own clock, so a reset ends at the second rising edge of
-its clock after the pin rises. The core reset then reaches every unit through
-a register of its own, so the core registers are reset from the second core
-edge after ``core_rst_n`` falls and leave reset one cycle after the
-synchronizer. The ring reset likewise reaches the ring slave's registers
-through one register, so they are reset from the second ring edge after
+synchronizer on its own clock, whose output rises at the second rising edge
+of its clock after the pin rises. The core synchronizer drives one register,
+from which each unit loads a reset register of its own, and some units copy
+that once more. The core registers are therefore reset from the third core
+edge after ``core_rst_n`` falls, the fourth in units with the copy, and leave
+reset two or three cycles after the synchronizer. The ring reset likewise
+reaches the ring slave's registers through one register, so they are reset
+from the second ring edge after
 ``ring_rst_n`` falls and leave reset at the third ring edge after it rises,
 while ``ring_out`` is idled by the synchronizer's output from the moment the
 pin falls. In test mode the synchronizers are bypassed. A reset of one
@@ -324,14 +331,14 @@ item                   core reset alone                     ring reset alone
 =====================  ===================================  ======================
 every ``_ready`` and   low from the moment ``core_rst_n``   unchanged
 ``out_valid``          falls
-``out_data`` and       0 from the second core edge in       unchanged
-``out_tag``            reset
+``out_data`` and       kept through the second core edge    unchanged
+``out_tag``            after the fall, 0 from the third
 ``ring_out``           still forwarding, with node 9        0x00 from the moment
                        frames answered 0x03 while the       ``ring_rst_n`` falls
                        core is held
-monitor inputs         0 from the second core edge in       unchanged
-                       reset, and a round in progress is
-                       lost
+monitor inputs         0 from the third core edge after     unchanged
+                       the fall, and a round in progress
+                       is lost
 registers              reset values, START included         unchanged
 frame in flight        lost                                 continues
 =====================  ===================================  ======================
@@ -339,9 +346,10 @@ frame in flight        lost                                 continues
 The readies and ``out_valid`` are gated after their registers by the core
 reset synchronizer's output, which falls with ``core_rst_n``. With no wire
 delay no transfer completes at the first core edge after the reset is
-asserted. In the layout the drop crosses the block, and it is bounded to
-reach a source's register by the second core edge after ``core_rst_n``
-falls, so a source counts no beat at the first two edges after the fall.
+asserted. In the layout the drop crosses the block within 1,666 ps of the
+pin, the output budget included, so it reaches a source's register within
+two core cycles of the fall. A source therefore counts no beat at the first
+two edges after the fall.
 
 After a core reset
     In the first core cycle after the reset ends every ready and
@@ -355,12 +363,14 @@ After a core reset
 
 After a ring reset
     The slave starts outside a frame and looks at every symbol from the one
-    sampled at the first ring edge after the reset ends. A frame whose S0 is
-    sampled at that edge is therefore taken, and an access sent in the first
-    ring cycle after the reset works. ``ring_out`` stays 0x00 until that
-    symbol leaves, two edges later. The core ignores requests for two core
-    cycles after the ring reset ends, well before the first request can
-    reach it.
+    sampled at the fourth ring edge after ``ring_rst_n`` rises. A master
+    must send no S0 that is sampled earlier: a frame whose S0 is sampled at
+    the third edge is lost, and its later symbols are read as symbols
+    outside a frame. The first ring cycle after a ring reset is the one whose
+    symbol is sampled at that fourth edge, and an access whose S0 is sent in
+    it works. ``ring_out`` stays 0x00 until that symbol leaves, two edges
+    later. The core ignores requests for two core cycles after the ring
+    reset ends, well before the first request can reach it.
 
 Resets and the ring
 -------------------
@@ -406,7 +416,7 @@ and a read and then a write sent in the first ring cycle after
 ``core_rst_n`` rises, each after a write at one of the two toggle values.
 The bench run ``ring_reset`` checks a ring reset alone in mid-frame, with a
 request outstanding and right after a write at each toggle value, and an
-access in the first ring cycle after the reset ends. It also follows a core
+access in the first ring cycle after the reset. It also follows a core
 reset with a ring reset at each toggle value, and FILTER must then read its
 reset value (Testbench, sections core_reset and ring_reset).
 
@@ -483,8 +493,9 @@ Core reset during a frame
     streams resume from that frame.
 
 Ring access during a core reset
-    Answered with 0x03, data 0x00. A write is dropped, and nothing is
-    performed after the reset on its behalf.
+    Answered with 0x03. A read returns data 0x00. A write is dropped with
+    its S5-S8 returned as sent, and nothing is performed after the reset on
+    its behalf.
 
 MON_LAMBDA write during a measurement
     Each corrected count uses the entry as it stands at the core edge where

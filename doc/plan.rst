@@ -250,7 +250,9 @@ correction are::
     band = clamp(floor((T - 40) / 5), 0, 15)
     corrected = clamp(raw + ((λ[band]·(T - T0) + 128) >> 8), 0, 65535)
 
-λ is a signed 16-bit entry in counts per °C with 8 fraction bits. The
+λ[band] is a signed 16-bit entry with 8 fraction bits, equal to minus the
+change of the raw count per °C, so that the sum removes the temperature's
+effect. A table loaded with the measured slope itself doubles the error. The
 controller and the register map are in the interface notes.
 
 Memories
@@ -495,8 +497,9 @@ registers with an error status until 16 core cycles after the reset ends.
 Every ``_ready`` and ``out_valid`` is gated after its register by a core
 reset synchronizer's output, which falls as soon as ``core_rst_n`` does. With
 no wire delay no transfer completes on the first edge after the reset is
-asserted; in the layout the drop is bounded to reach the sources by the
-second edge, which the integration notes make the sources' rule.
+asserted. In the layout the drop reaches the sources within two core cycles
+of the fall (1,666 ps from the pin, the output budget included), and the
+integration notes give the sources' rule.
 A ring reset alone idles ``ring_out`` and leaves the core running with its
 settings.
 

@@ -76,7 +76,7 @@ Release 1.0's figures (r21e) are in runs/release_1_0.rst.
 | release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed, on the same build; run to its end | r28 | met |
 | die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r28 | met |
 | tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r28 | met |
-| tile time at 1 and 3 lanes | 5,440 and 1,813 cycles | 5,120 and 2,048 cycles | `LANES=N tb/run.sh` (runs/band_select.rst) | 3 lanes listed in `signoff/pending` |
+| tile time at 1 and 3 lanes, sustained | 5,440 and 1,813 cycles | 5,120 and 2,049 cycles (2,048 and 2,050 in turn) | `LANES=N tb/run.sh` (runs/band_select.rst) | 3 lanes listed in `signoff/pending` |
 | bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r28 | met |
 | mutants | the sign-off bar | 90% (90% in control logic); five survivors, two of them in the band read chain, argued in runs/mutants.rst | sign-off `mutants`, r28 | met |
 | RTL lines / branches covered | 90% / 90% | 99.88% / 99.84% | sign-off `coverage`, r28 | met |
@@ -115,10 +115,12 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   against 777 usable tracks (598 to 742 on r28). Each remaining spot needs
   its own floorplan change, which was not tried (runs/band_select.rst). The
   detailed route has no marker.
-- Three lanes take 2,048 cycles a tile against 1,813 (runs/lanes.rst). At
-  one and three lanes the RTL passes every lane run of `tb/run.sh`, but
-  sign-off's bench holds twelve runs at two lanes, so those runs are not in
-  sign-off.
+- Three lanes take 2,049 cycles a tile, sustained, against 1,813
+  (runs/lanes.rst). Tile periods alternate 2,048 and 2,050, because phase
+  B's hand-over adds 2 cycles at every second tile of every stripe of 56
+  strips. At one and three lanes the RTL passes every lane run of
+  `tb/run.sh`, but sign-off's bench holds its runs at two lanes, so those
+  runs are not in sign-off.
 - The release run passed on r28 and was not repeated on r29.
 - The timing models of r29 are never optimistic but up to 24.29 ps
   pessimistic (`ring_out[7]` earliest output at SS) against the 12 ps bound
