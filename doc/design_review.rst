@@ -272,3 +272,54 @@ write data register, is met on the routed layout (setup +59.5 ps at SS in
 the flow). The netlist's equivalence with the RTL and scan shift are checked
 by the whole sign-off run and ``make check-scan``, whose results are in
 runs/release_1_1.rst.
+
+Warp word reuse and the monitor result pair
+-------------------------------------------
+
+Each lane now keeps its row's last window word and skips a bank read that
+names it again, and the monitor controller stores MON_RAW[i] with
+MON_CORR[i] (commit 813abfb). A reviewer with no part in the change, given
+the change and its documents, added to a copy of the warp a checker that
+compares every word a lane uses with what its bank held when the read
+would have reached it. Over every run of ``tb/run.sh`` at one, two and
+three lanes, stalls runs with three more seeds and sixteen cases of the
+reviewer's own (widths 4 to 448, one and two stripes, zero, smooth,
+random, jittered and clamped flow) it found no mismatch. A standalone
+bench of the controller and the monitor model abandoned a round at every
+cycle from 0 to 4,179 and found every result pair wholly old or wholly new
+(32 mixed pairs on the RTL before the change). Synthesis, timing and the
+gate-level checks were not part of the review. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A 32-column stripe whose sources pad the pixels beyond W with flow
+       that changes from pixel to pixel (random within 8 pixels) took
+       2,820 cycles a tile at two lanes (2,945 at W = 4), because the
+       clamped pixels read a different line of one bank in nearly every
+       slot.
+     - minor
+     - None in the RTL. The interface notes (Streams) ask for pad flow
+       that is constant along a row beyond the left and right edges, and
+       state the cost otherwise.
+     - bench run ``narrow`` with padding that repeats the nearest frame
+       pixel; the changing pad flow is not in the bench
+   * - W2
+     - The plan's phase A step 2 left out that a row's first column always
+       reads its bank.
+     - minor
+     - Text completed.
+     - none (text)
+   * - W3
+     - The interface notes took a MON_LAMBDA entry at the edge where the
+       raw count is taken, which now reads as step 4.
+     - minor
+     - The entry is taken at the edge of step 3.
+     - none (text)

@@ -88,7 +88,13 @@ out        see Output order                                    4·T·W
 
 Tile row r of tile t is frame row 16t-2+r and tile column c of stripe s is
 frame column 224s-16+c, so rows shared by two tiles are sent twice. Pixels
-outside the frame are padded by the sources.
+outside the frame are padded by the sources. Pad flow also sets window
+reads, so beyond the left and right edges it should stay constant along a
+row, as it does when padding repeats the nearest frame pixel or carries zero
+flow. Pad flow that changes from pixel to pixel there makes the clamped
+pixels read a different word of one bank in nearly every slot, and a narrow
+stripe can then take more than 2,720 cycles a tile at two lanes (Window
+loader against warp reads).
 
 Starting a frame
 ~~~~~~~~~~~~~~~~
@@ -498,8 +504,8 @@ Ring access during a core reset
     its behalf.
 
 MON_LAMBDA write during a measurement
-    Each corrected count uses the entry as it stands at the core edge where
-    its raw count is taken. A write that completes at that edge or later is
+    Each corrected count uses the entry as it stands at the core edge of
+    step 3, where the controller takes the count. A write that completes at that edge or later is
     used from the next oscillator on. To correct a whole round with one
     table, write the table while MON_STATUS bit 0 is 0.
 

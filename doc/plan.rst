@@ -379,9 +379,9 @@ once, so the last group of a frame always drains.
 1. Input reorder. Each row holds the current beat of its match and flow
    banks in a 4-pixel register, read once every 8 slots, so a bank is read 4
    times in 8 cycles and never twice in one cycle.
-2. Warp. Each lane reads its own window copy once a slot. A read that names
-   the same word as the last read of its row uses the word kept from that
-   read and leaves the bank free. Window writes wait in a short queue for
+2. Warp. Each lane reads its own window once a slot. A read that names the
+   same word as the last bank read of its row, other than at column 0, uses
+   the word kept from that read and leaves the bank free. Window writes wait in a short queue for
    each bank and lane, behind reads.
 3. Fusion, giving x_N, x_C and luma.
 4. Forward pass. The recurrence has two cycles, because the lane's other row
