@@ -164,3 +164,8 @@ r29,c7ecde0,cts,11.3,0.0,10.1,,,114574,77317,setup met after the tree's repair; 
 r29,c7ecde0,grt,48.7,0.0,10.0,7,,118117,77533,band mouths 321 to 505 nets and none over; seven gcells one track over on M6 and M7 over macros: three at the west reorder column's seam; three at the monitor's north-west corner; one over warp bank 0 at the south edge
 r29,c7ecde0,final,59.5,0.0,-13.9,,,118117,77533,figures on sign-off's extraction before the ECO
 r29,c7ecde0,final eco,59.5,0.0,6.0,,0,120574,77677,ECO on sign-off's extraction; detailed route without marker
+r30,813abfb,place,0.0,0.0,-8.0,,,,,warp word reuse and the monitor result pair (813abfb); setup met at placement (the report gives no positive figure)
+r30,813abfb,cts,23.6,0.0,9.0,,,114523,77465,setup and hold met after the tree's repair
+r30,813abfb,grt,36.9,0.0,10.2,14,,118878,77731,fourteen gcells one track over on M6 and M7: three at the west edge of lane 0's warp bank 0 near the south edge and one each over warp banks at x 180.1 and x 234.3 there; two at the east reorder column's seam; three at the monitor's north-west corner; three over band banks and one in the channel above the warp strips
+r30,813abfb,final,15.1,0.0,-13.5,,,118878,77731,figures on sign-off's extraction before the ECO
+r30,813abfb,final eco,15.5,0.0,10.2,,0,119681,77778,ECO on sign-off's extraction: 803 cells new or resized; the worst setup paths are prev_data inputs behind hold buffers
