@@ -12,7 +12,7 @@ havelock_tdr,max_delays_ns,7.499
 havelock_tdr,period_ns,0.833
 havelock_tdr,power_mw,238.723
 havelock_tdr,setup_slack_ns,0.016034
-havelock_tdr,synth_cells,99282
+havelock_tdr,synth_cells,101348
 havelock_tdr,tile_cycles_times_lanes,5120
 havelock_tdr,timed_endpoints,116439
 havelock_tdr,wire_length_um,970859
