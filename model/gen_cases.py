@@ -128,6 +128,14 @@ EXTREME_X = [-256, 255, -254, 254, -130, 130, -6, 6, -2, 2, 0]
 EXTREME_Y = [-64, 63, -62, 62, -30, 30, -6, 6, -2, 2, 0]
 
 
+def still_scene(settings, rng):
+    scene = smooth_scene(settings, rng)
+    for x, y in scene.cells():
+        scene.flow_x[y][x] = 0
+        scene.flow_y[y][x] = 0
+    return scene
+
+
 def clamps_scene(settings, rng):
     scene = smooth_scene(settings, rng)
     for x, y in scene.cells():
@@ -190,6 +198,7 @@ FRAME_CASES = {
     "flat": (Settings(width=224, stripes=1, tiles=2, decay=224, threshold=48), flat_scene, 16),
     "resets": (Settings(width=224, stripes=1, tiles=2, decay=224, threshold=48), smooth_scene, 17),
     "geometry": (Settings(width=4092, stripes=20, tiles=1, decay=224, threshold=48), texture_scene, 18),
+    "narrow": (Settings(width=32, stripes=1, tiles=5, decay=224, threshold=32), still_scene, 20),
 }
 
 # Frames too long for the testbench keep only their first tiles, and the lines
@@ -201,7 +210,7 @@ PREFIX_CASES = {
 # The runs at one and three lanes use these cases and monitor, which has no
 # output. The down pass rounds at other rows, so each lane count has its own
 # expected output.
-LANE_CASES = ("workload", "stalls", "resets", "long")
+LANE_CASES = ("workload", "stalls", "resets", "long", "narrow")
 OTHER_LANES = (1, 3)
 
 MONITOR_LAMBDAS = [

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.." || exit 1
 
-ALL_RUNS="workload stalls stalls2 clamps first_frame divide flat geometry core_reset ring_reset ring monitor"
+ALL_RUNS="workload stalls stalls2 clamps first_frame divide flat geometry core_reset ring_reset ring monitor narrow monitor_abandon"
 
 plusargs_of() {
   case "$1" in
@@ -18,6 +18,8 @@ plusargs_of() {
     ring_reset) echo "+test=ring_reset +seed=8" ;;
     ring) echo "+test=ring +seed=9" ;;
     monitor) echo "+test=monitor +seed=10" ;;
+    narrow) echo "+test=narrow +seed=13" ;;
+    monitor_abandon) echo "+test=monitor_abandon +seed=14" ;;
     *) return 1 ;;
   esac
 }
@@ -27,7 +29,7 @@ lanes=${LANES:-2}
 case "$lanes" in
   2) out=build/bench; prefix=""; define=""; default_runs=$ALL_RUNS ;;
   1 | 3) out=build/bench_lanes$lanes; prefix="lanes${lanes}_"; define="-DTDR_LANES=$lanes"
-    default_runs="workload stalls stalls2 core_reset ring_reset ring monitor" ;;
+    default_runs="workload stalls stalls2 core_reset ring_reset ring monitor narrow monitor_abandon" ;;
   *) echo "LANES must be 1, 2 or 3"; exit 1 ;;
 esac
 
@@ -75,7 +77,7 @@ for run in $runs; do
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   seconds=$(echo "$end - $start" | bc)
-  printf '%-18s %-12s %6.2f s\n' "$prefix$run" "$last" "$seconds"
+  printf '%-24s %-12s %6.2f s\n' "$prefix$run" "$last" "$seconds"
   if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     failed=1
   fi

@@ -15,6 +15,8 @@ module tdr_tb;
   localparam int MAX_TILES = 1024;
   localparam real RING_HALF = 2.5;
   localparam real RING_PHASE = 1.37;
+  localparam real RING_LEAD = 0.2;
+  localparam real EDGE_GUARD = 0.1;
   localparam longint IDLE_LIMIT = 20000;
   localparam int DROP_BEATS = 65540;
   localparam int DROP_SLACK = 5;    // core cycles between the issue edge and the read, either way
@@ -24,6 +26,19 @@ module tdr_tb;
   localparam int RING_RELEASE_EDGES = 3;
   localparam logic [31:0] TEMP_PROBE = 32'h0000_5A3C;
   localparam logic [31:0] FILTER_PROBE = 32'h0ABC_00F1;
+  localparam int TILE_BUDGET = 5440;
+  localparam int THREE_LANE_PERIOD = 2050;
+  localparam int THREE_LANE_MEAN = 2049;
+  localparam logic [15:0] SWEEP_LAMBDA = 16'h03E8;
+  localparam logic [31:0] SWEEP_TEMP = 32'h0000_1450;
+  localparam logic [31:0] OLD_ROUND = 32'h0000_0105;
+  localparam logic [31:0] NEW_ROUND = 32'h0000_0005;
+  localparam int WATCHED = 3;
+  localparam int NEW_WINDOW = 256;
+  localparam int PROBE_STEP = 64;
+  localparam int SWEEP_FIRST = -8;
+  localparam int SWEEP_LAST = 8;
+  localparam int SWEEP_TRIES = 32;
 
   // CLOCKS
   real period_ns;
@@ -44,13 +59,39 @@ module tdr_tb;
     end
   end
 
-  // The phase offset keeps the ring edges off the core edges.
+  // The phase offset keeps the ring edges off the core edges. A test may set
+  // ring_shift to k. The high phase after the next rising edge then grows so
+  // that later rising edges fall RING_LEAD after a core rising edge and k
+  // core periods later, and ring_shift reads -1 again.
+  int ring_shift;
+  realtime core_rise;
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  function automatic real ring_stretch(input int periods);
+    longint period_ps;
+    longint phase_ps;
+    longint lead_ps;
+    period_ps = longint'((core_low + core_high) * 1000.0);
+    phase_ps = longint'(($realtime - core_rise + 2.0 * RING_HALF) * 1000.0) % period_ps;
+    lead_ps = longint'(RING_LEAD * 1000.0);
+    return real'((lead_ps - phase_ps + period_ps) % period_ps + longint'(periods) * period_ps) / 1000.0;
+  endfunction
+
   initial begin
+    real stretch;
     ring_clk = 1'b0;
+    ring_shift = -1;
     #(RING_PHASE);
     forever begin
       #(RING_HALF) ring_clk = 1'b1;
-      #(RING_HALF) ring_clk = 1'b0;
+      stretch = 0.0;
+      if (ring_shift >= 0) begin
+        stretch = ring_stretch(ring_shift);
+        ring_shift = -1;
+      end
+      #(RING_HALF + stretch) ring_clk = 1'b0;
     end
   end
 
@@ -570,8 +611,45 @@ module tdr_tb;
     end
   endtask
 
+  // Tiles leave phase B at most 5,440/L cycles apart. Three lanes are held
+  // instead to the 2,048 and 2,050 cycles that they sustain on a full
+  // stripe, because they do not meet 5,440/3.
+  task automatic check_tile_periods();
+    longint period;
+    longint total;
+    longint limit;
+    longint periods;
+    if (tile_count < 2 || u_out.index < out_count) begin
+      fail($sformatf("tile periods need every beat of at least 2 tiles, %0d of %0d beats in %0d tiles",
+                     u_out.index, out_count, tile_count));
+      return;
+    end
+    limit = (LANES == 3) ? longint'(THREE_LANE_PERIOD) : longint'(TILE_BUDGET) / longint'(LANES);
+
+    // Periods by last beats
+    total = 0;
+    for (int i = 1; i < tile_count; i++) begin
+      period = u_out.beat_cycle[tiles[i][31:0]] - u_out.beat_cycle[tiles[i - 1][31:0]];
+      total += period;
+      $display("tile %0d ended %0d cycles after tile %0d, limit %0d", i, period, i - 1, limit);
+      if (period > limit)
+        fail($sformatf("tile %0d ended %0d cycles after tile %0d, more than %0d for L = %0d",
+                       i, period, i - 1, limit, LANES));
+    end
+
+    // Mean at three lanes
+    if (LANES == 3) begin
+      periods = longint'(tile_count) - 1;
+      $display("tile periods average %0.2f cycles, limit %0d", real'(total) / real'(periods),
+               THREE_LANE_MEAN);
+      if (total > longint'(THREE_LANE_MEAN) * periods)
+        fail($sformatf("tile periods average %0.2f cycles, more than %0d for L = 3",
+                       real'(total) / real'(periods), THREE_LANE_MEAN));
+    end
+  endtask
+
   // TESTS
-  task automatic test_frames(input bit stalls, input bit steady_rate);
+  task automatic test_frames(input bit stalls, input bit steady_rate, input bit paced);
     configure_stalls(stalls);
     if (stalls) begin
       match_junk = 3;
@@ -590,6 +668,8 @@ module tdr_tb;
     check_status(frame_count);
     compare_reads();
     print_figures(steady_rate);
+    if (paced)
+      check_tile_periods();
   endtask
 
   // Every read-write register after a core reset, with the one write that
@@ -1139,6 +1219,285 @@ module tdr_tb;
     abandon_round();
   endtask
 
+  // Expected results from the monitor model's count, cycles * (24 + osc_sel) / 16,
+  // and the correction of the specification (Monitor correction).
+  function automatic logic [15:0] model_raw(input int oscillator, input int exponent);
+    longint count;
+    count = ((longint'(256) << exponent) * (longint'(24) + longint'(oscillator))) >> 4;
+    return (count > 65535) ? 16'hFFFF : 16'(count);
+  endfunction
+
+  function automatic logic [15:0] model_corrected(input logic [15:0] raw, input logic [15:0] lambda_value,
+                                                   input logic [31:0] temperatures);
+    shortint lambda;
+    byte temperature;
+    byte reference;
+    longint value;
+    lambda = lambda_value;
+    temperature = temperatures[7:0];
+    reference = temperatures[15:8];
+    value = longint'(raw) + ((longint'(lambda) * (longint'(temperature) - longint'(reference)) + 128) >>> 8);
+    return (value < 0) ? 16'h0 : (value > 65535) ? 16'hFFFF : 16'(value);
+  endfunction
+
+  // MONITOR ROUNDS
+  logic [15:0] new_raw [8];
+  logic [15:0] new_corrected [8];
+  logic [15:0] old_raw [8];
+  logic [15:0] old_corrected [8];
+  logic [15:0] read_raw [8];
+  logic [15:0] read_corrected [8];
+  int rounds_done;
+
+  task automatic wait_round();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_ring.read(ADDR_MON_STATUS, status);
+      polls++;
+      if (polls > 1000)
+        abandon("monitor round still busy after 1000 polls");
+    end while (status[0] !== 1'b0);
+    rounds_done++;
+    if (status !== {16'h0, 8'(rounds_done), 8'h00})
+      fail($sformatf("MON_STATUS is %h after round %0d", status, rounds_done));
+  endtask
+
+  task automatic read_results();
+    logic [31:0] value;
+    for (int i = 0; i < 8; i++) begin
+      u_ring.read(ADDR_MON_RAW + 8'(i), value);
+      read_raw[i] = value[15:0];
+      if (value[31:16] !== 16'h0)
+        fail($sformatf("MON_RAW[%0d] reads %h, upper half not 0", i, value));
+      u_ring.read(ADDR_MON_CORR + 8'(i), value);
+      read_corrected[i] = value[15:0];
+      if (value[31:16] !== 16'h0)
+        fail($sformatf("MON_CORR[%0d] reads %h, upper half not 0", i, value));
+    end
+  endtask
+
+  task automatic shift_ring(input int periods);
+    ring_shift = periods;
+    wait (ring_shift < 0);
+  endtask
+
+  // Writes MON_CTRL with S0 at the given ring tick, or at once for -1, and
+  // returns the core cycle of the rising edge after S9 is sent. Two writes
+  // reach the core that many cycles apart while no ring edge lies near a
+  // core edge.
+  task automatic control_write(input logic [31:0] value, input longint at_tick, output longint start_tick,
+                               output longint issue_cycle);
+    logic [31:0] echo;
+    logic [7:0] status;
+    realtime phase;
+    int id;
+    bit cut;
+    if (at_tick > u_ring.tick)
+      wait (u_ring.tick >= at_tick);
+    u_ring.post(1'b1, RING_NODE, ADDR_MON_CTRL, value, id);
+    wait (u_ring.started > id);
+    start_tick = u_ring.frame_start(id);
+    wait (u_ring.tick > start_tick + 9);
+    @(posedge ring_clk);
+    issue_cycle = cycle;
+    phase = $realtime - core_rise;
+    if (phase < EDGE_GUARD || phase > core_low + core_high - EDGE_GUARD)
+      fail($sformatf("write of %h to MON_CTRL issued %0.3f ns after a core edge, too close to know its cycle",
+                     value, phase));
+    u_ring.collect(id, echo, status, cut);
+    if (cut || status !== STATUS_OK)
+      fail($sformatf("write of %h to MON_CTRL gave status %h", value, status));
+    if (at_tick >= 0 && start_tick != at_tick)
+      fail($sformatf("write of %h to MON_CTRL left at ring cycle %0d, not %0d", value, start_tick, at_tick));
+  endtask
+
+  // Returns the core cycles from the new round's write to its abandon.
+  task automatic abandon_try(input int gap, input int stretch, output longint cycles);
+    longint start_tick;
+    longint start_cycle;
+    longint abandon_tick;
+    longint abandon_cycle;
+
+    // Old round
+    u_ring.write(ADDR_MON_CTRL, OLD_ROUND);
+    wait_round();
+
+    // New round and its abandon
+    shift_ring(0);
+    control_write(NEW_ROUND, -1, start_tick, start_cycle);
+    shift_ring(stretch);
+    if (u_ring.tick + 8 > start_tick + longint'(gap))
+      abandon($sformatf("a gap of %0d ring cycles is too short for the abandon", gap));
+    control_write(32'h0, start_tick + longint'(gap), abandon_tick, abandon_cycle);
+    cycles = abandon_cycle - start_cycle;
+
+    // Results
+    u_ring.expect_read(ADDR_MON_STATUS, {16'h0, 8'(rounds_done), 8'h00}, "after the abandoned round");
+    read_results();
+  endtask
+
+  function automatic string cycle_name(input longint offset);
+    return $sformatf("C%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  task automatic test_monitor_abandon();
+    longint delay [SWEEP_TRIES];
+    int order [SWEEP_TRIES];
+    int gaps [SWEEP_TRIES];
+    int stretches [SWEEP_TRIES];
+    logic [15:0] raws [SWEEP_TRIES][8];
+    logic [15:0] corrections [SWEEP_TRIES][8];
+    longint lead;
+    longint earliest;
+    longint low;
+    longint high;
+    longint count_cycle;
+    longint target;
+    longint offset;
+    int tries;
+    int covered;
+    bit found;
+    bit done;
+    cycle_limit = 60000 + SWEEP_TRIES * 9000;
+
+    // The expected pairs come from the monitor model's count and the
+    // correction formula. A whole round at e = 0 must give the new ones.
+    for (int i = 0; i < 16; i++)
+      u_ring.write(ADDR_MON_LAMBDA + 8'(i), {16'h0, SWEEP_LAMBDA});
+    u_ring.write(ADDR_MON_TEMP, SWEEP_TEMP);
+    for (int i = 0; i < 8; i++) begin
+      new_raw[i] = model_raw(i, 0);
+      new_corrected[i] = model_corrected(new_raw[i], SWEEP_LAMBDA, SWEEP_TEMP);
+      old_raw[i] = model_raw(i, 1);
+      old_corrected[i] = model_corrected(old_raw[i], SWEEP_LAMBDA, SWEEP_TEMP);
+    end
+    rounds_done = 0;
+    u_ring.write(ADDR_MON_CTRL, NEW_ROUND);
+    wait_round();
+    read_results();
+    for (int i = 0; i < 8; i++) begin
+      if (read_raw[i] !== new_raw[i] || read_corrected[i] !== new_corrected[i])
+        fail($sformatf("whole round at e = 0: oscillator %0d reads %0d and %0d, expected %0d and %0d",
+                       i, read_raw[i], read_corrected[i], new_raw[i], new_corrected[i]));
+    end
+
+    // An abandon within four windows of 256 cycles leaves oscillator 3's old
+    // count. The probes step out from there and then halve the interval to
+    // the first abandon that leaves the new count. C is the cycle before it,
+    // and the sweep then fills the window around C.
+    low = (longint'(WATCHED) + 1) * longint'(NEW_WINDOW);
+    earliest = low;
+    high = -1;
+    lead = 0;
+    tries = 0;
+    done = 1'b0;
+    while (!done) begin
+      if (high < 0) begin
+        target = low + longint'(PROBE_STEP);
+      end else if (high - low > 1) begin
+        target = (low + high) / 2;
+      end else begin
+        target = -1;
+        for (longint o = longint'(SWEEP_LAST); o >= longint'(SWEEP_FIRST); o--) begin
+          found = 1'b0;
+          for (int t = 0; t < tries; t++) begin
+            if (delay[t] == high - 1 + o)
+              found = 1'b1;
+          end
+          if (!found)
+            target = high - 1 + o;
+        end
+        if (target < 0) begin
+          done = 1'b1;
+          continue;
+        end
+      end
+      if (tries >= SWEEP_TRIES) begin
+        fail($sformatf("the abandon sweep did not settle in %0d tries", SWEEP_TRIES));
+        break;
+      end
+
+      // The ring drifts only 2 ps a cycle against the core, so a whole
+      // number of ring cycles would always hit one core-cycle phase. A
+      // stretch of 0 to 5 core periods reaches the others.
+      gaps[tries] = int'((target - lead) / 6);
+      stretches[tries] = int'((target - lead) % 6);
+      abandon_try(gaps[tries], stretches[tries], delay[tries]);
+      raws[tries] = read_raw;
+      corrections[tries] = read_corrected;
+      $display("abandon try %0d: gap %0d, stretch %0d, %0d cycles after the round's write, MON_RAW[%0d] %0d, MON_CORR[%0d] %0d",
+               tries, gaps[tries], stretches[tries], delay[tries], WATCHED, read_raw[WATCHED], WATCHED,
+               read_corrected[WATCHED]);
+      lead = delay[tries] - 6 * longint'(gaps[tries]) - longint'(stretches[tries]);
+      if (read_raw[WATCHED] === new_raw[WATCHED]) begin
+        if (high < 0 || delay[tries] < high)
+          high = delay[tries];
+      end else if (delay[tries] > low) begin
+        low = delay[tries];
+      end
+      if (high < 0 && low > earliest + 8 * longint'(PROBE_STEP))
+        abandon($sformatf("no abandon left oscillator %0d's new count", WATCHED));
+      tries++;
+    end
+    count_cycle = high - 1;
+    $display("C is %0d cycles after the round's write, the last cycle at which an abandon keeps oscillator %0d's old count",
+             count_cycle, WATCHED);
+
+    // Pairs in cycle order
+    for (int t = 0; t < tries; t++)
+      order[t] = t;
+    for (int t = 1; t < tries; t++) begin
+      for (int u = t; u > 0 && delay[order[u]] < delay[order[u - 1]]; u--) begin
+        int swap;
+        swap = order[u];
+        order[u] = order[u - 1];
+        order[u - 1] = swap;
+      end
+    end
+    for (int k = 0; k < tries; k++) begin
+      int t;
+      t = order[k];
+      offset = delay[t] - count_cycle;
+      $display("abandon at %s (try %0d): MON_RAW[%0d] %0d, MON_CORR[%0d] %0d", cycle_name(offset), t, WATCHED,
+               raws[t][WATCHED], WATCHED, corrections[t][WATCHED]);
+      for (int i = 0; i < 8; i++) begin
+        bit is_new;
+        bit is_old;
+        is_new = raws[t][i] === new_raw[i] && corrections[t][i] === new_corrected[i];
+        is_old = raws[t][i] === old_raw[i] && corrections[t][i] === old_corrected[i];
+        if (!is_new && !is_old)
+          fail($sformatf("abandon at %s: oscillator %0d reads %0d and %0d, not the new pair %0d and %0d nor the old pair %0d and %0d",
+                         cycle_name(offset), i, raws[t][i], corrections[t][i], new_raw[i], new_corrected[i],
+                         old_raw[i], old_corrected[i]));
+        else if (i < WATCHED && !is_new)
+          fail($sformatf("abandon at %s: oscillator %0d kept the old pair", cycle_name(offset), i));
+        else if (i > WATCHED && !is_old)
+          fail($sformatf("abandon at %s: oscillator %0d took the abandoned round's pair", cycle_name(offset), i));
+        if (i == WATCHED && offset > 0 && raws[t][i] !== new_raw[i])
+          fail($sformatf("abandon at %s: oscillator %0d lost the count that an earlier abandon kept",
+                         cycle_name(offset), i));
+      end
+    end
+
+    // Coverage of the window
+    covered = 0;
+    for (longint o = longint'(SWEEP_FIRST); o <= longint'(SWEEP_LAST); o++) begin
+      found = 1'b0;
+      for (int t = 0; t < tries; t++) begin
+        if (delay[t] == count_cycle + o)
+          found = 1'b1;
+      end
+      if (found)
+        covered++;
+      else
+        fail($sformatf("no abandon reached the core at %s", cycle_name(o)));
+    end
+    $display("abandon sweep: %0d tries, %0d of the %0d cycles from %s to %s reached", tries, covered,
+             SWEEP_LAST - SWEEP_FIRST + 1, cycle_name(longint'(SWEEP_FIRST)), cycle_name(longint'(SWEEP_LAST)));
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -1148,7 +1507,7 @@ module tdr_tb;
     random_state = seed_for(seed, 0);
     case (test_name)
       "core_reset", "ring_reset": case_name = "resets";
-      "ring": case_name = "";
+      "ring", "monitor_abandon": case_name = "";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1166,13 +1525,15 @@ module tdr_tb;
     power_on();
 
     case (test_name)
-      "workload": test_frames(1'b0, 1'b1);
-      "stalls": test_frames(1'b1, 1'b0);
-      "clamps", "first_frame", "divide", "flat", "geometry": test_frames(1'b0, 1'b0);
+      "workload": test_frames(1'b0, 1'b1, 1'b1);
+      "stalls": test_frames(1'b1, 1'b0, 1'b0);
+      "clamps", "first_frame", "divide", "flat", "geometry": test_frames(1'b0, 1'b0, 1'b0);
+      "narrow": test_frames(1'b0, 1'b0, 1'b1);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring": test_ring();
       "monitor": test_monitor();
+      "monitor_abandon": test_monitor_abandon();
       default: abandon($sformatf("unknown test %s", test_name));
     endcase
 
