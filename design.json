@@ -100,9 +100,7 @@
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=ring +seed=9",
-      "+test=monitor +seed=10",
-      "+test=narrow +seed=13",
-      "+test=monitor_abandon +seed=14"
+      "+test=monitor +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

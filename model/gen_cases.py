@@ -210,7 +210,7 @@ PREFIX_CASES = {
 # The runs at one and three lanes use these cases and monitor, which has no
 # output. The down pass rounds at other rows, so each lane count has its own
 # expected output.
-LANE_CASES = ("workload", "stalls", "resets", "long", "narrow")
+LANE_CASES = ("workload", "stalls", "resets", "long", "geometry", "narrow")
 OTHER_LANES = (1, 3)
 
 MONITOR_LAMBDAS = [

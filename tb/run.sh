@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.." || exit 1
 
-ALL_RUNS="workload stalls stalls2 clamps first_frame divide flat geometry core_reset ring_reset ring monitor narrow monitor_abandon"
+ALL_RUNS="workload stalls stalls2 clamps first_frame divide flat geometry core_reset ring_reset ring monitor"
 
 plusargs_of() {
   case "$1" in
@@ -18,8 +18,6 @@ plusargs_of() {
     ring_reset) echo "+test=ring_reset +seed=8" ;;
     ring) echo "+test=ring +seed=9" ;;
     monitor) echo "+test=monitor +seed=10" ;;
-    narrow) echo "+test=narrow +seed=13" ;;
-    monitor_abandon) echo "+test=monitor_abandon +seed=14" ;;
     *) return 1 ;;
   esac
 }
@@ -29,7 +27,7 @@ lanes=${LANES:-2}
 case "$lanes" in
   2) out=build/bench; prefix=""; define=""; default_runs=$ALL_RUNS ;;
   1 | 3) out=build/bench_lanes$lanes; prefix="lanes${lanes}_"; define="-DTDR_LANES=$lanes"
-    default_runs="workload stalls stalls2 core_reset ring_reset ring monitor narrow monitor_abandon" ;;
+    default_runs="workload stalls stalls2 geometry core_reset ring_reset ring monitor" ;;
   *) echo "LANES must be 1, 2 or 3"; exit 1 ;;
 esac
 

@@ -39,6 +39,9 @@ module tdr_tb;
   localparam int SWEEP_FIRST = -8;
   localparam int SWEEP_LAST = 8;
   localparam int SWEEP_TRIES = 32;
+  // Ring cycles from the end of a core reset between cases to the first
+  // access, beyond the 36 ns after which a request is always accepted.
+  localparam int CORE_RELEASE_WAIT = 10;
 
   // CLOCKS
   real period_ns;
@@ -587,11 +590,16 @@ module tdr_tb;
     u_ring.write(ADDR_CONTROL, regs_value(ADDR_CONTROL, 32'h1) ^ 32'h2);
   endtask
 
-  task automatic print_figures(input bit steady_rate);
+  // Only the first case of a run prints FIGURE lines, which sign-off reads.
+  task automatic print_figures(input bit steady_rate, input bit figures);
     longint first;
     longint last;
     first = u_match.first_sof_cycle;
     last = u_out.beat_cycle[out_count - 1];
+    if (!figures) begin
+      $display("case %s: %0d cycles from the first match sof to the last output beat", case_name, last - first);
+      return;
+    end
     $display("FIGURE cycles %0d", last - first);
     if (steady_rate) begin
       longint third_tile;
@@ -649,14 +657,14 @@ module tdr_tb;
   endtask
 
   // TESTS
-  task automatic test_frames(input bit stalls, input bit steady_rate, input bit paced);
+  task automatic test_frames(input bit stalls, input bit steady_rate, input bit paced, input bit figures = 1'b1);
     configure_stalls(stalls);
     if (stalls) begin
       match_junk = 3;
       flow_junk = 2;
       prev_junk = 4;
     end
-    cycle_limit = 40000 + 8000 * tile_count;
+    cycle_limit = cycle + longint'(40000 + 8000 * tile_count);
 
     // Trailing beats on flow and prev, never to be taken
     u_flow.add_tail(TAIL_BEATS);
@@ -667,9 +675,26 @@ module tdr_tb;
     finish_traffic();
     check_status(frame_count);
     compare_reads();
-    print_figures(steady_rate);
+    print_figures(steady_rate, figures);
     if (paced)
       check_tile_periods();
+  endtask
+
+  // A core reset between two cases of one run, so that the second starts as
+  // it would in a run of its own. Its vectors load while the core is held.
+  task automatic next_case(input string name);
+    int failures_before;
+    $display("core reset before case %s", name);
+    core_reset_begin();
+    case_name = name;
+    failures_before = failures;
+    load_case(name);
+    if (failures > failures_before)
+      abandon($sformatf("the vectors of case %s could not be read", name));
+    repeat (5 + random_below(5)) @(posedge core_clk);
+    #(random_delay(0.05, 0.75));
+    core_rst_n = 1'b1;
+    repeat (CORE_RELEASE_WAIT) @(posedge ring_clk);
   endtask
 
   // Every read-write register after a core reset, with the one write that
@@ -1342,7 +1367,7 @@ module tdr_tb;
     return $sformatf("C%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
   endfunction
 
-  task automatic test_monitor_abandon();
+  task automatic test_monitor_abandon(input int rounds_before);
     longint delay [SWEEP_TRIES];
     int order [SWEEP_TRIES];
     int gaps [SWEEP_TRIES];
@@ -1360,7 +1385,7 @@ module tdr_tb;
     int covered;
     bit found;
     bit done;
-    cycle_limit = 60000 + SWEEP_TRIES * 9000;
+    cycle_limit = cycle + longint'(60000 + SWEEP_TRIES * 9000);
 
     // The expected pairs come from the monitor model's count and the
     // correction formula. A whole round at e = 0 must give the new ones.
@@ -1373,7 +1398,7 @@ module tdr_tb;
       old_raw[i] = model_raw(i, 1);
       old_corrected[i] = model_corrected(old_raw[i], SWEEP_LAMBDA, SWEEP_TEMP);
     end
-    rounds_done = 0;
+    rounds_done = rounds_before;
     u_ring.write(ADDR_MON_CTRL, NEW_ROUND);
     wait_round();
     read_results();
@@ -1527,13 +1552,21 @@ module tdr_tb;
     case (test_name)
       "workload": test_frames(1'b0, 1'b1, 1'b1);
       "stalls": test_frames(1'b1, 1'b0, 1'b0);
-      "clamps", "first_frame", "divide", "flat", "geometry": test_frames(1'b0, 1'b0, 1'b0);
+      "clamps", "first_frame", "divide", "flat": test_frames(1'b0, 1'b0, 1'b0);
+      "geometry": begin
+        test_frames(1'b0, 1'b0, 1'b0);
+        next_case("narrow");
+        test_frames(1'b0, 1'b0, 1'b1, 1'b0);
+      end
       "narrow": test_frames(1'b0, 1'b0, 1'b1);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring": test_ring();
-      "monitor": test_monitor();
-      "monitor_abandon": test_monitor_abandon();
+      "monitor": begin
+        test_monitor();
+        test_monitor_abandon(1);
+      end
+      "monitor_abandon": test_monitor_abandon(0);
       default: abandon($sformatf("unknown test %s", test_name));
     endcase
 
