@@ -246,3 +246,38 @@ enables or the stage registers inside the block, and the bench does not
 reach into the design. This is an argument from reading the RTL. It was not
 proved, and sign-off's own proof did not decide either mutant within its
 time.
+
+Release 1.2: warp word reuse and the monitor result pair
+--------------------------------------------------------
+
+On commit b75623e, with the RTL of 813abfb and the bench runs of 3e4bca4,
+the check in a CI rehearsal (``make signoff-rtl`` in a clean clone) caught
+29 of 30 mutants over all modules and 18 of 20 in control logic, against
+bars of 85% and 70%. Sign-off proved two more to change no output. Three
+survived:
+
+====  ========  ========================================================  ==========
+no.   draw      change                                                    verdict
+====  ========  ========================================================  ==========
+10    all       ``tdr_band_buffers.sv:59``, ``read_at[bank].bank ==       equivalent
+                2'(bank)`` stuck at 1 in ``b_sel``
+95    control   ``tdr_seq_a.sv:172``, ``next_valid`` stuck at 1 in        equivalent
+                ``fwd_ready``
+100   control   ``tdr_warp_lane.sv:128``, the reset of lane 1's window    equivalent
+                slot stage (``slot_4``, ``column_4``, ``row_4``,
+                ``row_start_4``) stuck at 0
+====  ========  ========================================================  ==========
+
+Mutants 10 and 95 are the changes argued above as mutant 10 of release 1.1
+and mutant 96. Mutant 100 lies in the new reuse logic:
+
+Mutant 100
+    In reset the four registers load their inputs instead of 0. Those
+    inputs come from the stage before, whose registers are reset, and from
+    ``win_base``, which the warp control resets. The lane's reset lasts at
+    least two edges, so at the second edge in reset the stage loads the
+    values that reset gives it, and it leaves reset as without the mutant.
+    While the lane is in reset ``kept_valid`` is 0, so no read is reused.
+
+No test was added: none of the three can change an output. This rests on
+reading the RTL, not on a proof.

@@ -43,18 +43,21 @@ commit.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 067dd9d. Since then it has changed three times,
+The RTL was frozen at commit 067dd9d. Since then it has changed four times,
 each with a reason from a report or a review: the lane runs at one and three
 lanes (commits up to e6b252e, which left the two-lane netlist byte-identical,
 runs/lanes.rst), the band read chain (1f9758d, from the congestion maps of
-r19 and r21, and 60a486f, from its review), and the pair word and phase A's
+r19 and r21, and 60a486f, from its review), the pair word and phase A's
 merge at the band pins (6e2b7f2, from the channel crossings report of r28;
-its review's one finding, M1, was in the floorplan script, doc/design_review.rst).
-`make lanes-same` now holds the two-lane netlist to that of 6e2b7f2.
+its review's one finding, M1, was in the floorplan script), and the warp's
+word reuse with the monitor's result pair (813abfb, from two faults found
+in simulation, runs/release_1_2.rst; its review found no fault in the RTL,
+doc/design_review.rst). `make lanes-same` now holds the two-lane netlist to
+that of 813abfb.
 
 | figure | value | source |
 |---|---|---|
-| synthesized cells | 99,282 | sign-off `size`, r28 |
+| synthesized cells | 101,348 | sign-off `size`, r30 |
 | macro area | 58,659 µm² (29 memories 58,339 µm², monitor 320 µm²) | macro LEF sizes |
 | core at 66% | 378 x 301.32 µm (113,899 µm²), 1:1.254 | `flow/config.mk` |
 | die | 382.32 x 305.64 µm, 116,853 µm² | `flow/config.mk` |
