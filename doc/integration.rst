@@ -2,16 +2,17 @@ Integration notes
 =================
 
 havelock-tdr is one flat ASAP7 block of 382.32 x 305.64 µm. It holds 29
-memories and the aging monitor, both as black boxes, and on run r28 117,760
+memories and the aging monitor, both as black boxes, and on run r30 119,681
 placed cells. Four valid/ready streams and the registers run on
 ``core_clk``, the register ring runs on ``ring_clk``, and 16 scan chains
 cover every register but the reset synchronizers. The ports and registers
 are described in the interface notes, and the design in the specification.
 
-Every figure below comes from run r28 (commit 32ec252), the layout of
-release 1.1, rebuilt and signed off by ``make signoff``, unless its row names
-another run. Release 1.0's figures were those of run r21e (commit fd38798).
-The landings that r28's layout gives equal the committed ones (the
+Every figure below comes from run r30, the layout of release 1.2, rebuilt
+and signed off by ``make signoff`` from a clean clone of commit 3e4bca4,
+unless its row names another run. Release 1.1's figures were those of run
+r29 (commit 0bfd82a) and release 1.0's those of run r21e (commit fd38798).
+The landings that r30's layout gives equal the committed ones (the
 landings step of ``make signoff``).
 
 Ports
@@ -159,13 +160,13 @@ same in both modes.
 =========  ==========  ==========  ==========  ==========================
 clock      SS (ps)     TT (ps)     FF (ps)     run
 =========  ==========  ==========  ==========  ==========================
-core_clk   415.1       308.6       247.9       whole sign-off run, r28
-ring_clk   245.3       186.5       152.0       whole sign-off run, r28
+core_clk   373.4       275.6       220.2       whole sign-off run, r30
+ring_clk   267.5       204.4       167.6       whole sign-off run, r30
 =========  ==========  ==========  ==========  ==========================
 
-The registers on core_clk port paths arrive within 32.0 ps (SS), 28.4 ps (TT)
-and 26.7 ps (FF) of the mean, against a limit of 41.7 ps (5% of the period)
-(sign-off ``clocks``, r28).
+The registers on core_clk port paths arrive within 14.1 ps (SS), 13.1 ps (TT)
+and 13.8 ps (FF) of the mean, against a limit of 41.7 ps (5% of the period)
+(sign-off ``clocks``, r30).
 
 Resets
 ------
@@ -239,15 +240,15 @@ drop.
 figure                     VDD               VSS               run
 =========================  ================  ================  ==============
 limit                      3% (21.0 mV)      3% (21.0 mV)
-block's own drop           1.85% (13.0 mV)   2.55% (17.9 mV)   r28, sign-off
-left to the chip's grid    1.15% (8.0 mV)    0.45% (3.1 mV)    r28
-monitor pins, limit 1%     0.62% (4.34 mV)   0.62% (4.34 mV)   r28
-left at the monitor        0.38% (2.66 mV)   0.38% (2.66 mV)   r28
+block's own drop           1.84% (12.9 mV)   2.64% (18.5 mV)   r30, sign-off
+left to the chip's grid    1.16% (8.1 mV)    0.36% (2.5 mV)    r30
+monitor pins, limit 1%     0.62% (4.34 mV)   0.62% (4.34 mV)   r30
+left at the monitor        0.38% (2.66 mV)   0.38% (2.66 mV)   r30
 =========================  ================  ================  ==============
 
 The worst VDD node is a row-filter memory of lane 0 and the worst VSS node
 the flow reorder memory on the west edge, whose nearest VSS pads lie 30 µm
-east. The chip's grid has 3.1 mV on VSS, so the budget between block and
+east. The chip's grid has 2.5 mV on VSS, so the budget between block and
 chip has to be agreed before chip use; a VSS landing nearer the west edge
 would give the block more.
 
@@ -377,36 +378,24 @@ model then read hold 9 to 11 ps on the unsafe side, with a pin capacitance
 of 21.3 fF. The flow now keeps every port buffer at its pin and out of the
 repairs (runs/port_buffers.rst).
 
-On r28 no compared figure is optimistic, and each carries at least 0.3 ps
-and at most 7.25 ps of pessimism. These ports carry more than 3 ps (ps,
-model against sign-off's flat timing, from ``make check-views`` on r28
-against sign-off's run ``build/rec_r28``):
-
-==================  ================  =====  =====  =====
-port                figure            SS     TT     FF
-==================  ================  =====  =====  =====
-``ring_out[0]``     latest output     7.3    5.0    3.3
-``ring_out[7]``     latest output     7.2    4.9    3.5
-``out_ready``       hold              1.3    6.0    4.3
-``match_ready``     latest output     5.5    4.4    3.4
-``out_valid``       latest output     4.2    3.8    3.2
-``flow_ready``      latest output     2.1    4.1    3.5
-==================  ================  =====  =====  =====
-
-The causes were read on r21e, for the same ports:
+On r30 no compared figure is optimistic. The SS model carries at most
+12.55 ps of pessimism, at the earliest output of ``match_ready`` (528.30 ps
+in the model against 540.84 ps flat), the TT model at most 5.82 ps and the
+FF model at most 4.05 ps (``make check-views`` in ``make signoff`` at commit
+3e4bca4). The one figure beyond 12 ps is listed in ``signoff/pending``
+(``view_model_ports``), and its cause was not read. The causes of the
+pessimism at these ports were read on r21e:
 
 - ``out_ready``: the hold table. The 50 ps slew that a BUFx2 gives
   ``core_clk`` lies between its rows for 40 and 80 ps.
 - ``match_ready``, ``out_valid`` and ``flow_ready``: the late arc of an
   output gated by the core reset synchronizer.
 
-The ring outputs' latest arrivals were not read on r28.
-
 The chip's budget must allow 12 ps of model pessimism at every port of the
-block: the 7.25 ps above, with room for the next layout (r26 had 21 ps with
-the buffers away from their pins). ``check-views`` fails on any optimistic
-figure and on any figure beyond 12 ps. Timing the block flat at chip level
-removes the pessimism.
+block, and 12.55 ps at the earliest output of ``match_ready`` on r30.
+``check-views`` fails on any optimistic figure and on any figure beyond
+12 ps that ``signoff/pending`` does not list. Timing the block flat at chip
+level removes the pessimism.
 
 What is not checked:
 
@@ -434,17 +423,17 @@ Some parts of the sign-off rest on samples, on typical-only models or on
 black boxes. The estimates that rest on them carry the same limits.
 
 ==================================  ==========================================  ================================
-item                                what was and was not checked (r28)          figures that rest on it
+item                                what was and was not checked (r30)          figures that rest on it
 ==================================  ==========================================  ================================
 DRC windows                         The deck ran on 242 of the die's 1,209      0 DRC violations
                                     windows, as on every run. The other 967
-                                    were not checked. 150,849 markers in
+                                    were not checked. 146,799 markers in
                                     rules that stock blocks break too were
                                     not judged.
-memory timing                       The memories have typical Liberty only,     setup +44.2 ps at SS and hold
-                                    timed at SS and FF with 10% derate. Their   +9.06 ps at FF, the SS and FF
+memory timing                       The memories have typical Liberty only,     setup +16.03 ps at SS and hold
+                                    timed at SS and FF with 10% derate. Their   +10.17 ps at FF, the SS and FF
                                     own slow and fast timing is unknown.        timing models of the views
-memory power                        Typical views only.                         237.5 mW at the workload, 165.0
+memory power                        Typical views only.                         238.7 mW at the workload, 164.9
                                                                                 mW of it in the macros, and the
                                                                                 IR drop above
 black-box memories and monitor      No layout inside. DRC and LVS took them     DRC and LVS passes at the

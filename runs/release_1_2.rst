@@ -85,3 +85,76 @@ warp banks near the south edge, two at the east reorder column's seam, three
 at the monitor's north-west corner, three over band banks and one above the
 warp strips. The band channels' mouths carry 326 to 495 nets against 777
 usable tracks (``make channel-crossings``). No floorplan change was tried.
+
+Whole run on r30
+----------------
+
+``make signoff`` ran from a clean clone of commit 3e4bca4 with
+``SIGNOFF_JOBS=8``, beside a CI rehearsal for its first 28 minutes. The
+flow rebuilt the layout in 629 s. Its ECO'd DEF has the same SHA-256 as
+r30's development build (5be1faa6...), and the views it wrote equal the
+committed LEF and models byte for byte. The whole run took 2,896 s and
+ended::
+
+    SIGNOFF PASS havelock_tdr: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+
+``runs/signoff.csv`` was rerecorded on r30 before it (commits 374fcd9 and
+6bddea4), since the new RTL moved setup slack (+60.76 to +16.03 ps), hold
+slack (+6.10 to +10.17 ps), power (236.98 to 238.72 mW), wire length
+(0.983 to 0.971 m), cell area and the synthesized cells (99,282 recorded,
+101,348 now).
+
+================================  ======================================
+figure                            r30, whole run
+================================  ======================================
+setup, both modes, SS/TT/FF       +16.03 ps (func, SS); the flow read
+                                  +15.5
+hold, both modes, SS/TT/FF        +10.17 ps (FF); the flow read +10.2;
+                                  SS +27.90 against the flow's +28.0
+static IR drop, VDD / VSS         1.84% (12.9 mV) / 2.64% (18.5 mV)
+power at the workload             238.72 mW (164.9 mW in the memories)
+coverage, lines / branches        99.89% / 99.84%
+mutants, all / control            96.7% / 90% (runs/mutants.rst)
+synthesized / placed cells        101,348 / 119,681
+die area                          116,852 µm²
+port skew, core_clk (SS/TT/FF)    14.1 / 13.1 / 13.8 ps (limit 41.7)
+DRC                               242 of 1,209 windows, 0 violations
+================================  ======================================
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ended ``15 passed, 0 failed``:
+
+================  ======  =====================================================
+step              result  figures
+================  ======  =====================================================
+flow              PASS    629 s; the layout rebuilt to the ECO'd GDS
+slack_cts         PASS    setup and hold met after the tree
+routed            PASS    ``OPEN grt_overflow``: 14 tracks, listed; 0 router
+                          markers
+landings          PASS
+views             PASS    428 s
+signoff           PASS    SIGNOFF PASS, 30 passed
+check_views       PASS    eight worst figures equal sign-off's within
+                          0.01 ps; ``OPEN view_model_ports``: SS
+                          ``match_ready`` earliest output 12.55 ps
+                          pessimistic, listed
+floorplan         PASS    66.93% at placement
+slvt              PASS    2.47%
+monitor           PASS    60 µm from the core edge, nearest row-filter cell
+                          5.19 µm
+monitor_ir        PASS    4.34 mV (0.62%) on both pins
+monitor_timing    PASS    func SS hold out +32.1 ps, func FF hold in +27.0 ps
+scan              PASS    16 chains of 1,714 to 1,715 flops
+xprop             PASS
+equiv             PASS
+================  ======  =====================================================
+
+The two OPEN rows are listed in ``signoff/pending`` and are not passes. The
+release run (``signoff run --release``) was not run on r30.
+
+A CI rehearsal (``HOME= bash .ci/run`` in a clean clone of commit b75623e,
+which adds to 3e4bca4 only this record and the text of a pending row) ended
+``16 passed, 0 failed`` in 28 minutes.

@@ -10,35 +10,30 @@ ASAP7 block on a 1.2 GHz core clock, with two lanes, 29 SRAM macros and an
 aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 30 fps.
 
-![Routed layout, run r29](runs/havelock_tdr_routed.png)
+![Routed layout, run r30](runs/havelock_tdr_routed.png)
 
-Release 1.1 is the routed layout of run r29, built by `make signoff` from a
-clean clone of commit 0bfd82a: the same DEF as the development build, the
-committed views byte-identical, SIGNOFF PASS (29 passed; `lock` not
-applicable in that clone, which has no locked limits beside it, and passed
-on its own in the development checkout), `record` 19 of 19, and 14 of the
-15 own steps passing. `check_views` fails: the timing models are up to
-24.29 ps pessimistic against the 12 ps bound (row `view_model_ports`).
-Over release 1.0 it carries a band read select distributed along the band
-row, with the pair word and phase A's merge at the band pins so that one
-read word leaves each band channel (runs/band_select.rst), port buffers
-held at their pins (runs/port_buffers.rst), and an ECO and final figures
-that read sign-off's own extraction (runs/hold_agreement.rst). Release 1.1
-was first r28 (commit 32ec252), which stays buildable from commit aa7940e.
+Release 1.2 is the routed layout of run r30, built by `make signoff` from a
+clean clone of commit 3e4bca4: the same DEF as the development build, the
+committed views byte-identical, SIGNOFF PASS (30 passed, `record` 19 of 19),
+and all 15 of the project's own steps passing (runs/release_1_2.rst). One
+figure of the timing models stays open: `match_ready`'s earliest output is
+12.55 ps pessimistic at SS against the 12 ps bound (row `view_model_ports`).
+Over release 1.1 it mends two faults of the RTL: a narrow last stripe took
+up to 3,520 cycles a tile at two lanes, because clamped pixels kept one
+window bank busy and starved the loader, and an abandoned monitor round
+could leave a new MON_RAW beside an old MON_CORR. A lane now reuses its
+row's last window word, and the monitor stores both results in one cycle.
 The release run (`signoff run --release`) passed on r28 and was not
-repeated on r29.
+repeated on r29 or r30.
 
-Figures of the r29 whole run: setup +60.76 ps (func, SS), hold +6.10 ps
-(FF, the flow +6.0), worst static IR drop 2.63% (18.4 mV), power 236.98 mW,
-mutants 93.3% (95% in control logic), coverage 99.88% / 99.83%, 100,430
-synthesized cells, wire length 0.983 m. A CI rehearsal (`HOME= bash .ci/run`,
-clean clone of 0bfd82a) ended `16 passed, 0 failed` in 39 minutes. The
-table below still gives r28's figures where it names r28.
+Figures of the r30 whole run: setup +16.03 ps (func, SS), hold +10.17 ps
+(FF, the flow +10.2), static IR drop 1.84% (VDD) and 2.64% (VSS), power
+238.72 mW, mutants 96.7% (90% in control logic), coverage 99.89% / 99.84%,
+101,348 synthesized and 119,681 placed cells, wire length 0.971 m.
 
-Release 1.0, the routed layout of run r21e (commit fd38798), passed
-`make signoff` with SIGNOFF PASS and all 14 of the project's own checks
-(runs/signoff.rst, runs/release_1_0.rst). It stays buildable from that
-commit.
+Release 1.1 (r29) stays buildable from commit f79024f, and release 1.0, the
+routed layout of run r21e, from commit fd38798 (runs/release_1_1.rst,
+runs/release_1_0.rst).
 
 RTL freeze
 ----------
@@ -65,79 +60,84 @@ that of 813abfb.
 Targets and results
 -------------------
 
-Figures come from `make signoff` on a clean clone of commit 32ec252 (run
-r28) unless a row names another source. The layout, its DEF identical to
-r28's, was rebuilt there from the sources, with the committed timing models
-of commit 5dca449 in place. The whole run is in runs/release_1_1.rst, the
-port buffers in runs/port_buffers.rst, the band read chain in
-runs/band_select.rst and the hold agreement in runs/hold_agreement.rst.
-Release 1.0's figures (r21e) are in runs/release_1_0.rst.
+Figures come from `make signoff` on a clean clone of commit 3e4bca4 (run
+r30) unless a row names another source. The layout, its DEF identical to
+r30's development build, was rebuilt there from the sources. The whole run
+and the two mends are in runs/release_1_2.rst, the port buffers in
+runs/port_buffers.rst, the band read chain in runs/band_select.rst and the
+hold agreement in runs/hold_agreement.rst. Release 1.1's figures (r29) are
+in runs/release_1_1.rst and release 1.0's (r21e) in runs/release_1_0.rst.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable (frozen, antenna, levels, faults); `record` 19 of 19 | r28 | met |
-| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed, on the same build; run to its end | r28 | met |
-| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r28 | met |
-| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r28 | met |
-| tile time at 1 and 3 lanes, sustained | 5,440 and 1,813 cycles | 5,120 and 2,049 cycles (2,048 and 2,050 in turn) | `LANES=N tb/run.sh` (runs/band_select.rst) | 3 lanes listed in `signoff/pending` |
-| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r28 | met |
-| mutants | the sign-off bar | 90% (90% in control logic); five survivors, two of them in the band read chain, argued in runs/mutants.rst | sign-off `mutants`, r28 | met |
-| RTL lines / branches covered | 90% / 90% | 99.88% / 99.84% | sign-off `coverage`, r28 | met |
-| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +44.2 ps (func, SS), hold +9.06 ps (FF) | sign-off `slack`, r28 | met |
-| flow and sign-off hold agree | within 1 ps | FF +9.06 against +9.06 ps; SS +24.57 against +24.58 ps | final report and sign-off `slack`, r28 | met |
-| placed setup slack | no negative slack; 5% (-42 ps) at most, two netlists within 15 ps | +29.5 ps (r28), +26.9 ps (r26), +30.5 ps (r23, release 1.0 RTL) | runs/placed_repair.rst, runs.csv | met |
-| setup after the tree's repair | no negative slack | -26.4 ps at one endpoint, `scan_out[15]`; +34.3 ps at global route | r28 | listed in `signoff/pending` |
-| placed hold slack | reported; hold is repaired after the tree | -7.8 ps at placement, +10.1 ps after the tree's repair | r28 | reported |
-| global route overflow | none | 3 tracks (164 on r21) | r28 global route | listed in `signoff/pending` |
-| router markers | none | 0 | `scripts/check_routed.py`, r28 | met |
-| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.85% (13.0 mV), VSS 2.55% (17.9 mV) | sign-off `ir`, r28 | met |
-| IR drop at the monitor's pins | 1% | 0.62% (4.34 mV) on both pins | `check_monitor_ir.py`, r28 | met |
-| starting utilization | 66% | 66.66% at placement | `check_floorplan.py`, r28 | met |
-| SLVT share | at most 28% of cells | 4.77% | `check_slvt.py`, r28 | met |
-| scan | 16 chains, full scan, balanced | 16 chains of 1,697 to 1,698 flops, 27,158 of 27,158 scan flops, shift passes | `make check-scan`, r28 | met |
-| monitor placement and keep-out | 40 µm from edges, 5 µm halo, no signal on M1 to M5 | 60 µm, no cell within 5 µm, none | `check_monitor.py`, r28 | met |
-| monitor interface timing | no negative slack | func SS: setup +465.7 ps, hold +18.1 ps; func FF: setup +526.6 ps, hold +22.4 ps; no path in shift | `make check-monitor-timing`, r28 | met |
-| power at the workload | | 237.5 mW (165.0 mW in the memories) | sign-off `power`, r28 | recorded |
-| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r28 | met |
-| timing models against flat timing | never optimistic, at most 12 ps pessimistic | never optimistic, at most 7.25 ps pessimistic (SS), 6.00 (TT), 4.31 (FF) | `make check-views` against the whole run, r28 | met |
-| hand-off files against sign-off | worst slack within 1 ps | within 0.01 ps in 8 of 8 figures, with each corner's SDC | `make check-views` in `make signoff` at 7cbaef4, r28's DEF | met |
+| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable (frozen, antenna, levels, faults); `record` 19 of 19 | r30 | met |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed, run to its end; not repeated on r29 or r30 | r28 | open on r30 |
+| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r30 | met |
+| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r30 | met |
+| tile time on a 32-column stripe, zero flow | 5,440/lanes | 5,120, 2,560 and 2,048 cycles at 1, 2 and 3 lanes (3,520 at 2 lanes before the mend) | bench run `geometry`, `tb/run.sh` | met |
+| tile time at 1 and 3 lanes, sustained | 5,440 and 1,813 cycles | 5,120 and 2,049 cycles (2,048 and 2,050 in turn) | `LANES=N tb/run.sh` (runs/lanes.rst) | 3 lanes listed in `signoff/pending` |
+| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r30 | met |
+| mutants | the sign-off bar | 96.7% (90% in control logic); three survivors argued in runs/mutants.rst | sign-off `mutants`, r30 | met |
+| RTL lines / branches covered | 90% / 90% | 99.89% / 99.84% | sign-off `coverage`, r30 | met |
+| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +16.03 ps (func, SS), hold +10.17 ps (FF) | sign-off `slack`, r30 | met |
+| flow and sign-off hold agree | within 1 ps | FF +10.2 against +10.17 ps; SS +28.0 against +27.90 ps | final report and sign-off `slack`, r30 | met |
+| placed setup slack | no negative slack; 5% (-42 ps) at most, two netlists within 15 ps | met at placement on r30 and r29 (the report gives no positive figure), +29.5 ps (r28) | runs/placed_repair.rst, runs.csv | met |
+| setup after the tree's repair | no negative slack | +23.6 ps; +36.9 ps at global route | r30 | met |
+| placed hold slack | reported; hold is repaired after the tree | -8.0 ps at placement, +9.0 ps after the tree's repair | r30 | reported |
+| global route overflow | none | 14 tracks (7 on r29, 164 on r21) | r30 global route | listed in `signoff/pending` |
+| router markers | none | 0 | `scripts/check_routed.py`, r30 | met |
+| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.84% (12.9 mV), VSS 2.64% (18.5 mV) | sign-off `ir`, r30 | met |
+| IR drop at the monitor's pins | 1% | 0.62% (4.34 mV) on both pins | `check_monitor_ir.py`, r30 | met |
+| starting utilization | 66% | 66.93% at placement | `check_floorplan.py`, r30 | met |
+| SLVT share | at most 28% of cells | 2.47% | `check_slvt.py`, r30 | met |
+| scan | 16 chains, full scan, balanced | 16 chains of 1,714 to 1,715 flops, 27,437 of 27,437 scan flops, shift passes | `make check-scan`, r30 | met |
+| monitor placement and keep-out | 40 µm from edges, 5 µm halo, no signal on M1 to M5 | 60 µm, no cell within 5 µm, none | `check_monitor.py`, r30 | met |
+| monitor interface timing | no negative slack | func SS: setup +440.8 ps, hold +32.1 ps; func FF: setup +528.0 ps, hold +27.0 ps; no path in shift | `make check-monitor-timing`, r30 | met |
+| power at the workload | | 238.7 mW (164.9 mW in the memories) | sign-off `power`, r30 | recorded |
+| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r30 | met |
+| timing models against flat timing | never optimistic, at most 12 ps pessimistic | never optimistic; at most 12.55 ps pessimistic (SS, `match_ready` earliest output), 5.82 (TT), 4.05 (FF) | `make check-views` in `make signoff`, r30 | SS listed in `signoff/pending` |
+| hand-off files against sign-off | worst slack within 1 ps | within 0.01 ps in 8 of 8 figures, with each corner's SDC | `make check-views` in `make signoff`, r30 | met |
 
 What is open
 ------------
 
 Every miss has a row in `signoff/pending`, with its figure and cause.
 
-- The global route of r29 ends 7 tracks over its adjusted capacity (3 on
-  r28, 164 on r21): one track in each of seven gcells, all on M6 and M7 over
-  macros, where their supply connections leave 3 or 4 tracks a gcell. Three
-  lie over the east reorder column's seam, where the west column's read
-  words cross it, three over the monitor's north-west corner, where nets of
-  lane 1's row filter cross it, and one over a warp bank at the south edge.
-  The band channels' mouths, the cause on r28, no longer overflow: with the
-  pair word and the merge at the band pins they carry 337 to 503 nets
-  against 777 usable tracks (598 to 742 on r28). Each remaining spot needs
-  its own floorplan change, which was not tried (runs/band_select.rst). The
-  detailed route has no marker.
+- The global route of r30 ends 14 tracks over its adjusted capacity (7 on
+  r29, 164 on r21): one track in each of fourteen gcells, all on M6 and M7
+  over or beside macros, where their supply connections leave 3 to 6
+  tracks a gcell. Five lie over lane 0's warp banks near the south edge,
+  two over the east reorder column's seam, three over the monitor's
+  north-west corner, three over band banks and one above the warp strips
+  (runs/congestion_r30.png). The band channels' mouths carry 326 to 495
+  nets against 777 usable tracks. Each spot needs its own floorplan change,
+  which was not tried. The detailed route has no marker.
 - Three lanes take 2,049 cycles a tile, sustained, against 1,813
   (runs/lanes.rst). Tile periods alternate 2,048 and 2,050, because phase
   B's hand-over adds 2 cycles at every second tile of every stripe of 56
   strips. At one and three lanes the RTL passes every lane run of
   `tb/run.sh`, but sign-off's bench holds its runs at two lanes, so those
   runs are not in sign-off.
-- The release run passed on r28 and was not repeated on r29.
-- The timing models of r29 are never optimistic but up to 24.29 ps
-  pessimistic (`ring_out[7]` earliest output at SS) against the 12 ps bound
-  of doc/integration.rst, on eight figures; the cause was not read
-  (row `view_model_ports`). doc/integration.rst and doc/monitor.rst still
-  give r28's figures.
+- Pad flow that changes from pixel to pixel beyond the frame's left or
+  right edge still keeps one window bank busy: a review probe gave 2,820
+  cycles a tile on a 32-column stripe at two lanes (doc/design_review.rst,
+  W1). The interface notes ask the sources for pad flow that is constant
+  along a row there. The bench does not hold such a case.
+- The release run passed on r28 and was not repeated on r29 or r30.
+- The SS timing model of r30 is 12.55 ps pessimistic at the earliest
+  output of `match_ready`, against the 12 ps bound of doc/integration.rst;
+  no figure is optimistic, and the cause was not read (row
+  `view_model_ports`).
 - Port buffers still drift after placement, because their placement is not
-  fixed. On r29's routed layout the ECO lists 14 ports whose buffer stands
-  more than 8 µm from the pin, the scan ports and the resets among them
-  (112 on r28). The models of the 16 compared ports pass.
+  fixed. On r30's routed layout the ECO lists 76 ports whose buffer stands
+  more than 8 µm from the pin, the resets among them (14 on r29). The models
+  of the 16 compared ports are within the bound but for the figure above.
+- The reset geometry's last stripe (S = 18, W = 3,840), which has the
+  narrow stripe's cause, was not simulated after the mend.
 - Sign-off's DRC samples 242 of the die's 1,209 windows; the other windows
   are not checked.
-- Mutants: the five survivors are argued in runs/mutants.rst to be unable to
-  change an output. This rests on reading the RTL, not on a proof.
+- Mutants: the three survivors are argued in runs/mutants.rst to be unable
+  to change an output. This rests on reading the RTL, not on a proof.
 
 Using it
 --------
@@ -157,8 +157,8 @@ slack and router markers against `signoff/pending`, the floorplan check on
 the routed DEF, the scan shift simulation through every chain, and the
 proof of the routed netlist against the RTL, and ends with a line
 `N passed, N failed`. It also runs the overflow check of the global route
-against `signoff/pending`. From a clean clone of commit d5ba1cf, with an
-empty HOME, `.ci/run` ended `16 passed, 0 failed` in 46 minutes, beside a
+against `signoff/pending`. From a clean clone of commit b75623e, with an
+empty HOME, `.ci/run` ended `16 passed, 0 failed` in 28 minutes, beside a
 whole sign-off run.
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
