@@ -23,8 +23,8 @@ up to 3,520 cycles a tile at two lanes, because clamped pixels kept one
 window bank busy and starved the loader, and an abandoned monitor round
 could leave a new MON_RAW beside an old MON_CORR. A lane now reuses its
 row's last window word, and the monitor stores both results in one cycle.
-The release run (`signoff run --release`) passed on r28 and was not
-repeated on r29 or r30.
+The release run (`signoff run --release`) on the same build also ended
+SIGNOFF PASS, 30 passed.
 
 Figures of the r30 whole run: setup +16.03 ps (func, SS), hold +10.17 ps
 (FF, the flow +10.2), static IR drop 1.84% (VDD) and 2.64% (VSS), power
@@ -71,7 +71,7 @@ in runs/release_1_1.rst and release 1.0's (r21e) in runs/release_1_0.rst.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable (frozen, antenna, levels, faults); `record` 19 of 19 | r30 | met |
-| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed, run to its end; not repeated on r29 or r30 | r28 | open on r30 |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed, run to its end on the same build | r30 | met |
 | die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r30 | met |
 | tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r30 | met |
 | tile time on a 32-column stripe, zero flow | 5,440/lanes | 5,120, 2,560 and 2,048 cycles at 1, 2 and 3 lanes (3,520 at 2 lanes before the mend) | bench run `geometry`, `tb/run.sh` | met |
@@ -123,7 +123,6 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   cycles a tile on a 32-column stripe at two lanes (doc/design_review.rst,
   W1). The interface notes ask the sources for pad flow that is constant
   along a row there. The bench does not hold such a case.
-- The release run passed on r28 and was not repeated on r29 or r30.
 - The SS timing model of r30 is 12.55 ps pessimistic at the earliest
   output of `match_ready`, against the 12 ps bound of doc/integration.rst;
   no figure is optimistic, and the cause was not read (row
