@@ -183,7 +183,11 @@ module tdr_warp_lane
   end
 
   // ADDRESS
-  // Word column m = column / 2 sits in bank m mod 4 at slot * 40 + m / 4.
+  // Word column m = column / 2 sits in bank (m + slot) mod 4 at
+  // slot * 40 + m / 4. Turning the banks with the slot spreads pixels that
+  // are clamped to one column, but read different lines, over all four
+  // banks, so that no bank is read in nearly every cycle and the loader's
+  // writes to it starve.
   logic half_5;
   logic [1:0] bank_6;
   logic half_6;
@@ -223,7 +227,7 @@ module tdr_warp_lane
       row_8 <= 1'b0;
     end else begin
       read_addr <= {slot_4, 5'd0} + {2'd0, slot_4, 3'd0} + 11'(column_4[8:3]);
-      read_bank <= column_4[2:1];
+      read_bank <= column_4[2:1] + slot_4[1:0];
       half_5 <= column_4[0];
       bank_6 <= read_bank;
       half_6 <= half_5;

@@ -13,8 +13,8 @@ module tdr_window_loader
   input  logic [LANES-1:0][WINDOW_BANKS-1:0] marker_written,
   output logic [WINDOW_BANKS-1:0] push,
   output logic [10:0] push_addr,
-  output logic [37:0] push_low,              // window word 2j, pixels 0 and 1
-  output logic [37:0] push_high,             // window word 2j+1, pixels 2 and 3
+  output logic [37:0] push_word_even,        // word for banks 0 and 2
+  output logic [37:0] push_word_odd,         // word for banks 1 and 3
   output logic push_marker,                  // last word of the line in its bank
   output logic [15:0] win_lines_loaded
 );
@@ -28,28 +28,39 @@ module tdr_window_loader
   logic [10:0] slot_addr;                    // (line mod 48) * 40
 
   // ACCEPT
-  // Beat j writes banks 0 and 1 when j is even, banks 2 and 3 when odd, and
-  // must fit in both queues of every lane at once. The room of each bank
-  // pair comes from a register, so that the take is a gate behind registers.
-  // Taken beats alternate between the pairs, so the register and the push
-  // register leave at most two pushes unseen by a queue's fill, which its
-  // full flag covers.
-  logic [1:0] room;                          // bank pair 0 and 1, bank pair 2 and 3
+  // Beat j of line n writes word 2j to bank (2j + n) mod 4 and word 2j+1 to
+  // the next bank, and must fit in both queues of every lane at once. The
+  // room for the beat in hand is registered, so that the take is a gate
+  // behind registers. Consecutive beats of a line write disjoint bank pairs,
+  // and across a line end no bank is written by three takes in a row, so
+  // the room register and the push register leave at most two pushes
+  // unseen by a queue's fill, which its full flag covers.
+  logic [1:0] first_bank;                    // bank of word 2j
+  logic [1:0] first_bank_next;
+  logic room;
   logic keep_ok;                             // line < keep_limit
+
+  always_comb begin
+    first_bank_next = first_bank;
+    if (frame_start) begin
+      first_bank_next = '0;
+    end else if (beat_take) begin
+      first_bank_next = first_bank + (beat == 7'(LAST_BEAT) ? 2'd3 : 2'd2);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      room <= '0;
+      room <= 1'b0;
     end else begin
-      room <= 2'b11;
+      room <= 1'b1;
       for (int l = 0; l < LANES; l++) begin
-        if (queue_full[l][0] || queue_full[l][1]) room[0] <= 1'b0;
-        if (queue_full[l][2] || queue_full[l][3]) room[1] <= 1'b0;
+        if (queue_full[l][first_bank_next] || queue_full[l][first_bank_next + 2'd1]) room <= 1'b0;
       end
     end
   end
 
-  assign beat_take = beat_valid && keep_ok && room[beat[0]];
+  assign beat_take = beat_valid && keep_ok && room;
 
   // KEEP BOUND
   // The bound and the test against it are registered, so that the take stays
@@ -80,17 +91,16 @@ module tdr_window_loader
     if (rst || frame_start) begin
       push <= '0;
       push_addr <= '0;
-      push_low <= '0;
-      push_high <= '0;
+      push_word_even <= '0;
+      push_word_odd <= '0;
       push_marker <= 1'b0;
     end else begin
-      push[0] <= beat_take && !beat[0];
-      push[1] <= beat_take && !beat[0];
-      push[2] <= beat_take && beat[0];
-      push[3] <= beat_take && beat[0];
+      for (int b = 0; b < WINDOW_BANKS; b++) begin
+        push[b] <= beat_take && (2'(b) == first_bank || 2'(b) == first_bank + 2'd1);
+      end
       push_addr <= slot_addr + 11'(beat[6:1]);
-      push_low <= beat_data[37:0];
-      push_high <= beat_data[75:38];
+      push_word_even <= first_bank[0] ? beat_data[75:38] : beat_data[37:0];
+      push_word_odd <= first_bank[0] ? beat_data[37:0] : beat_data[75:38];
       push_marker <= beat >= 7'(LAST_BEAT - 1);
     end
   end
@@ -100,8 +110,10 @@ module tdr_window_loader
     if (rst || frame_start) begin
       line <= '0;
       beat <= '0;
+      first_bank <= '0;
       slot_addr <= '0;
     end else if (beat_take) begin
+      first_bank <= first_bank_next;
       if (beat == 7'(LAST_BEAT)) begin
         beat <= '0;
         line <= line_next;
