@@ -49,6 +49,7 @@ package tdr_pkg;
   localparam int WINDOW_BANKS = 4;
   localparam int WINDOW_WORDS_PER_BANK = WINDOW_COLS / 2 / WINDOW_BANKS;
   localparam int PREV_BEATS_PER_LINE = WINDOW_COLS / 4;
+  localparam int WINDOW_EDGE_BASE = WINDOW_LINES * WINDOW_WORDS_PER_BANK;  // edge words, one a slot
 
   // COLUMN STATE
   localparam int STATE_WORDS = KEPT_COLS * ROW_WORD_BITS / 64;

@@ -56,14 +56,16 @@ module tdr_warp
   logic [LANES-1:0][WINDOW_BANKS-1:0] marker_written;
   logic [WINDOW_BANKS-1:0] push;
   logic [10:0] push_addr;
-  logic [37:0] push_word_even;
-  logic [37:0] push_word_odd;
+  logic [37:0] push_low;
+  logic [37:0] push_high;
   logic push_marker;
 
   tdr_window_loader u_loader (
     .clk              (clk),
     .rst              (rst),
     .frame_start      (frame_start),
+    .width            (settings.width),
+    .tiles            (settings.tiles),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_take        (beat_take),
@@ -72,8 +74,8 @@ module tdr_warp
     .marker_written   (marker_written),
     .push             (push),
     .push_addr        (push_addr),
-    .push_word_even   (push_word_even),
-    .push_word_odd    (push_word_odd),
+    .push_low         (push_low),
+    .push_high        (push_high),
     .push_marker      (push_marker),
     .win_lines_loaded (win_lines_loaded)
   );
@@ -123,7 +125,7 @@ module tdr_warp
         .scan_en        (scan_en),
         .push           (push[b]),
         .push_addr      (push_addr),
-        .push_word      (b % 2 == 0 ? push_word_even : push_word_odd),
+        .push_word      (b % 2 == 0 ? push_low : push_high),
         .push_marker    (push_marker),
         .queue_full     (queue_full[l][b]),
         .marker_written (marker_written[l][b]),

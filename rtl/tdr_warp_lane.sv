@@ -68,9 +68,11 @@ module tdr_warp_lane
       line_2 <= '0;
       row_2 <= 1'b0;
       row_start_2 <= 1'b0;
+      col_2 <= '0;
     end else begin
       row_2 <= row_1;
       row_start_2 <= col_1 == 8'd0;
+      col_2 <= col_1[1:0];
       column_2 <= $signed({2'd0, col_1}) + 10'(WINDOW_LEFT - MARGIN_COLS) + $signed({{2{step_x_1[7]}}, step_x_1});
       line_2 <= 6'(2 * LANE + 16) + 6'(row_1) + step_y_1;
     end
@@ -85,6 +87,10 @@ module tdr_warp_lane
   logic [5:0] line_3;
   logic row_3;
   logic row_start_3;
+  logic left_clamped_3;
+  logic right_clamped_3;
+  logic [1:0] col_2;
+  logic [1:0] col_3;
 
   assign left_x = left_edge ? 10'(WINDOW_LEFT) : 10'sd0;
   assign right_x = $signed({1'b0, right_bound});
@@ -95,13 +101,21 @@ module tdr_warp_lane
       line_3 <= '0;
       row_3 <= 1'b0;
       row_start_3 <= 1'b0;
+      left_clamped_3 <= 1'b0;
+      right_clamped_3 <= 1'b0;
+      col_3 <= '0;
     end else begin
       row_3 <= row_2;
       row_start_3 <= row_start_2;
+      col_3 <= col_2;
+      left_clamped_3 <= 1'b0;
+      right_clamped_3 <= 1'b0;
       if (column_2 > right_x || left_x > right_x) begin
         column_3 <= right_bound;
+        right_clamped_3 <= 1'b1;
       end else if (column_2 < left_x) begin
         column_3 <= left_x[8:0];
+        left_clamped_3 <= 1'b1;
       end else begin
         column_3 <= column_2[8:0];
       end
@@ -121,6 +135,9 @@ module tdr_warp_lane
   logic [8:0] column_4;
   logic row_4;
   logic row_start_4;
+  logic left_clamped_4;
+  logic right_clamped_4;
+  logic [1:0] col_4;
 
   assign slot_sum = 7'(win_base) + 7'(line_3);
 
@@ -130,20 +147,28 @@ module tdr_warp_lane
       column_4 <= '0;
       row_4 <= 1'b0;
       row_start_4 <= 1'b0;
+      left_clamped_4 <= 1'b0;
+      right_clamped_4 <= 1'b0;
+      col_4 <= '0;
     end else begin
       slot_4 <= slot_sum >= 7'(WINDOW_LINES) ? 6'(slot_sum - 7'(WINDOW_LINES)) : slot_sum[5:0];
       column_4 <= column_3;
       row_4 <= row_3;
       row_start_4 <= row_start_3;
+      left_clamped_4 <= left_clamped_3;
+      right_clamped_4 <= right_clamped_3;
+      col_4 <= col_3;
     end
   end
 
   // WORD REUSE
   // A read that repeats the row's last fetched word takes the kept copy and
-  // leaves the macro to the loader. Clamped pixels read one word again and
-  // again, and without this the loader's writes to that bank starve. A kept
-  // word stays valid through the row, because the loader never writes a
-  // line that the current group reads; each row's first column fetches anew.
+  // leaves the macro to the loader. A kept word stays valid through the row,
+  // because the loader never writes a line that the current group reads;
+  // each row's first column fetches anew. Reads clamped to an edge column
+  // neither use nor renew the kept word.
+  logic clamped_4;
+  logic clamped_5;
   logic [1:0] kept_valid;
   logic [5:0] kept_slot [2];
   logic [7:0] kept_word_column [2];
@@ -152,15 +177,20 @@ module tdr_warp_lane
   logic row_5;
   logic row_start_5;
 
+  assign clamped_4 = left_clamped_4 || right_clamped_4;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_reuse <= 1'b0;
+      clamped_5 <= 1'b0;
       slot_5 <= '0;
       word_column_5 <= '0;
       row_5 <= 1'b0;
       row_start_5 <= 1'b0;
     end else begin
-      read_reuse <= !row_start_4 && kept_valid[row_4] && slot_4 == kept_slot[row_4] && column_4[8:1] == kept_word_column[row_4];
+      read_reuse <= !row_start_4 && !clamped_4 && kept_valid[row_4] && slot_4 == kept_slot[row_4]
+                    && column_4[8:1] == kept_word_column[row_4];
+      clamped_5 <= clamped_4;
       slot_5 <= slot_4;
       word_column_5 <= column_4[8:1];
       row_5 <= row_4;
@@ -173,7 +203,7 @@ module tdr_warp_lane
       kept_valid <= '0;
       kept_slot <= '{default: '0};
       kept_word_column <= '{default: '0};
-    end else if (read_valid && !read_reuse) begin
+    end else if (read_valid && !read_reuse && !clamped_5) begin
       kept_valid[row_5] <= 1'b1;
       kept_slot[row_5] <= slot_5;
       kept_word_column[row_5] <= word_column_5;
@@ -183,11 +213,10 @@ module tdr_warp_lane
   end
 
   // ADDRESS
-  // Word column m = column / 2 sits in bank (m + slot) mod 4 at
-  // slot * 40 + m / 4. Turning the banks with the slot spreads pixels that
-  // are clamped to one column, but read different lines, over all four
-  // banks, so that no bank is read in nearly every cycle and the loader's
-  // writes to it starve.
+  // Word column m = column / 2 sits in bank m mod 4 at slot * 40 + m / 4.
+  // Every bank holds each slot's edge word, so a clamped read takes the bank
+  // of its tile column mod 4, and the four banks share the clamped reads
+  // whatever lines they name.
   logic half_5;
   logic [1:0] bank_6;
   logic half_6;
@@ -226,16 +255,22 @@ module tdr_warp_lane
       reuse_8 <= 1'b0;
       row_8 <= 1'b0;
     end else begin
-      read_addr <= {slot_4, 5'd0} + {2'd0, slot_4, 3'd0} + 11'(column_4[8:3]);
-      read_bank <= column_4[2:1] + slot_4[1:0];
-      half_5 <= column_4[0];
+      if (clamped_4) begin
+        read_addr <= 11'(WINDOW_EDGE_BASE) + 11'(slot_4);
+        read_bank <= col_4;
+        half_5 <= right_clamped_4;
+      end else begin
+        read_addr <= {slot_4, 5'd0} + {2'd0, slot_4, 3'd0} + 11'(column_4[8:3]);
+        read_bank <= column_4[2:1];
+        half_5 <= column_4[0];
+      end
       bank_6 <= read_bank;
       half_6 <= half_5;
       bank_7 <= bank_6;
       half_7 <= half_6;
       bank_8 <= bank_7;
       half_8 <= half_7;
-      fetch_6 <= read_valid && !read_reuse;
+      fetch_6 <= read_valid && !read_reuse && !clamped_5;
       reuse_6 <= read_reuse;
       row_6 <= row_5;
       fetch_7 <= fetch_6;
