@@ -1,6 +1,6 @@
 LANES_DIR := build/lanes
 LANES_THREADS := 4
-FROZEN ?= 00de685
+FROZEN ?= a6390d4
 FROZEN_RTL = $(patsubst rtl/%,$(LANES_DIR)/frozen/rtl/%,$(RTL))
 
 # SYNTHESIS AT A LANE COUNT
