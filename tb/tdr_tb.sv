@@ -304,7 +304,12 @@ module tdr_tb;
 
   task automatic load_case(input string name);
     string folder;
+    int unsigned failures_before;
     folder = {"tests/cases/", name, "/"};
+
+    // Only a failure of this load stops it. A failure of an earlier case of
+    // the run would otherwise leave that case's vectors in the sources.
+    failures_before = failures;
     read_counts({folder, "counts.hex"});
     match_count = int'(counts[0][31:0]);
     flow_count = int'(counts[1][31:0]);
@@ -314,7 +319,7 @@ module tdr_tb;
     read_count = int'(counts[5][31:0]);
     tile_count = int'(counts[6][31:0]);
     frame_count = int'(counts[7][31:0]);
-    if (failures > 0)
+    if (failures > failures_before)
       return;
 
     read_entries({folder, "regs.hex"}, reg_count, regs);
