@@ -48,13 +48,15 @@ class Scene:
         self.luma = [[0] * width for _ in range(height)]
         self.previous_disparity = [[0] * width for _ in range(height)]
         self.previous_confidence = [[0] * width for _ in range(height)]
+        self.pad_flow = {}                   # (x, y) outside the frame to (flow_x, flow_y)
 
     def cells(self):
         for y in range(self.settings.height):
             for x in range(self.settings.width):
                 yield x, y
 
-    # Match and flow sources replicate the nearest frame pixel.
+    # Match and flow sources replicate the nearest frame pixel, but for the
+    # flow of pad pixels that a scene draws itself.
     def nearest(self, x, y):
         return clamp(x, 0, self.settings.width - 1), clamp(y, 0, self.settings.height - 1)
 
@@ -63,8 +65,20 @@ class Scene:
         return model.match_pixel(self.disparity[y][x], self.confidence[y][x])
 
     def flow(self, x, y):
-        x, y = self.nearest(x, y)
-        return model.flow_pixel(self.flow_x[y][x], self.flow_y[y][x], self.luma[y][x])
+        near_x, near_y = self.nearest(x, y)
+        near_flow = self.flow_x[near_y][near_x], self.flow_y[near_y][near_x]
+        flow_x, flow_y = self.pad_flow.get((x, y), near_flow)
+        return model.flow_pixel(flow_x, flow_y, self.luma[near_y][near_x])
+
+    # Every pad pixel that a tile sends gets its flow once, so a row sent by
+    # two tiles carries the same pad both times.
+    def draw_pad_flow(self, rng, low, high):
+        settings = self.settings
+        last_column = model.KEPT_COLS * (settings.stripes - 1) - model.MARGIN_COLS + model.TILE_COLS - 1
+        for y in range(-model.MARGIN_ROWS, settings.height + model.MARGIN_ROWS):
+            for x in range(-model.MARGIN_COLS, last_column + 1):
+                if self.nearest(x, y) != (x, y):
+                    self.pad_flow[x, y] = rng.randint(low, high), rng.randint(low, high)
 
     # Padding of the previous frame must never be warped to, so it is made
     # close enough to pass the rejection threshold but different from any
@@ -136,6 +150,14 @@ def still_scene(settings, rng):
     return scene
 
 
+# Pad flow that changes from pixel to pixel makes the pixels clamped to
+# column W-1 read a different line in nearly every slot.
+def padflow_scene(settings, rng):
+    scene = still_scene(settings, rng)
+    scene.draw_pad_flow(rng, -32, 32)
+    return scene
+
+
 def clamps_scene(settings, rng):
     scene = smooth_scene(settings, rng)
     for x, y in scene.cells():
@@ -199,6 +221,8 @@ FRAME_CASES = {
     "resets": (Settings(width=224, stripes=1, tiles=2, decay=224, threshold=48), smooth_scene, 17),
     "geometry": (Settings(width=4092, stripes=20, tiles=1, decay=224, threshold=48), texture_scene, 18),
     "narrow": (Settings(width=32, stripes=1, tiles=5, decay=224, threshold=32), still_scene, 20),
+    "padflow_32": (Settings(width=32, stripes=1, tiles=5, decay=224, threshold=32), padflow_scene, 21),
+    "padflow_4": (Settings(width=4, stripes=1, tiles=5, decay=224, threshold=32), padflow_scene, 22),
 }
 
 # Frames too long for the testbench keep only their first tiles, and the lines
@@ -210,7 +234,7 @@ PREFIX_CASES = {
 # The runs at one and three lanes use these cases and monitor, which has no
 # output. The down pass rounds at other rows, so each lane count has its own
 # expected output.
-LANE_CASES = ("workload", "stalls", "resets", "long", "geometry", "narrow")
+LANE_CASES = ("workload", "stalls", "resets", "long", "geometry", "narrow", "padflow_32", "padflow_4")
 OTHER_LANES = (1, 3)
 
 MONITOR_LAMBDAS = [
