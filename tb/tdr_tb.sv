@@ -1562,6 +1562,10 @@ module tdr_tb;
         test_frames(1'b0, 1'b0, 1'b0);
         next_case("narrow");
         test_frames(1'b0, 1'b0, 1'b1, 1'b0);
+        next_case("padflow_32");
+        test_frames(1'b0, 1'b0, 1'b1, 1'b0);
+        next_case("padflow_4");
+        test_frames(1'b0, 1'b0, 1'b1, 1'b0);
       end
       "narrow": test_frames(1'b0, 1'b0, 1'b1);
       "core_reset": test_core_reset();
