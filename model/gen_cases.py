@@ -72,13 +72,17 @@ class Scene:
 
     # Every pad pixel that a tile sends gets its flow once, so a row sent by
     # two tiles carries the same pad both times.
-    def draw_pad_flow(self, rng, low, high):
+    def pad_cells(self):
         settings = self.settings
         last_column = model.KEPT_COLS * (settings.stripes - 1) - model.MARGIN_COLS + model.TILE_COLS - 1
         for y in range(-model.MARGIN_ROWS, settings.height + model.MARGIN_ROWS):
             for x in range(-model.MARGIN_COLS, last_column + 1):
                 if self.nearest(x, y) != (x, y):
-                    self.pad_flow[x, y] = rng.randint(low, high), rng.randint(low, high)
+                    yield x, y
+
+    def draw_pad_flow(self, rng, low, high):
+        for x, y in self.pad_cells():
+            self.pad_flow[x, y] = rng.randint(low, high), rng.randint(low, high)
 
     # Padding of the previous frame must never be warped to, so it is made
     # close enough to pass the rejection threshold but different from any
@@ -158,6 +162,16 @@ def padflow_scene(settings, rng):
     return scene
 
 
+# Pad flow that moves 0 and 4 lines down in turn on even rows, and -1 and 3
+# on odd ones, so the clamped reads of both rows of a lane alternate between
+# two lines 4 apart. A bank chosen by line slot would take them all.
+def pad_lines_scene(settings, rng):
+    scene = still_scene(settings, rng)
+    for x, y in scene.pad_cells():
+        scene.pad_flow[x, y] = 0, 4 * (4 * (x % 2) - y % 2)
+    return scene
+
+
 def clamps_scene(settings, rng):
     scene = smooth_scene(settings, rng)
     for x, y in scene.cells():
@@ -223,6 +237,7 @@ FRAME_CASES = {
     "narrow": (Settings(width=32, stripes=1, tiles=5, decay=224, threshold=32), still_scene, 20),
     "padflow_32": (Settings(width=32, stripes=1, tiles=5, decay=224, threshold=32), padflow_scene, 21),
     "padflow_4": (Settings(width=4, stripes=1, tiles=5, decay=224, threshold=32), padflow_scene, 22),
+    "padflow_lines": (Settings(width=32, stripes=1, tiles=5, decay=224, threshold=32), pad_lines_scene, 23),
 }
 
 # Frames too long for the testbench keep only their first tiles, and the lines
@@ -234,7 +249,7 @@ PREFIX_CASES = {
 # The runs at one and three lanes use these cases and monitor, which has no
 # output. The down pass rounds at other rows, so each lane count has its own
 # expected output.
-LANE_CASES = ("workload", "stalls", "resets", "long", "geometry", "narrow", "padflow_32", "padflow_4")
+LANE_CASES = ("workload", "stalls", "resets", "long", "geometry", "narrow", "padflow_32", "padflow_4", "padflow_lines")
 OTHER_LANES = (1, 3)
 
 MONITOR_LAMBDAS = [
