@@ -1566,6 +1566,8 @@ module tdr_tb;
         test_frames(1'b0, 1'b0, 1'b1, 1'b0);
         next_case("padflow_4");
         test_frames(1'b0, 1'b0, 1'b1, 1'b0);
+        next_case("padflow_lines");
+        test_frames(1'b0, 1'b0, 1'b1, 1'b0);
       end
       "narrow": test_frames(1'b0, 1'b0, 1'b1);
       "core_reset": test_core_reset();
