@@ -59,9 +59,7 @@ Streams and sources
   and data until the transfer, and the sink of ``out_`` may drop ready at any
   time. There is no combinational path from a stream input to any output.
 - The match and flow sources send every tile's 20 rows, padding pixels outside
-  the frame themselves, with rows shared by two tiles sent twice. Beyond
-  the left and right edges pad flow should stay constant along a row, since
-  flow that changes there slows a narrow stripe (interface notes, Streams). The DMA
+  the frame themselves, with rows shared by two tiles sent twice. The DMA
   read of the previous frame sends 320-pixel line segments, stripe by stripe.
 - The DMA write places each output beat by its tag. Within a strip of columns
   the lines leave bottom to top, so the writes are not in raster order.

@@ -88,13 +88,7 @@ out        see Output order                                    4·T·W
 
 Tile row r of tile t is frame row 16t-2+r and tile column c of stripe s is
 frame column 224s-16+c, so rows shared by two tiles are sent twice. Pixels
-outside the frame are padded by the sources. Pad flow also sets window
-reads, so beyond the left and right edges it should stay constant along a
-row, as it does when padding repeats the nearest frame pixel or carries zero
-flow. Pad flow that changes from pixel to pixel there makes the clamped
-pixels read a different word of one bank in nearly every slot, and a narrow
-stripe can then take more than 2,720 cycles a tile at two lanes (Window
-loader against warp reads).
+outside the frame are padded by the sources.
 
 Starting a frame
 ~~~~~~~~~~~~~~~~
@@ -443,26 +437,36 @@ Match and flow arriving at different times
     An input that runs ahead is held back only by its own full banks.
 
 Window loader against warp reads
-    Every lane has its own copy of the window in 4 banks of one port each. A
-    lane keeps, for each of its two rows, the word of that row's last bank
+    Every lane has its own copy of the window in 4 banks of one port each.
+    A lane keeps, for each of its two rows, the word of that row's last bank
     read. A warp read that names the same word as the last bank read of its
     row, other than at column 0, takes the kept word and leaves the bank
     unread. Every other warp read takes its bank in its cycle, and the
     loader's write waits in that bank's queue of 4 words for a cycle in
-    which the bank is not read. Pixels clamped to one column with the same
-    row, such as those past the right edge of a narrow stripe, therefore
-    read the bank once a row and not once a slot. Reads that keep naming
-    different words of one bank still take every cycle of that bank, and the
-    next group then waits for its lines. The loader takes a previous-frame
-    beat only when both target queues of every lane have room, so every copy
-    receives the same words in the same order. A line counts as loaded once
-    its last word is written in every copy, and a group starts only when all
-    its lines are loaded. The loader takes line n only while n is below the
-    first line of the current group plus 48. That line is updated at slot 128
-    of each group time, or at slot 32 at three lanes, where a group needs 38
-    of the 48 lines. The group before made its last warp read 2L + 8 cycles
-    after its last slot, so the loader never overwrites a line still needed,
-    and a kept word stays equal to its bank's word while its row lasts.
+    which the bank is not read. The loader takes a previous-frame beat only
+    when both target queues of every lane have room, so every copy receives
+    the same words in the same order.
+
+    After a line's last beat the loader writes the line's edge word, which
+    holds the pixels of its stripe's left and right clamp columns, into all
+    four banks at 1920 + slot. A warp read clamped in x reads the edge word
+    from bank (tile column mod 4), so clamped pixels share the four banks
+    evenly whatever lines their flow names, and take at most one cycle in
+    four of any bank. The edge word is the last word of
+    its line, so a line counts as loaded once its edge word is written in
+    every copy, and a group starts only when all its lines are loaded.
+
+    The loader takes line n only while n is below the first line of the
+    current group plus 48. That line is updated at slot 128 of each group
+    time, or at slot 32 at three lanes, where a group needs 38 of the 48
+    lines. The group before made its last warp read 2L + 8 cycles after its
+    last slot, so the loader never overwrites a line still needed, and a
+    kept word stays equal to its bank's word while its row lasts.
+
+    Unclamped reads still take the bank of their word. A flow field that
+    aims the reads of a lane at different words of one bank in every slot
+    keeps that bank busy, and tiles then take longer than 5,440/L cycles
+    (README, What is open).
 
 Band-buffer read-modify-write
     Phase A merges into a bank of the tile's half only when an earlier group

@@ -276,7 +276,8 @@ input reorder       2L     fakeram_256x128     match and flow, two banks each;
 warp window         4L     fakeram7_2048x39    per lane 4 banks; a word is two
                                                adjacent pixels; bank = word
                                                column mod 4; address =
-                                               slot·40 + word column / 4
+                                               slot·40 + word column / 4;
+                                               edge words at 1920 + slot
 row buffers         4L     fakeram7_256x34     per lane, rows a and b, two
                                                sets; word = {luma, C13, N13}
 band buffers        8      fakeram7_256x256    two halves of 4 banks; bank b
@@ -297,7 +298,12 @@ Warp window
     48 line slots of 320 columns. Line n of the frame's previous-frame stream
     (n = s·H + row, counted in 16 bits from the frame start) goes into slot
     n mod 48. A word holds window columns 2m (bits 18:0) and 2m+1
-    (bits 37:19). Every lane's copy is written with the same lines. A group
+    (bits 37:19). Each slot also has an edge word at 1920 + slot in every
+    bank, with the line's pixel at the left clamp column (window column 48
+    in stripe 0, else 0) in bits 18:0 and at the right clamp column
+    (min(W + 47 - 224s, 319)) in bits 37:19. A warp read clamped in x reads
+    the edge word from bank (tile column mod 4). Every lane's copy is
+    written with the same lines. A group
     at row r0 of stripe s needs lines s·H + max(0, r0-16) to
     s·H + min(H-1, r0+2L+15). It addresses them from its window slot base
     win_base = (s·H + r0 - 16) mod 48. win_base starts at 30 for the first
