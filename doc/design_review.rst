@@ -306,11 +306,11 @@ gate-level checks were not part of the review. The findings:
        clamped pixels read a different line of one bank in nearly every
        slot.
      - minor
-     - None in the RTL. The interface notes (Streams) ask for pad flow
-       that is constant along a row beyond the left and right edges, and
-       state the cost otherwise.
-     - bench run ``narrow`` with padding that repeats the nearest frame
-       pixel; the changing pad flow is not in the bench
+     - Each window slot's edge word in every bank, read by clamped pixels
+       from the bank of their tile column (commit a6390d4, section Window
+       edge words).
+     - bench run ``geometry``, cases ``padflow_32``, ``padflow_4`` and
+       ``padflow_lines``
    * - W2
      - The plan's phase A step 2 left out that a row's first column always
        reads its bank.
@@ -322,4 +322,78 @@ gate-level checks were not part of the review. The findings:
        raw count is taken, which now reads as step 4.
      - minor
      - The entry is taken at the edge of step 3.
+     - none (text)
+
+Window edge words
+-----------------
+
+Each window slot now has an edge word in every bank with the line's pixels
+at the warp's left and right clamp columns, and a read clamped in x takes
+it from the bank of its tile column (commit a6390d4). It replaced a first
+mend, banks turned with the line slot (commit 00de685), whose review
+found the case E1 below. A reviewer with no part in either change, given
+the change and its documents, added to a copy of the warp a checker that
+keeps its own copy of the window, forms each line's edge word from the
+frame settings, and checks every bank write, every edge push and every
+word and pixel a lane uses against it. Over every run of ``tb/run.sh`` at
+one, two and three lanes and 21 cases of the reviewer's own (widths 4 to
+3,840, one to eighteen stripes, narrow last stripes, zero, smooth, random
+and extreme flow, random pad flow, pad flow alternating between lines 4 or
+8 apart, two frames with the same and with different settings), each with
+and without source stalls, it found no mismatch. Three mutants of the
+change (the left capture always at beat 0, the right column without the
+stripe, the halves of the edge word swapped) were each caught by the
+checker and by the bench's model comparison. A model checker proved, at
+one, two and three lanes with reads, beats, resets, frame starts and
+settings left free, that no window queue overflows and that no bank is
+pushed in three consecutive cycles. Timing was judged from synthesis of
+the loader and the lane alone; full synthesis, layout and the gate-level
+checks were not part of the review. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With the banks turned by line slot, pad flow that takes each row's
+       clamped reads to two lines 4 apart named one bank in nearly every
+       slot: 3,486 cycles a tile at two lanes on a 32-column stripe.
+       With 48 slots over 4 banks some lines always share a bank.
+     - major
+     - The turn was taken back; clamped reads take the edge word from the
+       bank of their tile column.
+     - bench run ``geometry``, case ``padflow_lines``
+   * - E2
+     - The take is one gate deeper than before, and the edge push selects
+       about 92 push register inputs. Synthesis of the loader alone left
+       slack on both as before the change.
+     - low
+     - None. The routed layout meets timing (runs/release_1_3.rst).
+     - sign-off ``slack``
+   * - E3
+     - At a stripe change the right clamp column is valid in the cycle in
+       which the next line's first beat can be taken. A capture at that
+       beat happens only for a right column below 4, which no stripe of a
+       valid geometry has.
+     - low
+     - None.
+     - bench run ``geometry`` (20 stripes)
+   * - E4
+     - A flow field that aims every unclamped read of a lane at a
+       different word of one bank still starves the loader: 3,527 cycles
+       a tile at two lanes at worst (3,500 before the change, which let
+       clamped pad pixels reuse the kept word).
+     - known limit
+     - None. Listed in ``signoff/pending``.
+     - none (probe)
+   * - E5
+     - Clamped reads take two consecutive slots in every eight of a bank,
+       not one in four at every moment.
+     - minor
+     - Interface notes worded so.
      - none (text)

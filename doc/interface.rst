@@ -451,8 +451,8 @@ Window loader against warp reads
     holds the pixels of its stripe's left and right clamp columns, into all
     four banks at 1920 + slot. A warp read clamped in x reads the edge word
     from bank (tile column mod 4), so clamped pixels share the four banks
-    evenly whatever lines their flow names, and take at most one cycle in
-    four of any bank. The edge word is the last word of
+    evenly whatever lines their flow names, and take at most two slots in
+    every eight of any bank. The edge word is the last word of
     its line, so a line counts as loaded once its edge word is written in
     every copy, and a group starts only when all its lines are loaded.
 
