@@ -169,3 +169,11 @@ r30,813abfb,cts,23.6,0.0,9.0,,,114523,77465,setup and hold met after the tree's 
 r30,813abfb,grt,36.9,0.0,10.2,14,,118878,77731,fourteen gcells one track over on M6 and M7: three at the west edge of lane 0's warp bank 0 near the south edge and one each over warp banks at x 180.1 and x 234.3 there; two at the east reorder column's seam; three at the monitor's north-west corner; three over band banks and one in the channel above the warp strips
 r30,813abfb,final,15.1,0.0,-13.5,,,118878,77731,figures on sign-off's extraction before the ECO
 r30,813abfb,final eco,15.5,0.0,10.2,,0,119681,77778,ECO on sign-off's extraction: 803 cells new or resized; the worst setup paths are prev_data inputs behind hold buffers
+r31,00de685,place,0.0,0.0,-7.4,,,,,window banks turned with the line slot (00de685); 67.16% at placement, over the floorplan check's 67%
+r31,00de685,grt,21.8,0.0,10.0,10,,121053,78191,ten gcells one track over: five at the east reorder column's seam; three at the east edge of band bank 3 of half 0; one at the west edge of lane 0's warp bank 0 near the south edge; one west of band bank 1 of half 1
+r31,00de685,final eco,29.4,0.0,10.0,,0,122076,78251,ECO on sign-off's extraction; not kept, because review found pad flow that still starved the loader on this RTL and a6390d4 replaced it
+r32,a6390d4,place,0.0,0.0,-8.5,,,,,edge word of each window slot (a6390d4); 66.95% at placement
+r32,a6390d4,cts,10.6,0.0,10.0,,,114880,77536,setup and hold met after the tree's repair
+r32,a6390d4,grt,13.7,0.0,10.1,2,,119092,77797,two gcells one track over: one at the east reorder column's seam (x 49.0); one in the channel below the band banks (x 248.0, y 213.8)
+r32,a6390d4,final,-14.6,-130.6,-7.0,,,119092,77797,figures on sign-off's extraction before the ECO
+r32,a6390d4,final eco,13.3,0.0,6.7,,0,120479,77878,ECO on sign-off's extraction; sign-off read setup +13.46 ps (prev_valid into the previous-frame port register) and hold +6.71 ps (FF)
