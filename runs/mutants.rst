@@ -281,3 +281,30 @@ Mutant 100
 
 No test was added: none of the three can change an output. This rests on
 reading the RTL, not on a proof.
+
+Release 1.3: window edge words
+------------------------------
+
+In the whole sign-off run of release 1.3 (``make signoff`` in a clean clone
+of commit 84d62f0, RTL of a6390d4) the check caught 29 of 30 mutants over
+all modules and 18 of 20 in control logic, and proved one more in each
+draw to change no output. Three survived, the same three changes as in
+release 1.2 under new numbers:
+
+====  ========  ========================================================  ==========
+no.   draw      change                                                    verdict
+====  ========  ========================================================  ==========
+11    all       ``tdr_band_buffers.sv:59``, ``read_at[bank].bank ==       equivalent
+                2'(bank)`` stuck at 1 in ``b_sel``
+95    control   ``tdr_seq_a.sv:172``, ``next_valid`` stuck at 1 in        equivalent
+                ``fwd_ready``
+100   control   ``tdr_warp_lane.sv:145``, the reset of lane 1's window    equivalent
+                slot stage (``slot_4``, ``column_4``, ``row_4``,
+                ``row_start_4``, the clamp flags and ``col_4``) stuck at 0
+====  ========  ========================================================  ==========
+
+Mutant 100 now also covers the clamp flags and tile column bits of the
+stage. Their inputs come from the stage before, which is reset, so the
+argument of release 1.2 holds for them: at the second edge in reset the
+stage loads the values that reset gives it. No test was added. This rests
+on reading the RTL, not on a proof.
