@@ -171,5 +171,15 @@ equiv             PASS
 
 The two OPEN rows are listed in ``signoff/pending`` and are not passes.
 
+The release run followed on the same build in the clone, with::
+
+    signoff run signoff/havelock_tdr.toml -D layout=eco --release --out build/release -j 8
+
+It took 2,413 s and ended with the same 30 checks passed and the same
+figures::
+
+    SIGNOFF PASS havelock_tdr: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+
 A CI rehearsal (``HOME= nice bash .ci/run`` in a clean clone of commit
 84d62f0) ended ``16 passed, 0 failed`` in 23 minutes.

@@ -10,49 +10,47 @@ ASAP7 block on a 1.2 GHz core clock, with two lanes, 29 SRAM macros and an
 aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 30 fps.
 
-![Routed layout, run r30](runs/havelock_tdr_routed.png)
+![Routed layout, run r32](runs/havelock_tdr_routed.png)
 
-Release 1.2 is the routed layout of run r30, built by `make signoff` from a
-clean clone of commit 3e4bca4: the same DEF as the development build, the
+Release 1.3 is the routed layout of run r32, built by `make signoff` from a
+clean clone of commit 84d62f0: the same DEF as the development build, the
 committed views byte-identical, SIGNOFF PASS (30 passed, `record` 19 of 19),
-and all 15 of the project's own steps passing (runs/release_1_2.rst). One
-figure of the timing models stays open: `match_ready`'s earliest output is
-12.55 ps pessimistic at SS against the 12 ps bound (row `view_model_ports`).
-Over release 1.1 it mends two faults of the RTL: a narrow last stripe took
-up to 3,520 cycles a tile at two lanes, because clamped pixels kept one
-window bank busy and starved the loader, and an abandoned monitor round
-could leave a new MON_RAW beside an old MON_CORR. A lane now reuses its
-row's last window word, and the monitor stores both results in one cycle.
+and all 15 of the project's own steps passing (runs/release_1_3.rst). The
+timing models stay open on one port: `ring_out[0]`'s earliest output is up
+to 24.22 ps pessimistic against the 12 ps bound (row `view_model_ports`).
 The release run (`signoff run --release`) on the same build also ended
-SIGNOFF PASS, 30 passed.
+SIGNOFF PASS, 30 passed. The other open items are listed under What is
+open. What changed since release 1.2 is recorded in runs/release_1_3.rst.
 
-Figures of the r30 whole run: setup +16.03 ps (func, SS), hold +10.17 ps
-(FF, the flow +10.2), static IR drop 1.84% (VDD) and 2.64% (VSS), power
-238.72 mW, mutants 96.7% (90% in control logic), coverage 99.89% / 99.84%,
-101,348 synthesized and 119,681 placed cells, wire length 0.971 m.
+Figures of the r32 whole run: setup +13.46 ps (func, SS), hold +6.71 ps (FF,
+the flow +6.7), static IR drop 1.85% (VDD) and 2.58% (VSS), power 239.66 mW,
+mutants 96.7% (90% in control logic), coverage 99.89% / 99.84%, 101,498
+synthesized and 120,479 placed cells, wire length 1.001 m.
 
-Release 1.1 (r29) stays buildable from commit f79024f, and release 1.0, the
-routed layout of run r21e, from commit fd38798 (runs/release_1_1.rst,
+Release 1.2 (r30) stays buildable from commit 6cacd86, release 1.1 (r29)
+from commit f79024f, and release 1.0, the routed layout of run r21e, from
+commit fd38798 (runs/release_1_2.rst, runs/release_1_1.rst,
 runs/release_1_0.rst).
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 067dd9d. Since then it has changed four times,
+The RTL was frozen at commit 067dd9d. Since then it has changed five times,
 each with a reason from a report or a review: the lane runs at one and three
 lanes (commits up to e6b252e, which left the two-lane netlist byte-identical,
 runs/lanes.rst), the band read chain (1f9758d, from the congestion maps of
 r19 and r21, and 60a486f, from its review), the pair word and phase A's
 merge at the band pins (6e2b7f2, from the channel crossings report of r28;
-its review's one finding, M1, was in the floorplan script), and the warp's
+its review's one finding, M1, was in the floorplan script), the warp's
 word reuse with the monitor's result pair (813abfb, from two faults found
-in simulation, runs/release_1_2.rst; its review found no fault in the RTL,
-doc/design_review.rst). `make lanes-same` now holds the two-lane netlist to
-that of 813abfb.
+in simulation), and the window's edge words (a6390d4, from a fault found in
+simulation, runs/release_1_3.rst). The reviews of each are in
+doc/design_review.rst.
+`make lanes-same` holds the two-lane netlist to that of a6390d4.
 
 | figure | value | source |
 |---|---|---|
-| synthesized cells | 101,348 | sign-off `size`, r30 |
+| synthesized cells | 101,498 | sign-off `size`, r32 |
 | macro area | 58,659 µm² (29 memories 58,339 µm², monitor 320 µm²) | macro LEF sizes |
 | core at 66% | 378 x 301.32 µm (113,899 µm²), 1:1.254 | `flow/config.mk` |
 | die | 382.32 x 305.64 µm, 116,853 µm² | `flow/config.mk` |
@@ -60,79 +58,80 @@ that of 813abfb.
 Targets and results
 -------------------
 
-Figures come from `make signoff` on a clean clone of commit 3e4bca4 (run
-r30) unless a row names another source. The layout, its DEF identical to
-r30's development build, was rebuilt there from the sources. The whole run
-and the two mends are in runs/release_1_2.rst, the port buffers in
-runs/port_buffers.rst, the band read chain in runs/band_select.rst and the
-hold agreement in runs/hold_agreement.rst. Release 1.1's figures (r29) are
-in runs/release_1_1.rst and release 1.0's (r21e) in runs/release_1_0.rst.
+Figures come from `make signoff` on a clean clone of commit 84d62f0 (run
+r32) unless a row names another source. The whole run and the mend are in
+runs/release_1_3.rst, the port buffers in runs/port_buffers.rst, the band
+read chain in runs/band_select.rst and the hold agreement in
+runs/hold_agreement.rst. Earlier releases' figures are in their records.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable (frozen, antenna, levels, faults); `record` 19 of 19 | r30 | met |
-| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed, run to its end on the same build | r30 | met |
-| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r30 | met |
-| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r30 | met |
-| tile time on a 32-column stripe, zero flow | 5,440/lanes | 5,120, 2,560 and 2,048 cycles at 1, 2 and 3 lanes (3,520 at 2 lanes before the mend) | bench run `geometry`, `tb/run.sh` | met |
+| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable (frozen, antenna, levels, faults); `record` 19 of 19 | r32 | met |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed, run to its end on the same build | r32 | met |
+| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r32 | met |
+| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r32 | met |
 | tile time at 1 and 3 lanes, sustained | 5,440 and 1,813 cycles | 5,120 and 2,049 cycles (2,048 and 2,050 in turn) | `LANES=N tb/run.sh` (runs/lanes.rst) | 3 lanes listed in `signoff/pending` |
-| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r30 | met |
-| mutants | the sign-off bar | 96.7% (90% in control logic); three survivors argued in runs/mutants.rst | sign-off `mutants`, r30 | met |
-| RTL lines / branches covered | 90% / 90% | 99.89% / 99.84% | sign-off `coverage`, r30 | met |
-| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +16.03 ps (func, SS), hold +10.17 ps (FF) | sign-off `slack`, r30 | met |
-| flow and sign-off hold agree | within 1 ps | FF +10.2 against +10.17 ps; SS +28.0 against +27.90 ps | final report and sign-off `slack`, r30 | met |
-| placed setup slack | no negative slack; 5% (-42 ps) at most, two netlists within 15 ps | met at placement on r30 and r29 (the report gives no positive figure), +29.5 ps (r28) | runs/placed_repair.rst, runs.csv | met |
-| setup after the tree's repair | no negative slack | +23.6 ps; +36.9 ps at global route | r30 | met |
-| placed hold slack | reported; hold is repaired after the tree | -8.0 ps at placement, +9.0 ps after the tree's repair | r30 | reported |
-| global route overflow | none | 14 tracks (7 on r29, 164 on r21) | r30 global route | listed in `signoff/pending` |
-| router markers | none | 0 | `scripts/check_routed.py`, r30 | met |
-| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.84% (12.9 mV), VSS 2.64% (18.5 mV) | sign-off `ir`, r30 | met |
-| IR drop at the monitor's pins | 1% | 0.62% (4.34 mV) on both pins | `check_monitor_ir.py`, r30 | met |
-| starting utilization | 66% | 66.93% at placement | `check_floorplan.py`, r30 | met |
-| SLVT share | at most 28% of cells | 2.47% | `check_slvt.py`, r30 | met |
-| scan | 16 chains, full scan, balanced | 16 chains of 1,714 to 1,715 flops, 27,437 of 27,437 scan flops, shift passes | `make check-scan`, r30 | met |
-| monitor placement and keep-out | 40 µm from edges, 5 µm halo, no signal on M1 to M5 | 60 µm, no cell within 5 µm, none | `check_monitor.py`, r30 | met |
-| monitor interface timing | no negative slack | func SS: setup +440.8 ps, hold +32.1 ps; func FF: setup +528.0 ps, hold +27.0 ps; no path in shift | `make check-monitor-timing`, r30 | met |
-| power at the workload | | 238.7 mW (164.9 mW in the memories) | sign-off `power`, r30 | recorded |
-| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r30 | met |
-| timing models against flat timing | never optimistic, at most 12 ps pessimistic | never optimistic; at most 12.55 ps pessimistic (SS, `match_ready` earliest output), 5.82 (TT), 4.05 (FF) | `make check-views` in `make signoff`, r30 | SS listed in `signoff/pending` |
-| hand-off files against sign-off | worst slack within 1 ps | within 0.01 ps in 8 of 8 figures, with each corner's SDC | `make check-views` in `make signoff`, r30 | met |
+| tile time on a 32-column stripe, zero flow | 5,440, 2,720 and 1,813 cycles at 1, 2 and 3 lanes | 5,120, 2,560 and 2,048 cycles | bench run `geometry`, case `narrow`, `tb/run.sh` | met at 1 and 2 lanes; 3 lanes listed in `signoff/pending` |
+| tile time on 32- and 4-column stripes with pad flow that changes from pixel to pixel | 5,440, 2,720 and 1,813 cycles at 1, 2 and 3 lanes | 5,120, 2,560 and 2,048 cycles | bench run `geometry`, cases `padflow_32`, `padflow_4`, `padflow_lines`, `tb/run.sh` | met at 1 and 2 lanes; 3 lanes listed in `signoff/pending` |
+| tile time with unclamped warp reads aimed at one window bank | 2,720 cycles at 2 lanes | 3,844 cycles | probe outside the bench (runs/release_1_3.rst) | listed in `signoff/pending` |
+| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r32 | met |
+| mutants | the sign-off bar | 96.7% (90% in control logic); three survivors argued in runs/mutants.rst | sign-off `mutants`, r32 | met |
+| RTL lines / branches covered | 90% / 90% | 99.89% / 99.84% | sign-off `coverage`, r32 | met |
+| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +13.46 ps (func, SS), hold +6.71 ps (FF) | sign-off `slack`, r32 | met |
+| flow and sign-off hold agree | within 1 ps | FF +6.7 against +6.71 ps; SS +26.0 against +25.94 ps | final report and sign-off `slack`, r32 | met |
+| placed setup slack | no negative slack; 5% (-42 ps) at most, two netlists within 15 ps | met at placement on r32, r30 and r29 (the report gives no positive figure), +29.5 ps (r28) | runs/placed_repair.rst, runs.csv | met |
+| setup after the tree's repair | no negative slack | +10.6 ps; +13.7 ps at global route | r32 | met |
+| placed hold slack | reported; hold is repaired after the tree | -8.5 ps at placement, +10.0 ps after the tree's repair | r32 | reported |
+| global route overflow | none | 2 tracks (14 on r30, 164 on r21) | r32 global route | listed in `signoff/pending` |
+| router markers | none | 0 | `scripts/check_routed.py`, r32 | met |
+| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.85% (12.9 mV), VSS 2.58% (18.1 mV) | sign-off `ir`, r32 | met |
+| IR drop at the monitor's pins | 1% | 0.62% (4.34 mV) on both pins | `check_monitor_ir.py`, r32 | met |
+| starting utilization | 66% | 66.95% at placement | `check_floorplan.py`, r32 | met |
+| SLVT share | at most 28% of cells | 2.29% | `check_slvt.py`, r32 | met |
+| scan | 16 chains, full scan, balanced | 16 chains of 1,722 to 1,723 flops, 27,559 of 27,559 scan flops, shift passes | `make check-scan`, r32 | met |
+| monitor placement and keep-out | 40 µm from edges, 5 µm halo, no signal on M1 to M5 | 60 µm, no cell within 5 µm, none | `check_monitor.py`, r32 | met |
+| monitor interface timing | no negative slack | func SS: setup +399.4 ps, hold +28.8 ps; func FF: setup +514.6 ps, hold +25.8 ps; no path in shift | `make check-monitor-timing`, r32 | met |
+| power at the workload | | 239.7 mW (164.9 mW in the memories) | sign-off `power`, r32 | recorded |
+| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r32 | met |
+| timing models against flat timing | never optimistic, at most 12 ps pessimistic | never optimistic; at most 24.22 ps (SS), 17.27 (TT) and 12.87 ps (FF) pessimistic, each at `ring_out[0]`'s earliest output | `make check-views` in `make signoff`, r32 | listed in `signoff/pending` |
+| hand-off files against sign-off | worst slack within 1 ps | within 0.01 ps in 8 of 8 figures, with each corner's SDC | `make check-views` in `make signoff`, r32 | met |
 
 What is open
 ------------
 
 Every miss has a row in `signoff/pending`, with its figure and cause.
 
-- The global route of r30 ends 14 tracks over its adjusted capacity (7 on
-  r29, 164 on r21): one track in each of fourteen gcells, all on M6 and M7
-  over or beside macros, where their supply connections leave 3 to 6
-  tracks a gcell. Five lie over lane 0's warp banks near the south edge,
-  two over the east reorder column's seam, three over the monitor's
-  north-west corner, three over band banks and one above the warp strips
-  (runs/congestion_r30.png). The band channels' mouths carry 326 to 495
-  nets against 777 usable tracks. Each spot needs its own floorplan change,
-  which was not tried. The detailed route has no marker.
+- The global route of r32 ends 2 tracks over its adjusted capacity (14 on
+  r30, 164 on r21): one track in each of two gcells beside macros, one at
+  the east reorder column's seam and one in the channel below the band
+  banks (runs/congestion_r32.png). The band channels' mouths carry 313 to
+  491 nets against 777 usable tracks. Each spot needs its own floorplan
+  change, which was not tried. The detailed route has no marker.
 - Three lanes take 2,049 cycles a tile, sustained, against 1,813
   (runs/lanes.rst). Tile periods alternate 2,048 and 2,050, because phase
   B's hand-over adds 2 cycles at every second tile of every stripe of 56
   strips. At one and three lanes the RTL passes every lane run of
   `tb/run.sh`, but sign-off's bench holds its runs at two lanes, so those
   runs are not in sign-off.
-- Pad flow that changes from pixel to pixel beyond the frame's left or
-  right edge still keeps one window bank busy: a review probe gave 2,820
-  cycles a tile on a 32-column stripe at two lanes (doc/design_review.rst,
-  W1). The interface notes ask the sources for pad flow that is constant
-  along a row there. The bench does not hold such a case.
-- The SS timing model of r30 is 12.55 ps pessimistic at the earliest
-  output of `match_ready`, against the 12 ps bound of doc/integration.rst;
-  no figure is optimistic, and the cause was not read (row
-  `view_model_ports`).
+- A flow field that aims every unclamped warp read of a lane at a
+  different word of one window bank keeps that bank busy and starves the
+  window loader. A probe gave 3,844 cycles a tile at two lanes on a
+  224-column stripe (row `hostile_flow_cycles_per_tile`). Each lane reads
+  one window word a slot from banks of one port, and a second port or
+  copy of the window does not fit the frozen outline. The bench holds no
+  such case.
+- The timing models of r32 are pessimistic beyond the 12 ps bound of
+  doc/integration.rst at one figure each, the earliest output of
+  `ring_out[0]`: 24.22 ps at SS, 17.27 ps at TT and 12.87 ps at FF. No
+  figure is optimistic, and the cause was not read (row `view_model_ports`).
 - Port buffers still drift after placement, because their placement is not
-  fixed. On r30's routed layout the ECO lists 76 ports whose buffer stands
-  more than 8 µm from the pin, the resets among them (14 on r29). The models
-  of the 16 compared ports are within the bound but for the figure above.
-- The reset geometry's last stripe (S = 18, W = 3,840), which has the
-  narrow stripe's cause, was not simulated after the mend.
+  fixed. On r32's routed layout the ECO lists 14 ports whose buffer stands
+  more than 8 µm from the pin: the reset, the scan enable, test mode and
+  eleven scan ports (76 on r30).
+- The bench holds no frame of the reset geometry (S = 18, W = 3,840),
+  because its 72 tiles exceed the bench's stream depth. A probe of the
+  whole frame with random pad flow gave 2,560 cycles a tile at two lanes
+  and 2,048 and 2,050 in turn at three.
 - Sign-off's DRC samples 242 of the die's 1,209 windows; the other windows
   are not checked.
 - Mutants: the three survivors are argued in runs/mutants.rst to be unable
@@ -156,8 +155,8 @@ slack and router markers against `signoff/pending`, the floorplan check on
 the routed DEF, the scan shift simulation through every chain, and the
 proof of the routed netlist against the RTL, and ends with a line
 `N passed, N failed`. It also runs the overflow check of the global route
-against `signoff/pending`. From a clean clone of commit b75623e, with an
-empty HOME, `.ci/run` ended `16 passed, 0 failed` in 28 minutes, beside a
+against `signoff/pending`. From a clean clone of commit 84d62f0, with an
+empty HOME, `.ci/run` ended `16 passed, 0 failed` in 23 minutes, beside a
 whole sign-off run.
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
