@@ -122,5 +122,9 @@ add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # was dropped, and lane 1's row buffers lost half of theirs (r19).
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE
 add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+#
+# The monitor's bars are 0.96 um long, and a stack across a whole bar puts
+# pads of that width on M5 and M7, whose limits across their tracks are 0.48
+# and 0.64 um. Its stacks keep two cut columns as well.
 define_pdn_grid -name monitor -macro -cells {aging_monitor} -voltage_domains CORE
-add_pdn_connect -grid monitor -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid monitor -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
