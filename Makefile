@@ -16,7 +16,7 @@ place: $(RESULTS)/3_place.def
 $(RESULTS)/1_synth.odb: $(RTL) constraints/func.sdc tools/synth.tcl $(MONITOR_VIEWS)
 	$(SYNTHESIZE)
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_post.tcl
 	$(FLOW) do-floorplan
 
 $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_constraints.tcl flow/place_outputs.tcl
