@@ -206,6 +206,19 @@ test-check-sdc-exceptions:
 check-routed: $(RESULTS)/6_final.gds
 	python3 scripts/check_routed.py --figures $(REPORTS)/6_final_figures.rpt --drc $(REPORTS)/5_route_drc.rpt --grt-logs $(LOGS)
 
+# Gaps at short edges and line ends on M1 to M9 over the whole die, which the
+# rule deck's own rules for them do not report and sign-off's DRC reads in
+# sampled windows only. CHECK_GDS names another layout; the test plants one
+# gap on each of five layers in a drawn case.
+CHECK_GDS ?= $(ECO_RESULTS)/6_final.gds
+
+.PHONY: check-short-gaps test-check-short-gaps
+check-short-gaps: $(CHECK_GDS)
+	python3 scripts/check_short_gaps.py --gds $<
+
+test-check-short-gaps:
+	python3 scripts/test_check_short_gaps.py
+
 # One line a stage: timing at both corners and modes, overflow, routing
 # violations, cells, utilization and run time.
 .PHONY: flow-report

@@ -29,6 +29,7 @@ step model python3 model/test_model.py
 step floorplan_case make test-check-floorplan
 step slack_case make test-check-slack
 step sdc_case make test-check-sdc-exceptions
+step short_gaps_case make test-check-short-gaps
 step signoff_rtl make signoff-rtl
 
 # IMPLEMENTATION
@@ -43,6 +44,7 @@ step slack_cts make check-slack-cts
 step routed python3 scripts/check_routed.py --figures build/flow/reports/asap7/havelock_tdr/eco/6_final_figures.rpt \
   --drc build/flow/reports/asap7/havelock_tdr/eco/6_0_eco_drc.rpt --grt-logs build/flow/logs/asap7/havelock_tdr/base
 step floorplan_routed make check-floorplan-routed
+step short_gaps python3 scripts/check_short_gaps.py --gds $ECO/6_final.gds
 step scan make check-scan CHECK_DEF=$ECO/6_final.def
 step equiv make equiv NETLIST=$PWD/$ECO/6_final.v
 

@@ -71,6 +71,7 @@ grep -E '^SIGNOFF ' "$CHECKS/signoff.log" | tail -1 | sed 's/^/verdict          
 # OWN CHECKS
 step check_views make check-views VIEWS_SIGNOFF="$SIGNOFF_OUT"
 step floorplan python3 scripts/check_floorplan.py --def "$PLACED" --config flow/config.mk
+step short_gaps python3 scripts/check_short_gaps.py --gds "$WORK/results/asap7/havelock_tdr/eco/6_final.gds"
 step slvt python3 scripts/check_slvt.py "$ROUTED"
 step monitor python3 scripts/check_monitor.py --def "$ROUTED" --config flow/config.mk
 step monitor_ir python3 scripts/check_monitor_ir.py --folder "$SIGNOFF_OUT/ir"
