@@ -49,6 +49,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_constraints.tcl
 # Timing-driven placement may drop a port's buffer; this puts it back.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PLACE_DENSITY = 0.60
+# Timing-driven placement keeps none of its trial sizes, which added 12% to
+# the netlist's cell area before any repair; the setup repair after detailed
+# placement sizes the cells.
+export GPL_KEEP_OVERFLOW = 0
 export OR_SEED = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_outputs.tcl
 

@@ -24,6 +24,11 @@ foreach bterm [$block getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
+# AREA RECOVERY
+# The utilization target binds, so slack beyond the margin goes back into
+# cell area.
+repair_timing -recover_power 100 -setup_margin $::env(PLACE_SETUP_SLACK_MARGIN) -verbose
+
 # Hold cells of the repair can still part a port from its buffer.
 source [file join [file dirname [info script]] port_buffers.tcl]
 
