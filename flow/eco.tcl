@@ -149,15 +149,14 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 
 # KEEP-OUTS
-# Those at the rails' via pads (grt_pre.tcl) served the routers only.
+# The obstructions of grt_pre.tcl, at the rails' via pads and over the
+# monitor's supply openings, served the routers only.
 set removed 0
 foreach obstruction [$block getObstructions] {
-  if {[lsearch {M3 M4} [[[$obstruction getBBox] getTechLayer] getName]] >= 0} {
-    odb::dbObstruction_destroy $obstruction
-    incr removed
-  }
+  odb::dbObstruction_destroy $obstruction
+  incr removed
 }
-utl::info FLW 741 "$removed keep-outs at the rails' via pads removed"
+utl::info FLW 741 "$removed keep-outs removed"
 
 # FILL AND OUTPUT
 filler_placement $::env(FILL_CELLS)

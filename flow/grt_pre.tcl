@@ -54,3 +54,29 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 740 "$keep_outs keep-outs at the rails' via pads on M3 and M4"
+
+# MONITOR SUPPLY OPENINGS
+# The monitor's LEF leaves M4 to M6 open over its supply pins for the grid's
+# via stacks. Once those stacks were two cut columns wide, the router passed
+# two nets over the monitor through the room they left (r40), where no
+# signal may run on M1 to M5. Obstructions on M4 and M5 close each opening:
+# the pin's bars and 96 nm round them, up to the monitor's north edge.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "aging_monitor"} {
+    set monitor $inst
+  }
+}
+set tech [[ord::get_db] getTech]
+set margin [expr {round(96 * $nm)}]
+set top [[$monitor getBBox] yMax]
+set openings 0
+foreach iterm [$monitor getITerms] {
+  if {[$iterm getSigType] ni {POWER GROUND}} continue
+  set pin [$iterm getBBox]
+  foreach layer_name {M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+      [expr {[$pin xMin] - $margin}] [expr {[$pin yMin] - $margin}] [expr {[$pin xMax] + $margin}] $top
+    incr openings
+  }
+}
+utl::info FLW 743 "$openings keep-outs over the monitor's supply openings"
