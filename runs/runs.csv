@@ -177,3 +177,12 @@ r32,a6390d4,cts,10.6,0.0,10.0,,,114880,77536,setup and hold met after the tree's
 r32,a6390d4,grt,13.7,0.0,10.1,2,,119092,77797,two gcells one track over: one at the east reorder column's seam (x 49.0); one in the channel below the band banks (x 248.0, y 213.8)
 r32,a6390d4,final,-14.6,-130.6,-7.0,,,119092,77797,figures on sign-off's extraction before the ECO
 r32,a6390d4,final eco,13.3,0.0,6.7,,0,120479,77878,ECO on sign-off's extraction; sign-off read setup +13.46 ps (prev_valid into the previous-frame port register) and hold +6.71 ps (FF)
+r33,18542e4,final eco,13.3,0.0,6.7,,0,120479,77878,r32 rebuilt on a new machine: the same ECO'd DEF (SHA-256 d4104265...); sign-off's DRC with --seed 13 found M7.W.2 at the monitor's supply stacks; 5453 M3 gaps under 25 nm at the rails' via pads measured over the whole die
+r34,707768a,final eco,37.4,0.0,7.2,1,0,121557,78350,monitor stacks two cut columns wide and keep-outs 16 nm beyond the rails' M4 pad ends: 72 M4 line ends still within 40 nm of a pad end; 67.25% at placement
+r35,3641ec6,grt,23.4,0.0,10.0,9,,118789,78139,keep-outs 40 nm beyond and 24 nm beside the rails' M4 pads and 7 nm round their M3 pads; 17 memory stacks beside signal pins removed
+r35,3641ec6,final eco,32.7,0.0,10.4,,0,119800,78198,no gap under its rule over the whole die; sign-off's DRC with --seed 13 passes; 67.27% at placement fails the floorplan check
+r40,b3980d0,place,0.0,0.0,-2.1,,,,,timing-driven placement keeps no sizes and area is recovered after the setup repair: 66.87% at placement; two nets on M4/M5 over the monitor's supply openings after routing
+r41,98b9332,place,0.0,0.0,-2.1,,,,,66.87% at placement
+r41,98b9332,cts,10.7,0.0,10.0,,,112908,77454,
+r41,98b9332,grt,35.3,0.0,10.1,12,,116850,77694,12 gcells one track over and all horizontal: east reorder seam (x 49.0); beside the column-state register file (x 66 to 70; y 188 to 191); x 281.6 (y 229 to 238); the band channel (248.0; 213.8) and (120.3; 214.3)
+r41,98b9332,final eco,40.4,0.0,8.0,,0,118115,77768,monitor's supply openings closed on M4/M5 before routing; keep-out passes
