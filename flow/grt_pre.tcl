@@ -57,10 +57,10 @@ utl::info FLW 740 "$keep_outs keep-outs at the rails' via pads on M3 and M4"
 
 # MONITOR SUPPLY OPENINGS
 # The monitor's LEF leaves M4 to M6 open over its supply pins for the grid's
-# via stacks. Once those stacks were two cut columns wide, the router passed
-# two nets over the monitor through the room they left (r40), where no
-# signal may run on M1 to M5. Obstructions on M4 and M5 close each opening:
-# the pin's bars and 96 nm round them, up to the monitor's north edge.
+# via stacks, which fill only part of each opening, and no signal may run
+# over the monitor on M1 to M5. Obstructions on M4 and M5 close each
+# opening: the pin's bars and 96 nm round them, up to the monitor's north
+# edge.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "aging_monitor"} {
     set monitor $inst

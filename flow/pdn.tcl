@@ -125,6 +125,7 @@ add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 #
 # The monitor's bars are 0.96 um long, and a stack across a whole bar puts
 # pads of that width on M5 and M7, whose limits across their tracks are 0.48
-# and 0.64 um. Its stacks keep two cut columns as well.
+# and 0.64 um. Four cut columns give pads of 0.37 um. With two, the drop at
+# the monitor's pins rose over its 7 mV limit (7.32 mV on r41).
 define_pdn_grid -name monitor -macro -cells {aging_monitor} -voltage_domains CORE
-add_pdn_connect -grid monitor -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+add_pdn_connect -grid monitor -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
