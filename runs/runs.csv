@@ -186,3 +186,8 @@ r41,98b9332,place,0.0,0.0,-2.1,,,,,66.87% at placement
 r41,98b9332,cts,10.7,0.0,10.0,,,112908,77454,
 r41,98b9332,grt,35.3,0.0,10.1,12,,116850,77694,12 gcells one track over and all horizontal: east reorder seam (x 49.0); beside the column-state register file (x 66 to 70; y 188 to 191); x 281.6 (y 229 to 238); the band channel (248.0; 213.8) and (120.3; 214.3)
 r41,98b9332,final eco,40.4,0.0,8.0,,0,118115,77768,monitor's supply openings closed on M4/M5 before routing; keep-out passes
+r41,98b9332,own checks,,,,,,,,make signoff from a clean clone of 5847a1a: SIGNOFF PASS 30 passed with record 19 of 19; the drop at the monitor's pins 7.24 and 7.32 mV over its 7 mV limit with two cut columns a stack; 121 port buffers over 8 um from their pins
+r42,6e442dc,place,0.0,0.0,-2.3,,,,,monitor stacks four cut columns wide: 66.91% at placement
+r42,6e442dc,cts,10.7,0.0,9.8,,,113271,77484,
+r42,6e442dc,grt,23.7,0.0,10.1,5,,117112,77710,five gcells one track over: two beside the reorder columns (x 36.0 to 37.1); two in the channel below the band banks (x 248.0); one vertical between the first two band banks (x 126.5)
+r42,6e442dc,final eco,24.2,0.0,10.1,,0,118257,77777,sign-off record run: setup +24.31 ps and hold +10.13 ps; the monitor's pins drop 5.22 and 5.30 mV; no gap under its rule; 14 port buffers over 8 um
