@@ -2,19 +2,18 @@ Integration notes
 =================
 
 havelock-tdr is one flat ASAP7 block of 382.32 x 305.64 µm. It holds 29
-memories and the aging monitor, both as black boxes, and on run r32 120,479
+memories and the aging monitor, both as black boxes, and on run r42 118,257
 placed cells. Four valid/ready streams and the registers run on
 ``core_clk``, the register ring runs on ``ring_clk``, and 16 scan chains
 cover every register but the reset synchronizers. The ports and registers
 are described in the interface notes, and the design in the specification.
 
-Every figure below comes from run r32, the layout of release 1.3, rebuilt
-and signed off by ``make signoff`` from a clean clone of commit 84d62f0,
-unless its row names another run. Release 1.2's figures were those of run
-r30 (commit 3e4bca4), release 1.1's those of run r29 (commit 0bfd82a) and
-release 1.0's those of run r21e (commit fd38798). The landings that r32's
-layout gives equal the committed ones (the landings step of
-``make signoff``).
+Every figure below comes from run r42, the layout of release 1.4, and the
+whole sign-off run on it (runs/release_1_4.rst), unless its row names
+another run. Release 1.3's figures were those of run r32 (commit 84d62f0),
+release 1.2's those of run r30 (commit 3e4bca4), release 1.1's those of
+run r29 (commit 0bfd82a) and release 1.0's those of run r21e (commit
+fd38798). The landings that r42's layout gives equal the committed ones.
 
 Ports
 -----
@@ -159,13 +158,13 @@ same in both modes.
 =========  ==========  ==========  ==========  ==========================
 clock      SS (ps)     TT (ps)     FF (ps)     run
 =========  ==========  ==========  ==========  ==========================
-core_clk   384.3       285.1       229.2       whole sign-off run, r32
-ring_clk   239.2       181.0       147.7       whole sign-off run, r32
+core_clk   383.3       283.7       227.1       whole sign-off run, r42
+ring_clk   245.9       189.4       156.5       whole sign-off run, r42
 =========  ==========  ==========  ==========  ==========================
 
-The registers on core_clk port paths arrive within 12.8 ps (SS), 11.2 ps (TT)
-and 13.0 ps (FF) of the mean, against a limit of 41.7 ps (5% of the period)
-(sign-off ``clocks``, r32).
+The registers on core_clk port paths arrive within 12.4 ps (SS), 14.2 ps (TT)
+and 15.4 ps (FF) of the mean, against a limit of 41.7 ps (5% of the period)
+(sign-off ``clocks``, r42).
 
 Resets
 ------
@@ -239,15 +238,15 @@ drop.
 figure                     VDD               VSS               run
 =========================  ================  ================  ==============
 limit                      3% (21.0 mV)      3% (21.0 mV)
-block's own drop           1.85% (12.9 mV)   2.58% (18.1 mV)   r32, sign-off
-left to the chip's grid    1.15% (8.1 mV)    0.42% (2.9 mV)    r32
-monitor pins, limit 1%     0.62% (4.34 mV)   0.62% (4.34 mV)   r32
-left at the monitor        0.38% (2.66 mV)   0.38% (2.66 mV)   r32
+block's own drop           1.85% (12.9 mV)   2.58% (18.0 mV)   r42, sign-off
+left to the chip's grid    1.15% (8.1 mV)    0.42% (3.0 mV)    r42
+monitor pins, limit 1%     0.75% (5.22 mV)   0.76% (5.30 mV)   r42
+left at the monitor        0.25% (1.78 mV)   0.24% (1.70 mV)   r42
 =========================  ================  ================  ==============
 
 The worst VDD node is a row-filter memory of lane 0 and the worst VSS node
 the flow reorder memory on the west edge, whose nearest VSS pads lie 30 µm
-east. The chip's grid has 2.9 mV on VSS, so the budget between block and
+east. The chip's grid has 3.0 mV on VSS, so the budget between block and
 chip has to be agreed before chip use; a VSS landing nearer the west edge
 would give the block more.
 
@@ -377,12 +376,13 @@ model then read hold 9 to 11 ps on the unsafe side, with a pin capacitance
 of 21.3 fF. The flow now keeps every port buffer at its pin and out of the
 repairs (runs/port_buffers.rst).
 
-On r32 no compared figure is optimistic. Each model carries its largest
-pessimism at the earliest output of ``ring_out[0]``: 24.22 ps at SS
-(583.24 ps in the model against 607.46 ps flat), 17.27 ps at TT and
-12.87 ps at FF (``make check-views`` in ``make signoff`` at commit 84d62f0).
-These three figures beyond 12 ps are listed in ``signoff/pending``
-(``view_model_ports``), and their cause was not read. The causes of the
+On r42 no compared figure is optimistic. The SS model carries its largest
+pessimism at the earliest output of ``match_ready``, 13.32 ps (540.23 ps
+in the model against 553.55 ps flat); the TT and FF models stay within
+5.65 and 4.41 ps (``make check-views`` against the r42 record run). That
+one figure beyond 12 ps is listed in ``signoff/pending``
+(``view_model_ports``), and its cause was not read; r32's largest was
+24.22 ps, at ``ring_out[0]``. The causes of the
 pessimism at other ports were read on r21e:
 
 - ``out_ready``: the hold table. The 50 ps slew that a BUFx2 gives
@@ -391,7 +391,7 @@ pessimism at other ports were read on r21e:
   output gated by the core reset synchronizer.
 
 The chip's budget must allow 12 ps of model pessimism at every port of the
-block, and 24.22 ps at the earliest output of ``ring_out[0]`` on r32.
+block, and 13.32 ps at the earliest output of ``match_ready`` on r42.
 ``check-views`` fails on any optimistic figure and on any figure beyond
 12 ps that ``signoff/pending`` does not list. Timing the block flat at chip
 level removes the pessimism.
@@ -422,17 +422,20 @@ Some parts of the sign-off rest on samples, on typical-only models or on
 black boxes. The estimates that rest on them carry the same limits.
 
 ==================================  ==========================================  ================================
-item                                what was and was not checked (r32)          figures that rest on it
+item                                what was and was not checked (r42)          figures that rest on it
 ==================================  ==========================================  ================================
 DRC windows                         The deck ran on 242 of the die's 1,209      0 DRC violations
                                     windows, as on every run. The other 967
-                                    were not checked. 148,614 markers in
+                                    were not checked by the deck; the
+                                    project's gap check covers the whole
+                                    die for gaps at short edges and line
+                                    ends only. 150,468 markers in
                                     rules that stock blocks break too were
                                     not judged.
-memory timing                       The memories have typical Liberty only,     setup +13.46 ps at SS and hold
-                                    timed at SS and FF with 10% derate. Their   +6.71 ps at FF, the SS and FF
+memory timing                       The memories have typical Liberty only,     setup +24.31 ps at SS and hold
+                                    timed at SS and FF with 10% derate. Their   +10.13 ps at FF, the SS and FF
                                     own slow and fast timing is unknown.        timing models of the views
-memory power                        Typical views only.                         239.7 mW at the workload, 164.9
+memory power                        Typical views only.                         238.5 mW at the workload, 164.9
                                                                                 mW of it in the macros, and the
                                                                                 IR drop above
 black-box memories and monitor      No layout inside. DRC and LVS took them     DRC and LVS passes at the

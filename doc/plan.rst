@@ -562,8 +562,9 @@ the 3% budget (21 mV at the typical corner) needs the full mesh. The monitor
 sits directly under a landing, with its own strap pair fed from that pad, so
 that its pins stay within 1% (7 mV).
 
-Every via stack is two cut columns wide, so that its pads on M5 and M7,
-which cross those layers' tracks, stay within their width limits. The router
+Every via stack is two cut columns wide, four at the monitor's pins, so
+that its pads on M5 and M7, which cross those layers' tracks, stay within
+their width limits. The router
 keeps only its own spacing from the grid's pads, which is less than the rule
 deck asks at the rails' M3 pads (edges of 34 nm) and at the ends of their
 M4 pads, so keep-outs round those pads guide the routes and are removed once

@@ -10,26 +10,36 @@ ASAP7 block on a 1.2 GHz core clock, with two lanes, 29 SRAM macros and an
 aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 30 fps.
 
-![Routed layout, run r32](runs/havelock_tdr_routed.png)
+![Routed layout, run r42](runs/havelock_tdr_routed.png)
 
-Release 1.3 is the routed layout of run r32, built by `make signoff` from a
-clean clone of commit 84d62f0: the same DEF as the development build, the
-committed views byte-identical, SIGNOFF PASS (30 passed, `record` 19 of 19),
-and all 15 of the project's own steps passing (runs/release_1_3.rst). The
-timing models stay open on one port: `ring_out[0]`'s earliest output is up
-to 24.22 ps pessimistic against the 12 ps bound (row `view_model_ports`).
-The release run (`signoff run --release`) on the same build also ended
-SIGNOFF PASS, 30 passed. The other open items are listed under What is
-open. What changed since release 1.2 is recorded in runs/release_1_3.rst.
+Release 1.4 is the routed layout of run r42 at commit 758dd3a. Its whole
+sign-off run ended SIGNOFF PASS (30 passed, `record` 19 of 19), and the project's own steps passed on it
+(runs/release_1_4.rst); a CI run from a clean clone of that commit built
+the same ECO'd DEF. It mends faults of the drawn layout that sign-off's DRC
+did not show: via pads wider than M5 and M7 allow at the monitor's supply
+pins, and gaps under the rule deck's spacing at short edges and line ends
+beside the grid's via stacks (5,508 on r32, none on r42, by
+`make check-short-gaps` over the whole die). Sign-off's DRC reads a fifth
+of the die, and the deck's own rules for gaps at short edges did not report
+those of r32, so both stay open as rows whose reason starts with 'tool:'
+(`drc_windows`, `drc_short_edges`), with the project's check standing in
+for the second. The release run (`signoff run --release`) and `make
+signoff` from a clean clone were not run on r42. On r41 (commit
+5847a1a), `make signoff` from a clean clone ended SIGNOFF PASS (30 passed,
+`record` 19 of 19) and failed its own step `monitor_ir` (7.32 mV against
+7 mV), which r42 mends; the release run on r41 was stopped unfinished when
+r42 was started. The other open items are listed under What is open.
 
-Figures of the r32 whole run: setup +13.46 ps (func, SS), hold +6.71 ps (FF,
-the flow +6.7), static IR drop 1.85% (VDD) and 2.58% (VSS), power 239.66 mW,
-mutants 96.7% (90% in control logic), coverage 99.89% / 99.84%, 101,498
-synthesized and 120,479 placed cells, wire length 1.001 m.
+Figures of the r42 sign-off runs: setup +24.31 ps (func, SS), hold +10.13
+ps (FF, the flow +10.1), static IR drop 1.85% (VDD) and 2.58% (VSS), 0.76%
+at the monitor's pins, power 238.52 mW, mutants 96.7% (90% in control
+logic), coverage 99.89% / 99.84%, 101,498 synthesized and 118,257 placed
+cells, wire length 0.968 m.
 
-Release 1.2 (r30) stays buildable from commit 6cacd86, release 1.1 (r29)
-from commit f79024f, and release 1.0, the routed layout of run r21e, from
-commit fd38798 (runs/release_1_2.rst, runs/release_1_1.rst,
+Release 1.3 (r32) stays buildable from commit 84d62f0, release 1.2 (r30)
+from commit 6cacd86, release 1.1 (r29) from commit f79024f, and release
+1.0, the routed layout of run r21e, from commit fd38798
+(runs/release_1_3.rst, runs/release_1_2.rst, runs/release_1_1.rst,
 runs/release_1_0.rst).
 
 RTL freeze
@@ -50,7 +60,7 @@ doc/design_review.rst.
 
 | figure | value | source |
 |---|---|---|
-| synthesized cells | 101,498 | sign-off `size`, r32 |
+| synthesized cells | 101,498 | sign-off `size`, r42 |
 | macro area | 58,659 µm² (29 memories 58,339 µm², monitor 320 µm²) | macro LEF sizes |
 | core at 66% | 378 x 301.32 µm (113,899 µm²), 1:1.254 | `flow/config.mk` |
 | die | 382.32 x 305.64 µm, 116,853 µm² | `flow/config.mk` |
@@ -58,55 +68,61 @@ doc/design_review.rst.
 Targets and results
 -------------------
 
-Figures come from `make signoff` on a clean clone of commit 84d62f0 (run
-r32) unless a row names another source. The whole run and the mend are in
-runs/release_1_3.rst, the port buffers in runs/port_buffers.rst, the band
+Figures come from the whole sign-off run on r42 (commit 758dd3a), from its
+record run and from the project's own checks on the same layout, unless a
+row names another source. The runs and the layout's mends are in
+runs/release_1_4.rst, the port buffers in runs/port_buffers.rst, the band
 read chain in runs/band_select.rst and the hold agreement in
 runs/hold_agreement.rst. Earlier releases' figures are in their records.
+The RTL and the bench are those of release 1.3, so the rows from sign-off's
+`bench`, `mutants` and `coverage` read as they did on r32.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable (frozen, antenna, levels, faults); `record` 19 of 19 | r32 | met |
-| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed, run to its end on the same build | r32 | met |
-| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r32 | met |
-| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r32 | met |
+| whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable (frozen, antenna, levels, faults); `record` 19 of 19 | r42 | met |
+| release bars (`signoff run --release`) | SIGNOFF PASS | not run on r42; stopped unfinished on r41 | r42 | open, not run |
+| die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r42 | met |
+| tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r42 | met |
 | tile time at 1 and 3 lanes, sustained | 5,440 and 1,813 cycles | 5,120 and 2,049 cycles (2,048 and 2,050 in turn) | `LANES=N tb/run.sh` (runs/lanes.rst) | 3 lanes listed in `signoff/pending` |
 | tile time on a 32-column stripe, zero flow | 5,440, 2,720 and 1,813 cycles at 1, 2 and 3 lanes | 5,120, 2,560 and 2,048 cycles | bench run `geometry`, case `narrow`, `tb/run.sh` | met at 1 and 2 lanes; 3 lanes listed in `signoff/pending` |
 | tile time on 32- and 4-column stripes with pad flow that changes from pixel to pixel | 5,440, 2,720 and 1,813 cycles at 1, 2 and 3 lanes | 5,120, 2,560 and 2,048 cycles | bench run `geometry`, cases `padflow_32`, `padflow_4`, `padflow_lines`, `tb/run.sh` | met at 1 and 2 lanes; 3 lanes listed in `signoff/pending` |
 | tile time with unclamped warp reads aimed at one window bank | 2,720 cycles at 2 lanes | 3,844 cycles | probe outside the bench (runs/release_1_3.rst) | listed in `signoff/pending` |
-| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r32 | met |
-| mutants | the sign-off bar | 96.7% (90% in control logic); three survivors argued in runs/mutants.rst | sign-off `mutants`, r32 | met |
-| RTL lines / branches covered | 90% / 90% | 99.89% / 99.84% | sign-off `coverage`, r32 | met |
-| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +13.46 ps (func, SS), hold +6.71 ps (FF) | sign-off `slack`, r32 | met |
-| flow and sign-off hold agree | within 1 ps | FF +6.7 against +6.71 ps; SS +26.0 against +25.94 ps | final report and sign-off `slack`, r32 | met |
-| placed setup slack | no negative slack; 5% (-42 ps) at most, two netlists within 15 ps | met at placement on r32, r30 and r29 (the report gives no positive figure), +29.5 ps (r28) | runs/placed_repair.rst, runs.csv | met |
-| setup after the tree's repair | no negative slack | +10.6 ps; +13.7 ps at global route | r32 | met |
-| placed hold slack | reported; hold is repaired after the tree | -8.5 ps at placement, +10.0 ps after the tree's repair | r32 | reported |
-| global route overflow | none | 2 tracks (14 on r30, 164 on r21) | r32 global route | listed in `signoff/pending` |
-| router markers | none | 0 | `scripts/check_routed.py`, r32 | met |
-| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.85% (12.9 mV), VSS 2.58% (18.1 mV) | sign-off `ir`, r32 | met |
-| IR drop at the monitor's pins | 1% | 0.62% (4.34 mV) on both pins | `check_monitor_ir.py`, r32 | met |
-| starting utilization | 66% | 66.95% at placement | `check_floorplan.py`, r32 | met |
-| SLVT share | at most 28% of cells | 2.29% | `check_slvt.py`, r32 | met |
-| scan | 16 chains, full scan, balanced | 16 chains of 1,722 to 1,723 flops, 27,559 of 27,559 scan flops, shift passes | `make check-scan`, r32 | met |
-| monitor placement and keep-out | 40 µm from edges, 5 µm halo, no signal on M1 to M5 | 60 µm, no cell within 5 µm, none | `check_monitor.py`, r32 | met |
-| monitor interface timing | no negative slack | func SS: setup +399.4 ps, hold +28.8 ps; func FF: setup +514.6 ps, hold +25.8 ps; no path in shift | `make check-monitor-timing`, r32 | met |
-| power at the workload | | 239.7 mW (164.9 mW in the memories) | sign-off `power`, r32 | recorded |
-| DRC, LVS, routing, grid, macros, placement, parasitics, clocks, corners, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r32 | met |
-| timing models against flat timing | never optimistic, at most 12 ps pessimistic | never optimistic; at most 24.22 ps (SS), 17.27 (TT) and 12.87 ps (FF) pessimistic, each at `ring_out[0]`'s earliest output | `make check-views` in `make signoff`, r32 | listed in `signoff/pending` |
-| hand-off files against sign-off | worst slack within 1 ps | within 0.01 ps in 8 of 8 figures, with each corner's SDC | `make check-views` in `make signoff`, r32 | met |
+| bench on the RTL | every run passes | 16 of 16 items pass | sign-off `bench`, r42 | met |
+| mutants | the sign-off bar | 96.7% (90% in control logic); three survivors argued in runs/mutants.rst | sign-off `mutants`, r42 | met |
+| RTL lines / branches covered | 90% / 90% | 99.89% / 99.84% | sign-off `coverage`, r42 | met |
+| setup and hold after routing, both modes, SS/TT/FF | no negative slack | setup +24.31 ps (func, SS), hold +10.13 ps (FF) | sign-off `slack`, r42 | met |
+| flow and sign-off hold agree | within 1 ps | FF +10.1 against +10.13 ps | final report and sign-off `slack`, r42 | met |
+| placed setup slack | no negative slack; 5% (-42 ps) at most, two netlists within 15 ps | met at placement on r42 (the report gives no positive figure) | runs/release_1_4.rst, runs.csv | met |
+| setup after the tree's repair | no negative slack | +10.7 ps; +23.7 ps at global route | r42 | met |
+| placed hold slack | reported; hold is repaired after the tree | -2.3 ps at placement, +9.8 ps after the tree's repair | r42 | reported |
+| global route overflow | none | 5 tracks (2 on r32, 14 on r30, 164 on r21) | r42 global route | listed in `signoff/pending` |
+| router markers | none | 0 | `scripts/check_routed.py`, r42 | met |
+| DRC in sign-off's windows | no marker outside the rules that stock blocks break | none in 242 of 1,209 windows, and none with `--seed 13`, whose windows hold the monitor (M7.W.2 and M5.W.2 there on r32) | sign-off `drc`, r42 | met in the windows; the rest listed in `signoff/pending` (`drc_windows`, 'tool:') |
+| gaps at short edges and line ends, whole die | none under the deck's spacing by edge length (M1 to M3, M8, M9) and for line ends (M4 to M7) | none (5,508 on r32) | `make check-short-gaps`, r42 | met by the project's check, which stands in for the deck's own rules (`drc_short_edges`, 'tool:') |
+| static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.85% (12.9 mV), VSS 2.58% (18.0 mV) | sign-off `ir`, r42 | met |
+| IR drop at the monitor's pins | 1% | 0.75% (5.22 mV) on VDD, 0.76% (5.30 mV) on VSS (1.05% on r41, 0.62% on r32) | `check_monitor_ir.py`, r42 record run | met |
+| starting utilization | 66% | 66.91% at placement | `check_floorplan.py`, r42 | met |
+| SLVT share | at most 28% of cells | 1.81% | `check_slvt.py`, r42 | met |
+| scan | 16 chains, full scan, balanced | 16 chains of 1,722 to 1,723 flops, 27,559 of 27,559 scan flops, shift passes | `make check-scan` in CI, r42's DEF | met |
+| monitor placement and keep-out | 40 µm from edges, 5 µm halo, no signal on M1 to M5 | 60 µm, no cell within 5 µm, none | `check_monitor.py`, r42 | met |
+| monitor interface timing | no negative slack | func SS: setup +410.3 ps, hold +61.3 ps; func FF: setup +500.6 ps, hold +31.3 ps; no path in shift | `make check-monitor-timing`, r42 | met |
+| power at the workload | | 238.5 mW (164.9 mW in the memories) | sign-off `power`, r42 | recorded |
+| LVS, routing, grid, macros, placement, parasitics, clocks, corners, crossings, gate-level simulation, equivalence | pass | pass | whole sign-off run, r42 | met |
+| timing models against flat timing | never optimistic, at most 12 ps pessimistic | never optimistic; 13.32 ps pessimistic at `match_ready`'s earliest output (SS), TT and FF within 5.65 and 4.41 ps | `make check-views`, r42 | listed in `signoff/pending` |
+| hand-off files against sign-off | worst slack within 1 ps | within 0.01 ps in 8 of 8 figures, with each corner's SDC | `make check-views`, r42 | met |
 
 What is open
 ------------
 
 Every miss has a row in `signoff/pending`, with its figure and cause.
 
-- The global route of r32 ends 2 tracks over its adjusted capacity (14 on
-  r30, 164 on r21): one track in each of two gcells beside macros, one at
-  the east reorder column's seam and one in the channel below the band
-  banks (runs/congestion_r32.png). The band channels' mouths carry 313 to
-  491 nets against 777 usable tracks. Each spot needs its own floorplan
-  change, which was not tried. The detailed route has no marker.
+- The global route of r42 ends 5 tracks over its adjusted capacity (2 on
+  r32, 14 on r30, 164 on r21), one track in each of five gcells beside
+  macros (runs/congestion_r42.png). The layout now has keep-outs beside the
+  rails' M4 via pads, each of which takes the track next to its pad, and a
+  new placement; which spot each caused was not read. Each spot needs its
+  own floorplan change, which was not tried. The detailed route has no
+  marker.
 - Three lanes take 2,049 cycles a tile, sustained, against 1,813
   (runs/lanes.rst). Tile periods alternate 2,048 and 2,050, because phase
   B's hand-over adds 2 cycles at every second tile of every stripe of 56
@@ -120,20 +136,27 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   one window word a slot from banks of one port, and a second port or
   copy of the window does not fit the frozen outline. The bench holds no
   such case.
-- The timing models of r32 are pessimistic beyond the 12 ps bound of
-  doc/integration.rst at one figure each, the earliest output of
-  `ring_out[0]`: 24.22 ps at SS, 17.27 ps at TT and 12.87 ps at FF. No
-  figure is optimistic, and the cause was not read (row `view_model_ports`).
+- The timing models of r42 are pessimistic beyond the 12 ps bound of
+  doc/integration.rst at one figure, the earliest output of `match_ready`
+  in the SS model (13.32 ps). No figure is optimistic, and the cause was
+  not read (row `view_model_ports`; r32 had up to 24.22 ps).
 - Port buffers still drift after placement, because their placement is not
-  fixed. On r32's routed layout the ECO lists 14 ports whose buffer stands
-  more than 8 µm from the pin: the reset, the scan enable, test mode and
-  eleven scan ports (76 on r30).
+  fixed. On r42's routed layout the ECO lists 14 ports whose buffer stands
+  more than 8 µm from the pin (121 on r41, 14 on r32, 76 on r30).
+- The release run and `make signoff` from a clean clone were not run on
+  r42 (see above).
 - The bench holds no frame of the reset geometry (S = 18, W = 3,840),
   because its 72 tiles exceed the bench's stream depth. A probe of the
   whole frame with random pad flow gave 2,560 cycles a tile at two lanes
   and 2,048 and 2,050 in turn at three.
 - Sign-off's DRC samples 242 of the die's 1,209 windows; the other windows
-  are not checked.
+  are not checked by the deck (row `drc_windows`, 'tool:'). The project's
+  `make check-short-gaps` measures gaps at short edges and line ends over
+  the whole die, and stands in for the deck's own rules for those gaps,
+  which reported none of r32's 5,453 M3 gaps under 25 nm (row
+  `drc_short_edges`, 'tool:'). The deck's markers in rules that stock
+  blocks break too (150,468 in 16 rules on r42) are not judged; most lie at
+  the grid's via stacks and were not read further.
 - Mutants: the three survivors are argued in runs/mutants.rst to be unable
   to change an output. This rests on reading the RTL, not on a proof.
 
@@ -145,19 +168,20 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the model checks, the floorplan check on its routed case, the
-sign-off command on the sources (lock, design, bench, coverage and mutants),
-the flow through placement with the floorplan check, a slack check against
-`signoff/pending`, a check that every timing exception stands in each
-stage's written constraints and the sign-off command's early run on the
-placed DEF,
-then the flow through detailed routing and the ECO with a check of routed
-slack and router markers against `signoff/pending`, the floorplan check on
-the routed DEF, the scan shift simulation through every chain, and the
-proof of the routed netlist against the RTL, and ends with a line
-`N passed, N failed`. It also runs the overflow check of the global route
-against `signoff/pending`. From a clean clone of commit 84d62f0, with an
-empty HOME, `.ci/run` ended `16 passed, 0 failed` in 23 minutes, beside a
-whole sign-off run.
+gap check on its drawn cases, the sign-off command on the sources (lock,
+design, bench, coverage and mutants), the flow through placement with the
+floorplan check, a slack check against `signoff/pending`, a check that
+every timing exception stands in each stage's written constraints and the
+sign-off command's early run on the placed DEF, then the flow through
+detailed routing and the ECO with a check of routed slack and router
+markers against `signoff/pending`, the floorplan check on the routed DEF,
+the gap check on the routed GDS, the scan shift simulation through every
+chain, and the proof of the routed netlist against the RTL, and ends with a
+line `N passed, N failed`. It also runs the overflow check of the global
+route against `signoff/pending`. From a clean clone of commit 758dd3a, with
+an empty HOME, `.ci/run` ended `18 passed, 0 failed` in 30 minutes, beside
+a whole sign-off run, and built the same ECO'd DEF as r42 (SHA-256
+652a4d30...).
 
 `make signoff` rebuilds the layout to the GDS with its ECO, checks the
 committed supply landings against it, writes the hand-off views
@@ -187,7 +211,8 @@ test vectors.
 The project needs the installed sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in tools/README.rst
 (which also says which tool runs each step), OpenROAD-flow-scripts with its
-ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout and Python 3.
+ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, KLayout and Python 3
+with KLayout's module.
 Only SIGNOFF PASS from `signoff` counts as signed off.
 
 Contents
