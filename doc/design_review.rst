@@ -43,11 +43,10 @@ brought the findings S1 to S3, which we took the same way.
        monitor) and ``make check-monitor`` on their ECO'd layouts, which
        pass once the LEF also closes M6 and leaves two tracks round each pin
        (runs/signoff.rst); on r21, the released layout, no router marker at
-       all and ``make check-monitor`` passes in ``make signoff``; on r40,
-       with narrower supply stacks, two nets ran through the LEF's openings
-       over the supply pins and the keep-out failed, and on r41, with those
-       openings obstructed while routing, it passes
-       (runs/release_1_4.rst)
+       all and ``make check-monitor`` passes in ``make signoff``; on r42,
+       routed with obstructions on M4 and M5 over the LEF's openings above
+       the supply pins, ``make check-monitor`` passes on the development
+       build (runs/release_1_4.rst)
    * - R4
      - Monitor midway between two landings reads 1.2 to 2.5% drop against 1%.
      - serious

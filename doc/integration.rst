@@ -381,8 +381,7 @@ pessimism at the earliest output of ``match_ready``, 13.32 ps (540.23 ps
 in the model against 553.55 ps flat); the TT and FF models stay within
 5.65 and 4.41 ps (``make check-views`` against the r42 record run). That
 one figure beyond 12 ps is listed in ``signoff/pending``
-(``view_model_ports``), and its cause was not read; r32's largest was
-24.22 ps, at ``ring_out[0]``. The causes of the
+(``view_model_ports``), and its cause was not read. The causes of the
 pessimism at other ports were read on r21e:
 
 - ``out_ready``: the hold table. The 50 ps slew that a BUFx2 gives

@@ -12,23 +12,20 @@ aging monitor kept as a black box, and it serves six 3840 x 2160 streams at
 
 ![Routed layout, run r42](runs/havelock_tdr_routed.png)
 
-Release 1.4 is the routed layout of run r42 at commit 758dd3a. Its whole
-sign-off run ended SIGNOFF PASS (30 passed, `record` 19 of 19), and the project's own steps passed on it
-(runs/release_1_4.rst); a CI run from a clean clone of that commit built
-the same ECO'd DEF. It mends faults of the drawn layout that sign-off's DRC
-did not show: via pads wider than M5 and M7 allow at the monitor's supply
-pins, and gaps under the rule deck's spacing at short edges and line ends
-beside the grid's via stacks (5,508 on r32, none on r42, by
-`make check-short-gaps` over the whole die). Sign-off's DRC reads a fifth
-of the die, and the deck's own rules for gaps at short edges did not report
-those of r32, so both stay open as rows whose reason starts with 'tool:'
-(`drc_windows`, `drc_short_edges`), with the project's check standing in
-for the second. The release run (`signoff run --release`) and `make
-signoff` from a clean clone were not run on r42. On r41 (commit
-5847a1a), `make signoff` from a clean clone ended SIGNOFF PASS (30 passed,
-`record` 19 of 19) and failed its own step `monitor_ir` (7.32 mV against
-7 mV), which r42 mends; the release run on r41 was stopped unfinished when
-r42 was started. The other open items are listed under What is open.
+Release 1.4 is the routed layout of run r42 at commit 758dd3a. Release
+1.4 is not signed off: `make signoff` from a clean checkout has not run on
+r42, and `signoff/pending` lists two faults of the command (`drc_windows`,
+`drc_short_edges`). The whole sign-off run on the development build of r42
+ended SIGNOFF PASS (30 passed, `record` 19 of 19), and the project's own
+steps passed on it (runs/release_1_4.rst); a CI run from a clean clone of
+that commit built the same ECO'd DEF. The release run (`signoff run
+--release`) has not run on r42. Sign-off's DRC reads 242 of the die's
+1,209 windows, and the deck's rules for gaps at short edges do not report
+an M3 gap between an edge of 34 nm and a long edge under the 25 nm that
+the deck's spacing by edge length sets. `make check-short-gaps` measures
+those gaps, and the line ends of M4 to M7, over the whole die and finds
+none on r42; it stands in for the second fault. The other open items are
+listed under What is open.
 
 Figures of the r42 sign-off runs: setup +24.31 ps (func, SS), hold +10.13
 ps (FF, the flow +10.1), static IR drop 1.85% (VDD) and 2.58% (VSS), 0.76%
@@ -74,13 +71,13 @@ row names another source. The runs and the layout's mends are in
 runs/release_1_4.rst, the port buffers in runs/port_buffers.rst, the band
 read chain in runs/band_select.rst and the hold agreement in
 runs/hold_agreement.rst. Earlier releases' figures are in their records.
-The RTL and the bench are those of release 1.3, so the rows from sign-off's
-`bench`, `mutants` and `coverage` read as they did on r32.
+The RTL and the bench are those of release 1.3.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
+| `make signoff` from a clean checkout | SIGNOFF PASS at every level, own steps pass | not run on r42 | none | open, not run; release 1.4 is not signed off |
 | whole sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable (frozen, antenna, levels, faults); `record` 19 of 19 | r42 | met |
-| release bars (`signoff run --release`) | SIGNOFF PASS | not run on r42; stopped unfinished on r41 | r42 | open, not run |
+| release bars (`signoff run --release`) | SIGNOFF PASS | not run on r42 | r42 | open, not run |
 | die area (the RTL-freeze outline) | at most 117,000 µm² | 116,852 µm² | sign-off `goals`, r42 | met |
 | tile time at 2 lanes, sustained | 2,720 cycles (5,440/lanes) | 2,560 cycles | sign-off `bench`, r42 | met |
 | tile time at 1 and 3 lanes, sustained | 5,440 and 1,813 cycles | 5,120 and 2,049 cycles (2,048 and 2,050 in turn) | `LANES=N tb/run.sh` (runs/lanes.rst) | 3 lanes listed in `signoff/pending` |
@@ -95,12 +92,12 @@ The RTL and the bench are those of release 1.3, so the rows from sign-off's
 | placed setup slack | no negative slack; 5% (-42 ps) at most, two netlists within 15 ps | met at placement on r42 (the report gives no positive figure) | runs/release_1_4.rst, runs.csv | met |
 | setup after the tree's repair | no negative slack | +10.7 ps; +23.7 ps at global route | r42 | met |
 | placed hold slack | reported; hold is repaired after the tree | -2.3 ps at placement, +9.8 ps after the tree's repair | r42 | reported |
-| global route overflow | none | 5 tracks (2 on r32, 14 on r30, 164 on r21) | r42 global route | listed in `signoff/pending` |
+| global route overflow | none | 5 tracks | r42 global route | listed in `signoff/pending` |
 | router markers | none | 0 | `scripts/check_routed.py`, r42 | met |
-| DRC in sign-off's windows | no marker outside the rules that stock blocks break | none in 242 of 1,209 windows, and none with `--seed 13`, whose windows hold the monitor (M7.W.2 and M5.W.2 there on r32) | sign-off `drc`, r42 | met in the windows; the rest listed in `signoff/pending` (`drc_windows`, 'tool:') |
-| gaps at short edges and line ends, whole die | none under the deck's spacing by edge length (M1 to M3, M8, M9) and for line ends (M4 to M7) | none (5,508 on r32) | `make check-short-gaps`, r42 | met by the project's check, which stands in for the deck's own rules (`drc_short_edges`, 'tool:') |
+| DRC in sign-off's windows | no marker outside the rules that stock blocks break | none in 242 of 1,209 windows, and none with `--seed 13`, whose windows hold the monitor | sign-off `drc`, r42 | met in the windows; the rest listed in `signoff/pending` (`drc_windows`, 'tool:') |
+| gaps at short edges and line ends, whole die | none under the deck's spacing by edge length (M1 to M3, M8, M9) and for line ends (M4 to M7) | none | `make check-short-gaps`, r42 | met by the project's check, which stands in for the deck's own rules (`drc_short_edges`, 'tool:') |
 | static IR drop per rail | 3%, with 10% margin (2.7%) | VDD 1.85% (12.9 mV), VSS 2.58% (18.0 mV) | sign-off `ir`, r42 | met |
-| IR drop at the monitor's pins | 1% | 0.75% (5.22 mV) on VDD, 0.76% (5.30 mV) on VSS (1.05% on r41, 0.62% on r32) | `check_monitor_ir.py`, r42 record run | met |
+| IR drop at the monitor's pins | 1% | 0.75% (5.22 mV) on VDD, 0.76% (5.30 mV) on VSS | `check_monitor_ir.py`, r42 record run | met |
 | starting utilization | 66% | 66.91% at placement | `check_floorplan.py`, r42 | met |
 | SLVT share | at most 28% of cells | 1.81% | `check_slvt.py`, r42 | met |
 | scan | 16 chains, full scan, balanced | 16 chains of 1,722 to 1,723 flops, 27,559 of 27,559 scan flops, shift passes | `make check-scan` in CI, r42's DEF | met |
@@ -116,13 +113,12 @@ What is open
 
 Every miss has a row in `signoff/pending`, with its figure and cause.
 
-- The global route of r42 ends 5 tracks over its adjusted capacity (2 on
-  r32, 14 on r30, 164 on r21), one track in each of five gcells beside
-  macros (runs/congestion_r42.png). The layout now has keep-outs beside the
-  rails' M4 via pads, each of which takes the track next to its pad, and a
-  new placement; which spot each caused was not read. Each spot needs its
-  own floorplan change, which was not tried. The detailed route has no
-  marker.
+- The global route of r42 ends 5 tracks over its adjusted capacity, one
+  track in each of five gcells beside macros (runs/congestion_r42.png).
+  Each keep-out beside a rail's M4 via pad takes the track next to its
+  pad; which spot the keep-outs or the placement cause was not read. Each
+  spot needs its own floorplan change, which was not tried. The detailed
+  route has no marker.
 - Three lanes take 2,049 cycles a tile, sustained, against 1,813
   (runs/lanes.rst). Tile periods alternate 2,048 and 2,050, because phase
   B's hand-over adds 2 cycles at every second tile of every stripe of 56
@@ -139,12 +135,12 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
 - The timing models of r42 are pessimistic beyond the 12 ps bound of
   doc/integration.rst at one figure, the earliest output of `match_ready`
   in the SS model (13.32 ps). No figure is optimistic, and the cause was
-  not read (row `view_model_ports`; r32 had up to 24.22 ps).
-- Port buffers still drift after placement, because their placement is not
+  not read (row `view_model_ports`).
+- Port buffers drift after placement, because their placement is not
   fixed. On r42's routed layout the ECO lists 14 ports whose buffer stands
-  more than 8 µm from the pin (121 on r41, 14 on r32, 76 on r30).
-- The release run and `make signoff` from a clean clone were not run on
-  r42 (see above).
+  more than 8 µm from the pin.
+- `make signoff` from a clean checkout and the release run have not run on
+  r42, so release 1.4 is not signed off.
 - The bench holds no frame of the reset geometry (S = 18, W = 3,840),
   because its 72 tiles exceed the bench's stream depth. A probe of the
   whole frame with random pad flow gave 2,560 cycles a tile at two lanes
@@ -153,8 +149,9 @@ Every miss has a row in `signoff/pending`, with its figure and cause.
   are not checked by the deck (row `drc_windows`, 'tool:'). The project's
   `make check-short-gaps` measures gaps at short edges and line ends over
   the whole die, and stands in for the deck's own rules for those gaps,
-  which reported none of r32's 5,453 M3 gaps under 25 nm (row
-  `drc_short_edges`, 'tool:'). The deck's markers in rules that stock
+  which do not report an M3 gap between an edge of 34 nm and a long edge
+  under 25 nm (row `drc_short_edges`, 'tool:'). With both rows listed,
+  release 1.4 is not signed off even where `make signoff` passes. The deck's markers in rules that stock
   blocks break too (150,468 in 16 rules on r42) are not judged; most lie at
   the grid's via stacks and were not read further.
 - Mutants: the three survivors are argued in runs/mutants.rst to be unable
